@@ -1,0 +1,45 @@
+# Hessle-MRE revision A, the base outline
+include = "signoff/hessle_mre.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/hessle_mre/1_synth.v"
+odb = "build/hessle_mre/6_final.odb"
+gds = "build/hessle_mre/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/hessle_mre_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/hessle_mre_shift.sdc"]
+
+# macros, with behavioural models whose writes replace the word
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and stitched by position after placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rst_axi_n"]
+reason = "asynchronous resets from the chip's reset controller, each into its two-flop synchronizer"
