@@ -179,7 +179,9 @@ freed and its pointer released on ``pb_rel``.
 The scheduler tracks each interface by set and clear: ``eg_act`` sets it,
 ``eg_rsp_last`` and ``eg_rsp_empty`` clear it. For every interface the engine
 asserts ``eg_act`` after each ``eg_rsp_last``, never before it, so an
-interface that holds a packet is always tracked as set.
+interface that holds a packet is always tracked as set. The two can leave in
+the same cycle for one interface, and the scheduler must then apply the clear
+before the set.
 
 Release
 ~~~~~~~
@@ -198,7 +200,7 @@ then stops without loss and resumes when releases drain.
 figure                 value  meaning
 =====================  =====  ==============================================
 ``RELEASE_DEPTH``      32     release queue entries
-``RELEASE_RESERVE``    18     free entries at which the readies fall
+``RELEASE_RESERVE``    19     free entries at which the readies fall
 =====================  =====  ==============================================
 
 Registers

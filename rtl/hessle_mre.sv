@@ -139,7 +139,7 @@ module hessle_mre
 
   assign core_ready = sessions_init_done & queues_init_done;
   assign arrival_hold = !core_ready | !engine_enable | release_hold;
-  assign transmit_hold = !queues_init_done | release_hold;
+  assign transmit_hold = !core_ready | release_hold;
 
   // Units
 

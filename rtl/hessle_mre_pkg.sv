@@ -16,7 +16,7 @@ package hessle_mre_pkg;
   localparam int BANK_BITS = 2;
 
   // releases that can still be pushed after the release queue lowers the readies
-  localparam int TRANSMIT_RELEASE_STAGES = 8;
+  localparam int TRANSMIT_RELEASE_STAGES = 5;
   localparam int ARRIVAL_RELEASE_STAGES = 8;
 
 endpackage

@@ -10,11 +10,11 @@ gds = "build/hessle_mre/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["flow/constraints/hessle_mre_func.sdc"]
+sdc = ["flow/constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["flow/constraints/hessle_mre_shift.sdc"]
+sdc = ["flow/constraints/shift.sdc"]
 
 # macros, with behavioural models whose writes replace the word
 [[macro]]

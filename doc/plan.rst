@@ -1,0 +1,799 @@
+Hessle-MRE design plan
+======================
+
+Hessle-MRE is the multicast replication engine of one 400GbE egress port. It
+is built flat in ASAP7 for a 900 MHz core clock, with about 48,000 standard
+cells and 18 SRAM macros at the planned 512 groups. The engine uses the batch
+multicast of "On Large Fan-Out Multicasting" (sections III and IV). Packets
+wait on a queue per group (the session queue), and a replication server links
+everything that a session has queued since its last visit to each interface
+of the group, one interface per cycle, through a batch descriptor. The work
+per packet then does not grow with the fan-out, and no memory needs a
+speed-up. Replication by circulating packets through the switch fabric ("Design
+of multicast controller for high-capacity Internet router", Introduction)
+needs a fabric behind the port, which an egress port does not have.
+
+What is seen at the ports and registers is specified in ``doc/interface.rst``.
+
+Data flow
+---------
+
+Data flows from west to east. A notification from the packet buffer enters on
+the west edge and takes a packet handle. The arrival writes the packet record
+(pointer, length, fan-out) and links the packet behind its session's tail. The
+group becomes active, and the group picker chooses it in weighted round robin.
+The visit reads the session head and the group's 256-bit fan-out row, and the
+interface picker walks the row, one interface per cycle. For each interface the
+copy takes a free descriptor and links it behind the interface's tail. The
+egress scheduler on the east edge asks for one interface per cycle. The
+transmit follows that interface's queue, descriptor by descriptor and packet by
+packet, and returns one packet per request. After the last copy of a packet
+its buffer pointer goes back west on ``pb_rel``.
+
+As an example, take group 5 with interfaces 3 and 9 in its row. Packets A and B
+arrive and are linked as A then B on the session queue. The visit takes the
+batch (A, B). The copy to interface 3 writes "first A, last B" into the
+descriptor at the tail of interface 3, and the copy to interface 9 does the
+same on interface 9 in the next cycle. Both descriptors point at the same two
+records. A request for interface 3 returns A and the next one returns B. Each
+of A and B is released after its second transmit.
+
+Units
+-----
+
+The top level ``hessle_mre`` holds four units, the two reset synchronizers and
+the ``clk_axi`` clock gate, and no logic beyond the readiness terms below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 58
+
+   * - unit
+     - module
+     - function
+   * - arrival
+     - ``mre_arrival`` in ``mre_sessions``
+     - takes a notification, allocates a handle, sends the record and link to
+       the record store, writes the session head and tail and sets the
+       group's active bit. A notification to a group that is out of range,
+       disabled or of fan-out count zero is dropped, and its pointer goes to
+       the release queue without a handle.
+   * - group picker
+     - ``mre_group_picker``
+     - keeps the active set (one bit per group) and picks and clears one
+       active group a cycle in weighted round robin.
+   * - visit
+     - ``mre_visit``
+     - reads the session head word and the fan-out row and forms the batch
+       (first and last handle).
+   * - interface picker
+     - ``mre_interface_picker``
+     - holds the current row and the next one, and issues one copy command a
+       cycle.
+   * - copy
+     - ``mre_copy`` in ``mre_queues``
+     - reads the interface tail, links a free descriptor behind it, moves the
+       tail and reports ``eg_act`` when the queue was empty.
+   * - transmit
+     - ``mre_transmit``
+     - reads the interface head, the successor bit, the descriptor word when
+       the head batch is used up, and the record (or its cache). It answers
+       the request, counts the copy and frees the handle after the last copy.
+   * - record store
+     - ``mre_record_store``
+     - the four record banks, the handle allocator and a write buffer per bank
+       whose entries also answer transmit reads.
+   * - release
+     - ``mre_release``
+     - queues pointers from drops and last copies and sends them on
+       ``pb_rel``.
+   * - configuration
+     - ``mre_config``
+     - the AXI4-Lite slave and register file on ``clk_axi``, and on ``clk``
+       the access sequencer, the counters and the 256-bit row staging
+       register.
+
+The top level gates the two ready ports with these terms:
+
+* ``core_ready``, both units' initialization done (``STATUS.READY``),
+* ``arrival_hold``, which stops notifications while the core is not ready,
+  while ``CONTROL.ENGINE_ENABLE`` is 0 and while the release queue is nearly
+  full,
+* ``transmit_hold``, which stops requests while the core is not ready and
+  while the release queue is nearly full.
+
+Memories
+--------
+
+Handles and descriptors are 10 bits (1,024 of each), interfaces 8 bits and
+groups 10 bits at the port. Each memory sits behind one of two wrappers,
+``mre_sram_1rw`` for the single-port macros and ``mre_regfile_1r1w`` for the
+register files. A register-file read of the word written in the same cycle
+returns the old word, so the logic forwards such writes. The floorplan finds
+each macro by its instance name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 11 20 17 17
+
+   * - memory
+     - macro
+     - count
+     - instance name
+     - read by
+     - written by
+   * - fan-out bitmaps
+     - ``fakeram7_256x256`` (1RW)
+     - GROUPS/256
+     - ``u_bitmap_ram``
+     - visit
+     - configuration
+   * - session heads
+     - ``fakeregfile_128x64`` (1R1W)
+     - GROUPS/256
+     - ``u_session_head_ram``
+     - visit
+     - arrival, configuration
+   * - session tails
+     - ``fakeregfile_128x64``
+     - GROUPS/256
+     - ``u_session_tail_ram``
+     - arrival
+     - arrival, configuration, initialization
+   * - packet records
+     - ``fakeram_256x64`` (1RW)
+     - 4
+     - ``u_record_ram``
+     - transmit, arrival (link), free-list refill
+     - arrival, free-list push
+   * - reference counts
+     - ``fakeregfile_128x64``
+     - 2
+     - ``u_refcount_ram``
+     - transmit
+     - transmit, initialization
+   * - batch descriptors
+     - ``fakeram7_256x32`` (1RW)
+     - 4
+     - ``u_descriptor_ram``
+     - transmit, free-list refill
+     - copy, free-list push
+   * - interface heads
+     - ``fakeregfile_128x64``
+     - 1
+     - ``u_interface_head_ram``
+     - transmit
+     - transmit, initialization
+   * - interface tails
+     - ``fakeregfile_128x64``
+     - 1
+     - ``u_interface_tail_ram``
+     - copy
+     - copy, initialization
+
+At GROUPS = 512 that is 2 + 2 + 2 + 4 + 2 + 4 + 1 + 1 = 18 macros. The words
+are laid out as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 36 24 22
+
+   * - memory
+     - word (bits)
+     - address
+     - used
+   * - fan-out bitmaps
+     - one group's row, interface i in bit i (256)
+     - macro g[9:8], word g[7:0]
+     - 256 of 256
+   * - session heads
+     - two groups a word, each first handle (10), copy of the tail handle
+       (10), weight less one (2)
+     - macro g[9:8], word g[7:1], half g[0]
+     - 44 of 64
+   * - session tails
+     - two groups a word, each tail handle (10), fan-out count (9), enable (1)
+     - as the heads
+     - 40 of 64
+   * - packet records
+     - pointer (24), length (14), fan-out (9), next handle (10)
+     - bank h[1:0], word h[9:2]
+     - 57 of 64
+   * - reference counts
+     - four handles a word, copies sent so far (16 each)
+     - macro h[0], word h[7:1], lane h[9:8]
+     - 64 of 64
+   * - batch descriptors
+     - next descriptor (10), first handle (10), last handle (10)
+     - bank d[1:0], word d[9:2]
+     - 30 of 32
+   * - interface heads
+     - two interfaces a word, each current descriptor (10), current handle
+       (10), last handle (10), exhausted (1)
+     - word i[7:1], the even interface in bits 31:0
+     - 62 of 64
+   * - interface tails
+     - two interfaces a word, each tail descriptor (10)
+     - as the heads
+     - 20 of 64
+
+A group needs 22 bits of head and 20 of tail. Two groups then share a word,
+and one register file of 128 words holds 256 groups, as many as one bitmap
+macro. The fan-out count needs 9 bits because a full row has 256 set bits. A
+count lane is 16 bits wide although 9 would do, which keeps each lane on a
+byte boundary of the write mask.
+
+The reference count of a packet is its fan-out, stored in the record at
+arrival, less the copies sent, which the count memory holds. Only the
+transmit reads and writes the count memory. The transmit of the last copy
+writes the count back to zero and frees the handle and the pointer, and an
+arrival has no count to write.
+
+Each interface queue holds one descriptor at its head whose batch has been
+sent completely (the sentinel). A copy therefore writes its link into a
+descriptor that already exists and does not write the head memory. Slot d
+describes the batch that follows descriptor d on its queue. At core reset
+descriptor i is made the head and tail of interface i, so descriptors 0 to 255
+start as sentinels and the never-used counter for descriptors starts at 256.
+
+Whether a descriptor has a successor is held in a 1,024-bit successor map in
+flip-flops, not in the descriptor word. The copy sets the bit of the
+descriptor it links behind and clears the bit of the one it allocates. The
+map resets to zero, and the transmit uses a descriptor word only when the bit
+says that a successor is there. A stale or power-up word is therefore not
+followed, and no memory word is used before it has been written since reset.
+
+Free handles and descriptors are kept by bank. A bank gives entries first from
+a recycle FIFO of recently freed ones, then from a never-used counter after
+reset, and only then from the free list threaded through the next fields in
+memory. Pushes onto the list and refills from it happen only when the FIFO
+overflows or runs dry. A new packet takes a handle from a different bank than
+the previous packet of its session, and the copy allocates a descriptor from a
+different bank than the tail it links behind.
+
+Port budget
+-----------
+
+At full rate the engine makes one copy and one transmit per cycle and takes
+one arrival per 1.5 cycles (0.67 per cycle). The table counts the accesses per
+cycle of each memory against what its macros can do.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 20 18
+
+   * - memory
+     - accesses per cycle
+     - demand
+     - capacity
+   * - packet records
+     - transmit read 1 at most, arrival record write 0.67, link read 0.67,
+       link write 0.67
+     - 3.0 on 4 banks
+     - 4, one per bank
+   * - batch descriptors
+     - link write 1, transmit read 1 at most
+     - 2.0 on 4 banks
+     - 4, one per bank
+   * - reference counts
+     - transmit read 1, transmit write 1
+     - 1 + 1
+     - 1 + 1 per macro
+   * - interface heads
+     - transmit read 1, transmit write 1
+     - 1 + 1
+     - 1 + 1
+   * - interface tails
+     - copy read 1, copy write 1
+     - 1 + 1
+     - 1 + 1
+   * - session heads
+     - visit read 1, arrival write 0.67
+     - 1 + 0.67
+     - 1 + 1 per macro
+   * - session tails
+     - arrival read 0.67, arrival write 0.67
+     - 0.67 + 0.67
+     - 1 + 1 per macro
+   * - fan-out bitmaps
+     - visit read 1 at most (a fan-out 1 group picked each cycle)
+     - 1
+     - 1 per macro
+
+The link into the previous packet is a read-modify-write, because the 64-bit
+record macro has no write mask. The records are the tight case. The transmit
+has priority on its bank, and a pending arrival write waits in that bank's
+write buffer. Three points of this budget came from the design review (see
+``doc/design_review.rst``).
+
+* One packet sent to many interfaces in a row would read one record bank in
+  each cycle (R3). A record cache of four entries in the transmit serves
+  repeated reads of one handle without a bank access, and drops a handle's
+  entry when the handle is freed. With a fan-out of 256 the bank sees one
+  read per packet instead of 256.
+* The reference counts would need a write per arrival and per transmit on one
+  port (R4). Counting copies sent instead of copies left removes the arrival
+  write.
+* Free-list pushes must stay out of the steady state (R5). Had the counter
+  been used before the recycle FIFO, the FIFOs would fill during the first
+  1,024 allocations. Each later free would then become a record write, 3.67
+  accesses a cycle on 4 banks. With the FIFO first, a freed handle is
+  normally taken again before it spills.
+
+For the descriptors, the successor map keeps the cost of a batch at one link
+write and one read (R1). With a valid bit in the word instead, a refilled
+interface needs a second read to learn whether its batch is the last, and a
+batch costs four accesses.
+
+Pipeline
+--------
+
+Copy and transmit
+~~~~~~~~~~~~~~~~~
+
+The copy and the transmit share the interface state: heads, tails, the
+successor map and a non-empty flag per interface, which mirrors what the
+scheduler tracks. The copy sets the flag and reports ``eg_act`` when it was
+clear, and the transmit clears it when it answers ``eg_rsp_last``.
+
+A copy command reads the interface tail in the cycle it is accepted. The next
+cycle is the copy's interface stage, which takes a free descriptor, writes the
+link into the tail descriptor, moves the tail, sets the successor bit and
+tests and sets the flag. An event register and the output register follow, so
+``eg_act_valid`` comes three cycles after the copy command is accepted.
+
+A request takes five cycles, whether or not it crosses a batch boundary.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - cycle
+     - stage
+     - work
+   * - 1
+     - request register
+     - the request is registered and the head read issued
+   * - 2
+     - head stage
+     - the head word is merged with the transmits still ahead on the same
+       interface, and an exhausted head reads its descriptor word
+   * - 3
+     - interface stage
+     - the successor bit decides between the next batch and an empty answer,
+       the handle is chosen (from the head, the record just read for the
+       transmit ahead, or the descriptor word), and the record and count
+       reads are issued
+   * - 4
+     - finish stage
+     - a packet that ends its batch samples the successor bit again and, if
+       there is none, clears the flag and becomes ``eg_rsp_last``. The new
+       head is written and the packet is released after its last copy
+   * - 5
+     - response register
+     - ``eg_rsp_valid``
+
+The descriptor word is read whenever the head is exhausted and used only if
+the successor bit is set, so a boundary costs no extra cycle. When a copy and
+a transmit work on one interface in the same cycle, the transmit goes first,
+and the copy's flag test includes the transmit's clear. The scheduler must see
+the clears and sets in the order in which they were decided. ``eg_act`` leaves
+two cycles after the copy's interface stage, so it comes one cycle after an
+``eg_rsp_last`` decided in the same cycle, and in the same cycle as an
+``eg_rsp_empty`` decided in the same cycle. One stage earlier or later breaks
+the scheduler's view (cases ``act_early`` and ``act_late`` of the interface
+pipeline model). A copy that finds no free descriptor waits before its tail
+read and holds the interface picker.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+Requests that meet on one group are ordered where the arrival sets the active
+bit and the pick clears it, and requests that meet on one interface are
+ordered at the interface stages above. The forwards that keep back-to-back
+operations on one group, interface or handle at full rate, the choices that
+the models fixed, and the three Murphi models that check them
+(``make -f mk/model.mk model``, outside CI) are described in
+``doc/models.rst``. Each counterexample found there is kept as a test case in
+``tests/cases``.
+
+One-cycle loops
+~~~~~~~~~~~~~~~
+
+The copy, the transmit and the picks run at one per cycle sustained, so each
+closes a loop in one cycle. These loops are
+
+* the active-set pick and clear, 512 bits at GROUPS = 512, searched in two
+  levels with registered summaries per 64 groups,
+* the row find-first-set and clear, 256 bits,
+* the interface-tail forward between back-to-back copies to one interface,
+* the record read to next handle between back-to-back transmits to one
+  interface (macro clock-to-output, a 4:1 bank mux, at most one 2:1 forward
+  mux, the handle choice and the read address),
+* the descriptor-word read at a batch boundary, on the same path,
+* the count add and forward between back-to-back copies of one handle. The
+  count is written back from a register one cycle after the add, so the
+  forward reaches two copies deep.
+
+Other paths get a register stage. The loops are budgeted at the slow corner
+(SS, 0.63 V, 100 C). The SRAM macros have only a typical timing view, which
+sign-off derates by 10% in place of the 5% on-chip variation of the cells. The
+macro figures below rest on that view and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - item
+     - from a macro (ps)
+     - flip-flop to flip-flop (ps)
+   * - clock period
+     - 1,111
+     - 1,111
+   * - setup uncertainty
+     - 33
+     - 33
+   * - clock-to-output, derated
+     - 240 (218 + 10%)
+     - 79 (75 + 5%)
+   * - setup, derated
+     - 55 (50 + 10%)
+     - 28 (27 + 5%)
+   * - left for logic and wire, derated
+     - 783
+     - 971
+   * - the same before the 5% derate
+     - 746
+     - 925
+
+The flip-flop column is for the scan flip-flop ``SDFHx1`` in LVT at the slow
+corner with a light load. Clock skew between the launching and capturing
+registers comes out of the last two rows. The record loop needs about 400 ps
+of logic and wire after the macro, which leaves about 380 ps. The design
+review counted the 5% derate on top of the 10% for the macro (about 250 ps of
+clock-to-output) and found about 770 ps, which is the safer reading.
+
+Latency
+~~~~~~~
+
+Latency is counted in core cycles from the edge that accepts the transfer to
+the edge at which the result is valid, the way the testbench counts it. A
+request takes the five cycles in the table above, against 9 allowed. A
+notification at an idle engine reaches ``eg_act_valid`` in 11 cycles, against
+13 allowed. The testbench's latency run measured the same 11 and 5 on the
+first complete RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - cycle
+     - notification to ``eg_act_valid``
+     - unit
+   * - 1
+     - session tail read, input queue
+     - arrival
+   * - 2
+     - allocate stage, a handle taken or the notification dropped
+     - arrival
+   * - 3
+     - enqueue stage, record command accepted, session head and tail written,
+       active bit set
+     - arrival
+   * - 4
+     - pick
+     - group picker
+   * - 5
+     - head and row read
+     - visit
+   * - 6
+     - batch formed, row handed over
+     - visit
+   * - 7
+     - interface pick
+     - interface picker
+   * - 8
+     - copy command register, interface tail read
+     - interface picker, copy
+   * - 9
+     - interface stage
+     - copy
+   * - 10
+     - event register
+     - copy
+   * - 11
+     - output register
+     - copy
+
+The plan first budgeted 9 cycles. The allocate stage, a second cycle for the
+head and row read and the event register that lines ``eg_act`` up with
+``eg_rsp`` added three, and the input register was folded into the tail read.
+The margin of 2 cycles on this path and 4 on the request path is for register
+stages that placement may ask for, such as on the long wires between the
+banks.
+
+Release queue
+~~~~~~~~~~~~~
+
+Pointers to release come from two producers, drops in the arrival and last
+copies in the transmit, up to two a cycle. ``mre_release`` registers both
+pushes, writes them into a 32-entry queue of flip-flops and sends one a cycle
+through an output register. The readies must fall early enough that each push
+still in flight finds an entry. The reserve is the sum of
+
+* the drops that the arrival can still push after ``arrival_hold`` rises
+  (``ARRIVAL_RELEASE_STAGES``),
+* the frees that the transmit can still push after ``transmit_hold`` rises
+  (``TRANSMIT_RELEASE_STAGES``),
+* 3 more, two for the pushes held in the input register that the count does
+  not see yet and one because two pushes in the cycle the hold is decided can
+  take the free entries one below the threshold.
+
+The package sets the transmit's count to 5 and the arrival's to 8, and the
+reserve is 5 + 8 + 3 = 16 of the 32 entries. The hold is a
+register that rises when the free entries fall to the reserve. The interface
+specification gives ``RELEASE_DEPTH`` and ``RELEASE_RESERVE`` to the chip
+team. The queue asserts that it does not overflow.
+
+Clocks and resets
+-----------------
+
+The core clock ``clk`` has a period of 1.111 ns (900 MHz). That is 1.5 times
+the 595 Mpps minimum-frame rate of 400GbE, which one arrival per 1.5 cycles
+matches. It enters on the south edge.
+
+``clk_axi`` (450 MHz) is made inside the block by one clock-gate cell
+(``u_axi_clock_gate``) on ``clk`` whose enable is the south input
+``clk_axi_en``. The chip's clock controller drives the enable high in every
+second cycle, and the gate passes the following ``clk`` pulse. The SDC
+defines ``clk_axi`` as a generated clock on the gate output with
+``-edges {1 2 5}`` from ``clk``, a 2.222 ns period whose high phase is one
+``clk`` high phase. A path between the two clocks is then timed as a
+single-cycle path on ``clk``, and there is no multicycle or false path between
+them. There are no asynchronous clocks. A core signal read by a ``clk_axi``
+register is held as a level until an AXI edge has sampled it, because that
+edge may come one core cycle after the change.
+
+``rst_n`` and ``rst_axi_n`` are asynchronous inputs. Each passes a two-flop
+synchronizer (``mre_reset_sync``) in its own clock domain. The synchronizer
+has no asynchronous clear, and the other registers use the synchronized reset
+synchronously. With no asynchronous reset anywhere, each flip-flop in the
+block can be a scan flip-flop. The reset acts two edges after the pin changes
+and needs a running clock. Registers on data paths have no reset. Wide
+registers with a common enable (the row buffers, the staging register, large
+holding registers) are clocked through ``mre_clock_gate``, whose test enable
+is ``scan_en``.
+
+After a core reset the units write the interface heads and tails, clear the
+reference counts and clear the group enables in the session tails. All these
+register files have 128 words and are written in parallel, one word a cycle.
+Initialization thus ends 128 cycles after the synchronized reset rises, about
+130 cycles after ``rst_n`` rises, within the 140 cycles that the interface
+specification allows.
+
+Scan
+----
+
+The design has two modes. In ``func`` ``scan_en`` is held at 0. In ``shift``
+it is held at 1, the clock gates (the ``clk_axi`` gate included) pass ``clk``,
+and the chains shift at 100 MHz (10 ns). Synthesis maps the registers to
+flip-flops that have a scan twin, and an odb script swaps them for scan
+flip-flops and stitches them by position, because the flow's scan insertion
+does not work on this kit.
+
+There are eight chains of equal length within one flip-flop. The die is cut
+into eight vertical strips of equal width from west to east, and chain k
+covers strip k, from ``scan_in[k]`` to ``scan_out[k]``, both on the south edge
+near the middle of the strip. No chain ends on the first stage of a reset
+synchronizer. At a core width of 206 um a strip is about 26 um wide.
+
+Size
+----
+
+The active set, the group picker and the session memories grow with GROUPS,
+and so do the bitmap macros. The other 12 macros are fixed. The macro count is
+12 + 3 GROUPS/256, and the LEF outlines give the macro area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 25 45
+
+   * - GROUPS
+     - macros
+     - macro area (um2)
+     - standard cells after synthesis
+   * - 256
+     - 15
+     - 8,692
+     - *pending first synthesis*
+   * - 512
+     - 18
+     - 12,047
+     - *pending first synthesis*
+   * - 768
+     - 21
+     - 15,401
+     - *pending first synthesis*
+   * - 1024
+     - 24
+     - 18,756
+     - *pending first synthesis*
+
+GROUPS is set after the first synthesis to the legal value whose cell count
+comes nearest 48,000. No logic is added or removed to reach a size.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a rectangle of width to height 1.2:1, set at RTL freeze so that
+utilization is 48% on the routed database. Utilization is the area of the
+standard cells (taps included, fill and decap excluded) plus the macros, over
+the core area. The macro area by LEF outline is ::
+
+    2 x 33.25 x 84 + 4 x 16.72 x 42 + 4 x 8.36 x 42 + 8 x 8.36 x 33.6
+    = 5,586 + 2,809 + 1,404 + 2,247 = 12,047 um2.
+
+With about 5,000 um2 of standard cells the core is (5,000 + 12,047) / 0.48 =
+35,514 um2, which at 1.2:1 is 206.4 x 172.0 um. The floorplan snaps this to
+206.01 x 171.72 um (site width and row grid) with a margin of 2.16 um to the
+die. The cell area is an estimate until the placement run measures it, and
+the outline is then recomputed from the measured figure.
+
+Revision B keeps the width, the south edge and the origin and lowers the north
+edge until utilization is 53%. The core is then (5,000 + 12,047) / 0.53 / 206
+= 156 um high, about 16 um lower. The north pins and the north macro band move
+down with the edge, and everything else stays where it is.
+
+Macros
+~~~~~~
+
+Macros sit in bands along the north and south edges, flush with the core edge
+or at least 14 um from it so that the rows beside them get taps. The rows are
+cut 2 um around each macro, which serves as its halo. The pins of a macro all lie on one side edge (M4), and each macro
+faces the logic it serves. The clusters follow the data flow from west to
+east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 32 30
+
+   * - cluster
+     - place
+     - macros
+     - logic beside it
+   * - sessions
+     - north-west
+     - session heads and tails, as pairs facing a channel
+     - arrival, group picker
+   * - bitmaps
+     - south, centre-west
+     - the two 84 um bitmap macros, pin edges facing each other across a
+       24 um channel
+     - row mux and interface picker in the channel
+   * - descriptors and interface state
+     - north-east
+     - four descriptor banks, interface heads and tails, as pairs facing
+       channels
+     - copy, transmit
+   * - records and counts
+     - south-east
+     - four record banks as two columns of two facing a 12 um channel, the
+       two count macros behind the east column
+     - transmit
+   * - AXI
+     - north centre
+     - none
+     - AXI slave, register file, ``clk_axi`` gate
+
+Where a north macro and a south macro share a column (descriptors above
+records), the gap between them is 171.7 - 84 - 42 = 45.7 um in revision A and
+about 30 um in revision B. The channels between facing macros carry a partial
+placement blockage of 60% during global placement, which leaves room for the
+wires at their mouths. The blockage is removed before detailed placement,
+which would treat it as a full blockage. The release pointer crosses back from the records to the west edge through
+register stages.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 10 64
+
+   * - edge
+     - prefix
+     - pins
+     - placement
+   * - west
+     - ``pb_``
+     - 76
+     - M4, spread from 24 um to 132 um above the core origin (about 1.4 um
+       apart), notifications and releases as two groups
+   * - east
+     - ``eg_``
+     - 68
+     - M4, in the same band as the west (about 1.6 um apart), as three groups
+       (``eg_act``, ``eg_req``, ``eg_rsp``)
+   * - north
+     - ``s_axi_``
+     - 114
+     - M5, in port order, centred on the widest stretch of the edge free of
+       macros
+   * - south
+     - none
+     - 21
+     - M5, clock, resets, ``clk_axi_en`` and ``scan_en`` near the centre, and
+       each ``scan_in[k]``, ``scan_out[k]`` pair near the middle of strip k
+
+The west and east band ends at 132 um, below the revision-B north edge at
+156 um, and the two revisions share the west and east coordinates. The south
+pins do not move either, and the north pins keep their order on the lowered
+edge.
+
+M7 reservation
+~~~~~~~~~~~~~~
+
+M7 is vertical with a pitch of 0.064 um. One track in three over the whole die
+is kept for the packet-buffer-to-egress buses that cross the block, as a
+routing blockage in the flow and an obstruction in the abstract. Over a die
+210.33 um wide that is 1,096 of 3,287 tracks, which leaves 2,191 for the
+block's signals. Counting the vertical layers M3, M5 and M7 together (27.8,
+20.8 and 15.6 tracks per um), the reservation takes 5.2 of 64.2 tracks per um,
+or 8%. Over the macros M1 to M4 are blocked, so only M5 and M7 cross them, and
+there the reservation takes 14% of the vertical tracks before the M5 straps.
+The congestion will show first on the routes between the banks. The reserved
+tracks are vertical, and in revision B they keep their positions and only get
+shorter.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - layer
+     - use
+   * - M1, M2
+     - rails along the rows
+   * - M5
+     - straps 0.12 um wide at 5.4 um pitch, over the core and over the macros,
+       joined to the macros' M4 rails
+   * - M6
+     - straps 0.288 um wide at 5.4 um pitch
+   * - M7
+     - no straps, only single via stacks from M6 to M8 on unreserved tracks
+   * - M8, M9
+     - mesh of 0.8 um and 1.6 um straps at 10.8 um pitch that carries the
+       supplies, with the block's supply pins on its M9 straps
+
+The static IR drop limit is 2.5% per rail for this level, 15.75 mV of 0.63 V.
+Macro power is estimated at 5 mW for each 256x256 macro and 2 mW for each
+other macro, 2 x 5 + 16 x 2 = 42 mW at GROUPS = 512. At 0.63 V that is
+7.9 mA for a bitmap macro, 3.2 mA for each other macro and 67 mA for all 18.
+The standard-cell current comes from the power run on the sustained workload.
+Both macro figures are estimates.
+
+Clock tree
+~~~~~~~~~~
+
+The clock tree is rooted at the south ``clk`` pin. The macros' clock pins are
+put on the register tree rather than a separate macro tree, and the
+``clk_axi`` gate sits beside the AXI logic to keep its branch short. Cells are
+LVT, with SLVT for at most 32% of cells where timing needs it.
+
+Estimates
+---------
+
+These figures are estimates, to be replaced by measured ones as the runs come
+in: the macro clock-to-output and setup (typical-only view), the macro power,
+the standard-cell area that sets the outline, and the cell counts per GROUPS
+value. Trial syntheses of the RTL while it was being written gave 50,000 to
+58,000 cells and 6,400 to 7,300 um2 of cells before scan, well above the
+5,000 um2 assumed here, so the outline at 48% will come out larger than
+206 x 172 um. The size table and the outline take their figures from the first
+recorded synthesis and placement runs, of which none has been recorded yet.
+The scan chains are not stitched yet.

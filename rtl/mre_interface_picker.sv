@@ -1,0 +1,244 @@
+// Interface picker: one interface of the current fan-out row per cycle
+//
+// The current row issues its lowest interface each cycle and clears it, and a
+// second row waits behind it so that a new batch starts in the cycle after the
+// last interface of the previous one. A landing row goes straight to the
+// current register when both are free. The row room signal tells the visit
+// whether a row read now will find a free register next cycle. Copy commands
+// leave through an output register with one skid entry.
+//
+// The last interface of a row is found from a down-counter loaded with the
+// group's fan-out count, not from the row bits, which keeps the deep
+// "one bit left" test out of the row-room path.
+module mre_interface_picker
+  import hessle_mre_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       reset_n,
+  input  logic                       scan_en,
+
+  input  logic                       landing_valid,
+  input  logic [PORT_GROUP_BITS-1:0] landing_group,
+  input  logic [HANDLE_BITS-1:0]     landing_first,
+  input  logic [HANDLE_BITS-1:0]     landing_last,
+  input  logic [FANOUT_BITS-1:0]     landing_fanout,
+  input  logic [INTERFACES-1:0]      landing_row,
+  output logic                       row_room,
+
+  output logic                       copy_valid,
+  input  logic                       copy_ready,
+  output logic [INTERFACE_BITS-1:0]  copy_interface,
+  output logic [HANDLE_BITS-1:0]     copy_first,
+  output logic [HANDLE_BITS-1:0]     copy_last,
+
+  input  logic [PORT_GROUP_BITS-1:0] query_group,
+  output logic                       query_busy
+);
+
+  // Current and next rows
+  logic                       current_valid;
+  logic [PORT_GROUP_BITS-1:0] current_group;
+  logic [HANDLE_BITS-1:0]     current_first;
+  logic [HANDLE_BITS-1:0]     current_last;
+  logic [INTERFACES-1:0]      current_row;
+  logic [FANOUT_BITS-1:0]     current_left;
+  logic                       current_one;
+  logic                       next_valid;
+  logic [PORT_GROUP_BITS-1:0] next_group;
+  logic [HANDLE_BITS-1:0]     next_first;
+  logic [HANDLE_BITS-1:0]     next_last;
+  logic [INTERFACES-1:0]      next_row;
+  logic [FANOUT_BITS-1:0]     next_left;
+  logic                       next_one;
+
+  // Output register and skid entry
+  logic                       output_valid;
+  logic [INTERFACE_BITS-1:0]  output_interface;
+  logic [HANDLE_BITS-1:0]     output_first;
+  logic [HANDLE_BITS-1:0]     output_last;
+  logic                       skid_valid;
+  logic [INTERFACE_BITS-1:0]  skid_interface;
+  logic [HANDLE_BITS-1:0]     skid_first;
+  logic [HANDLE_BITS-1:0]     skid_last;
+
+  // Lowest interface of the current row
+  logic                       current_any;
+  logic                       current_multiple;
+  logic [INTERFACES-1:0]      current_onehot;
+  logic [INTERFACE_BITS-1:0]  current_index;
+
+  mre_find_first #(
+    .WIDTH (INTERFACES)
+  ) u_row_search (
+    .vector   (current_row),
+    .any      (current_any),
+    .multiple (current_multiple),
+    .onehot   (current_onehot),
+    .index    (current_index)
+  );
+
+  // Row movement. The last interface of a row is known from its count alone,
+  // so the row room seen by the visit comes from registers. A row whose bits
+  // run out before its count is dropped a cycle later, so a row and count that
+  // disagree cannot stall the picker.
+  logic issue;
+  logic current_stuck;
+  logic current_finishing;
+  logic current_free;
+  logic next_moves;
+  logic to_current;
+  logic to_next;
+  logic next_valid_next;
+
+  assign issue = current_valid & current_any & ~skid_valid;
+  assign current_finishing = current_valid & ((~skid_valid & current_one) | current_stuck);
+  assign current_free = ~current_valid | current_finishing;
+  assign next_moves = next_valid & current_free;
+  assign to_current = landing_valid & current_free & ~next_valid;
+  assign to_next = landing_valid & ~to_current;
+  assign next_valid_next = to_next | (next_valid & ~next_moves);
+  assign row_room = ~next_valid_next;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      current_valid <= 1'b0;
+      current_stuck <= 1'b0;
+      next_valid <= 1'b0;
+    end else begin
+      current_valid <= current_free ? (next_valid | to_current) : 1'b1;
+      current_stuck <= current_valid & ~current_free & ~current_any;
+      next_valid <= next_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (next_moves) begin
+      current_group <= next_group;
+      current_first <= next_first;
+      current_last <= next_last;
+      current_left <= next_left;
+      current_one <= next_one;
+    end else if (to_current) begin
+      current_group <= landing_group;
+      current_first <= landing_first;
+      current_last <= landing_last;
+      current_left <= landing_fanout;
+      current_one <= landing_fanout == FANOUT_BITS'(1);
+    end else if (issue) begin
+      current_left <= current_left - FANOUT_BITS'(1);
+      current_one <= current_left == FANOUT_BITS'(2);
+    end
+    if (to_next) begin
+      next_group <= landing_group;
+      next_first <= landing_first;
+      next_last <= landing_last;
+      next_left <= landing_fanout;
+      next_one <= landing_fanout == FANOUT_BITS'(1);
+    end
+  end
+
+  // Row registers on gated clocks
+  logic                  current_row_enable;
+  logic                  next_row_enable;
+  logic                  current_row_clock;
+  logic                  next_row_clock;
+  logic [INTERFACES-1:0] current_row_next;
+
+  assign current_row_enable = next_moves | to_current | (issue & ~current_free);
+  assign next_row_enable = to_next;
+
+  always_comb begin
+    if (next_moves) begin
+      current_row_next = next_row;
+    end else if (to_current) begin
+      current_row_next = landing_row;
+    end else begin
+      current_row_next = current_row & ~current_onehot;
+    end
+  end
+
+  mre_clock_gate u_current_row_gate (
+    .clk         (clk),
+    .enable      (current_row_enable),
+    .test_enable (scan_en),
+    .gated_clk   (current_row_clock)
+  );
+
+  mre_clock_gate u_next_row_gate (
+    .clk         (clk),
+    .enable      (next_row_enable),
+    .test_enable (scan_en),
+    .gated_clk   (next_row_clock)
+  );
+
+  always_ff @(posedge current_row_clock) begin
+    current_row <= current_row_next;
+  end
+
+  always_ff @(posedge next_row_clock) begin
+    next_row <= landing_row;
+  end
+
+  // Copy output
+  logic output_advance;
+
+  assign output_advance = ~output_valid | copy_ready;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      output_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      if (output_advance) begin
+        output_valid <= skid_valid | issue;
+        skid_valid <= 1'b0;
+      end else if (issue) begin
+        skid_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (output_advance) begin
+      if (skid_valid) begin
+        output_interface <= skid_interface;
+        output_first <= skid_first;
+        output_last <= skid_last;
+      end else begin
+        output_interface <= current_index;
+        output_first <= current_first;
+        output_last <= current_last;
+      end
+    end else if (issue) begin
+      skid_interface <= current_index;
+      skid_first <= current_first;
+      skid_last <= current_last;
+    end
+  end
+
+  assign copy_valid = output_valid;
+  assign copy_interface = output_interface;
+  assign copy_first = output_first;
+  assign copy_last = output_last;
+
+  // Busy check for row commits
+  assign query_busy = (current_valid & (current_group == query_group))
+                    | (next_valid & (next_group == query_group));
+
+  // Invariants
+  always @(posedge clk) begin
+    if (reset_n) begin
+      assert (!(to_next && next_valid && !next_moves))
+        else $error("interface picker: row landed with no free register");
+      assert (!(output_advance && skid_valid && issue))
+        else $error("interface picker: issue while the skid entry drains");
+      assert (!(current_valid && current_any && current_one && current_multiple))
+        else $error("interface picker: row has more interfaces than its fan-out count");
+      assert (!(current_valid && !current_any))
+        else $error("interface picker: row ran out before its fan-out count");
+      assert (!(current_valid && current_one && !current_any))
+        else $error("interface picker: last interface of a row missing");
+    end
+  end
+
+endmodule

@@ -1,0 +1,209 @@
+// Visit: session head read after each pick and fan-out row fetch
+//
+// The cycle after a pick the session head word is read, and its first handle
+// and tail copy become the batch. The head read must be in exactly that cycle,
+// because arrivals from then on see the group inactive and start a new batch.
+// The fan-out row is read in the same cycle when the interface picker has
+// room for it, otherwise the batch waits in a queue and its row is read when
+// room appears. Rows reach the interface picker in pick order. The queue holds
+// four batches, so that picks continue every cycle while rows go through it.
+module mre_visit
+  import hessle_mre_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       reset_n,
+  input  logic                       config_inhibit,
+  input  logic                       config_slot,
+
+  input  logic                       pick_valid,
+  input  logic [PORT_GROUP_BITS-1:0] pick_group,
+  output logic                       pick_enable,
+  output logic                       pick_stage_valid,
+  output logic [PORT_GROUP_BITS-1:0] pick_stage_group,
+
+  output logic                       head_read_enable,
+  output logic [PORT_GROUP_BITS-1:0] head_read_group,
+  input  logic [HANDLE_BITS-1:0]     head_read_first,
+  input  logic [HANDLE_BITS-1:0]     head_read_last,
+  input  logic [WEIGHT_BITS-1:0]     head_read_weight,
+  input  logic [FANOUT_BITS-1:0]     head_read_fanout,
+
+  output logic                       bitmap_read_enable,
+  output logic [PORT_GROUP_BITS-1:0] bitmap_read_group,
+  input  logic                       row_room,
+
+  output logic                       landing_valid,
+  output logic [PORT_GROUP_BITS-1:0] landing_group,
+  output logic [HANDLE_BITS-1:0]     landing_first,
+  output logic [HANDLE_BITS-1:0]     landing_last,
+  output logic [FANOUT_BITS-1:0]     landing_fanout,
+
+  output logic                       feedback_valid,
+  output logic [PORT_GROUP_BITS-1:0] feedback_group,
+  output logic [WEIGHT_BITS-1:0]     feedback_weight,
+
+  input  logic [PORT_GROUP_BITS-1:0] query_group,
+  output logic                       query_busy
+);
+
+  // Head read stage
+  logic                       head_stage_valid;
+  logic [PORT_GROUP_BITS-1:0] head_stage_group;
+  logic                       head_stage_row_read;
+
+  // Batch queue
+  localparam int QUEUE_DEPTH = 4;
+
+  logic [2:0]                 queue_count;
+  logic [1:0]                 queue_read;
+  logic [1:0]                 queue_write;
+  logic [PORT_GROUP_BITS-1:0] queue_group [QUEUE_DEPTH];
+  logic [HANDLE_BITS-1:0]     queue_first [QUEUE_DEPTH];
+  logic [HANDLE_BITS-1:0]     queue_last [QUEUE_DEPTH];
+  logic [FANOUT_BITS-1:0]     queue_fanout [QUEUE_DEPTH];
+
+  // Row read from the queue, landing
+  logic                       queue_landing_valid;
+  logic [PORT_GROUP_BITS-1:0] queue_landing_group;
+  logic [HANDLE_BITS-1:0]     queue_landing_first;
+  logic [HANDLE_BITS-1:0]     queue_landing_last;
+  logic [FANOUT_BITS-1:0]     queue_landing_fanout;
+
+  logic queue_has;
+  logic queue_push;
+  logic direct_allowed;
+  logic row_read;
+  logic row_read_queued;
+  logic row_read_direct;
+
+  // Pick stage
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pick_stage_valid <= 1'b0;
+    end else begin
+      pick_stage_valid <= pick_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pick_stage_group <= pick_group;
+  end
+
+  // Picks stop while a batch might find no queue entry.
+  assign pick_enable = ~config_inhibit
+                     & ((queue_count + 3'(pick_stage_valid) + 3'(queue_push)) < 3'(QUEUE_DEPTH));
+
+  assign head_read_enable = pick_stage_valid;
+  assign head_read_group = pick_stage_group;
+
+  // Row reads, queued batches first
+  assign queue_has = queue_count != 3'd0;
+  assign queue_push = head_stage_valid & ~head_stage_row_read;
+  assign direct_allowed = pick_stage_valid & ~queue_has & ~queue_push;
+  assign row_read = (queue_has | direct_allowed) & row_room & ~config_slot;
+  assign row_read_queued = row_read & queue_has;
+  assign row_read_direct = row_read & ~queue_has;
+
+  assign bitmap_read_enable = row_read;
+  assign bitmap_read_group = queue_has ? queue_group[queue_read] : pick_stage_group;
+
+  // Head stage
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      head_stage_valid <= 1'b0;
+      head_stage_row_read <= 1'b0;
+    end else begin
+      head_stage_valid <= pick_stage_valid;
+      head_stage_row_read <= row_read_direct;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_stage_group <= pick_stage_group;
+  end
+
+  // Batch queue
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      queue_count <= 3'd0;
+      queue_read <= 2'd0;
+      queue_write <= 2'd0;
+    end else begin
+      queue_count <= queue_count + 3'(queue_push) - 3'(row_read_queued);
+      if (queue_push) begin
+        queue_write <= queue_write + 2'd1;
+      end
+      if (row_read_queued) begin
+        queue_read <= queue_read + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_push) begin
+      queue_group[queue_write] <= head_stage_group;
+      queue_first[queue_write] <= head_read_first;
+      queue_last[queue_write] <= head_read_last;
+      queue_fanout[queue_write] <= head_read_fanout;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      queue_landing_valid <= 1'b0;
+    end else begin
+      queue_landing_valid <= row_read_queued;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    queue_landing_group <= queue_group[queue_read];
+    queue_landing_first <= queue_first[queue_read];
+    queue_landing_last <= queue_last[queue_read];
+    queue_landing_fanout <= queue_fanout[queue_read];
+  end
+
+  // Row landing
+  assign landing_valid = queue_landing_valid | (head_stage_valid & head_stage_row_read);
+  assign landing_group = queue_landing_valid ? queue_landing_group : head_stage_group;
+  assign landing_first = queue_landing_valid ? queue_landing_first : head_read_first;
+  assign landing_last = queue_landing_valid ? queue_landing_last : head_read_last;
+  assign landing_fanout = queue_landing_valid ? queue_landing_fanout : head_read_fanout;
+
+  // Weight back to the picker
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      feedback_valid <= 1'b0;
+    end else begin
+      feedback_valid <= head_stage_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    feedback_group <= head_stage_group;
+    feedback_weight <= head_read_weight;
+  end
+
+  // Busy check for row commits
+  always_comb begin
+    query_busy = (pick_stage_valid & (pick_stage_group == query_group))
+               | (head_stage_valid & (head_stage_group == query_group))
+               | (queue_landing_valid & (queue_landing_group == query_group));
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      query_busy = query_busy | ((queue_count > 3'(e)) & (queue_group[2'(queue_read + 2'(e))] == query_group));
+    end
+  end
+
+  // Invariants
+  always @(posedge clk) begin
+    if (reset_n) begin
+      assert (!(queue_push && queue_count == 3'(QUEUE_DEPTH) && !row_read_queued))
+        else $error("visit: batch queue overrun");
+      assert (!(queue_landing_valid && head_stage_valid && head_stage_row_read))
+        else $error("visit: two rows landing in one cycle");
+      assert (!(pick_valid && config_inhibit))
+        else $error("visit: pick during a configuration access");
+    end
+  end
+
+endmodule

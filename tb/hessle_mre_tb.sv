@@ -1,0 +1,3083 @@
+`timescale 1ns/1ps
+
+// Self-checking top-level testbench of hessle_mre
+module hessle_mre_tb;
+
+  // figures of the interface specification
+  localparam int INTERFACES = 256;
+  localparam int PORT_GROUPS = 1024;
+  localparam int HANDLES = 1024;
+  localparam int RELEASE_DEPTH = 32;
+  localparam int RELEASE_RESERVE = 19;
+  localparam int RESPONSE_LIMIT = 9;
+  localparam int INIT_LIMIT = 140;
+  localparam logic [31:0] ID_VALUE = 32'h4D52_4501;
+
+  // register offsets
+  localparam logic [15:0] REG_ID = 16'h0000;
+  localparam logic [15:0] REG_GROUPS = 16'h0004;
+  localparam logic [15:0] REG_CONTROL = 16'h0008;
+  localparam logic [15:0] REG_STATUS = 16'h000C;
+  localparam logic [15:0] REG_GROUP_SELECT = 16'h0010;
+  localparam logic [15:0] REG_GROUP_CONFIG = 16'h0014;
+  localparam logic [15:0] REG_ROW_COMMIT = 16'h0018;
+  localparam logic [15:0] REG_ROW_STAGE = 16'h0020;
+  localparam logic [15:0] REG_ROW_READ = 16'h0040;
+  localparam logic [15:0] REG_ARRIVAL_COUNT = 16'h0080;
+  localparam logic [15:0] REG_DROP_COUNT = 16'h0084;
+  localparam logic [15:0] REG_COPY_COUNT = 16'h0088;
+  localparam logic [15:0] REG_TRANSMIT_COUNT = 16'h008C;
+  localparam logic [15:0] REG_EMPTY_COUNT = 16'h0090;
+  localparam logic [15:0] REG_RELEASE_COUNT = 16'h0094;
+
+  localparam logic [1:0] OKAY = 2'd0;
+  localparam logic [1:0] SLVERR = 2'd2;
+  localparam logic [1:0] DECERR = 2'd3;
+
+  // bench limits
+  localparam int WINDOW_EVENTS = 2400;
+  localparam int COPY_WINDOW_CYCLES = 2400;
+  localparam int MAX_PACKETS = 1 << 17;
+  localparam int MAX_ERRORS = 20;
+  localparam int AXI_TIMEOUT = 600;
+
+  // packet states
+  localparam int PACKET_NONE = 0;
+  localparam int PACKET_QUEUED = 1;
+  localparam int PACKET_DROPPED = 2;
+  localparam int PACKET_EITHER = 3;
+  localparam int PACKET_FORGOTTEN = 4;
+
+  // request kinds, fixed when the request is offered
+  localparam int REQUEST_PACKET = 0;
+  localparam int REQUEST_EMPTY = 1;
+  localparam int REQUEST_STALE = 2;
+  localparam int REQUEST_SPECULATIVE = 3;
+
+  // scheduler modes
+  localparam int SCHEDULE_OFF = 0;
+  localparam int SCHEDULE_TRACKED = 1;
+  localparam int SCHEDULE_SAME = 2;
+  localparam int SCHEDULE_DIRECTED = 3;
+
+  // release port modes
+  localparam int RELEASE_READY = 0;
+  localparam int RELEASE_RANDOM = 1;
+  localparam int RELEASE_HELD = 2;
+
+  // register writes whose effect the scoreboard follows
+  localparam int EFFECT_GROUP = 1;
+  localparam int EFFECT_COMMIT = 2;
+  localparam int EFFECT_ENGINE = 3;
+
+  // ports
+  logic clk;
+  logic rst_n;
+  logic rst_axi_n;
+  logic clk_axi_en;
+  logic scan_en;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+  logic pb_ntf_valid;
+  logic pb_ntf_ready;
+  logic [23:0] pb_ntf_ptr;
+  logic [13:0] pb_ntf_len;
+  logic [9:0] pb_ntf_group;
+  logic pb_rel_valid;
+  logic pb_rel_ready;
+  logic [23:0] pb_rel_ptr;
+  logic eg_req_valid;
+  logic eg_req_ready;
+  logic [7:0] eg_req_interface;
+  logic eg_rsp_valid;
+  logic [7:0] eg_rsp_interface;
+  logic [23:0] eg_rsp_ptr;
+  logic [13:0] eg_rsp_len;
+  logic eg_rsp_last;
+  logic eg_rsp_empty;
+  logic eg_act_valid;
+  logic [7:0] eg_act_interface;
+  logic s_axi_awvalid;
+  logic s_axi_awready;
+  logic [15:0] s_axi_awaddr;
+  logic s_axi_wvalid;
+  logic s_axi_wready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0] s_axi_wstrb;
+  logic s_axi_bvalid;
+  logic s_axi_bready;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_arvalid;
+  logic s_axi_arready;
+  logic [15:0] s_axi_araddr;
+  logic s_axi_rvalid;
+  logic s_axi_rready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+
+  hessle_mre dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .rst_axi_n        (rst_axi_n),
+    .clk_axi_en       (clk_axi_en),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out),
+    .pb_ntf_valid     (pb_ntf_valid),
+    .pb_ntf_ready     (pb_ntf_ready),
+    .pb_ntf_ptr       (pb_ntf_ptr),
+    .pb_ntf_len       (pb_ntf_len),
+    .pb_ntf_group     (pb_ntf_group),
+    .pb_rel_valid     (pb_rel_valid),
+    .pb_rel_ready     (pb_rel_ready),
+    .pb_rel_ptr       (pb_rel_ptr),
+    .eg_req_valid     (eg_req_valid),
+    .eg_req_ready     (eg_req_ready),
+    .eg_req_interface (eg_req_interface),
+    .eg_rsp_valid     (eg_rsp_valid),
+    .eg_rsp_interface (eg_rsp_interface),
+    .eg_rsp_ptr       (eg_rsp_ptr),
+    .eg_rsp_len       (eg_rsp_len),
+    .eg_rsp_last      (eg_rsp_last),
+    .eg_rsp_empty     (eg_rsp_empty),
+    .eg_act_valid     (eg_act_valid),
+    .eg_act_interface (eg_act_interface),
+    .s_axi_awvalid    (s_axi_awvalid),
+    .s_axi_awready    (s_axi_awready),
+    .s_axi_awaddr     (s_axi_awaddr),
+    .s_axi_wvalid     (s_axi_wvalid),
+    .s_axi_wready     (s_axi_wready),
+    .s_axi_wdata      (s_axi_wdata),
+    .s_axi_wstrb      (s_axi_wstrb),
+    .s_axi_bvalid     (s_axi_bvalid),
+    .s_axi_bready     (s_axi_bready),
+    .s_axi_bresp      (s_axi_bresp),
+    .s_axi_arvalid    (s_axi_arvalid),
+    .s_axi_arready    (s_axi_arready),
+    .s_axi_araddr     (s_axi_araddr),
+    .s_axi_rvalid     (s_axi_rvalid),
+    .s_axi_rready     (s_axi_rready),
+    .s_axi_rdata      (s_axi_rdata),
+    .s_axi_rresp      (s_axi_rresp)
+  );
+
+  // run control
+  string test_name;
+  string run_names[12] = '{"workload", "latency", "fanout1", "fanout256", "same_interface", "bank", "drops", "exhaust",
+                            "backpressure", "config", "reset_core", "reset_axi"};
+  int run_index;
+  bit run_started;
+  bit run_finished;
+  int seed;
+  int watchdog_cycles;
+  int debug_level;
+  int error_count;
+  int cycle;
+  real period_ns;
+  longint unsigned random_state;
+
+  // configuration model
+  int groups_built;
+  bit group_used[PORT_GROUPS];
+  bit group_enable[PORT_GROUPS];
+  int group_weight[PORT_GROUPS];
+  int group_fanout[PORT_GROUPS];
+  bit [255:0] group_row[PORT_GROUPS];
+  bit group_locked[PORT_GROUPS];
+  int group_accepts[PORT_GROUPS];
+  bit engine_enabled;
+  int selected_group;
+  bit [31:0] stage_words[8];
+  bit stage_known;
+  int class_groups[8][$];
+
+  // pending register effect, closed by the monitor at the first edge with s_axi_bvalid
+  bit effect_open;
+  int effect_kind;
+  int effect_group;
+  bit effect_enable;
+  int effect_weight;
+  bit [255:0] effect_row;
+  bit effect_engine;
+
+  // packets by serial number, whose pointer is the serial plus a random base
+  logic [23:0] pointer_base;
+  int next_serial;
+  int packet_state[];
+  int packet_group[];
+  int packet_length[];
+  int packet_copies_left[];
+  int packet_copies_sent[];
+  int packet_next_in_group[];
+  int packet_accept_cycle[];
+  bit packet_released[];
+  bit [255:0] packet_row[];
+  bit [255:0] packet_sent[];
+  int group_first[PORT_GROUPS];
+  int group_last[PORT_GROUPS];
+  int last_delivered[INTERFACES][PORT_GROUPS];
+  int unresolved_packets;
+  int definite_handles;
+  int owed_releases;
+
+  // scheduler view of the interfaces
+  bit tracked[INTERFACES];
+  bit stale[INTERFACES];
+  int inflight[INTERFACES];
+  int speculative_inflight[INTERFACES];
+  int relaxed_until[INTERFACES];
+  int pending[INTERFACES];
+  int last_act_cycle[INTERFACES];
+  int request_interface[$];
+  int request_cycle[$];
+  int request_kind[$];
+
+  // counts since the last core reset, compared with the counters
+  int model_arrivals;
+  int model_drops;
+  int model_transmits;
+  int model_empties;
+  int model_releases;
+  int model_activations;
+  int total_notifications;
+  int total_transmits;
+  int total_releases;
+
+  // notification source
+  int notify_percent;
+  int drop_percent;
+  int traffic_groups[$];
+  int drop_groups[$];
+  int directed_groups[$];
+  bit notification_taken;
+  int notification_serial;
+  bit notification_directed;
+  int directed_launched;
+  int directed_accepted;
+  int last_directed_cycle;
+
+  // egress scheduler
+  int schedule_mode;
+  int schedule_pointer;
+  bit schedule_random_start;
+  int request_percent;
+  int empty_probe_percent;
+  int same_interface;
+  int recent_same_accepts[$];
+  int directed_requests[$];
+  bit request_taken;
+  int offered_kind;
+  bit offered_sure;
+
+  // release port
+  int release_mode;
+  int release_percent;
+  int release_held_since;
+  int owed_full_since;
+  int owed_peak;
+  bit overflow_reported;
+  int last_transfer_cycle;
+
+  // resets
+  int core_phase;
+  int core_low_edges;
+  int core_rise_edges;
+  int core_reset_rise_cycle;
+  bit core_judging;
+  bit core_ever_released;
+  bit core_quiet_reported;
+  int axi_low_edges;
+  bit axi_quiet_reported;
+  bit axi_abort;
+  int axi_reset_transfers;
+  int axi_last_read_cycle;
+  bit axi_request_valid;
+  int axi_request_kind;
+  logic [15:0] axi_request_address;
+  logic [31:0] axi_request_data;
+  logic [3:0] axi_request_strobe;
+  bit axi_request_immediate;
+  bit axi_request_check;
+  string axi_request_what;
+  logic [31:0] axi_expected_data;
+  logic [31:0] axi_expected_mask;
+  logic [1:0] axi_expected_response;
+  bit axi_result_done;
+  logic [1:0] axi_result_response;
+  logic [1:0] axi_result_read_response;
+  logic [31:0] axi_result_data;
+  int last_packet_response_cycle;
+  int last_request_cycle;
+  int handles_before_edge;
+
+  // measurements
+  bit arrival_meter_on;
+  int arrival_window_start;
+  int arrival_window_events;
+  int arrival_windows;
+  real arrival_worst;
+  bit transmit_meter_on;
+  int transmit_streak_start;
+  int transmit_window_start;
+  int transmit_window_events;
+  int transmit_windows;
+  real transmit_worst;
+  int copy_windows;
+  real copy_worst;
+  bit latency_probe;
+  int probe_transmit_latency;
+  int probe_arrival_latency;
+  int response_latency_worst;
+  int refused_commits;
+
+  // clock
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.111;
+    end
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // ------------------------------------------------------------------
+  // reporting and random numbers
+
+  function automatic void report_error(string message);
+    error_count++;
+    if (error_count <= MAX_ERRORS) begin
+      $display("ERROR cycle %0d: %s", cycle, message);
+    end
+    if (error_count == MAX_ERRORS) begin
+      $display("BENCH FAIL: %0d errors, stopped", error_count);
+      $finish;
+    end
+  endfunction
+
+  function automatic void fail_now(string message);
+    $display("ERROR cycle %0d: %s", cycle, message);
+    $display("BENCH FAIL: %s", message);
+    $finish;
+  endfunction
+
+  function automatic int unsigned random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[47:16];
+  endfunction
+
+  function automatic int random_below(int limit);
+    if (limit <= 1) begin
+      return 0;
+    end
+    return int'(random_word() % limit);
+  endfunction
+
+  function automatic bit random_percent(int percent);
+    return random_below(100) < percent;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // packets and scoreboard
+
+  function automatic logic [23:0] pointer_of(int serial);
+    return pointer_base + 24'(serial);
+  endfunction
+
+  function automatic int serial_of(logic [23:0] pointer);
+    logic [23:0] offset;
+    offset = pointer - pointer_base;
+    if (int'(offset) >= next_serial) begin
+      return -1;
+    end
+    return int'(offset);
+  endfunction
+
+  function automatic void add_pending(bit [255:0] row, int delta);
+    for (int i = 0; i < INTERFACES; i++) begin
+      if (row[i]) begin
+        pending[i] += delta;
+      end
+    end
+  endfunction
+
+  function automatic bit is_relaxed(int iface);
+    return speculative_inflight[iface] > 0 || cycle < relaxed_until[iface];
+  endfunction
+
+  function automatic void accept_notification(int serial, int group);
+    bit queue_before;
+    bit queue_after;
+    int state;
+    if (!engine_enabled && !(effect_open && effect_kind == EFFECT_ENGINE)) begin
+      report_error("notification accepted while CONTROL.ENGINE_ENABLE is 0");
+    end
+    // a handle can only come free through a request taken shortly before
+    if (definite_handles >= HANDLES && cycle - last_request_cycle > RESPONSE_LIMIT + 4) begin
+      report_error("notification accepted while all 1,024 handles are in use");
+    end
+    if (serial < 0 || packet_state[serial] != PACKET_NONE) begin
+      report_error("bench lost track of the offered notification");
+      return;
+    end
+    if (group >= groups_built) begin
+      state = PACKET_DROPPED;
+    end else begin
+      queue_before = group_enable[group] && group_fanout[group] > 0;
+      queue_after = queue_before;
+      if (effect_open && effect_kind == EFFECT_GROUP && effect_group == group) begin
+        queue_after = effect_enable && group_fanout[group] > 0;
+      end
+      if (effect_open && effect_kind == EFFECT_COMMIT && effect_group == group) begin
+        report_error($sformatf("bench offered group %0d while committing its row", group));
+      end
+      // accepted while a GROUP_CONFIG write is in flight, so either outcome counts
+      if (queue_before != queue_after) begin
+        state = PACKET_EITHER;
+      end else begin
+        state = queue_before ? PACKET_QUEUED : PACKET_DROPPED;
+      end
+    end
+    packet_state[serial] = state;
+    packet_accept_cycle[serial] = cycle;
+    group_accepts[group]++;
+    total_notifications++;
+    if (notification_directed) begin
+      directed_accepted++;
+      last_directed_cycle = cycle;
+    end
+    if (state == PACKET_DROPPED) begin
+      model_drops++;
+      owed_releases++;
+      return;
+    end
+    packet_row[serial] = group_row[group];
+    packet_copies_left[serial] = group_fanout[group];
+    packet_next_in_group[serial] = -1;
+    if (group_last[group] >= 0) begin
+      packet_next_in_group[group_last[group]] = serial;
+    end else begin
+      group_first[group] = serial;
+    end
+    group_last[group] = serial;
+    add_pending(packet_row[serial], 1);
+    if (same_interface >= 0 && packet_row[serial][same_interface]) begin
+      recent_same_accepts.push_back(cycle);
+    end
+    unresolved_packets++;
+    if (state == PACKET_QUEUED) begin
+      model_arrivals++;
+      definite_handles++;
+    end
+  endfunction
+
+  function automatic void resolve_dropped(int serial);
+    packet_state[serial] = PACKET_DROPPED;
+    add_pending(packet_row[serial], -1);
+    unresolved_packets--;
+    model_drops++;
+  endfunction
+
+  function automatic void deliver(int iface, logic [23:0] pointer, logic [13:0] length);
+    int serial;
+    int group;
+    int candidate;
+    serial = serial_of(pointer);
+    if (serial < 0 || packet_state[serial] == PACKET_NONE) begin
+      report_error($sformatf("interface %0d sent pointer %h, which was never accepted", iface, pointer));
+      return;
+    end
+    group = packet_group[serial];
+    if (packet_state[serial] == PACKET_DROPPED) begin
+      report_error($sformatf("interface %0d sent packet %0d of group %0d, which was dropped", iface, serial, group));
+      return;
+    end
+    if (packet_state[serial] == PACKET_FORGOTTEN) begin
+      report_error($sformatf("interface %0d sent packet %0d, discarded by a core reset", iface, serial));
+      return;
+    end
+    if (packet_released[serial]) begin
+      report_error($sformatf("interface %0d sent packet %0d after its pointer was released", iface, serial));
+      return;
+    end
+    if (!packet_row[serial][iface]) begin
+      report_error($sformatf("interface %0d sent packet %0d of group %0d, not in the row it was accepted with", iface, serial, group));
+      return;
+    end
+    if (packet_sent[serial][iface]) begin
+      report_error($sformatf("interface %0d sent packet %0d a second time", iface, serial));
+      return;
+    end
+    if (int'(length) != packet_length[serial]) begin
+      report_error($sformatf("packet %0d sent with length %0d, accepted with %0d", serial, length, packet_length[serial]));
+    end
+
+    // per interface and group, packets leave in acceptance order
+    if (last_delivered[iface][group] < 0) begin
+      candidate = group_first[group];
+    end else begin
+      candidate = packet_next_in_group[last_delivered[iface][group]];
+    end
+    while (candidate >= 0 && candidate != serial) begin
+      if (packet_row[candidate][iface] && !packet_sent[candidate][iface]) begin
+        if (packet_state[candidate] == PACKET_EITHER) begin
+          resolve_dropped(candidate);
+          owed_releases++;
+        end else if (packet_state[candidate] == PACKET_QUEUED) begin
+          report_error($sformatf("interface %0d sent packet %0d of group %0d ahead of packet %0d", iface, serial, group, candidate));
+        end
+      end
+      candidate = packet_next_in_group[candidate];
+    end
+    if (candidate < 0) begin
+      report_error($sformatf("interface %0d sent packet %0d of group %0d out of order", iface, serial, group));
+      return;
+    end
+    last_delivered[iface][group] = serial;
+
+    if (packet_state[serial] == PACKET_EITHER) begin
+      packet_state[serial] = PACKET_QUEUED;
+      model_arrivals++;
+      definite_handles++;
+    end
+    packet_sent[serial][iface] = 1'b1;
+    packet_copies_left[serial]--;
+    packet_copies_sent[serial]++;
+    pending[iface]--;
+    if (packet_copies_left[serial] == 0) begin
+      unresolved_packets--;
+      definite_handles--;
+      owed_releases++;
+    end
+  endfunction
+
+  function automatic void release_pointer(logic [23:0] pointer);
+    int serial;
+    serial = serial_of(pointer);
+    model_releases++;
+    total_releases++;
+    if (serial < 0 || packet_state[serial] == PACKET_NONE) begin
+      report_error($sformatf("pointer %h released, never accepted", pointer));
+      return;
+    end
+    if (packet_released[serial]) begin
+      report_error($sformatf("pointer %h (packet %0d) released twice", pointer, serial));
+      return;
+    end
+    packet_released[serial] = 1'b1;
+    case (packet_state[serial])
+      PACKET_FORGOTTEN: begin
+        report_error($sformatf("pointer %h released after a core reset discarded it", pointer));
+      end
+      PACKET_DROPPED: begin
+        owed_releases--;
+      end
+      PACKET_EITHER: begin
+        resolve_dropped(serial);
+      end
+      default: begin
+        // the release may share the edge of the last response, never precede it
+        if (packet_copies_left[serial] != 0) begin
+          report_error($sformatf("pointer %h (packet %0d, group %0d) released with %0d copies still to send",
+                                 pointer, serial, packet_group[serial], packet_copies_left[serial]));
+        end else begin
+          owed_releases--;
+        end
+      end
+    endcase
+  endfunction
+
+  // the scheduler keeps its view; everything else of the core is gone
+  function automatic void forget_core_state();
+    for (int serial = 0; serial < next_serial; serial++) begin
+      if (packet_state[serial] != PACKET_NONE && packet_state[serial] != PACKET_FORGOTTEN && !packet_released[serial]) begin
+        packet_state[serial] = PACKET_FORGOTTEN;
+      end
+    end
+    for (int i = 0; i < INTERFACES; i++) begin
+      pending[i] = 0;
+      inflight[i] = 0;
+      speculative_inflight[i] = 0;
+      relaxed_until[i] = 0;
+      stale[i] = tracked[i];
+      for (int g = 0; g < PORT_GROUPS; g++) begin
+        last_delivered[i][g] = -1;
+      end
+    end
+    for (int g = 0; g < PORT_GROUPS; g++) begin
+      group_first[g] = -1;
+      group_last[g] = -1;
+      group_enable[g] = 1'b0;
+    end
+    request_interface.delete();
+    request_cycle.delete();
+    request_kind.delete();
+    recent_same_accepts.delete();
+    unresolved_packets = 0;
+    definite_handles = 0;
+    owed_releases = 0;
+    model_arrivals = 0;
+    model_drops = 0;
+    model_transmits = 0;
+    model_empties = 0;
+    model_releases = 0;
+    model_activations = 0;
+    engine_enabled = 1'b0;
+    if (effect_open) begin
+      report_error("bench left a register write open across a core reset");
+      effect_open = 1'b0;
+    end
+    if (eg_req_valid) begin
+      classify_request(int'(eg_req_interface));
+    end
+    arrival_window_start = -1;
+    transmit_streak_start = -1;
+    transmit_window_start = -1;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // egress side
+
+  function automatic void classify_request(int iface);
+    offered_sure = 1'b0;
+    if (stale[iface]) begin
+      offered_kind = pending[iface] == 0 ? REQUEST_STALE : REQUEST_SPECULATIVE;
+    end else if (tracked[iface] && inflight[iface] == 0) begin
+      offered_kind = REQUEST_PACKET;
+      offered_sure = 1'b1;
+    end else if (!tracked[iface] && inflight[iface] == 0 && pending[iface] == 0) begin
+      offered_kind = REQUEST_EMPTY;
+    end else begin
+      offered_kind = REQUEST_SPECULATIVE;
+    end
+  endfunction
+
+  function automatic void push_request();
+    int iface;
+    int kind;
+    iface = int'(eg_req_interface);
+    kind = offered_kind;
+    if (kind == REQUEST_EMPTY && pending[iface] != 0) begin
+      kind = REQUEST_SPECULATIVE;
+    end
+    request_interface.push_back(iface);
+    request_cycle.push_back(cycle);
+    request_kind.push_back(kind);
+    inflight[iface]++;
+    last_request_cycle = cycle;
+    if (kind == REQUEST_SPECULATIVE) begin
+      speculative_inflight[iface]++;
+    end
+  endfunction
+
+  function automatic void take_response(output bit packet_response);
+    int iface;
+    int accepted;
+    int kind;
+    int latency;
+    int serial;
+    packet_response = 1'b0;
+    if (request_interface.size() == 0) begin
+      report_error("eg_rsp_valid without an outstanding request");
+      return;
+    end
+    iface = request_interface.pop_front();
+    accepted = request_cycle.pop_front();
+    kind = request_kind.pop_front();
+    // edges from the one that took the request to the one that sees the response
+    latency = cycle - accepted;
+    if (latency > RESPONSE_LIMIT) begin
+      report_error($sformatf("response for interface %0d came %0d cycles after the request", iface, latency));
+    end
+    if (latency > response_latency_worst) begin
+      response_latency_worst = latency;
+    end
+    if (latency_probe && latency > probe_transmit_latency) begin
+      probe_transmit_latency = latency;
+    end
+    if (int'(eg_rsp_interface) != iface) begin
+      report_error($sformatf("response names interface %0d, the oldest request was for %0d", eg_rsp_interface, iface));
+    end
+    inflight[iface]--;
+    if (kind == REQUEST_SPECULATIVE) begin
+      speculative_inflight[iface]--;
+      relaxed_until[iface] = cycle + 32;
+    end
+
+    if (eg_rsp_empty) begin
+      model_empties++;
+      if (eg_rsp_last || eg_rsp_ptr != '0 || eg_rsp_len != '0) begin
+        report_error($sformatf("empty response for interface %0d with last, pointer or length set", iface));
+      end
+      if (kind == REQUEST_PACKET && !is_relaxed(iface)) begin
+        report_error($sformatf("interface %0d was tracked non-empty but answered empty", iface));
+      end
+      stale[iface] = 1'b0;
+      tracked[iface] = 1'b0;
+      return;
+    end
+
+    packet_response = 1'b1;
+    model_transmits++;
+    total_transmits++;
+    last_packet_response_cycle = cycle;
+    if (kind == REQUEST_EMPTY || kind == REQUEST_STALE) begin
+      serial = serial_of(eg_rsp_ptr);
+      if (serial >= 0 && packet_state[serial] != PACKET_NONE && packet_accept_cycle[serial] >= accepted) begin
+        relaxed_until[iface] = cycle + 32;
+      end else if (kind == REQUEST_STALE) begin
+        report_error($sformatf("interface %0d, emptied by the core reset, answered with a packet", iface));
+      end else begin
+        report_error($sformatf("interface %0d answered with a packet although none was pending", iface));
+      end
+    end else if (!tracked[iface] && !is_relaxed(iface)) begin
+      report_error($sformatf("interface %0d sent a packet while tracked empty (no eg_act)", iface));
+    end
+    deliver(iface, eg_rsp_ptr, eg_rsp_len);
+    if (eg_rsp_last) begin
+      tracked[iface] = 1'b0;
+      stale[iface] = 1'b0;
+    end
+  endfunction
+
+  function automatic void take_activation();
+    int iface;
+    iface = int'(eg_act_interface);
+    model_activations++;
+    last_act_cycle[iface] = cycle;
+    if (stale[iface]) begin
+      stale[iface] = 1'b0;
+    end else if (tracked[iface] && !is_relaxed(iface)) begin
+      report_error($sformatf("eg_act for interface %0d, which is already tracked non-empty", iface));
+    end
+    if (pending[iface] == 0 && !is_relaxed(iface)) begin
+      report_error($sformatf("eg_act for interface %0d, which has no packet to come", iface));
+    end
+    tracked[iface] = 1'b1;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // throughput windows
+
+  function automatic void update_meters(bit notification_transfer, bit packet_response);
+    bit arrival_offered;
+    bit transmit_offered;
+    real value;
+
+    arrival_offered = arrival_meter_on && pb_ntf_valid && engine_enabled && unresolved_packets < HANDLES - 64 &&
+                      owed_releases < 8 && pb_rel_ready;
+    if (!arrival_offered) begin
+      arrival_window_start = -1;
+    end else if (notification_transfer) begin
+      if (arrival_window_start < 0) begin
+        arrival_window_start = cycle;
+        arrival_window_events = 0;
+      end else begin
+        arrival_window_events++;
+        if (arrival_window_events == WINDOW_EVENTS) begin
+          value = real'(cycle - arrival_window_start) * 1000.0 / real'(WINDOW_EVENTS);
+          $display("INFO arrival window ending at cycle %0d: %0.1f cycles per 1,000", cycle, value);
+          arrival_windows++;
+          if (value > arrival_worst) begin
+            arrival_worst = value;
+          end
+          arrival_window_start = cycle;
+          arrival_window_events = 0;
+        end
+      end
+    end
+
+    transmit_offered = transmit_meter_on && eg_req_valid && offered_sure && owed_releases < 8 && pb_rel_ready;
+    if (debug_level > 0 && transmit_window_start >= 0 && transmit_offered && eg_req_ready !== 1'b1) begin
+      $display("DEBUG offered request for interface %0d not taken at cycle %0d", eg_req_interface, cycle);
+    end
+    if (debug_level > 0 && transmit_window_start >= 0 && transmit_offered && !packet_response) begin
+      $display("DEBUG no packet response at cycle %0d", cycle);
+    end
+    if (!transmit_offered) begin
+      transmit_streak_start = -1;
+      transmit_window_start = -1;
+    end else begin
+      if (transmit_streak_start < 0) begin
+        transmit_streak_start = cycle;
+      end
+      if (packet_response && cycle - transmit_streak_start > RESPONSE_LIMIT + 2) begin
+        if (transmit_window_start < 0) begin
+          transmit_window_start = cycle;
+          transmit_window_events = 0;
+        end else begin
+          transmit_window_events++;
+          if (transmit_window_events == WINDOW_EVENTS) begin
+            value = real'(cycle - transmit_window_start) * 1000.0 / real'(WINDOW_EVENTS);
+            $display("INFO transmit window ending at cycle %0d: %0.1f cycles per 1,000", cycle, value);
+            transmit_windows++;
+            if (value > transmit_worst) begin
+              transmit_worst = value;
+            end
+            transmit_window_start = cycle;
+            transmit_window_events = 0;
+          end
+        end
+      end
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // monitor, sampling every rising edge
+
+  function automatic void check_core_quiet();
+    if (core_quiet_reported) begin
+      return;
+    end
+    if (pb_ntf_ready !== 1'b0 || eg_req_ready !== 1'b0 || pb_rel_valid !== 1'b0 || eg_rsp_valid !== 1'b0 ||
+        eg_act_valid !== 1'b0) begin
+      report_error("a ready or valid of the core ports is high during the core reset");
+      core_quiet_reported = 1'b1;
+    end
+  endfunction
+
+  // rst_n acts two edges after it changes, so events at those two edges are still
+  // judged, the third edge is left alone and the outputs are quiet from the fourth
+  function automatic void track_core_reset();
+    if (!rst_n) begin
+      if (core_phase != 1) begin
+        core_phase = 1;
+        core_low_edges = 0;
+        core_quiet_reported = 1'b0;
+      end
+      core_low_edges++;
+      if (core_low_edges == 3) begin
+        forget_core_state();
+      end
+      if (core_low_edges >= 4) begin
+        check_core_quiet();
+      end
+      core_judging = core_ever_released && core_low_edges <= 2;
+    end else if (core_phase != 0) begin
+      if (core_phase == 1) begin
+        core_phase = 2;
+        core_rise_edges = 0;
+        core_reset_rise_cycle = cycle;
+      end
+      core_rise_edges++;
+      if (core_rise_edges <= 2) begin
+        check_core_quiet();
+      end
+      if (core_rise_edges >= 2) begin
+        core_phase = 0;
+        core_judging = 1'b1;
+        core_ever_released = 1'b1;
+      end else begin
+        core_judging = 1'b0;
+      end
+    end
+  endfunction
+
+  function automatic void apply_effect(logic [1:0] response);
+    if (response == OKAY) begin
+      case (effect_kind)
+        EFFECT_GROUP: begin
+          group_enable[effect_group] = effect_enable;
+          group_weight[effect_group] = effect_weight;
+        end
+        EFFECT_COMMIT: begin
+          group_row[effect_group] = effect_row;
+          group_fanout[effect_group] = $countones(effect_row);
+        end
+        default: begin
+          engine_enabled = effect_engine;
+        end
+      endcase
+    end
+    effect_open = 1'b0;
+  endfunction
+
+  function automatic void track_axi_edge();
+    if (!rst_axi_n) begin
+      axi_low_edges++;
+      if (axi_low_edges >= 4 && !axi_quiet_reported &&
+          (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0 ||
+           s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)) begin
+        report_error("an AXI ready or valid is high during the AXI reset");
+        axi_quiet_reported = 1'b1;
+      end
+      return;
+    end
+    axi_low_edges = 0;
+    axi_quiet_reported = 1'b0;
+    if (effect_open && s_axi_bvalid === 1'b1) begin
+      apply_effect(s_axi_bresp);
+    end
+  endfunction
+
+  function automatic void check_readies();
+    bit engine_pending;
+    engine_pending = effect_open && effect_kind == EFFECT_ENGINE;
+    if (!engine_enabled && !engine_pending && pb_ntf_ready === 1'b1) begin
+      report_error("pb_ntf_ready is high while CONTROL.ENGINE_ENABLE is 0");
+    end
+    if (handles_before_edge >= HANDLES && cycle - last_request_cycle > RESPONSE_LIMIT + 4 && pb_ntf_ready === 1'b1) begin
+      report_error("pb_ntf_ready is high while all 1,024 handles are in use");
+    end
+
+    if (owed_releases > owed_peak) begin
+      owed_peak = owed_releases;
+    end
+
+    // a held release port fills the queue, and the readies must then stay low
+    if (release_mode == RELEASE_HELD && owed_releases >= RELEASE_DEPTH - RELEASE_RESERVE) begin
+      if (owed_full_since < 0) begin
+        owed_full_since = cycle;
+      end
+    end else begin
+      owed_full_since = -1;
+    end
+    if (owed_full_since >= 0 && cycle - owed_full_since > 64 &&
+        ((pb_ntf_valid && pb_ntf_ready) || (eg_req_valid && eg_req_ready))) begin
+      report_error($sformatf("a transfer was accepted with %0d releases waiting behind a held pb_rel_ready", owed_releases));
+    end
+    if (release_mode == RELEASE_HELD && cycle - last_transfer_cycle > 64 && owed_releases > RELEASE_DEPTH &&
+        !overflow_reported) begin
+      report_error($sformatf("%0d releases owed behind a held pb_rel_ready, more than the queue holds", owed_releases));
+      overflow_reported = 1'b1;
+    end
+  endfunction
+
+  always @(posedge clk) begin : monitor
+    bit notification_transfer;
+    bit request_transfer;
+    bit release_transfer;
+    bit packet_response;
+    notification_transfer = pb_ntf_valid === 1'b1 && pb_ntf_ready === 1'b1;
+    request_transfer = eg_req_valid === 1'b1 && eg_req_ready === 1'b1;
+    release_transfer = pb_rel_valid === 1'b1 && pb_rel_ready === 1'b1;
+    packet_response = 1'b0;
+
+    track_core_reset();
+    handles_before_edge = definite_handles;
+    if (core_judging) begin
+      if (notification_transfer) begin
+        accept_notification(notification_serial, int'(pb_ntf_group));
+      end
+      if (request_transfer) begin
+        push_request();
+      end
+      if (eg_rsp_valid !== 1'b0) begin
+        if (eg_rsp_valid !== 1'b1) begin
+          report_error("eg_rsp_valid is unknown");
+        end
+        take_response(packet_response);
+      end
+      if (eg_act_valid !== 1'b0) begin
+        if (eg_act_valid !== 1'b1) begin
+          report_error("eg_act_valid is unknown");
+        end
+        take_activation();
+      end
+      if (pb_rel_valid === 1'bx || pb_ntf_ready === 1'bx || eg_req_ready === 1'bx) begin
+        report_error("a valid or ready of the core ports is unknown");
+      end
+      if (release_transfer) begin
+        release_pointer(pb_rel_ptr);
+      end
+      if (notification_transfer || request_transfer) begin
+        last_transfer_cycle = cycle;
+      end
+      if (!rst_axi_n && notification_transfer) begin
+        axi_reset_transfers++;
+      end
+      check_readies();
+      update_meters(notification_transfer, packet_response);
+    end
+    notification_taken = notification_transfer;
+    request_taken = request_transfer;
+    if (clk_axi_en) begin
+      track_axi_edge();
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // drivers, changing inputs on falling edges
+
+  function automatic int pick_traffic_group();
+    int group;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      if (drop_groups.size() > 0 && random_percent(drop_percent)) begin
+        group = drop_groups[random_below(drop_groups.size())];
+      end else if (traffic_groups.size() > 0) begin
+        group = traffic_groups[random_below(traffic_groups.size())];
+      end else begin
+        return -1;
+      end
+      if (!group_locked[group]) begin
+        return group;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void drive_notification();
+    int group;
+    bit directed;
+    if (pb_ntf_valid && !notification_taken) begin
+      return;
+    end
+    pb_ntf_valid = 1'b0;
+    group = -1;
+    directed = 1'b0;
+    if (directed_groups.size() > 0) begin
+      if (!group_locked[directed_groups[0]]) begin
+        group = directed_groups.pop_front();
+        directed = 1'b1;
+      end
+    end else if (notify_percent > 0 && random_percent(notify_percent)) begin
+      group = pick_traffic_group();
+    end
+    if (group < 0) begin
+      return;
+    end
+    if (next_serial >= MAX_PACKETS) begin
+      fail_now("bench packet table is full");
+    end
+    notification_serial = next_serial;
+    next_serial++;
+    packet_state[notification_serial] = PACKET_NONE;
+    packet_group[notification_serial] = group;
+    packet_length[notification_serial] = 60 + random_below(9600);
+    packet_copies_left[notification_serial] = 0;
+    packet_copies_sent[notification_serial] = 0;
+    packet_next_in_group[notification_serial] = -1;
+    packet_released[notification_serial] = 1'b0;
+    packet_row[notification_serial] = '0;
+    packet_sent[notification_serial] = '0;
+    notification_directed = directed;
+    if (directed) begin
+      directed_launched++;
+    end
+    pb_ntf_valid = 1'b1;
+    pb_ntf_ptr = pointer_of(notification_serial);
+    pb_ntf_len = 14'(packet_length[notification_serial]);
+    pb_ntf_group = 10'(group);
+  endfunction
+
+  function automatic void offer_request(int iface);
+    classify_request(iface);
+    eg_req_valid = 1'b1;
+    eg_req_interface = 8'(iface);
+  endfunction
+
+  function automatic void choose_tracked();
+    int start;
+    int iface;
+    if (empty_probe_percent > 0 && random_percent(empty_probe_percent)) begin
+      iface = random_below(INTERFACES);
+      if (!tracked[iface] && inflight[iface] == 0 && pending[iface] == 0) begin
+        offer_request(iface);
+        return;
+      end
+    end
+    start = schedule_random_start ? random_below(INTERFACES) : schedule_pointer;
+    for (int k = 0; k < INTERFACES; k++) begin
+      iface = (start + k) % INTERFACES;
+      if (tracked[iface] && inflight[iface] == 0) begin
+        offer_request(iface);
+        schedule_pointer = (iface + 1) % INTERFACES;
+        return;
+      end
+    end
+  endfunction
+
+  // Back-to-back requests to one interface. A request counts as offered while
+  // enough of its packets were accepted long enough ago to be linked.
+  function automatic void choose_same();
+    int aged;
+    while (recent_same_accepts.size() > 0 && cycle - recent_same_accepts[0] > 64) begin
+      void'(recent_same_accepts.pop_front());
+    end
+    if (pending[same_interface] <= inflight[same_interface]) begin
+      return;
+    end
+    aged = pending[same_interface] - recent_same_accepts.size();
+    offer_request(same_interface);
+    offered_kind = REQUEST_SPECULATIVE;
+    offered_sure = aged > inflight[same_interface];
+  endfunction
+
+  function automatic void drive_request();
+    if (eg_req_valid && !request_taken) begin
+      return;
+    end
+    eg_req_valid = 1'b0;
+    offered_sure = 1'b0;
+    if (schedule_mode == SCHEDULE_DIRECTED) begin
+      if (directed_requests.size() > 0) begin
+        offer_request(directed_requests.pop_front());
+      end
+      return;
+    end
+    if (schedule_mode == SCHEDULE_OFF || !random_percent(request_percent)) begin
+      return;
+    end
+    if (schedule_mode == SCHEDULE_SAME) begin
+      choose_same();
+    end else begin
+      choose_tracked();
+    end
+  endfunction
+
+  function automatic void drive_release();
+    case (release_mode)
+      RELEASE_READY: pb_rel_ready = 1'b1;
+      RELEASE_RANDOM: pb_rel_ready = random_percent(release_percent);
+      default: pb_rel_ready = 1'b0;
+    endcase
+  endfunction
+
+  always @(negedge clk) begin : drivers
+    cycle = cycle + 1;
+    if (cycle > watchdog_cycles) begin
+      fail_now($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+    end
+    clk_axi_en = ~clk_axi_en;
+    drive_notification();
+    drive_request();
+    drive_release();
+  end
+
+  // ------------------------------------------------------------------
+  // AXI4-Lite master on the edges of the gated clock
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_axi_edge();
+    @(posedge clk);
+    while (!clk_axi_en) begin
+      @(posedge clk);
+    end
+  endtask
+
+  function automatic void clear_axi_master();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b0;
+  endfunction
+
+  // One process drives the master, so its code exists once; callers post a
+  // request and wait for it. An immediate request starts on the falling edge
+  // on which it is posted, which must follow an AXI edge.
+  task automatic serve_write();
+    int order;
+    int waited;
+    bit address_done;
+    bit data_done;
+    bit response_done;
+    order = random_below(4);
+    s_axi_awaddr = axi_request_address;
+    s_axi_wdata = axi_request_data;
+    s_axi_wstrb = axi_request_strobe;
+    s_axi_awvalid = order != 3;
+    s_axi_wvalid = order != 2;
+    s_axi_bready = random_percent(70);
+    address_done = 1'b0;
+    data_done = 1'b0;
+    response_done = 1'b0;
+    waited = 0;
+    while (!response_done) begin
+      wait_axi_edge();
+      if (axi_abort) begin
+        return;
+      end
+      if (s_axi_bvalid === 1'b1 && !(address_done && data_done)) begin
+        report_error($sformatf("s_axi_bvalid before the write to %h was taken", axi_request_address));
+      end
+      if (s_axi_awvalid && s_axi_awready === 1'b1) begin
+        address_done = 1'b1;
+      end
+      if (s_axi_wvalid && s_axi_wready === 1'b1) begin
+        data_done = 1'b1;
+      end
+      if (s_axi_bvalid === 1'b1 && s_axi_bready) begin
+        axi_result_response = s_axi_bresp;
+        response_done = 1'b1;
+      end
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        fail_now($sformatf("AXI write to %h got no response", axi_request_address));
+      end
+      @(negedge clk);
+      if (axi_abort) begin
+        return;
+      end
+      s_axi_awvalid = !address_done;
+      s_axi_wvalid = !data_done;
+      s_axi_bready = !response_done && (random_percent(70) || waited > 6);
+    end
+    axi_result_done = 1'b1;
+  endtask
+
+  task automatic serve_read();
+    int waited;
+    bit address_done;
+    bit data_done;
+    s_axi_araddr = axi_request_address;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready = random_percent(70);
+    address_done = 1'b0;
+    data_done = 1'b0;
+    waited = 0;
+    while (!data_done) begin
+      wait_axi_edge();
+      if (axi_abort) begin
+        return;
+      end
+      if (s_axi_rvalid === 1'b1 && !address_done) begin
+        report_error($sformatf("s_axi_rvalid before the read of %h was taken", axi_request_address));
+      end
+      if (s_axi_arvalid && s_axi_arready === 1'b1) begin
+        address_done = 1'b1;
+        axi_last_read_cycle = cycle;
+      end
+      if (s_axi_rvalid === 1'b1 && s_axi_rready) begin
+        axi_result_data = s_axi_rdata;
+        axi_result_response = s_axi_rresp;
+        data_done = 1'b1;
+      end
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        fail_now($sformatf("AXI read of %h got no response", axi_request_address));
+      end
+      @(negedge clk);
+      if (axi_abort) begin
+        return;
+      end
+      s_axi_arvalid = !address_done;
+      s_axi_rready = !data_done && (random_percent(70) || waited > 6);
+    end
+    axi_result_done = 1'b1;
+  endtask
+
+  // AW, W and AR presented in one AXI cycle; the read result is in axi_result_data
+  task automatic serve_write_and_read();
+    bit address_done;
+    bit data_done;
+    bit read_address_done;
+    bit write_done;
+    bit read_done;
+    s_axi_awaddr = axi_request_address;
+    s_axi_wdata = axi_request_data;
+    s_axi_wstrb = 4'hF;
+    s_axi_araddr = axi_request_address;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_arvalid = 1'b1;
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    read_address_done = 1'b0;
+    write_done = 1'b0;
+    read_done = 1'b0;
+    for (int k = 0; k < AXI_TIMEOUT && !(write_done && read_done); k++) begin
+      wait_axi_edge();
+      if (s_axi_awvalid && s_axi_awready === 1'b1) begin
+        address_done = 1'b1;
+      end
+      if (s_axi_wvalid && s_axi_wready === 1'b1) begin
+        data_done = 1'b1;
+      end
+      if (s_axi_arvalid && s_axi_arready === 1'b1) begin
+        read_address_done = 1'b1;
+      end
+      if (s_axi_bvalid === 1'b1 && s_axi_bready) begin
+        axi_result_response = s_axi_bresp;
+        write_done = 1'b1;
+      end
+      if (s_axi_rvalid === 1'b1 && s_axi_rready) begin
+        axi_result_data = s_axi_rdata;
+        axi_result_read_response = s_axi_rresp;
+        read_done = 1'b1;
+      end
+      @(negedge clk);
+      s_axi_awvalid = !address_done;
+      s_axi_wvalid = !data_done;
+      s_axi_arvalid = !read_address_done;
+      s_axi_bready = !write_done;
+      s_axi_rready = !read_done;
+    end
+    if (!(write_done && read_done)) begin
+      fail_now("write and read presented together were not both answered");
+    end
+    axi_result_done = 1'b1;
+  endtask
+
+  initial begin : axi_master
+    forever begin
+      wait (axi_request_valid);
+      axi_result_done = 1'b0;
+      axi_result_response = 2'b01;
+      axi_result_read_response = 2'b01;
+      axi_result_data = '0;
+      if (!axi_request_immediate) begin
+        wait_axi_edge();
+        @(negedge clk);
+      end
+      if (!axi_abort) begin
+        case (axi_request_kind)
+          0: serve_write();
+          1: serve_read();
+          default: serve_write_and_read();
+        endcase
+      end
+      clear_axi_master();
+      if (axi_request_check && axi_result_done) begin
+        if (axi_result_response !== axi_expected_response) begin
+          report_error($sformatf("%s: %s %h answered %0d, expected %0d", axi_request_what,
+                                 axi_request_kind == 0 ? "write to" : "read of", axi_request_address,
+                                 axi_result_response, axi_expected_response));
+        end else if (axi_request_kind == 1 && (axi_result_data & axi_expected_mask) !== (axi_expected_data & axi_expected_mask)) begin
+          report_error($sformatf("%s: read of %h gave %h, expected %h (mask %h)", axi_request_what, axi_request_address,
+                                 axi_result_data, axi_expected_data, axi_expected_mask));
+        end
+      end
+      axi_request_check = 1'b0;
+      axi_request_valid = 1'b0;
+    axi_request_check = 1'b0;
+    end
+  end
+
+  task automatic axi_call(input int kind, input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                          input bit immediate);
+    axi_request_kind = kind;
+    axi_request_address = address;
+    axi_request_data = data;
+    axi_request_strobe = strobe;
+    axi_request_immediate = immediate;
+    axi_request_valid = 1'b1;
+    wait (!axi_request_valid);
+  endtask
+
+  task automatic axi_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           input bit immediate, output logic [1:0] response, output bit done);
+    axi_call(0, address, data, strobe, immediate);
+    response = axi_result_response;
+    done = axi_result_done;
+  endtask
+
+  task automatic axi_read(input logic [15:0] address, input bit immediate,
+                          output logic [31:0] data, output logic [1:0] response, output bit done);
+    axi_call(1, address, '0, 4'hF, immediate);
+    data = axi_result_data;
+    response = axi_result_response;
+    done = axi_result_done;
+  endtask
+
+  task automatic write_register(input logic [15:0] address, input logic [31:0] data, input logic [1:0] expected,
+                                input string what);
+    axi_request_check = 1'b1;
+    axi_expected_response = expected;
+    axi_request_what = what;
+    axi_call(0, address, data, 4'hF, 1'b0);
+  endtask
+
+  task automatic read_register(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response);
+    axi_call(1, address, '0, 4'hF, 1'b0);
+    data = axi_result_data;
+    response = axi_result_response;
+  endtask
+
+  task automatic read_expect(input logic [15:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                             input logic [1:0] expected_response, input string what);
+    axi_request_check = 1'b1;
+    axi_expected_data = expected;
+    axi_expected_mask = mask;
+    axi_expected_response = expected_response;
+    axi_request_what = what;
+    axi_call(1, address, '0, 4'hF, 1'b0);
+  endtask
+
+  // ------------------------------------------------------------------
+  // configuration through the registers
+
+  function automatic logic [31:0] group_config_word(bit enable, int weight);
+    logic [31:0] word;
+    word = '0;
+    word[0] = enable;
+    word[9:8] = 2'(weight - 1);
+    return word;
+  endfunction
+
+  task automatic select_group(int group);
+    if (selected_group == group) begin
+      return;
+    end
+    write_register(REG_GROUP_SELECT, 32'(group), OKAY, "GROUP_SELECT");
+    selected_group = group;
+  endtask
+
+  task automatic stage_row(bit [255:0] row);
+    for (int k = 0; k < 8; k++) begin
+      if (!stage_known || stage_words[k] != row[32 * k +: 32]) begin
+        write_register(REG_ROW_STAGE + 16'(4 * k), row[32 * k +: 32], OKAY, "ROW_STAGE");
+        stage_words[k] = row[32 * k +: 32];
+      end
+    end
+    stage_known = 1'b1;
+  endtask
+
+  task automatic close_effect(bit done, input string what);
+    if (effect_open) begin
+      if (done) begin
+        report_error($sformatf("bench: %s completed without the monitor seeing s_axi_bvalid", what));
+      end
+      effect_open = 1'b0;
+    end
+  endtask
+
+  task automatic commit_row(int group, bit [255:0] row, output logic [1:0] response);
+    bit done;
+    select_group(group);
+    stage_row(row);
+    effect_kind = EFFECT_COMMIT;
+    effect_group = group;
+    effect_row = row;
+    effect_open = 1'b1;
+    axi_write(REG_ROW_COMMIT, 32'h1, 4'hF, 1'b0, response, done);
+    close_effect(done, "ROW_COMMIT");
+    if (done && response === SLVERR) begin
+      refused_commits++;
+    end
+  endtask
+
+  task automatic set_group(int group, bit enable, int weight);
+    logic [1:0] response;
+    bit done;
+    select_group(group);
+    effect_kind = EFFECT_GROUP;
+    effect_group = group;
+    effect_enable = enable;
+    effect_weight = weight;
+    effect_open = 1'b1;
+    axi_write(REG_GROUP_CONFIG, group_config_word(enable, weight), 4'hF, 1'b0, response, done);
+    close_effect(done, "GROUP_CONFIG");
+    if (done && response !== OKAY) begin
+      report_error($sformatf("GROUP_CONFIG write to group %0d answered %0d", group, response));
+    end
+  endtask
+
+  task automatic set_engine(bit enable);
+    logic [1:0] response;
+    bit done;
+    effect_kind = EFFECT_ENGINE;
+    effect_engine = enable;
+    effect_open = 1'b1;
+    axi_write(REG_CONTROL, 32'(enable), 4'hF, 1'b0, response, done);
+    close_effect(done, "CONTROL");
+    if (done && response !== OKAY) begin
+      report_error($sformatf("CONTROL write answered %0d", response));
+    end
+  endtask
+
+  task automatic configure_group(int group, bit [255:0] row, int weight, bit enable);
+    logic [1:0] response;
+    commit_row(group, row, response);
+    if (response !== OKAY) begin
+      report_error($sformatf("commit to idle group %0d answered %0d", group, response));
+    end
+    set_group(group, enable, weight);
+    group_used[group] = 1'b1;
+  endtask
+
+  task automatic check_group_config(int group);
+    logic [31:0] value;
+    logic [1:0] response;
+    select_group(group);
+    read_register(REG_GROUP_CONFIG, value, response);
+    if (response !== OKAY) begin
+      report_error($sformatf("GROUP_CONFIG read of group %0d answered %0d", group, response));
+      return;
+    end
+    if (value[0] !== group_enable[group] || int'(value[9:8]) + 1 != group_weight[group] ||
+        int'(value[24:16]) != group_fanout[group] || value[7:1] !== '0 || value[15:10] !== '0 || value[30:25] !== '0) begin
+      report_error($sformatf("GROUP_CONFIG of group %0d reads %h; expected enable %0d, weight %0d, fan-out %0d",
+                             group, value, group_enable[group], group_weight[group], group_fanout[group]));
+    end
+  endtask
+
+  task automatic check_row(int group);
+    select_group(group);
+    for (int k = 0; k < 8; k++) begin
+      read_expect(REG_ROW_READ + 16'(4 * k), group_row[group][32 * k +: 32], '1, OKAY, $sformatf("ROW_READ of group %0d", group));
+    end
+  endtask
+
+  task automatic read_group_idle(int group, output bit idle);
+    logic [31:0] value;
+    logic [1:0] response;
+    select_group(group);
+    read_register(REG_GROUP_CONFIG, value, response);
+    if (response !== OKAY) begin
+      report_error($sformatf("GROUP_CONFIG read of group %0d answered %0d", group, response));
+    end
+    idle = value[31];
+  endtask
+
+  // ------------------------------------------------------------------
+  // group sets and rows
+
+  function automatic bit [255:0] random_row(int fanout);
+    bit [255:0] row;
+    int placed;
+    int iface;
+    row = '0;
+    if (fanout >= INTERFACES) begin
+      return '1;
+    end
+    placed = 0;
+    while (placed < fanout) begin
+      iface = random_below(INTERFACES);
+      if (!row[iface]) begin
+        row[iface] = 1'b1;
+        placed++;
+      end
+    end
+    return row;
+  endfunction
+
+  function automatic bit [255:0] random_row_within(bit [255:0] allowed, int fanout);
+    bit [255:0] row;
+    int placed;
+    int iface;
+    row = '0;
+    if (fanout >= $countones(allowed)) begin
+      return allowed;
+    end
+    placed = 0;
+    while (placed < fanout) begin
+      iface = random_below(INTERFACES);
+      if (allowed[iface] && !row[iface]) begin
+        row[iface] = 1'b1;
+        placed++;
+      end
+    end
+    return row;
+  endfunction
+
+  function automatic int pick_unused_group();
+    int group;
+    for (int attempt = 0; attempt < 100000; attempt++) begin
+      group = random_below(groups_built);
+      if (!group_used[group]) begin
+        group_used[group] = 1'b1;
+        return group;
+      end
+    end
+    fail_now("bench ran out of unused groups");
+    return 0;
+  endfunction
+
+  // groups_per_row groups share one row, so the staging row is written once for them
+  task automatic configure_class(int class_index, int count, int fanout_low, int fanout_high, int groups_per_row);
+    bit [255:0] row;
+    int group;
+    row = '0;
+    for (int k = 0; k < count; k++) begin
+      if (k % groups_per_row == 0) begin
+        row = random_row(fanout_low + random_below(fanout_high - fanout_low + 1));
+      end
+      group = pick_unused_group();
+      configure_group(group, row, 1 + random_below(4), 1'b1);
+      class_groups[class_index].push_back(group);
+    end
+  endtask
+
+  function automatic void use_traffic(int first_class, int last_class);
+    traffic_groups.delete();
+    for (int k = first_class; k <= last_class; k++) begin
+      for (int j = 0; j < class_groups[k].size(); j++) begin
+        traffic_groups.push_back(class_groups[k][j]);
+      end
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // common steps
+
+  task automatic release_axi_reset();
+    logic [31:0] value;
+    logic [1:0] response;
+    bit done;
+    wait_axi_edge();
+    @(negedge clk);
+    rst_axi_n = 1'b1;
+    axi_abort = 1'b0;
+    selected_group = -1;
+    stage_known = 1'b0;
+
+    // first access in the first AXI cycle after the reset ends
+    axi_read(REG_ID, 1'b1, value, response, done);
+    if (response !== OKAY || value !== ID_VALUE) begin
+      report_error($sformatf("first access after the AXI reset: ID read answered %0d with %h", response, value));
+    end
+  endtask
+
+  // the first access may still meet the core in its synchronizer, so SLVERR is taken there
+  task automatic release_core_reset();
+    logic [31:0] value;
+    logic [31:0] status_after;
+    logic [1:0] response;
+    logic [1:0] group_response;
+    bit done;
+    wait_axi_edge();
+    @(negedge clk);
+    rst_n = 1'b1;
+    selected_group = -1;
+    stage_known = 1'b0;
+    if (!rst_axi_n) begin
+      return;
+    end
+
+    // first access in the first AXI cycle after the reset ends
+    axi_read(REG_STATUS, 1'b1, value, response, done);
+    if (response === OKAY && value[0] !== 1'b0) begin
+      report_error("STATUS.READY reads 1 right after the core reset");
+    end else if (response !== OKAY && response !== SLVERR) begin
+      report_error($sformatf("first access after the core reset answered %0d", response));
+    end
+
+    // group registers are refused until the initialization ends
+    read_register(REG_GROUP_CONFIG, value, group_response);
+    read_register(REG_STATUS, status_after, response);
+    if (response === OKAY && status_after[0] === 1'b0 && group_response !== SLVERR) begin
+      report_error($sformatf("GROUP_CONFIG read during the core initialization answered %0d", group_response));
+    end
+  endtask
+
+  task automatic wait_ready();
+    logic [31:0] value;
+    logic [1:0] response;
+    bit ready;
+    bit late;
+    int start;
+    ready = 1'b0;
+    late = 1'b0;
+    start = cycle;
+    while (!ready) begin
+      // 140 cycles, plus the synchronizer and the register path
+      read_register(REG_STATUS, value, response);
+      if (response === OKAY && value[0] === 1'b1) begin
+        ready = 1'b1;
+      end else if (axi_last_read_cycle - core_reset_rise_cycle > INIT_LIMIT + 12 && !late) begin
+        report_error($sformatf("STATUS.READY still 0 %0d cycles after rst_n rose",
+                               axi_last_read_cycle - core_reset_rise_cycle));
+        late = 1'b1;
+      end
+      if (cycle - start > 4000) begin
+        fail_now("STATUS.READY never read 1");
+      end
+    end
+    for (int k = 0; k < 16 && eg_req_ready !== 1'b1; k++) begin
+      @(posedge clk);
+    end
+    if (eg_req_ready !== 1'b1) begin
+      report_error("eg_req_ready stays low after STATUS.READY");
+    end
+  endtask
+
+  task automatic power_up(bit core_first);
+    logic [31:0] value;
+    logic [1:0] response;
+    rst_n = 1'b0;
+    rst_axi_n = 1'b0;
+    repeat (12) @(negedge clk);
+    if (core_first) begin
+      release_core_reset();
+      wait_cycles(4);
+      release_axi_reset();
+    end else begin
+      release_axi_reset();
+      wait_cycles(4);
+      release_core_reset();
+    end
+    wait_ready();
+    read_register(REG_GROUPS, value, response);
+    groups_built = int'(value);
+    if (response !== OKAY || !(groups_built == 256 || groups_built == 512 || groups_built == 768 || groups_built == 1024)) begin
+      fail_now($sformatf("GROUPS reads %0d (response %0d)", groups_built, response));
+    end
+    $display("INFO GROUPS = %0d", groups_built);
+  endtask
+
+  function automatic bit engine_drained();
+    int count;
+    count = 0;
+    for (int i = 0; i < INTERFACES; i++) begin
+      count += tracked[i];
+    end
+    return !pb_ntf_valid && directed_groups.size() == 0 && unresolved_packets == 0 && owed_releases == 0 && count == 0 &&
+           request_interface.size() == 0 && !eg_req_valid;
+  endfunction
+
+  function automatic void report_leftovers();
+    int shown;
+    shown = 0;
+    $display("INFO unresolved %0d, owed releases %0d, requests in flight %0d", unresolved_packets, owed_releases,
+             request_interface.size());
+    for (int serial = 0; serial < next_serial && shown < 8; serial++) begin
+      if ((packet_state[serial] == PACKET_QUEUED && packet_copies_left[serial] > 0) || packet_state[serial] == PACKET_EITHER ||
+          ((packet_state[serial] == PACKET_QUEUED || packet_state[serial] == PACKET_DROPPED) && !packet_released[serial])) begin
+        for (int i = 0; i < INTERFACES; i++) begin
+          if (packet_row[serial][i] && !packet_sent[serial][i]) begin
+            $display("INFO packet %0d group %0d state %0d accepted at %0d, %0d copies left, first unsent interface %0d (tracked %0d)",
+                     serial, packet_group[serial], packet_state[serial], packet_accept_cycle[serial],
+                     packet_copies_left[serial], i, tracked[i]);
+            break;
+          end
+        end
+        if (packet_copies_left[serial] == 0) begin
+          $display("INFO packet %0d group %0d state %0d accepted at %0d waits for its release",
+                   serial, packet_group[serial], packet_state[serial], packet_accept_cycle[serial]);
+        end
+        shown++;
+      end
+    end
+  endfunction
+
+  // every accepted packet leaves and every pointer comes back
+  task automatic drain(int limit);
+    int start;
+    int progress_cycle;
+    notify_percent = 0;
+    schedule_mode = SCHEDULE_TRACKED;
+    request_percent = 100;
+    empty_probe_percent = 0;
+    release_mode = RELEASE_READY;
+    start = cycle;
+    progress_cycle = cycle;
+    while (!engine_drained()) begin
+      @(posedge clk);
+      if (eg_rsp_valid === 1'b1 || eg_act_valid === 1'b1 || pb_rel_valid === 1'b1 || pb_ntf_ready === 1'b1) begin
+        progress_cycle = cycle;
+      end
+      if (cycle - start > limit || cycle - progress_cycle > 3000) begin
+        report_leftovers();
+        fail_now($sformatf("engine did not drain within %0d cycles (packet left behind or pointer lost)", limit));
+      end
+    end
+    wait_cycles(40);
+    if (!engine_drained()) begin
+      report_error("activity after the engine had drained");
+    end
+  endtask
+
+  // every interface, tracked empty, answers a request with eg_rsp_empty
+  task automatic sweep_empty();
+    int start;
+    schedule_mode = SCHEDULE_DIRECTED;
+    for (int i = 0; i < INTERFACES; i++) begin
+      directed_requests.push_back(i);
+    end
+    start = cycle;
+    while (directed_requests.size() > 0 || eg_req_valid || request_interface.size() > 0) begin
+      @(posedge clk);
+      if (cycle - start > 3000) begin
+        fail_now("sweep of empty interfaces did not finish");
+      end
+    end
+    schedule_mode = SCHEDULE_TRACKED;
+  endtask
+
+  task automatic check_counters(int exact_copies);
+    logic [31:0] value;
+    logic [1:0] response;
+    wait_cycles(24);
+    read_expect(REG_ARRIVAL_COUNT, 32'(model_arrivals), '1, OKAY, "ARRIVAL_COUNT");
+    read_expect(REG_DROP_COUNT, 32'(model_drops), '1, OKAY, "DROP_COUNT");
+    read_expect(REG_TRANSMIT_COUNT, 32'(model_transmits), '1, OKAY, "TRANSMIT_COUNT");
+    read_expect(REG_EMPTY_COUNT, 32'(model_empties), '1, OKAY, "EMPTY_COUNT");
+    read_expect(REG_RELEASE_COUNT, 32'(model_releases), '1, OKAY, "RELEASE_COUNT");
+    read_register(REG_COPY_COUNT, value, response);
+    if (response !== OKAY) begin
+      report_error($sformatf("COPY_COUNT read answered %0d", response));
+    end else if (exact_copies >= 0 && int'(value) != exact_copies) begin
+      report_error($sformatf("COPY_COUNT reads %0d, expected %0d", value, exact_copies));
+    end else if (int'(value) < model_activations || int'(value) > model_transmits) begin
+      report_error($sformatf("COPY_COUNT reads %0d, outside %0d (activations) to %0d (packets sent)",
+                             value, model_activations, model_transmits));
+    end
+    $display("INFO counters: arrivals %0d, drops %0d, copies %0d, transmits %0d, empties %0d, releases %0d",
+             model_arrivals, model_drops, value, model_transmits, model_empties, model_releases);
+  endtask
+
+  task automatic finish_run(int exact_copies);
+    drain(40000);
+    sweep_empty();
+    check_counters(exact_copies);
+  endtask
+
+  task automatic send_directed(int group);
+    int start;
+    directed_groups.push_back(group);
+    start = cycle;
+    while (directed_groups.size() > 0 || directed_accepted != directed_launched) begin
+      @(posedge clk);
+      if (cycle - start > 20000) begin
+        fail_now($sformatf("notification for group %0d never accepted", group));
+      end
+    end
+  endtask
+
+  task automatic wait_directed();
+    int start;
+    start = cycle;
+    while (directed_groups.size() > 0 || directed_accepted != directed_launched) begin
+      @(posedge clk);
+      if (cycle - start > 40000) begin
+        fail_now("directed notifications never accepted");
+      end
+    end
+  endtask
+
+  // no notification for the group is offered until unlock
+  task automatic lock_group(int group);
+    int start;
+    group_locked[group] = 1'b1;
+    start = cycle;
+    while (pb_ntf_valid && int'(pb_ntf_group) == group) begin
+      @(posedge clk);
+      if (cycle - start > 20000) begin
+        fail_now($sformatf("held notification for group %0d never accepted", group));
+      end
+    end
+    wait_cycles(2);
+  endtask
+
+  // copies counted by COPY_COUNT between two reads; the reads meet an idle slave,
+  // so the distance between their address handshakes is the window
+  task automatic measure_copies(int backlog_copies, int backlog_start);
+    logic [31:0] first_count;
+    logic [31:0] last_count;
+    logic [1:0] response;
+    int first_cycle;
+    int last_cycle;
+    int first_activations;
+    int idle_activation_cycles;
+    real value;
+    read_register(REG_COPY_COUNT, first_count, response);
+    first_cycle = axi_last_read_cycle;
+    first_activations = model_activations;
+    idle_activation_cycles = 0;
+    while (cycle < first_cycle + COPY_WINDOW_CYCLES - 8) begin
+      @(posedge clk);
+      if (eg_act_valid !== 1'b1) begin
+        idle_activation_cycles++;
+        if (debug_level > 0) $display("DEBUG no eg_act at cycle %0d", cycle);
+      end
+    end
+    read_register(REG_COPY_COUNT, last_count, response);
+    last_cycle = axi_last_read_cycle;
+    $display("INFO copy window: %0d eg_act, %0d cycles without one", model_activations - first_activations,
+             idle_activation_cycles);
+    if (last_count == first_count) begin
+      report_error("COPY_COUNT did not move in the copy window");
+      return;
+    end
+    value = real'(last_cycle - first_cycle) * 1000.0 / real'(last_count - first_count);
+    $display("INFO copy window %0d to %0d: %0d copies, %0.1f cycles per 1,000", first_cycle, last_cycle,
+             last_count - first_count, value);
+    if (last_cycle - backlog_start > backlog_copies) begin
+      $display("INFO copy window outlasted its backlog of %0d copies, not used", backlog_copies);
+      return;
+    end
+    copy_windows++;
+    if (value > copy_worst) begin
+      copy_worst = value;
+    end
+  endtask
+
+  // One notification to each broadcast group queues more copies than the window
+  // needs, so the copy unit stays backlogged while the fillers add picks of
+  // single-copy groups between the broadcast visits.
+  task automatic copy_window(int broadcast_class, int filler_class, int filler_count);
+    int backlog;
+    int start;
+    backlog = 0;
+    schedule_mode = SCHEDULE_TRACKED;
+    schedule_random_start = 1'b0;
+    release_mode = RELEASE_READY;
+    notify_percent = 0;
+    for (int k = 0; k < class_groups[broadcast_class].size(); k++) begin
+      directed_groups.push_back(class_groups[broadcast_class][k]);
+      backlog += group_fanout[class_groups[broadcast_class][k]];
+    end
+    for (int k = 0; k < filler_count && k < class_groups[filler_class].size(); k++) begin
+      directed_groups.push_back(class_groups[filler_class][k]);
+    end
+    wait_cycles(2);
+    start = cycle;
+    wait_cycles(30);
+    transmit_meter_on = 1'b1;
+    measure_copies(backlog, start);
+    transmit_meter_on = 1'b0;
+    wait_directed();
+  endtask
+
+  task automatic request_one(int iface);
+    int start;
+    directed_requests.push_back(iface);
+    start = cycle;
+    while (directed_requests.size() > 0 || eg_req_valid || request_interface.size() > 0) begin
+      @(posedge clk);
+      if (cycle - start > 200) begin
+        fail_now($sformatf("request for interface %0d was not answered", iface));
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // runs
+
+  // Sustained workload and power activity: a mixed phase over every class, then
+  // one phase per figure, each with its unit at the limit (review R5: well past
+  // 1,024 allocations, so handles come from the recycled lists).
+  task automatic run_workload();
+    configure_class(0, 40, 1, 1, 1);
+    configure_class(1, 16, 2, 2, 2);
+    configure_class(2, 24, 3, 6, 4);
+    configure_class(3, 12, 8, 24, 4);
+    configure_class(4, 10, 256, 256, 10);
+    configure_class(5, 4, 1, 8, 2);
+    for (int k = 0; k < class_groups[5].size(); k++) begin
+      set_group(class_groups[5][k], 1'b0, 1);
+      drop_groups.push_back(class_groups[5][k]);
+    end
+    if (groups_built < PORT_GROUPS) begin
+      drop_groups.push_back(groups_built + random_below(PORT_GROUPS - groups_built));
+    end
+    set_engine(1'b1);
+
+    // mixed traffic at full rate
+    use_traffic(0, 3);
+    traffic_groups.push_back(class_groups[4][0]);
+    drop_percent = 3;
+    notify_percent = 100;
+    schedule_mode = SCHEDULE_TRACKED;
+    schedule_random_start = 1'b1;
+    empty_probe_percent = 2;
+    release_mode = RELEASE_RANDOM;
+    release_percent = 95;
+    wait_cycles(3000);
+    drain(40000);
+
+    // arrivals offered every cycle to groups of fan-out 1 and 2
+    use_traffic(0, 1);
+    drop_percent = 0;
+    notify_percent = 100;
+    schedule_random_start = 1'b0;
+    arrival_meter_on = 1'b1;
+    for (int k = 0; k < 8000 && arrival_windows == 0; k++) begin
+      @(posedge clk);
+    end
+    arrival_meter_on = 1'b0;
+
+    // transmits backlogged behind a stalled scheduler
+    use_traffic(2, 2);
+    schedule_mode = SCHEDULE_OFF;
+    wait_cycles(600);
+    schedule_mode = SCHEDULE_TRACKED;
+    transmit_meter_on = 1'b1;
+    for (int k = 0; k < 6000 && transmit_windows == 0; k++) begin
+      @(posedge clk);
+    end
+    transmit_meter_on = 1'b0;
+    drain(40000);
+
+    // copies backlogged behind broadcast visits (review R1: every batch lands on an empty interface)
+    copy_window(4, 0, 40);
+    finish_run(-1);
+  endtask
+
+  // Idle-engine latency, register map and AXI ordering; every batch is one packet,
+  // so COPY_COUNT is known exactly (review R2: each batch linked to a fresh
+  // interface reads only descriptor words that a link wrote).
+  task automatic run_latency();
+    logic [31:0] value;
+    logic [1:0] response;
+    logic [1:0] read_response;
+    bit done;
+    int probe_groups[$];
+    int group;
+    int first_interface;
+    int latency;
+    int expected_copies;
+    bit [255:0] row;
+
+    // registers after reset
+    read_expect(REG_ID, ID_VALUE, '1, OKAY, "ID");
+    read_expect(REG_CONTROL, 32'h0, 32'h1, OKAY, "CONTROL after reset");
+    read_expect(REG_STATUS, 32'h1, 32'h1, OKAY, "STATUS");
+    read_expect(REG_GROUP_SELECT, 32'h0, 32'h3FF, OKAY, "GROUP_SELECT after reset");
+    for (int k = 0; k < 8; k++) begin
+      read_expect(REG_ROW_STAGE + 16'(4 * k), 32'h0, '1, OKAY, "ROW_STAGE after reset");
+    end
+    read_expect(REG_ARRIVAL_COUNT, 32'h0, '1, OKAY, "ARRIVAL_COUNT after reset");
+    read_expect(REG_RELEASE_COUNT, 32'h0, '1, OKAY, "RELEASE_COUNT after reset");
+    read_expect(REG_ROW_COMMIT, 32'h0, '1, OKAY, "ROW_COMMIT read");
+
+    // refused writes change nothing
+    write_register(REG_ID, 32'h1234_5678, SLVERR, "write to ID");
+    write_register(REG_STATUS, 32'h0, SLVERR, "write to STATUS");
+    write_register(REG_COPY_COUNT, 32'h55, SLVERR, "write to COPY_COUNT");
+    write_register(REG_ROW_READ + 16'h4, 32'h55, SLVERR, "write to ROW_READ1");
+    axi_write(REG_CONTROL, 32'h1, 4'h1, 1'b0, response, done);
+    if (response !== SLVERR) begin
+      report_error($sformatf("CONTROL write with partial strobes answered %0d", response));
+    end
+    axi_write(REG_ROW_STAGE, 32'hFFFF_FFFF, 4'b0111, 1'b0, response, done);
+    if (response !== SLVERR) begin
+      report_error($sformatf("ROW_STAGE0 write with partial strobes answered %0d", response));
+    end
+    read_expect(REG_CONTROL, 32'h0, 32'h1, OKAY, "CONTROL after refused write");
+    read_expect(REG_ROW_STAGE, 32'h0, '1, OKAY, "ROW_STAGE0 after refused write");
+    read_expect(16'h001C, 32'h0, '1, DECERR, "read of 0x01C");
+    read_expect(16'h0098, 32'h0, '1, DECERR, "read of 0x098");
+    read_expect(16'h0400, 32'h0, '1, DECERR, "read of 0x400");
+    read_expect(16'hFFFC, 32'h0, '1, DECERR, "read of 0xFFFC");
+    write_register(16'h0060, 32'hFFFF_FFFF, DECERR, "write to 0x060");
+    write_register(16'h00FC, 32'h1, DECERR, "write to 0x0FC");
+    read_expect(REG_CONTROL, 32'h0, 32'h1, OKAY, "CONTROL after unmapped write");
+
+    // group registers refuse a group that was not built
+    if (groups_built < PORT_GROUPS) begin
+      write_register(REG_GROUP_SELECT, 32'(groups_built), OKAY, "GROUP_SELECT out of range");
+      selected_group = groups_built;
+      read_expect(REG_GROUP_SELECT, 32'(groups_built), 32'h3FF, OKAY, "GROUP_SELECT read back");
+      read_expect(REG_GROUP_CONFIG, 32'h0, 32'h0, SLVERR, "GROUP_CONFIG of a group not built");
+      write_register(REG_GROUP_CONFIG, 32'h1, SLVERR, "GROUP_CONFIG write to a group not built");
+      write_register(REG_ROW_COMMIT, 32'h1, SLVERR, "ROW_COMMIT to a group not built");
+      read_expect(REG_ROW_READ, 32'h0, 32'h0, SLVERR, "ROW_READ of a group not built");
+      write_register(REG_GROUP_SELECT, 32'h3FF, OKAY, "GROUP_SELECT 1023");
+      selected_group = 1023;
+      read_expect(REG_GROUP_CONFIG, 32'h0, 32'h0, SLVERR, "GROUP_CONFIG of group 1023");
+    end
+
+    // staging register and read-after-write order
+    stage_known = 1'b0;
+    stage_row(random_row(90));
+    for (int k = 0; k < 8; k++) begin
+      read_expect(REG_ROW_STAGE + 16'(4 * k), stage_words[k], '1, OKAY, "ROW_STAGE read back");
+    end
+    axi_call(2, REG_ROW_STAGE + 16'h8, 32'hA5C3_0F1E, 4'hF, 1'b0);
+    response = axi_result_response;
+    read_response = axi_result_read_response;
+    value = axi_result_data;
+    stage_words[2] = 32'hA5C3_0F1E;
+    if (response !== OKAY || read_response !== OKAY || value !== 32'hA5C3_0F1E) begin
+      report_error($sformatf("write and read in one cycle: write %0d, read %0d with %h; the write must go first",
+                             response, read_response, value));
+    end
+
+    // probe groups: edges of the group range, one interface at either end, broadcast, random rows
+    probe_groups.push_back(0);
+    probe_groups.push_back(groups_built - 1);
+    group_used[0] = 1'b1;
+    group_used[groups_built - 1] = 1'b1;
+    for (int k = 0; k < 14; k++) begin
+      probe_groups.push_back(pick_unused_group());
+    end
+    for (int k = 0; k < probe_groups.size(); k++) begin
+      case (k % 7)
+        0: row = random_row(1);
+        1: begin row = '0; row[0] = 1'b1; end
+        2: begin row = '0; row[255] = 1'b1; end
+        3: row = '1;
+        4: row = random_row(2 + random_below(6));
+        5: begin row = '0; row[128 + random_below(128)] = 1'b1; end
+        default: row = random_row(20 + random_below(100));
+      endcase
+      if (k == 13) begin
+        row = '1;
+      end
+      configure_group(probe_groups[k], row, 1 + random_below(4), 1'b1);
+      check_row(probe_groups[k]);
+      check_group_config(probe_groups[k]);
+    end
+    set_engine(1'b1);
+    read_expect(REG_CONTROL, 32'h1, 32'h1, OKAY, "CONTROL after enable");
+
+    // one notification at a time into an idle engine, then one request at a time
+    expected_copies = 0;
+    schedule_mode = SCHEDULE_OFF;
+    for (int k = 0; k < probe_groups.size(); k++) begin
+      group = probe_groups[k];
+      first_interface = 0;
+      while (!group_row[group][first_interface]) begin
+        first_interface++;
+      end
+      last_act_cycle[first_interface] = -1;
+      send_directed(group);
+      expected_copies += group_fanout[group];
+      for (int wait_index = 0; wait_index < 200 && last_act_cycle[first_interface] < 0; wait_index++) begin
+        @(posedge clk);
+      end
+      if (last_act_cycle[first_interface] < 0) begin
+        report_error($sformatf("no eg_act for interface %0d after a notification to group %0d", first_interface, group));
+      end else begin
+        latency = last_act_cycle[first_interface] - last_directed_cycle;
+        if (latency > probe_arrival_latency) begin
+          probe_arrival_latency = latency;
+        end
+      end
+      wait_cycles(group_fanout[group] + 40);
+
+      // a second batch behind the first, so that the second request crosses a batch boundary
+      send_directed(group);
+      expected_copies += group_fanout[group];
+      wait_cycles(group_fanout[group] + 40);
+
+      latency_probe = 1'b1;
+      schedule_mode = SCHEDULE_DIRECTED;
+      for (int i = 0; i < INTERFACES; i++) begin
+        for (int again = 0; again < 4 && tracked[i]; again++) begin
+          request_one(i);
+        end
+        if (!group_row[group][i] && i % 32 == k % 32) begin
+          request_one(i);
+        end
+      end
+      latency_probe = 1'b0;
+      drain(4000);
+      schedule_mode = SCHEDULE_OFF;
+      wait_cycles(20);
+    end
+    finish_run(expected_copies);
+  endtask
+
+  // Groups of fan-out 1, a new pick for every copy; short queues put every batch
+  // on an empty interface (review R1).
+  task automatic run_fanout1();
+    configure_class(0, 160, 1, 1, 1);
+    configure_class(1, 10, 256, 256, 10);
+    set_engine(1'b1);
+
+    use_traffic(0, 0);
+    notify_percent = 100;
+    schedule_mode = SCHEDULE_TRACKED;
+    release_mode = RELEASE_READY;
+    arrival_meter_on = 1'b1;
+    for (int k = 0; k < 8000 && arrival_windows == 0; k++) begin
+      @(posedge clk);
+    end
+    arrival_meter_on = 1'b0;
+    drain(20000);
+
+    // broadcast backlog with a burst of single-copy picks between its visits
+    copy_window(1, 0, 160);
+    finish_run(-1);
+  endtask
+
+  // Broadcast groups: one packet and two-packet batches sent to every interface in
+  // turn, one decrement of one count per cycle, while arrivals run at full rate
+  // (review R3 and R4).
+  task automatic run_fanout256();
+    configure_class(0, 10, 256, 256, 10);
+    configure_class(1, 40, 1, 2, 1);
+    set_engine(1'b1);
+
+    // two-packet batches on four broadcast groups, small groups at full rate beside them
+    use_traffic(1, 1);
+    notify_percent = 100;
+    schedule_mode = SCHEDULE_TRACKED;
+    schedule_random_start = 1'b0;
+    release_mode = RELEASE_READY;
+    for (int k = 0; k < 4; k++) begin
+      directed_groups.push_back(class_groups[0][k]);
+      directed_groups.push_back(class_groups[0][k]);
+    end
+    transmit_meter_on = 1'b1;
+    for (int k = 0; k < 6000 && transmit_windows == 0; k++) begin
+      @(posedge clk);
+    end
+    transmit_meter_on = 1'b0;
+    drain(20000);
+
+    // arrivals offered every cycle while single broadcast packets go out
+    arrival_meter_on = 1'b1;
+    notify_percent = 100;
+    for (int k = 0; k < 8000 && arrival_windows == 0; k++) begin
+      if (k % 900 == 0) begin
+        directed_groups.push_back(class_groups[0][4 + (k / 900) % 6]);
+      end
+      @(posedge clk);
+    end
+    arrival_meter_on = 1'b0;
+    drain(20000);
+
+    copy_window(0, 1, 40);
+    finish_run(-1);
+  endtask
+
+  // Back-to-back copies to one interface, then back-to-back transmits from it,
+  // refilled at full rate while it drains (review R1: an exhausted interface is
+  // refilled again and again).
+  task automatic run_same_interface();
+    int target;
+    int start;
+    bit [255:0] row;
+    target = random_below(INTERFACES);
+    row = '0;
+    row[target] = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      class_groups[0].push_back(pick_unused_group());
+      configure_group(class_groups[0][k], row, 1 + random_below(4), 1'b1);
+    end
+    for (int k = 0; k < 8; k++) begin
+      row = random_row(1 + random_below(3));
+      row[target] = 1'b1;
+      class_groups[1].push_back(pick_unused_group());
+      configure_group(class_groups[1][k], row, 1 + random_below(4), 1'b1);
+    end
+    set_engine(1'b1);
+
+    // copies to the one interface, no requests, until every handle is taken
+    use_traffic(0, 0);
+    same_interface = target;
+    notify_percent = 100;
+    schedule_mode = SCHEDULE_OFF;
+    release_mode = RELEASE_READY;
+    start = cycle;
+    while (definite_handles < HANDLES && cycle - start < 3000) begin
+      @(posedge clk);
+    end
+    if (definite_handles != HANDLES) begin
+      report_error($sformatf("only %0d handles taken with notifications offered every cycle and no transmit",
+                             definite_handles));
+    end
+    wait_cycles(200);
+
+    // requests for the one interface every cycle
+    schedule_mode = SCHEDULE_SAME;
+    transmit_meter_on = 1'b1;
+    for (int k = 0; k < 5000 && transmit_windows == 0; k++) begin
+      @(posedge clk);
+    end
+    transmit_meter_on = 1'b0;
+    notify_percent = 0;
+    start = cycle;
+    while (pending[target] > 0 && cycle - start < 6000) begin
+      @(posedge clk);
+    end
+    wait_cycles(40);
+    same_interface = -1;
+
+    // shared rows: copies to the one interface interleave with others
+    use_traffic(0, 1);
+    notify_percent = 100;
+    schedule_mode = SCHEDULE_TRACKED;
+    wait_cycles(2500);
+    finish_run(-1);
+  endtask
+
+  // Traffic concentrated on one bank by every mapping a designer might pick: groups
+  // of one residue and of one block, interfaces of one word and of one column
+  // (review R3: the bank rule for records).
+  task automatic run_bank();
+    bit [255:0] near;
+    bit [255:0] column;
+    int stride_base;
+    int block_base;
+    int group;
+    near = '0;
+    column = '0;
+    for (int i = 0; i < 8; i++) begin
+      near[i] = 1'b1;
+    end
+    for (int i = 0; i < 32; i++) begin
+      column[4 * i] = 1'b1;
+    end
+    stride_base = random_below(8);
+    for (int k = 0; k < 48; k++) begin
+      group = stride_base + 8 * k;
+      group_used[group] = 1'b1;
+      configure_group(group, random_row_within(near, 1), 1 + random_below(4), 1'b1);
+      class_groups[0].push_back(group);
+    end
+    block_base = (groups_built / 2 + 1) & ~1;
+    for (int k = 0; k < 32; k++) begin
+      group = block_base + k;
+      if (!group_used[group]) begin
+        group_used[group] = 1'b1;
+        configure_group(group, random_row_within(column, 2 + random_below(3)), 1 + random_below(4), 1'b1);
+        class_groups[1].push_back(group);
+      end
+    end
+    set_engine(1'b1);
+
+    use_traffic(0, 0);
+    notify_percent = 100;
+    schedule_mode = SCHEDULE_TRACKED;
+    release_mode = RELEASE_READY;
+    arrival_meter_on = 1'b1;
+    for (int k = 0; k < 8000 && arrival_windows == 0; k++) begin
+      @(posedge clk);
+    end
+    arrival_meter_on = 1'b0;
+    drain(20000);
+
+    use_traffic(1, 1);
+    notify_percent = 100;
+    schedule_mode = SCHEDULE_OFF;
+    wait_cycles(500);
+    schedule_mode = SCHEDULE_TRACKED;
+    transmit_meter_on = 1'b1;
+    for (int k = 0; k < 5000 && transmit_windows == 0; k++) begin
+      @(posedge clk);
+    end
+    transmit_meter_on = 1'b0;
+    finish_run(-1);
+  endtask
+
+  // Drops among normal traffic: disabled groups, groups never configured, groups
+  // beyond GROUPS and an enabled group with an all-zero row, whose notifications
+  // must never take a handle (review R6); empty interfaces are requested throughout.
+  task automatic run_drops();
+    int zero_group;
+    configure_class(0, 40, 1, 4, 2);
+    configure_class(1, 6, 1, 8, 3);
+    for (int k = 0; k < class_groups[1].size(); k++) begin
+      set_group(class_groups[1][k], 1'b0, 2);
+      drop_groups.push_back(class_groups[1][k]);
+    end
+    zero_group = pick_unused_group();
+    configure_group(zero_group, '0, 1, 1'b1);
+    check_group_config(zero_group);
+    for (int k = 0; k < 6; k++) begin
+      drop_groups.push_back(zero_group);
+    end
+    for (int k = 0; k < 3; k++) begin
+      drop_groups.push_back(pick_unused_group());
+    end
+    for (int k = 0; k < 3; k++) begin
+      drop_groups.push_back(groups_built + random_below(PORT_GROUPS - groups_built));
+    end
+    drop_groups.push_back(PORT_GROUPS - 1);
+    set_engine(1'b1);
+
+    use_traffic(0, 0);
+    drop_percent = 60;
+    notify_percent = 100;
+    schedule_mode = SCHEDULE_TRACKED;
+    empty_probe_percent = 8;
+    release_mode = RELEASE_READY;
+    arrival_meter_on = 1'b1;
+    for (int k = 0; k < 12000 && group_accepts[zero_group] <= HANDLES + 200; k++) begin
+      @(posedge clk);
+    end
+    arrival_meter_on = 1'b0;
+    if (group_accepts[zero_group] <= HANDLES) begin
+      report_error($sformatf("only %0d notifications to the fan-out-zero group", group_accepts[zero_group]));
+    end
+    check_group_config(zero_group);
+    finish_run(-1);
+  endtask
+
+  // Handle and descriptor exhaustion with the scheduler stopped; the frozen state
+  // must refuse a commit to a busy group and then drain (review R5: handles and
+  // descriptors come back through the recycle and free lists; R7: refused commit).
+  task automatic run_exhaust();
+    logic [31:0] first_count;
+    logic [31:0] second_count;
+    logic [1:0] response;
+    bit idle;
+    int busy_found;
+    int start;
+    int group;
+    bit [255:0] old_row;
+    configure_class(0, 40, 4, 12, 4);
+    configure_class(1, 40, 2, 6, 4);
+    set_engine(1'b1);
+
+    for (int round = 0; round < 2; round++) begin
+      use_traffic(round, round);
+      notify_percent = 100;
+      schedule_mode = SCHEDULE_OFF;
+      release_mode = RELEASE_READY;
+      start = cycle;
+      while (definite_handles < HANDLES && cycle - start < 4000) begin
+        @(posedge clk);
+      end
+      if (definite_handles != HANDLES) begin
+        report_error($sformatf("only %0d handles taken with notifications offered every cycle and no transmit",
+                               definite_handles));
+      end
+      wait_cycles(100);
+      $display("INFO %0d queued packets held with no transmit", definite_handles);
+      read_register(REG_COPY_COUNT, first_count, response);
+      wait_cycles(200);
+      read_register(REG_COPY_COUNT, second_count, response);
+      if (second_count != first_count) begin
+        report_error($sformatf("copies went on (%0d to %0d) with every descriptor in use", first_count, second_count));
+      end
+
+      // a busy group in the frozen engine refuses a commit and keeps its row
+      busy_found = 0;
+      for (int k = 0; k < class_groups[round].size(); k++) begin
+        group = class_groups[round][k];
+        if (busy_found < 3) begin
+          read_group_idle(group, idle);
+          if (!idle) begin
+            busy_found++;
+            old_row = group_row[group];
+            commit_row(group, random_row(3), response);
+            if (response !== SLVERR) begin
+              report_error($sformatf("commit to busy group %0d answered %0d", group, response));
+            end
+            check_row(group);
+            check_group_config(group);
+            if (group_row[group] != old_row) begin
+              report_error("bench row model changed by a refused commit");
+            end
+          end
+        end
+      end
+      if (busy_found == 0) begin
+        report_error("no group reads busy with every handle and descriptor in use");
+      end
+
+      schedule_mode = SCHEDULE_TRACKED;
+      use_traffic(0, 1);
+      transmit_meter_on = 1'b1;
+      for (int k = 0; k < 6000 && transmit_windows == round; k++) begin
+        @(posedge clk);
+      end
+      transmit_meter_on = 1'b0;
+      drain(40000);
+    end
+    finish_run(-1);
+  endtask
+
+  // The release port held low in phases during full-rate traffic with drops: the
+  // readies must fall before the queue overflows and no pointer may be lost (review R8).
+  task automatic run_backpressure();
+    configure_class(0, 40, 1, 6, 2);
+    configure_class(1, 6, 1, 4, 3);
+    for (int k = 0; k < class_groups[1].size(); k++) begin
+      set_group(class_groups[1][k], 1'b0, 1);
+      drop_groups.push_back(class_groups[1][k]);
+    end
+    drop_groups.push_back(groups_built);
+    drop_groups.push_back(PORT_GROUPS - 1);
+    set_engine(1'b1);
+
+    use_traffic(0, 0);
+    drop_percent = 35;
+    notify_percent = 100;
+    schedule_mode = SCHEDULE_TRACKED;
+    empty_probe_percent = 2;
+    release_mode = RELEASE_READY;
+    wait_cycles(500);
+    release_mode = RELEASE_HELD;
+    wait_cycles(800);
+    release_mode = RELEASE_READY;
+    wait_cycles(300);
+    release_mode = RELEASE_RANDOM;
+    release_percent = 30;
+    wait_cycles(1500);
+    release_mode = RELEASE_HELD;
+    wait_cycles(2000);
+    release_mode = RELEASE_RANDOM;
+    release_percent = 70;
+    wait_cycles(1000);
+    release_mode = RELEASE_HELD;
+    notify_percent = 0;
+    wait_cycles(600);
+    release_mode = RELEASE_READY;
+    $display("INFO at most %0d releases owed behind the release port", owed_peak);
+    if (owed_peak < RELEASE_DEPTH - RELEASE_RESERVE) begin
+      report_error("the release queue never reached its reserve in the back-pressure run");
+    end
+    finish_run(-1);
+  endtask
+
+  // Configuration during traffic: a busy group changed by disable, wait for IDLE
+  // and commit; commits that meet traffic; weights, enables and the engine enable
+  // changed under load (review R7).
+  task automatic run_config();
+    logic [31:0] value;
+    logic [31:0] last_transmits;
+    logic [1:0] response;
+    bit idle;
+    int group;
+    int start;
+    int operation;
+    bit [255:0] row;
+    configure_class(0, 32, 1, 8, 2);
+    configure_class(1, 8, 1, 4, 2);
+    set_engine(1'b1);
+
+    use_traffic(0, 1);
+    notify_percent = 100;
+    schedule_mode = SCHEDULE_TRACKED;
+    release_mode = RELEASE_READY;
+    wait_cycles(400);
+    last_transmits = '0;
+
+    for (int step = 0; step < 26; step++) begin
+      operation = step < 7 ? step : random_below(7);
+      group = class_groups[0][random_below(class_groups[0].size())];
+      case (operation)
+        0: begin
+          // disable, wait for IDLE, commit, enable
+          set_group(group, 1'b0, group_weight[group]);
+          wait_cycles(20);
+          lock_group(group);
+          idle = 1'b0;
+          start = cycle;
+          while (!idle) begin
+            read_group_idle(group, idle);
+            if (cycle - start > 20000) begin
+              fail_now($sformatf("disabled group %0d never reads idle", group));
+            end
+          end
+          row = random_row(1 + random_below(8));
+          commit_row(group, row, response);
+          if (response !== OKAY) begin
+            report_error($sformatf("commit to disabled idle group %0d answered %0d", group, response));
+          end
+          check_row(group);
+          check_group_config(group);
+          set_group(group, 1'b1, group_weight[group]);
+          group_locked[group] = 1'b0;
+        end
+        1: begin
+          // a commit against traffic: refused while busy, otherwise taken
+          lock_group(group);
+          commit_row(group, random_row(1 + random_below(8)), response);
+          if (response !== OKAY && response !== SLVERR) begin
+            report_error($sformatf("commit against traffic answered %0d", response));
+          end
+          check_row(group);
+          check_group_config(group);
+          group_locked[group] = 1'b0;
+        end
+        2: begin
+          // scheduler stopped until copies stall, so the group is surely busy
+          schedule_mode = SCHEDULE_OFF;
+          start = cycle;
+          while (definite_handles < HANDLES && cycle - start < 4000) begin
+            @(posedge clk);
+          end
+          wait_cycles(60);
+          idle = 1'b1;
+          for (int k = 0; k < class_groups[0].size() && idle; k++) begin
+            group = class_groups[0][k];
+            read_group_idle(group, idle);
+          end
+          if (idle) begin
+            report_error("no group reads busy with every handle in use and no transmit");
+          end else begin
+            commit_row(group, random_row(2), response);
+            if (response !== SLVERR) begin
+              report_error($sformatf("commit to busy group %0d answered %0d", group, response));
+            end
+            check_row(group);
+          end
+          schedule_mode = SCHEDULE_TRACKED;
+        end
+        3: begin
+          set_group(group, group_enable[group], 1 + random_below(4));
+          check_group_config(group);
+        end
+        4: begin
+          set_group(group, 1'b0, group_weight[group]);
+          wait_cycles(100 + random_below(200));
+          set_group(group, 1'b1, group_weight[group]);
+        end
+        5: begin
+          set_engine(1'b0);
+          wait_cycles(200);
+          read_expect(REG_CONTROL, 32'h0, 32'h1, OKAY, "CONTROL while disabled");
+          set_engine(1'b1);
+        end
+        default: begin
+          check_group_config(group);
+          read_register(REG_TRANSMIT_COUNT, value, response);
+          if (response !== OKAY || value < last_transmits) begin
+            report_error($sformatf("TRANSMIT_COUNT read %h (response %0d) after %h", value, response, last_transmits));
+          end
+          last_transmits = value;
+        end
+      endcase
+      wait_cycles(100 + random_below(100));
+    end
+    $display("INFO %0d commits refused in the configuration run", refused_commits);
+    if (refused_commits == 0) begin
+      report_error("no commit was refused in the configuration run");
+    end
+    finish_run(-1);
+  endtask
+
+  // A core reset with traffic in flight, with an AXI access at the reset edge and
+  // others during the reset; the configuration must survive apart from the enables,
+  // and every interface the scheduler still holds costs one empty response (review
+  // R9). Traffic then runs again on the same groups and interfaces, where a stale
+  // descriptor word would send old packets (review R2).
+  task automatic core_reset_in_traffic();
+    logic [31:0] value;
+    logic [1:0] response;
+    bit done;
+    int stale_count;
+    int empties_before;
+    int start;
+    int sample[$];
+
+    // an access in flight at the reset edge may finish either way
+    fork
+      begin
+        axi_read(REG_TRANSMIT_COUNT, 1'b0, value, response, done);
+        if (done && response !== OKAY && response !== SLVERR) begin
+          report_error($sformatf("access across the core reset answered %0d", response));
+        end
+      end
+      begin
+        wait_cycles(1 + random_below(4));
+        @(negedge clk);
+        rst_n = 1'b0;
+      end
+    join
+    wait_cycles(4);
+
+    // only ID answers while the core is in reset
+    read_expect(REG_ID, ID_VALUE, '1, OKAY, "ID during the core reset");
+    read_expect(REG_CONTROL, 32'h0, 32'h0, SLVERR, "CONTROL during the core reset");
+    write_register(REG_GROUP_SELECT, 32'h3, SLVERR, "GROUP_SELECT during the core reset");
+    read_expect(REG_GROUP_CONFIG, 32'h0, 32'h0, SLVERR, "GROUP_CONFIG during the core reset");
+    read_expect(REG_ARRIVAL_COUNT, 32'h0, 32'h0, SLVERR, "ARRIVAL_COUNT during the core reset");
+    release_core_reset();
+    wait_ready();
+
+    // kept: rows, fan-out counts, weights; cleared: enables, engine enable, counters
+    read_expect(REG_CONTROL, 32'h0, 32'h1, OKAY, "CONTROL after the core reset");
+    read_expect(REG_ARRIVAL_COUNT, 32'h0, '1, OKAY, "ARRIVAL_COUNT after the core reset");
+    read_expect(REG_TRANSMIT_COUNT, 32'h0, '1, OKAY, "TRANSMIT_COUNT after the core reset");
+    read_expect(REG_RELEASE_COUNT, 32'h0, '1, OKAY, "RELEASE_COUNT after the core reset");
+    sample.push_back(class_groups[0][0]);
+    sample.push_back(class_groups[0][1]);
+    sample.push_back(class_groups[1][0]);
+    for (int k = 0; k < sample.size(); k++) begin
+      check_group_config(sample[k]);
+      check_row(sample[k]);
+    end
+
+    // each interface still tracked costs exactly one request
+    stale_count = 0;
+    for (int i = 0; i < INTERFACES; i++) begin
+      stale_count += stale[i];
+    end
+    empties_before = model_empties;
+    schedule_mode = SCHEDULE_TRACKED;
+    request_percent = 100;
+    start = cycle;
+    while (1) begin
+      int left;
+      left = 0;
+      for (int i = 0; i < INTERFACES; i++) begin
+        left += stale[i];
+      end
+      if (left == 0 && request_interface.size() == 0 && !eg_req_valid) begin
+        break;
+      end
+      @(posedge clk);
+      if (cycle - start > 3000) begin
+        fail_now("stale interfaces were not cleared by empty responses");
+      end
+    end
+    $display("INFO core reset: %0d interfaces were still tracked, %0d empty responses", stale_count,
+             model_empties - empties_before);
+    if (model_empties - empties_before != stale_count && model_empties - empties_before != stale_count + 1) begin
+      report_error($sformatf("%0d stale interfaces cost %0d empty responses", stale_count, model_empties - empties_before));
+    end
+
+    // the same groups again
+    for (int c = 0; c < 2; c++) begin
+      for (int k = 0; k < class_groups[c].size(); k++) begin
+        set_group(class_groups[c][k], 1'b1, group_weight[class_groups[c][k]]);
+      end
+    end
+    set_engine(1'b1);
+  endtask
+
+  task automatic run_reset_core();
+    configure_class(0, 40, 1, 8, 2);
+    configure_class(1, 2, 256, 256, 2);
+    set_engine(1'b1);
+
+    use_traffic(0, 1);
+    notify_percent = 100;
+    schedule_mode = SCHEDULE_TRACKED;
+    request_percent = 30;
+    release_mode = RELEASE_RANDOM;
+    release_percent = 80;
+    wait_cycles(2500);
+    core_reset_in_traffic();
+    request_percent = 60;
+    notify_percent = 100;
+    wait_cycles(2500);
+
+    // second reset with the release queue full and the interfaces loaded
+    schedule_mode = SCHEDULE_OFF;
+    release_mode = RELEASE_HELD;
+    wait_cycles(600);
+    core_reset_in_traffic();
+    release_mode = RELEASE_READY;
+    request_percent = 100;
+    notify_percent = 100;
+    wait_cycles(2000);
+    finish_run(-1);
+  endtask
+
+  // AXI resets with traffic running and an access in flight; the core traffic
+  // goes on undisturbed, and the first access after each reset is served.
+  task automatic axi_reset_in_traffic(int kind);
+    logic [31:0] value;
+    logic [1:0] response;
+    bit done;
+    int group;
+    int transfers_before;
+    group = class_groups[0][0];
+    if (kind == 1) begin
+      select_group(group);
+    end
+    transfers_before = axi_reset_transfers;
+    fork
+      begin
+        case (kind)
+          0: axi_read(REG_TRANSMIT_COUNT, 1'b0, value, response, done);
+          1: begin
+            effect_kind = EFFECT_GROUP;
+            effect_group = group;
+            effect_enable = group_enable[group];
+            effect_weight = group_weight[group];
+            effect_open = 1'b1;
+            axi_write(REG_GROUP_CONFIG, group_config_word(group_enable[group], group_weight[group]), 4'hF, 1'b0,
+                      response, done);
+          end
+          default: axi_write(REG_ROW_STAGE + 16'h1C, random_word(), 4'hF, 1'b0, response, done);
+        endcase
+      end
+      begin
+        wait_cycles(1 + random_below(5));
+        @(negedge clk);
+        rst_axi_n = 1'b0;
+        axi_abort = 1'b1;
+        clear_axi_master();
+      end
+    join
+    effect_open = 1'b0;
+    wait_cycles(24);
+    release_axi_reset();
+    if (axi_reset_transfers == transfers_before) begin
+      report_error("no notification was accepted during the AXI reset");
+    end
+
+    // the engine and the group setting kept their values
+    read_expect(REG_CONTROL, 32'h1, 32'h1, OKAY, "CONTROL after the AXI reset");
+    check_group_config(group);
+    read_register(REG_TRANSMIT_COUNT, value, response);
+    if (response !== OKAY || int'(value) > model_transmits || int'(value) < model_transmits - 64) begin
+      report_error($sformatf("TRANSMIT_COUNT reads %0d after the AXI reset, bench counted %0d", value, model_transmits));
+    end
+  endtask
+
+  task automatic run_reset_axi();
+    int group;
+    configure_class(0, 40, 1, 8, 2);
+    set_engine(1'b1);
+    use_traffic(0, 0);
+    notify_percent = 100;
+    schedule_mode = SCHEDULE_TRACKED;
+    release_mode = RELEASE_RANDOM;
+    release_percent = 90;
+    for (int kind = 0; kind < 3; kind++) begin
+      wait_cycles(1200);
+      axi_reset_in_traffic(kind);
+      group = class_groups[0][1 + kind];
+      set_group(group, 1'b0, group_weight[group]);
+      wait_cycles(100);
+      set_group(group, 1'b1, 1 + random_below(4));
+      check_group_config(group);
+    end
+    wait_cycles(1000);
+    finish_run(-1);
+  endtask
+
+  // Each run is a process of its own, so that the simulator build keeps each
+  // run's inlined code apart.
+  initial begin : workload_run
+    wait (run_started && run_index == 0);
+    run_workload();
+    run_finished = 1'b1;
+  end
+
+  initial begin : latency_run
+    wait (run_started && run_index == 1);
+    run_latency();
+    run_finished = 1'b1;
+  end
+
+  initial begin : fanout1_run
+    wait (run_started && run_index == 2);
+    run_fanout1();
+    run_finished = 1'b1;
+  end
+
+  initial begin : fanout256_run
+    wait (run_started && run_index == 3);
+    run_fanout256();
+    run_finished = 1'b1;
+  end
+
+  initial begin : same_interface_run
+    wait (run_started && run_index == 4);
+    run_same_interface();
+    run_finished = 1'b1;
+  end
+
+  initial begin : bank_run
+    wait (run_started && run_index == 5);
+    run_bank();
+    run_finished = 1'b1;
+  end
+
+  initial begin : drops_run
+    wait (run_started && run_index == 6);
+    run_drops();
+    run_finished = 1'b1;
+  end
+
+  initial begin : exhaust_run
+    wait (run_started && run_index == 7);
+    run_exhaust();
+    run_finished = 1'b1;
+  end
+
+  initial begin : backpressure_run
+    wait (run_started && run_index == 8);
+    run_backpressure();
+    run_finished = 1'b1;
+  end
+
+  initial begin : config_run
+    wait (run_started && run_index == 9);
+    run_config();
+    run_finished = 1'b1;
+  end
+
+  initial begin : reset_core_run
+    wait (run_started && run_index == 10);
+    run_reset_core();
+    run_finished = 1'b1;
+  end
+
+  initial begin : reset_axi_run
+    wait (run_started && run_index == 11);
+    run_reset_axi();
+    run_finished = 1'b1;
+  end
+
+  // ------------------------------------------------------------------
+  // main
+
+  function automatic void initialize_bench();
+    error_count = 0;
+    cycle = 0;
+    run_index = -1;
+    run_started = 1'b0;
+    run_finished = 1'b0;
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hBF58_476D_1CE4_E5B9);
+    void'(random_word());
+    pointer_base = 24'(random_word());
+    next_serial = 0;
+    packet_state = new[MAX_PACKETS];
+    packet_group = new[MAX_PACKETS];
+    packet_length = new[MAX_PACKETS];
+    packet_copies_left = new[MAX_PACKETS];
+    packet_copies_sent = new[MAX_PACKETS];
+    packet_next_in_group = new[MAX_PACKETS];
+    packet_accept_cycle = new[MAX_PACKETS];
+    packet_released = new[MAX_PACKETS];
+    packet_row = new[MAX_PACKETS];
+    packet_sent = new[MAX_PACKETS];
+    groups_built = 0;
+    for (int g = 0; g < PORT_GROUPS; g++) begin
+      group_used[g] = 1'b0;
+      group_enable[g] = 1'b0;
+      group_weight[g] = 1;
+      group_fanout[g] = 0;
+      group_row[g] = '0;
+      group_locked[g] = 1'b0;
+      group_accepts[g] = 0;
+      group_first[g] = -1;
+      group_last[g] = -1;
+    end
+    for (int i = 0; i < INTERFACES; i++) begin
+      tracked[i] = 1'b0;
+      stale[i] = 1'b0;
+      inflight[i] = 0;
+      speculative_inflight[i] = 0;
+      relaxed_until[i] = 0;
+      pending[i] = 0;
+      last_act_cycle[i] = -1;
+      for (int g = 0; g < PORT_GROUPS; g++) begin
+        last_delivered[i][g] = -1;
+      end
+    end
+    engine_enabled = 1'b0;
+    selected_group = -1;
+    stage_known = 1'b0;
+    effect_open = 1'b0;
+    effect_kind = 0;
+    unresolved_packets = 0;
+    definite_handles = 0;
+    owed_releases = 0;
+    model_arrivals = 0;
+    model_drops = 0;
+    model_transmits = 0;
+    model_empties = 0;
+    model_releases = 0;
+    model_activations = 0;
+    total_notifications = 0;
+    total_transmits = 0;
+    total_releases = 0;
+    notify_percent = 0;
+    drop_percent = 0;
+    notification_taken = 1'b0;
+    notification_serial = -1;
+    notification_directed = 1'b0;
+    directed_launched = 0;
+    directed_accepted = 0;
+    last_directed_cycle = -1;
+    schedule_mode = SCHEDULE_OFF;
+    schedule_pointer = 0;
+    schedule_random_start = 1'b0;
+    request_percent = 100;
+    empty_probe_percent = 0;
+    same_interface = -1;
+    request_taken = 1'b0;
+    offered_kind = REQUEST_SPECULATIVE;
+    offered_sure = 1'b0;
+    release_mode = RELEASE_READY;
+    release_percent = 100;
+    owed_full_since = -1;
+    owed_peak = 0;
+    overflow_reported = 1'b0;
+    last_transfer_cycle = 0;
+    core_phase = 1;
+    core_low_edges = 0;
+    core_rise_edges = 0;
+    core_reset_rise_cycle = 0;
+    core_judging = 1'b0;
+    core_ever_released = 1'b0;
+    core_quiet_reported = 1'b0;
+    axi_low_edges = 0;
+    axi_quiet_reported = 1'b0;
+    axi_abort = 1'b0;
+    axi_reset_transfers = 0;
+    axi_last_read_cycle = 0;
+    axi_request_valid = 1'b0;
+    last_packet_response_cycle = 0;
+    last_request_cycle = 0;
+    arrival_meter_on = 1'b0;
+    arrival_window_start = -1;
+    arrival_window_events = 0;
+    arrival_windows = 0;
+    arrival_worst = 0.0;
+    transmit_meter_on = 1'b0;
+    transmit_streak_start = -1;
+    transmit_window_start = -1;
+    transmit_window_events = 0;
+    transmit_windows = 0;
+    transmit_worst = 0.0;
+    copy_windows = 0;
+    copy_worst = 0.0;
+    latency_probe = 1'b0;
+    probe_transmit_latency = 0;
+    probe_arrival_latency = 0;
+    response_latency_worst = 0;
+    refused_commits = 0;
+
+    rst_n = 1'b0;
+    rst_axi_n = 1'b0;
+    clk_axi_en = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    pb_ntf_valid = 1'b0;
+    pb_ntf_ptr = '0;
+    pb_ntf_len = '0;
+    pb_ntf_group = '0;
+    pb_rel_ready = 1'b0;
+    eg_req_valid = 1'b0;
+    eg_req_interface = '0;
+    s_axi_awaddr = '0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
+    s_axi_araddr = '0;
+    clear_axi_master();
+  endfunction
+
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("debug=%d", debug_level)) begin
+      debug_level = 0;
+    end
+    if (!$value$plusargs("watchdog=%d", watchdog_cycles)) begin
+      watchdog_cycles = 400000;
+    end
+    initialize_bench();
+    $display("INFO test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
+
+    power_up(seed % 2 == 1);
+    run_index = -1;
+    foreach (run_names[k]) begin
+      if (run_names[k] == test_name) begin
+        run_index = k;
+      end
+    end
+    if (run_index < 0) begin
+      fail_now($sformatf("unknown test %s", test_name));
+    end
+    run_started = 1'b1;
+    wait (run_finished);
+
+    $display("INFO %0d notifications, %0d packets sent, %0d pointers released, worst response latency %0d cycles",
+             total_notifications, total_transmits, total_releases, response_latency_worst);
+    if (arrival_windows > 0) begin
+      $display("FIGURE arrival_cycles_per_k %0.1f", arrival_worst);
+    end
+    if (transmit_windows > 0) begin
+      $display("FIGURE transmit_cycles_per_k %0.1f", transmit_worst);
+    end
+    if (copy_windows > 0) begin
+      $display("FIGURE copy_cycles_per_k %0.1f", copy_worst);
+    end
+    if (test_name == "latency") begin
+      $display("FIGURE arrival_latency_cycles %0d", probe_arrival_latency);
+      $display("FIGURE transmit_latency_cycles %0d", probe_transmit_latency);
+    end
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", error_count);
+    end
+    $finish;
+  end
+
+endmodule
