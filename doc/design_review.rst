@@ -88,7 +88,8 @@ below. A covering run is named by its plusargs in the testbench
        refused while the group has queued packets, a visit in progress or an
        arrival in flight. Clearing a group enable is accepted at any time,
        and initialization clears the enables.
-     - ``+test=config``, ``+test=exhaust``
+     - ``+test=config``, ``+test=exhaust``, and the model cases
+       ``commit_arrivals`` and ``commit_visit`` (``doc/models.rst``)
    * - R8
      - With ``pb_rel_ready`` held low, requests are accepted until the
        release queue is full. Each transmit pushes its release three or more

@@ -175,5 +175,5 @@ the chip's test wiring can run straight down. To shift, hold ``scan_en`` high
 and clock ``clk`` at up to 100 MHz. ``scan_en`` opens the clock gates,
 including the ``clk_axi`` gate, and ``clk_axi_en`` does not matter during
 shift. The scan ports have 2 ns outside on each side of the 10 ns shift cycle.
-In functional operation ``scan_en`` must be held at 0. The chain lengths and
-the scan netlist come from scan insertion, which has not been run yet.
+In functional operation ``scan_en`` must be held at 0. The chain lengths come
+from the stitching of the chains by position, which is not done yet.

@@ -133,10 +133,20 @@ notification takes one of 1,024 packet handles, is counted in
 ``ARRIVAL_COUNT`` and is appended to its group's session queue with the
 group's fan-out count at that moment as its reference count.
 
-``pb_ntf_ready`` is low while ``CONTROL.ENGINE_ENABLE`` is 0, while all 1,024
-handles are in use, and while the release queue is nearly full (see
-`Release`_). The engine accepts one notification per 1.5 cycles sustained,
-and may accept notifications in consecutive cycles.
+``pb_ntf_ready`` is low while ``CONTROL.ENGINE_ENABLE`` is 0 and while the
+release queue is nearly full (see `Release`_). The arrival pipeline holds up
+to ``HELD_NOTIFICATIONS`` accepted notifications that wait for a handle, so
+once all 1,024 handles are in use, ``pb_ntf_ready`` falls after that many
+more acceptances at the most, and rises again as handles are freed.
+
+The engine accepts one notification per 1.5 cycles sustained, and may accept
+notifications in consecutive cycles.
+
+=========================  =====  ===================================================
+figure                     value  meaning
+=========================  =====  ===================================================
+``HELD_NOTIFICATIONS``     3      notifications accepted beyond the last free handle
+=========================  =====  ===================================================
 
 Replication
 ~~~~~~~~~~~
@@ -200,7 +210,7 @@ then stops without loss and resumes when releases drain.
 figure                 value  meaning
 =====================  =====  ==============================================
 ``RELEASE_DEPTH``      32     release queue entries
-``RELEASE_RESERVE``    19     free entries at which the readies fall
+``RELEASE_RESERVE``    10     free entries at which the readies fall
 =====================  =====  ==============================================
 
 Registers
@@ -269,7 +279,8 @@ bits     field         access  meaning
 
 A write sets ``ENABLE`` and ``WEIGHT`` together and is always accepted. The
 other bits read 0. After power-up the weight, row and fan-out count of a group
-are unknown until they are written; the group enable is 0 after every core
+are unknown until they are written, so software must commit the row and write
+the weight before it enables the group. The group enable is 0 after every core
 reset.
 
 Committing a row

@@ -102,6 +102,11 @@ The top level gates the two ready ports with these terms:
 * ``transmit_hold``, which stops requests while the core is not ready and
   while the release queue is nearly full.
 
+Running out of handles does not enter these terms. The arrival's input queue
+(two entries) and its allocate stage hold up to three notifications that wait
+for a handle, and ``pb_ntf_ready`` falls when the input queue is full. The
+interface specification gives this depth as ``HELD_NOTIFICATIONS``.
+
 Memories
 --------
 
@@ -309,8 +314,8 @@ write buffer. Three points of this budget came from the design review (see
 * One packet sent to many interfaces in a row would read one record bank in
   each cycle (R3). A record cache of four entries in the transmit serves
   repeated reads of one handle without a bank access, and drops a handle's
-  entry when the handle is freed. With a fan-out of 256 the bank sees one
-  read per packet instead of 256.
+  entry when the handle is freed. With a fan-out of 256 the bank sees about
+  one read per packet instead of 256.
 * The reference counts would need a write per arrival and per transmit on one
   port (R4). Counting copies sent instead of copies left removes the arrival
   write.
@@ -529,8 +534,8 @@ still in flight finds an entry. The reserve is the sum of
   not see yet and one because two pushes in the cycle the hold is decided can
   take the free entries one below the threshold.
 
-The package sets the transmit's count to 5 and the arrival's to 8, and the
-reserve is 5 + 8 + 3 = 16 of the 32 entries. The hold is a
+The package sets the transmit's count to 5 and the arrival's to 2, and the
+reserve is 5 + 2 + 3 = 10 of the 32 entries. The hold is a
 register that rises when the free entries fall to the reserve. The interface
 specification gives ``RELEASE_DEPTH`` and ``RELEASE_RESERVE`` to the chip
 team. The queue asserts that it does not overflow.
@@ -574,12 +579,14 @@ specification allows.
 Scan
 ----
 
-The design has two modes. In ``func`` ``scan_en`` is held at 0. In ``shift``
-it is held at 1, the clock gates (the ``clk_axi`` gate included) pass ``clk``,
-and the chains shift at 100 MHz (10 ns). Synthesis maps the registers to
-flip-flops that have a scan twin, and an odb script swaps them for scan
-flip-flops and stitches them by position, because the flow's scan insertion
-does not work on this kit.
+The design has two modes. In mode ``func``, ``scan_en`` is held at 0. In mode
+``shift`` it is held at 1, the clock gates (the ``clk_axi`` gate included) pass
+``clk``, and the chains shift at 100 MHz (10 ns). Synthesis maps the registers
+to ``DFFHQN`` flip-flops, which have a scan twin, and an odb script swaps them
+for ``SDFH`` scan flip-flops and stitches them by position, because the flow's
+scan insertion does not work on this kit. Both cells have only an inverted
+output, and a chain that joins each output to the next scan input inverts the
+data at each stage.
 
 There are eight chains of equal length within one flip-flop. The die is cut
 into eight vertical strips of equal width from west to east, and chain k

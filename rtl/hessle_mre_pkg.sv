@@ -17,6 +17,6 @@ package hessle_mre_pkg;
 
   // releases that can still be pushed after the release queue lowers the readies
   localparam int TRANSMIT_RELEASE_STAGES = 5;
-  localparam int ARRIVAL_RELEASE_STAGES = 8;
+  localparam int ARRIVAL_RELEASE_STAGES = 2;
 
 endpackage

@@ -4,7 +4,8 @@
 // never-used handles from a counter, and only then handles of the free list
 // that is threaded through the records' next fields, read into the FIFO when it
 // runs low. A release that finds the FIFO full waits in an overflow queue until
-// the bank is free for the push onto that list, or until the FIFO has room.
+// the bank is free for the push onto that list, or until the FIFO has room. The
+// descriptor banks use the same pool, with their sentinels left out of the counter.
 module mre_handle_pool
   import hessle_mre_pkg::*;
 #(
@@ -13,6 +14,8 @@ module mre_handle_pool
   parameter int OVERFLOW_DEPTH = 16,
   parameter int OVERFLOW_RESERVE = 10,
   parameter int REFILL_LEVEL = 2,
+  parameter int PLENTY_LEVEL = RECYCLE_DEPTH / 2,
+  parameter int FIRST_FRESH = 0,
   localparam int ADDRESS_BITS = HANDLE_BITS - BANK_BITS
 ) (
   input  logic                    clk,
@@ -21,6 +24,8 @@ module mre_handle_pool
   output logic                    available,
   output logic [HANDLE_BITS-1:0]  next_handle,
   input  logic                    take,
+  output logic                    spare,
+  output logic                    plenty,
 
   input  logic                    release_valid,
   input  logic [ADDRESS_BITS-1:0] release_address,
@@ -44,6 +49,7 @@ module mre_handle_pool
   localparam logic [RECYCLE_COUNT_BITS-1:0] RECYCLE_FULL = RECYCLE_COUNT_BITS'(RECYCLE_DEPTH);
   localparam logic [OVERFLOW_COUNT_BITS-1:0] OVERFLOW_FULL = OVERFLOW_COUNT_BITS'(OVERFLOW_DEPTH);
   localparam logic [RECYCLE_COUNT_BITS-1:0] RECYCLE_LOW = RECYCLE_COUNT_BITS'(REFILL_LEVEL);
+  localparam logic [RECYCLE_COUNT_BITS-1:0] RECYCLE_PLENTY = RECYCLE_COUNT_BITS'(PLENTY_LEVEL);
 
   logic [ADDRESS_BITS-1:0]          recycle_entry [RECYCLE_DEPTH];
   logic [RECYCLE_POINTER_BITS-1:0]  recycle_read;
@@ -94,6 +100,10 @@ module mre_handle_pool
   assign load_fresh = load && recycle_empty && fresh_left;
   assign next_handle = {next_address, BANK_BITS'(BANK)};
 
+  // a second entry can follow a take in the next cycle
+  assign spare = available && (!recycle_empty || fresh_left);
+  assign plenty = recycle_count >= RECYCLE_PLENTY;
+
   // free-list traffic
   assign spill_request = !overflow_empty && recycle_full && !refill_pending;
   assign spill_address = overflow_entry[overflow_read];
@@ -105,7 +115,7 @@ module mre_handle_pool
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       available <= 1'b0;
-      fresh_count <= '0;
+      fresh_count <= (ADDRESS_BITS + 1)'(FIRST_FRESH);
     end else if (load) begin
       available <= load_recycle || load_fresh;
       if (load_fresh) begin

@@ -109,6 +109,7 @@ module mre_queues
   logic [DESC_BITS-1:0]      descriptor_free;
   logic                      descriptor_free_room;
   logic [BANKS-1:0]          allocate_ready;
+  logic [BANKS-1:0]          allocate_spare;
   logic                      allocate_valid;
   logic [BANK_BITS-1:0]      allocate_avoid_bank;
   logic [DESC_BITS-1:0]      allocate_descriptor;
@@ -201,6 +202,7 @@ module mre_queues
     .free_descriptor     (descriptor_free),
     .free_room           (descriptor_free_room),
     .allocate_ready      (allocate_ready),
+    .allocate_spare      (allocate_spare),
     .allocate_valid      (allocate_valid),
     .allocate_avoid_bank (allocate_avoid_bank),
     .allocate_descriptor (allocate_descriptor)
@@ -222,6 +224,7 @@ module mre_queues
     .tail_write_interface       (tail_write_interface),
     .tail_write_descriptor      (tail_write_descriptor),
     .allocate_ready             (allocate_ready),
+    .allocate_spare             (allocate_spare),
     .allocate_valid             (allocate_valid),
     .allocate_avoid_bank        (allocate_avoid_bank),
     .allocate_descriptor        (allocate_descriptor),
@@ -246,8 +249,8 @@ module mre_queues
     .copy_event                 (copy_event)
   );
 
-  // Requests stop while frees could still overrun the descriptor spill FIFO or
-  // the record store's handle overflow queues.
+  // Requests stop while frees could still overrun an overflow queue of the
+  // descriptor or handle pools.
   assign request_room = descriptor_free_room && !release_pressure;
 
   mre_transmit u_transmit (

@@ -56,6 +56,11 @@ module mre_record_store
   logic                 running;
 
   logic [BANKS-1:0]     record_room;
+  // The sessions unit picks handle banks by availability alone.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [BANKS-1:0]     pool_spare;
+  logic [BANKS-1:0]     pool_plenty;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [BANKS-1:0]     bank_pressure;
   logic [BANKS-1:0]     link_room;
   logic [BANKS-1:0]     lookup_next_hit;
@@ -121,6 +126,8 @@ module mre_record_store
       .available       (handle_available[b]),
       .next_handle     (handle_next[b]),
       .take            (handle_take[b]),
+      .spare           (pool_spare[b]),
+      .plenty          (pool_plenty[b]),
       .release_valid   (bank_release),
       .release_address (release_handle[HANDLE_BITS-1:BANK_BITS]),
       .pressure        (bank_pressure[b]),

@@ -7,8 +7,10 @@ module hessle_mre_tb;
   localparam int INTERFACES = 256;
   localparam int PORT_GROUPS = 1024;
   localparam int HANDLES = 1024;
+  // accepted notifications that may wait for a handle (interface spec, Notifications)
+  localparam int HELD_NOTIFICATIONS = 3;
   localparam int RELEASE_DEPTH = 32;
-  localparam int RELEASE_RESERVE = 19;
+  localparam int RELEASE_RESERVE = 10;
   localparam int RESPONSE_LIMIT = 9;
   localparam int INIT_LIMIT = 140;
   localparam logic [31:0] ID_VALUE = 32'h4D52_4501;
@@ -413,8 +415,8 @@ module hessle_mre_tb;
       report_error("notification accepted while CONTROL.ENGINE_ENABLE is 0");
     end
     // a handle can only come free through a request taken shortly before
-    if (definite_handles >= HANDLES && cycle - last_request_cycle > RESPONSE_LIMIT + 4) begin
-      report_error("notification accepted while all 1,024 handles are in use");
+    if (definite_handles >= HANDLES + HELD_NOTIFICATIONS && cycle - last_request_cycle > RESPONSE_LIMIT + 4) begin
+      report_error("notification accepted with all 1,024 handles in use and the arrival pipeline full");
     end
     if (serial < 0 || packet_state[serial] != PACKET_NONE) begin
       report_error("bench lost track of the offered notification");
@@ -916,8 +918,9 @@ module hessle_mre_tb;
     if (!engine_enabled && !engine_pending && pb_ntf_ready === 1'b1) begin
       report_error("pb_ntf_ready is high while CONTROL.ENGINE_ENABLE is 0");
     end
-    if (handles_before_edge >= HANDLES && cycle - last_request_cycle > RESPONSE_LIMIT + 4 && pb_ntf_ready === 1'b1) begin
-      report_error("pb_ntf_ready is high while all 1,024 handles are in use");
+    if (handles_before_edge >= HANDLES + HELD_NOTIFICATIONS && cycle - last_request_cycle > RESPONSE_LIMIT + 4
+        && pb_ntf_ready === 1'b1) begin
+      report_error("pb_ntf_ready is high with all 1,024 handles in use and the arrival pipeline full");
     end
 
     if (owed_releases > owed_peak) begin
@@ -2252,7 +2255,7 @@ module hessle_mre_tb;
     while (definite_handles < HANDLES && cycle - start < 3000) begin
       @(posedge clk);
     end
-    if (definite_handles != HANDLES) begin
+    if (definite_handles < HANDLES || definite_handles > HANDLES + HELD_NOTIFICATIONS) begin
       report_error($sformatf("only %0d handles taken with notifications offered every cycle and no transmit",
                              definite_handles));
     end
@@ -2409,7 +2412,7 @@ module hessle_mre_tb;
       while (definite_handles < HANDLES && cycle - start < 4000) begin
         @(posedge clk);
       end
-      if (definite_handles != HANDLES) begin
+      if (definite_handles < HANDLES || definite_handles > HANDLES + HELD_NOTIFICATIONS) begin
         report_error($sformatf("only %0d handles taken with notifications offered every cycle and no transmit",
                                definite_handles));
       end
