@@ -2,12 +2,11 @@
 //
 // A notification reads its session tail in the cycle it is accepted and waits
 // in a two-entry input queue, where later tail writes of its group are
-// forwarded into it. The allocate stage drops it or takes a handle from a bank
-// other than that of the session's previous packet. A two-entry enqueue queue
-// then sends the record commands in order, and in the cycle a record is
-// accepted the packet's session head and tail are written and its active bit
-// is set. Whether the packet links behind the tail or starts a new batch is
-// decided in that cycle, from the active bit as the group picker sees it.
+// forwarded into it. The allocate stage drops it or takes a handle, from
+// another bank than the session's previous packet when it can. In the cycle
+// its record command is accepted the packet writes its session head and tail
+// and sets its active bit, linking behind the tail only if that bit was set
+// as the group picker sees it in the same cycle.
 module mre_arrival
   import hessle_mre_pkg::*;
 #(
@@ -211,8 +210,8 @@ module mre_arrival
 
   assign lookup_group = entry_group[read_pointer];
 
-  // Active bit as the picker sees it this cycle: the bit sampled last cycle
-  // with last cycle's enqueue and pick applied, the pick winning.
+  // The active bit as the picker sees it this cycle is the bit sampled last
+  // cycle with last cycle's enqueue and pick applied, the pick winning.
   logic       allocate_active_now;
   logic [1:0] enqueue_active_now;
 
@@ -226,9 +225,9 @@ module mre_arrival
     end
   end
 
-  // Bank choice: the first free bank from the rotating start, avoiding the
-  // bank of the packet this one follows in its session when another is free.
-  // The avoided bank is settled when the packet enters the stage.
+  // Bank choice. We take the first free bank from a rotating start and avoid
+  // the bank of the packet this one follows in its session while another bank
+  // is free. The avoided bank is settled when the packet enters the stage.
   logic [BANK_BITS-1:0]   bank_start;
   logic                   chosen_found;
   logic [BANK_BITS-1:0]   chosen_bank;

@@ -1,11 +1,10 @@
 // Group configuration accesses and the enable clear after reset
 //
-// A request takes the session tables for one slot cycle. The cycle before the
-// slot, picks are held so that the visit leaves the head read port free, and
-// during the slot notifications, enqueues and row reads are held. A row
-// commit is refused when the group is busy: active, in the arrival pipeline or
-// being visited. After reset every group enable is cleared, one tail word per
-// cycle in all tail files at once, before any request is taken.
+// A request takes the session tables for one slot cycle. Picks are held in the
+// cycle before it so that the head read port is free, and notifications,
+// enqueues and row reads are held during it. A row commit is refused while its
+// group is busy (active, in the arrival pipeline or being visited), and after
+// reset every group enable is cleared before any request is taken.
 module mre_group_config
   import hessle_mre_pkg::*;
 (

@@ -1,13 +1,12 @@
 // Active set of the groups and the weighted round-robin pick
 //
-// Every group with queued packets has its bit set in the active set, and one
-// group is picked and cleared per cycle. The search starts at the pick pointer
-// and runs in two levels. Registered per-64 summaries choose the first block
-// past the pointer block, whose bits are then searched, while the pointer
-// block itself is searched from the pointer on in parallel. A group with
-// weight w keeps the pointer for up to w consecutive picks. Its weight comes
-// back from the visit three cycles after the pick, and a repeat pick of the
-// group waits until then.
+// Every group with queued packets has a bit in the active set, and one group
+// is picked and cleared per cycle, searching from the pick pointer. Registered
+// per-64 summaries choose the first block past the pointer block, whose bits
+// are searched while the pointer block itself is searched from the pointer on.
+// A group of weight w keeps the pointer for up to w picks in a row, and since
+// its weight comes back from the visit three cycles after a pick, a repeat
+// pick waits for it.
 module mre_group_picker
   import hessle_mre_pkg::*;
 #(
@@ -194,8 +193,8 @@ module mre_group_picker
     end
   end
 
-  // An arrival and a pick on one group in one cycle: the arrival joins the
-  // batch, so the clear wins.
+  // When an arrival and a pick meet on one group in one cycle, the arrival
+  // joins the batch, so the clear wins.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       active <= '0;

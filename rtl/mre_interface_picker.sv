@@ -1,15 +1,11 @@
 // Interface picker: one interface of the current fan-out row per cycle
 //
-// The current row issues its lowest interface each cycle and clears it, and a
-// second row waits behind it so that a new batch starts in the cycle after the
-// last interface of the previous one. A landing row goes straight to the
-// current register when both are free. The row room signal tells the visit
-// whether a row read now will find a free register next cycle. Copy commands
-// leave through an output register with one skid entry.
-//
-// The last interface of a row is found from a down-counter loaded with the
-// group's fan-out count, not from the row bits, which keeps the deep
-// "one bit left" test out of the row-room path.
+// The current row issues its lowest interface each cycle and clears it, while
+// a second row waits behind it, so a new batch starts right after the last
+// interface of the previous one. We find that last interface from a count of
+// the group's fan-out rather than from the row bits, which keeps the row room
+// seen by the visit on registers. Copy commands leave through an output
+// register with one skid entry.
 module mre_interface_picker
   import hessle_mre_pkg::*;
 (

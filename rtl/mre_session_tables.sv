@@ -1,11 +1,10 @@
 // Session head and tail register files and fan-out bitmaps, GROUPS/256 of each
 //
-// Group g lives in macro g[9:8]. The head and tail files hold two groups a
-// word (address g[7:1], half g[0]); the bitmap holds one row per group
-// (address g[7:0]). Callers work on fields of one group, and read data comes
-// back the cycle after the read, already cut out of the macro word. The head
-// word keeps a copy of the fan-out count, so the visit has the row's
-// popcount along with the batch.
+// Group g lives in macro g[9:8]. The head and tail files hold two groups a word
+// (address g[7:1], half g[0]) and the bitmap one row per group (address
+// g[7:0]). Callers work on the fields of one group and get the read data, cut
+// out of the macro word, in the cycle after the read. The head word keeps a
+// copy of the fan-out count for the visit.
 module mre_session_tables
   import hessle_mre_pkg::*;
 #(

@@ -1,11 +1,10 @@
 // Sessions unit: arrival, group picker, visit and interface picker
 //
-// Notifications are appended to their group's session queue and set the
-// group's active bit. The group picker takes one active group per cycle, the
-// visit turns the session queue into a batch (first and last handle) and
-// fetches the group's fan-out row, and the interface picker issues one copy
-// command per cycle for each interface of the row. Configuration requests
-// borrow the session tables for one cycle at a time.
+// Notifications join their group's session queue and set its active bit. Each
+// cycle the group picker takes one active group, the visit turns its queue
+// into a batch and fetches its fan-out row, and the interface picker issues
+// one copy command per interface of the row. Configuration requests borrow
+// the session tables for one slot cycle.
 module mre_sessions
   import hessle_mre_pkg::*;
 #(

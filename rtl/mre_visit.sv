@@ -1,12 +1,11 @@
 // Visit: session head read after each pick and fan-out row fetch
 //
-// The cycle after a pick the session head word is read, and its first handle
-// and tail copy become the batch. The head read must be in exactly that cycle,
-// because arrivals from then on see the group inactive and start a new batch.
-// The fan-out row is read in the same cycle when the interface picker has
-// room for it, otherwise the batch waits in a queue and its row is read when
-// room appears. Rows reach the interface picker in pick order. The queue holds
-// four batches, so that picks continue every cycle while rows go through it.
+// The cycle after a pick we read the session head word, whose first handle and
+// tail copy become the batch. This read must be in exactly that cycle, because
+// arrivals from then on see the group inactive and start a new batch. The
+// fan-out row is read in the same cycle if the interface picker will have room
+// for it, otherwise the batch waits in a four-entry queue, and rows always
+// reach the interface picker in pick order.
 module mre_visit
   import hessle_mre_pkg::*;
 (
