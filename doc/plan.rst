@@ -238,7 +238,7 @@ Each interface queue holds one descriptor at its head whose batch has been
 sent completely (the sentinel). A copy therefore writes its link into a
 descriptor that already exists and does not write the head memory. Slot d
 describes the batch that follows descriptor d on its queue. At core reset
-descriptor i is made the head and tail of interface i, so descriptors 0 to 255
+interface i starts on descriptor {i[7:2], XOR of the four 2-bit digits of i}, so neighbouring interfaces start in different banks, so descriptors 0 to 255
 start as sentinels and the never-used counter for descriptors starts at 256.
 
 Whether a descriptor has a successor is held in a 1,024-bit successor map in

@@ -27,6 +27,7 @@ module mre_copy
   output logic [DESC_BITS-1:0]      tail_write_descriptor,
 
   input  logic [BANKS-1:0]          allocate_ready,
+  input  logic [BANKS-1:0]          allocate_spare,
   output logic                      allocate_valid,
   output logic [BANK_BITS-1:0]      allocate_avoid_bank,
   input  logic [DESC_BITS-1:0]      allocate_descriptor,
@@ -72,7 +73,7 @@ module mre_copy
 
   // acceptance
   // A copy in the interface stage takes one ready descriptor, so a new copy
-  // needs a second one unless the interface stage is idle.
+  // needs a second one: a bank that refills at once, or another ready bank.
   always_comb begin
     ready_banks = '0;
     for (int b = 0; b < BANKS; b++) begin
@@ -80,7 +81,7 @@ module mre_copy
     end
   end
 
-  assign allocate_ok = ready_banks >= 3'd2 || (ready_banks == 3'd1 && !link_stage_valid);
+  assign allocate_ok = allocate_spare != '0 || ready_banks >= 3'd2 || (ready_banks == 3'd1 && !link_stage_valid);
   assign copy_ready = init_done && link_room && allocate_ok;
   assign accept = copy_valid && copy_ready;
 

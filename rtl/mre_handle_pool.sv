@@ -14,7 +14,7 @@ module mre_handle_pool
   parameter int OVERFLOW_DEPTH = 16,
   parameter int OVERFLOW_RESERVE = 10,
   parameter int REFILL_LEVEL = 2,
-  parameter int PLENTY_LEVEL = RECYCLE_DEPTH / 2,
+  parameter int HIGH_LEVEL = RECYCLE_DEPTH,
   parameter int FIRST_FRESH = 0,
   localparam int ADDRESS_BITS = HANDLE_BITS - BANK_BITS
 ) (
@@ -49,7 +49,7 @@ module mre_handle_pool
   localparam logic [RECYCLE_COUNT_BITS-1:0] RECYCLE_FULL = RECYCLE_COUNT_BITS'(RECYCLE_DEPTH);
   localparam logic [OVERFLOW_COUNT_BITS-1:0] OVERFLOW_FULL = OVERFLOW_COUNT_BITS'(OVERFLOW_DEPTH);
   localparam logic [RECYCLE_COUNT_BITS-1:0] RECYCLE_LOW = RECYCLE_COUNT_BITS'(REFILL_LEVEL);
-  localparam logic [RECYCLE_COUNT_BITS-1:0] RECYCLE_PLENTY = RECYCLE_COUNT_BITS'(PLENTY_LEVEL);
+  localparam logic [RECYCLE_COUNT_BITS-1:0] RECYCLE_HIGH = RECYCLE_COUNT_BITS'(HIGH_LEVEL);
 
   logic [ADDRESS_BITS-1:0]          recycle_entry [RECYCLE_DEPTH];
   logic [RECYCLE_POINTER_BITS-1:0]  recycle_read;
@@ -67,7 +67,7 @@ module mre_handle_pool
   logic                             refill_pending;
   logic [ADDRESS_BITS-1:0]          next_address;
 
-  logic recycle_full;
+  logic recycle_high;
   logic recycle_empty;
   logic overflow_empty;
   logic fresh_left;
@@ -81,13 +81,14 @@ module mre_handle_pool
   logic load_recycle;
   logic load_fresh;
 
-  assign recycle_full = recycle_count == RECYCLE_FULL;
+  assign recycle_high = recycle_count >= RECYCLE_HIGH;
   assign recycle_empty = recycle_count == '0;
   assign overflow_empty = overflow_count == '0;
   assign fresh_left = !fresh_count[ADDRESS_BITS];
 
   // recycle FIFO writes: a release, plus a move back or a refilled handle
-  assign move_back = !overflow_empty && !recycle_full && !refill_pending;
+  // Above the high level the overflow queue goes to the list instead of back.
+  assign move_back = !overflow_empty && !recycle_high && !refill_pending;
   assign second_push = move_back || refill_pending;
   assign second_address = refill_pending ? list_head : overflow_entry[overflow_read];
   assign release_to_recycle = release_valid && (32'(recycle_count) + 32'(second_push) < RECYCLE_DEPTH);
@@ -102,10 +103,10 @@ module mre_handle_pool
 
   // a second entry can follow a take in the next cycle
   assign spare = available && (!recycle_empty || fresh_left);
-  assign plenty = recycle_count >= RECYCLE_PLENTY;
+  assign plenty = recycle_high;
 
   // free-list traffic
-  assign spill_request = !overflow_empty && recycle_full && !refill_pending;
+  assign spill_request = !overflow_empty && recycle_high && !refill_pending;
   assign spill_address = overflow_entry[overflow_read];
   assign spill_link = list_head;
   assign refill_request = !fresh_left && list_count != '0 && recycle_count <= RECYCLE_LOW
@@ -253,6 +254,8 @@ module mre_handle_pool
         else $error("overflow queue of bank %0d lost a handle", BANK);
       assert (!(spill_issue && refill_issue))
         else $error("spill and refill together in bank %0d", BANK);
+      assert (recycle_count <= RECYCLE_FULL)
+        else $error("recycle FIFO of bank %0d overrun", BANK);
     end
   end
 

@@ -83,9 +83,19 @@ module mre_interface_state
   logic [DESCRIPTORS-1:0] successor;
   logic [INTERFACES-1:0]  nonempty;
 
+  // Interface i starts on descriptor {i[7:2], bank}, with the bank the XOR of
+  // the four 2-bit digits of i. Interfaces a power-of-two stride apart then
+  // start in different banks, so the first transmits after a backlog do not
+  // all read one bank and hold up its link writes.
+  function automatic logic [DESC_BITS-1:0] sentinel(input logic [INTERFACE_BITS-1:0] interface_id);
+    logic [BANK_BITS-1:0] bank;
+    bank = interface_id[1:0] ^ interface_id[3:2] ^ interface_id[5:4] ^ interface_id[7:6];
+    return {2'b00, interface_id[INTERFACE_BITS-1:BANK_BITS], bank};
+  endfunction
+
   // head write port
-  assign init_even = {2'b00, init_index, 1'b0};
-  assign init_odd = {2'b00, init_index, 1'b1};
+  assign init_even = sentinel({init_index, 1'b0});
+  assign init_odd = sentinel({init_index, 1'b1});
 
   always_comb begin
     head_entry = '0;

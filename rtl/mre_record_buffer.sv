@@ -39,6 +39,7 @@ module mre_record_buffer
   input  logic                    bank_issue,
   input  logic [BODY_BITS-1:0]    bank_read_body,
 
+  input  logic                    lookup_valid,
   input  logic [ADDRESS_BITS-1:0] lookup_address,
   output logic                    lookup_next_hit,
   output logic                    lookup_body_hit,
@@ -82,13 +83,13 @@ module mre_record_buffer
     for (int e = 0; e < RECORD_ENTRIES; e++) begin
       record_link_match[e] = record_valid[e] && record_address[e] == link_address;
       record_release_match[e] = record_valid[e] && record_address[e] == release_address;
-      record_lookup_match[e] = record_valid[e] && record_address[e] == lookup_address;
+      record_lookup_match[e] = lookup_valid && record_valid[e] && record_address[e] == lookup_address;
       record_write_match[e] = record_valid[e] && record_address[e] == write_address;
     end
     for (int e = 0; e < LINK_ENTRIES; e++) begin
       link_link_match[e] = link_entry_valid[e] && link_entry_address[e] == link_address;
       link_release_match[e] = link_entry_valid[e] && link_entry_address[e] == release_address;
-      link_lookup_match[e] = link_entry_valid[e] && link_entry_address[e] == lookup_address;
+      link_lookup_match[e] = lookup_valid && link_entry_valid[e] && link_entry_address[e] == lookup_address;
     end
   end
 

@@ -70,7 +70,9 @@ module mre_record_store
 
   logic                    read_valid_q;
   logic [BANK_BITS-1:0]    read_bank_q;
-  logic [ADDRESS_BITS-1:0] read_address_q;
+  logic                    forward_next_q;
+  logic                    forward_body_q;
+  logic [RECORD_BITS-1:0]  forward_word_q;
 
   assign handle_bank = record_handle[BANK_BITS-1:0];
   assign tail_bank = record_tail[BANK_BITS-1:0];
@@ -163,7 +165,8 @@ module mre_record_store
       .bank_write_data (buffer_write_data),
       .bank_issue      (buffer_issue),
       .bank_read_body  (memory_word[b][NEXT_LSB-1:0]),
-      .lookup_address  (read_address_q),
+      .lookup_valid    (read_valid),
+      .lookup_address  (read_handle[HANDLE_BITS-1:BANK_BITS]),
       .lookup_next_hit (lookup_next_hit[b]),
       .lookup_body_hit (lookup_body_hit[b]),
       .lookup_word     (lookup_word[b])
@@ -235,28 +238,35 @@ module mre_record_store
     end
   end
 
+  // The buffer is searched when the read is issued and the hit registered, so
+  // the late path is only the bank select and the one forward mux below.
+  // The hit bits are qualified and reset because the handle of an idle cycle
+  // may be unknown in simulation.
   always_ff @(posedge clk) begin
-    read_bank_q <= read_bank;
-    read_address_q <= read_handle[HANDLE_BITS-1:BANK_BITS];
+    if (!reset_n) begin
+      forward_next_q <= 1'b0;
+      forward_body_q <= 1'b0;
+    end else begin
+      forward_next_q <= read_valid && lookup_next_hit[read_bank];
+      forward_body_q <= read_valid && lookup_body_hit[read_bank];
+    end
   end
 
-  // The buffer lookup runs from registers while the macro is being read, so
-  // the late path is only the bank select and the one forward mux below.
+  always_ff @(posedge clk) begin
+    read_bank_q <= read_bank;
+    forward_word_q <= lookup_word[read_bank];
+  end
+
   logic [63:0] selected_memory;
-  logic [RECORD_BITS-1:0] selected_lookup;
-  logic        forward_next;
-  logic        forward_body;
 
   assign selected_memory = memory_word[read_bank_q];
-  assign selected_lookup = lookup_word[read_bank_q];
-  assign forward_next = lookup_next_hit[read_bank_q];
-  assign forward_body = lookup_body_hit[read_bank_q];
 
-  assign read_ptr = forward_body ? selected_lookup[0 +: PTR_BITS] : selected_memory[0 +: PTR_BITS];
-  assign read_len = forward_body ? selected_lookup[LEN_LSB +: LEN_BITS] : selected_memory[LEN_LSB +: LEN_BITS];
-  assign read_fanout = forward_body ? selected_lookup[FANOUT_LSB +: FANOUT_BITS]
-                                    : selected_memory[FANOUT_LSB +: FANOUT_BITS];
-  assign read_next = forward_next ? selected_lookup[NEXT_LSB +: HANDLE_BITS] : selected_memory[NEXT_LSB +: HANDLE_BITS];
+  assign read_ptr = forward_body_q ? forward_word_q[0 +: PTR_BITS] : selected_memory[0 +: PTR_BITS];
+  assign read_len = forward_body_q ? forward_word_q[LEN_LSB +: LEN_BITS] : selected_memory[LEN_LSB +: LEN_BITS];
+  assign read_fanout = forward_body_q ? forward_word_q[FANOUT_LSB +: FANOUT_BITS]
+                                      : selected_memory[FANOUT_LSB +: FANOUT_BITS];
+  assign read_next = forward_next_q ? forward_word_q[NEXT_LSB +: HANDLE_BITS]
+                                    : selected_memory[NEXT_LSB +: HANDLE_BITS];
 
   // checks
   always_ff @(posedge clk) begin
@@ -265,11 +275,10 @@ module mre_record_store
         else $error("more than one handle taken in a cycle");
       assert (!(record_accept && record_link && record_tail == record_handle))
         else $error("record %0d linked behind itself", record_handle);
-      // A release drops the handle's pending entries, and the lookup for a read
-      // runs a cycle after it is issued, so the last read must come first.
+      // A release drops the handle's pending entries, so the last read must come first.
       assert (!(release_valid && read_valid && release_handle == read_handle))
         else $error("handle %0d freed in the cycle it is read", release_handle);
-      assert (!(read_valid_q && !forward_body) || selected_memory[63:RECORD_BITS] == '0)
+      assert (!(read_valid_q && !forward_body_q) || selected_memory[63:RECORD_BITS] == '0)
         else $error("transmit read of a record word that was never written");
     end
   end
