@@ -238,8 +238,11 @@ Each interface queue holds one descriptor at its head whose batch has been
 sent completely (the sentinel). A copy therefore writes its link into a
 descriptor that already exists and does not write the head memory. Slot d
 describes the batch that follows descriptor d on its queue. At core reset
-interface i starts on descriptor {i[7:2], XOR of the four 2-bit digits of i}, so neighbouring interfaces start in different banks, so descriptors 0 to 255
-start as sentinels and the never-used counter for descriptors starts at 256.
+interface i starts on descriptor {i[7:2], b}, where the bank b is the XOR of
+the four 2-bit digits of i. This maps the interfaces one to one onto
+descriptors 0 to 255 and starts neighbouring interfaces in different banks
+(interfaces 0, 4, 8 and so on would otherwise all start in bank 0). The
+never-used counter of each descriptor bank starts after its 64 sentinels.
 
 Whether a descriptor has a successor is held in a 1,024-bit successor map in
 flip-flops, not in the descriptor word. The copy sets the bit of the
