@@ -43,3 +43,25 @@ reason = "scan flip-flops are swapped in and stitched by position after placemen
 scheme = "reset"
 from = ["rst_n", "rst_axi_n"]
 reason = "asynchronous resets from the chip's reset controller, each into its two-flop synchronizer"
+
+# Drivers and loads at every port, and the budgets that the specification leaves to the chip:
+# the clock controller's clk_axi_en and every port in scan shift.
+[[timing.port]]
+name = "clk_axi_en"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4

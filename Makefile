@@ -1,0 +1,120 @@
+# Hessle-MRE build
+
+include flow/settings.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan place early picture flow-check flow-check-bad kit clean FORCE
+
+OPENROAD = openroad -no_splash -exit -threads $(THREADS)
+OPENROAD_PYTHON = openroad -python -exit
+B = $(BUILD_DIR)
+STAMPS = $(B)/stamps
+LOGS = $(B)/logs
+
+all: place
+
+synth: $(B)/1_synth.v
+floorplan: $(B)/2_floorplan.odb
+place: $(B)/3_place.odb $(B)/3_place_summary.txt $(B)/3_place.png
+
+# Stamps hold a hash of a stage's input files and settings. They are rewritten only when that
+# hash changes, so a stage reruns when its inputs change by content, not by date.
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F) changed"; fi
+endef
+
+# Runs a tool with its log under $(LOGS) and adds the wall time to $(B)/stage_times.txt.
+define run
+	@mkdir -p $(LOGS)
+	@echo "$(1): running, log in $(LOGS)/$(1).log"
+	@start=$$(date +%s); \
+	if ! $(2) > $(LOGS)/$(1).log 2>&1; then grep -E 'ERROR|Error' $(LOGS)/$(1).log | tail -20; echo "$(1): failed"; exit 1; fi; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(B)/stage_times.txt
+endef
+
+# kit views
+# Liberty is unpacked for ABC, and the SRAM views get a renamed copy for the fast corner.
+SRAM_MACROS = fakeram7_256x256 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64
+kit: $(KIT_DIR)/.unpacked
+$(KIT_DIR)/.unpacked:
+	@mkdir -p $(KIT_DIR)
+	for vt in $(PRIMARY_VT) $(OTHER_VT); do \
+	  for corner in SS FF; do \
+	    for lib in $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_$${vt}VT_$${corner}_nldm_*.lib.gz; do \
+	      gunzip -c $$lib > $(KIT_DIR)/$$(basename $$lib .gz); \
+	    done; \
+	    cp $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$${vt}VT_$${corner}_nldm_220123.lib $(KIT_DIR)/; \
+	  done; \
+	done
+	for macro in $(SRAM_MACROS); do \
+	  sed '1,5s/^library *( *\([A-Za-z0-9_]*\) *)/library(\1_fast)/' $(PLATFORM_DIR)/lib/NLDM/$$macro.lib > $(KIT_DIR)/$${macro}_fast.lib; \
+	done
+	touch $@
+
+# synthesis
+$(STAMPS)/synth: FORCE $(RTL_FILES) flow/synth.tcl flow/settings.mk
+	$(call stamp,$(RTL_FILES) $(GROUPS_PARAMETER) $(CLOCK_PERIOD_PS) $(DONT_USE_CELLS) $(PRIMARY_VT))
+
+$(B)/1_synth.v: $(STAMPS)/synth | $(KIT_DIR)/.unpacked
+	@test -n "$(RTL_FILES)" || { echo "no RTL: design.json has no files and RTL_FILES is empty"; exit 1; }
+	$(call run,1_synth,yosys -q -l $(LOGS)/1_synth.yosys.log -c flow/synth.tcl)
+
+# floorplan, power grid and scan swap
+FLOORPLAN_INPUTS = $(B)/1_synth.v flow/floorplan.py flow/pdn.tcl flow/libs.tcl flow/settings.mk
+$(STAMPS)/floorplan: FORCE $(FLOORPLAN_INPUTS)
+	$(call stamp,$(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN) $(SIDE_PIN_BOTTOM) $(SIDE_PIN_TOP) $(MACRO_HALO) $(EDGE_CLEARANCE) $(TAP_DISTANCE) $(M7_RESERVED_EVERY))
+
+$(B)/2_1_floorplan.odb: $(STAMPS)/floorplan
+	$(call run,2_1_floorplan,$(OPENROAD_PYTHON) flow/floorplan.py)
+
+$(STAMPS)/scan: FORCE $(B)/2_1_floorplan.odb flow/scan_swap.py
+	$(call stamp,scan)
+
+$(B)/2_floorplan.odb: $(STAMPS)/scan
+	$(call run,2_2_scan_swap,$(OPENROAD_PYTHON) flow/scan_swap.py)
+
+# placement
+PLACE_INPUTS = $(B)/2_floorplan.odb flow/place.tcl flow/libs.tcl flow/read_constraints.tcl \
+	flow/constraints/func.sdc flow/constraints/common.sdc flow/constraints/interfaces.sdc flow/settings.mk
+$(STAMPS)/place: FORCE $(PLACE_INPUTS)
+	$(call stamp,$(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(DONT_USE_CELLS))
+
+$(B)/3_place.odb: $(STAMPS)/place
+	$(call run,3_place,$(OPENROAD) flow/place.tcl)
+
+$(B)/3_place_summary.txt: $(B)/3_place.odb flow/report_place.tcl
+	$(call run,3_place_report,$(OPENROAD) flow/report_place.tcl)
+	@cat $@
+
+# layout picture
+$(B)/3_place.png: $(B)/3_place.odb flow/picture.py
+	$(call run,3_place_picture,$(OPENROAD_PYTHON) flow/picture.py)
+
+# Constraints and taps judged by the sign-off command on the placed database.
+early: $(B)/3_place.odb
+	signoff run signoff/$(DESIGN).toml --early $(B)/3_place.odb
+
+# floorplan and scan targets on the placed design
+flow-check: $(B)/3_place.odb
+	CHECK_DB=$(B)/3_place.odb $(OPENROAD_PYTHON) scripts/check_floorplan.py
+
+# The check must reject a database that breaks the floorplan rules.
+flow-check-bad: $(B)/3_place.odb
+	@if CHECK_DB=$(B)/3_place.odb CHECK_DAMAGE=tests/cases/floorplan_bad.json \
+	    $(OPENROAD_PYTHON) scripts/check_floorplan.py > $(B)/flow_check_bad.log 2>&1; then \
+	  cat $(B)/flow_check_bad.log; echo "flow-check-bad: the damaged database passed"; exit 1; \
+	fi
+	@grep FAIL $(B)/flow_check_bad.log
+	@python3 -c 'import json,sys; expected=json.load(open("tests/cases/floorplan_bad.json"))["expect"]; \
+	  log=open("$(B)/flow_check_bad.log").read(); missed=[e for e in expected if e not in log]; \
+	  sys.exit("flow-check-bad: not reported: %s" % missed if missed else 0)'
+	@echo "flow-check-bad: every damage was caught"
+
+clean:
+	rm -rf $(B)
+
+FORCE:

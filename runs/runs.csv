@@ -1,0 +1,5 @@
+run,commit-or-worktree,stage reached,WNS_ns,TNS_ns,hold_ns,overflow,drc,area_um2,note
+first_place,worktree (RTL of design.json),3_place,-0.243,-219.374,-0.009,0.0995,,19860,206 x 172 outline; 56.1% utilization; see first_place.rst
+placement_traps,worktree (development netlist not kept),3_place,,,,0.1000,,,GPL-0305 with instance halos and DPL-0036 with partial blockages; see placement_traps.rst
+constraint_checks,worktree (development netlist not kept),3_place,,,,,,,stoi on split bus ports and unconstrained reset synchronizer inputs; see constraint_checks.rst
+early_constraints,worktree (RTL of design.json),3_place,,,,,,,signoff --early: exceptions fixed; sdc waits for [[timing.port]] entries; see early_constraints.rst
