@@ -5,7 +5,7 @@ include flow/settings.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place early picture flow-check flow-check-bad kit clean FORCE
+.PHONY: all synth floorplan place early picture flow-check flow-check-bad kit clean ci FORCE
 
 OPENROAD = openroad -no_splash -exit -threads $(THREADS)
 OPENROAD_PYTHON = openroad -python -exit
@@ -118,3 +118,7 @@ clean:
 	rm -rf $(B)
 
 FORCE:
+
+# The README's test command: function checks, model tests, the flow through placement and its checks
+ci:
+	scripts/ci.sh

@@ -615,22 +615,25 @@ and so do the bitmap macros. The other 12 macros are fixed. The macro count is
    * - 256
      - 15
      - 8,692
-     - *pending first synthesis*
+     - 45,610 logic cells (50,664 with buffers)
    * - 512
      - 18
      - 12,047
-     - *pending first synthesis*
+     - 48,064 logic cells (53,457 with buffers)
    * - 768
      - 21
      - 15,401
-     - *pending first synthesis*
+     - 51,017 logic cells (57,169 with buffers)
    * - 1024
      - 24
      - 18,756
-     - *pending first synthesis*
+     - 53,677 logic cells (60,469 with buffers)
 
-GROUPS is set after the first synthesis to the legal value whose cell count
-comes nearest 48,000. No logic is added or removed to reach a size.
+The counts are from the first synthesis of the complete RTL (run
+``groups_sizing`` in ``runs/``), where logic cells leave out buffers and ties.
+GROUPS is set to the legal value whose count comes nearest 48,000, which is
+512. No logic is added or removed to reach a size. The queues unit has grown
+since, for throughput, and the run record gives the later counts.
 
 Floorplan
 ---------
