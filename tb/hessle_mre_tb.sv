@@ -13,6 +13,11 @@ module hessle_mre_tb;
   localparam int RELEASE_RESERVE = 10;
   localparam int RESPONSE_LIMIT = 9;
   localparam int INIT_LIMIT = 140;
+  // performance limits, cycles per 1,000 events and cycles
+  localparam real COPY_LIMIT = 1000.0;
+  localparam real TRANSMIT_LIMIT = 1000.0;
+  localparam real ARRIVAL_LIMIT = 1500.0;
+  localparam int ARRIVAL_LATENCY_LIMIT = 13;
   localparam logic [31:0] ID_VALUE = 32'h4D52_4501;
 
   // register offsets
@@ -267,6 +272,7 @@ module hessle_mre_tb;
   int same_interface;
   int recent_same_accepts[$];
   int directed_requests[$];
+  int directed_first;
   bit request_taken;
   int offered_kind;
   bit offered_sure;
@@ -824,6 +830,25 @@ module hessle_mre_tb;
     end
   endfunction
 
+  // the worst window of each figure against the limits of the specification
+  function automatic void check_figures();
+    if (arrival_windows > 0 && arrival_worst > ARRIVAL_LIMIT) begin
+      report_error($sformatf("arrivals took %0.1f cycles per 1,000, above the limit of %0.0f", arrival_worst,
+                             ARRIVAL_LIMIT));
+    end
+    if (transmit_windows > 0 && transmit_worst > TRANSMIT_LIMIT) begin
+      report_error($sformatf("transmits took %0.1f cycles per 1,000, above the limit of %0.0f", transmit_worst,
+                             TRANSMIT_LIMIT));
+    end
+    if (copy_windows > 0 && copy_worst > COPY_LIMIT) begin
+      report_error($sformatf("copies took %0.1f cycles per 1,000, above the limit of %0.0f", copy_worst, COPY_LIMIT));
+    end
+    if (probe_arrival_latency > ARRIVAL_LATENCY_LIMIT) begin
+      report_error($sformatf("arrival latency of %0d cycles, above the limit of %0d", probe_arrival_latency,
+                             ARRIVAL_LATENCY_LIMIT));
+    end
+  endfunction
+
   // ------------------------------------------------------------------
   // monitor, sampling every rising edge
 
@@ -1107,14 +1132,23 @@ module hessle_mre_tb;
   endfunction
 
   function automatic void drive_request();
+    int iface;
     if (eg_req_valid && !request_taken) begin
       return;
     end
     eg_req_valid = 1'b0;
     offered_sure = 1'b0;
+    // Directed requests come from the list, where a negative entry leaves its
+    // cycle empty. directed_first goes ahead of the list once eg_act has set it.
     if (schedule_mode == SCHEDULE_DIRECTED) begin
-      if (directed_requests.size() > 0) begin
-        offer_request(directed_requests.pop_front());
+      if (directed_first >= 0 && tracked[directed_first] && inflight[directed_first] == 0) begin
+        offer_request(directed_first);
+        directed_first = -1;
+      end else if (directed_requests.size() > 0) begin
+        iface = directed_requests.pop_front();
+        if (iface >= 0) begin
+          offer_request(iface);
+        end
       end
       return;
     end
@@ -2284,9 +2318,104 @@ module hessle_mre_tb;
     finish_run(-1);
   endtask
 
-  // Traffic concentrated on one bank by every mapping a designer might pick: groups
-  // of one residue and of one block, interfaces of one word and of one column
-  // (review R3: the bank rule for records).
+  function automatic bit [255:0] one_interface(int iface);
+    bit [255:0] row;
+    row = '0;
+    row[iface] = 1'b1;
+    return row;
+  endfunction
+
+  // A session's tail sent while the link behind it still waits for the tail's
+  // record bank. Handles are dealt to the banks in turn, so the stream packets
+  // (every fourth allocation) and the tail share a bank. Back-to-back transmits
+  // of the stream keep that bank busy from before the link until the tail is
+  // read, apart from one free cycle in which the link reads the tail record.
+  // Each trial moves the turn on by three allocations, so four trials meet
+  // every bank.
+  task automatic held_link_trials(int trials);
+    localparam int STREAM_PACKETS = 44;
+    localparam int STREAM_GAP = 8;
+    localparam int HOLD_FANOUT = 32;
+    bit [255:0] allowed;
+    int interfaces[5];
+    int stream_group;
+    int session_group;
+    int filler_groups[3];
+    int hold_groups[6];
+
+    // stream (two interfaces), session, hold rows and fillers on interfaces of their own
+    allowed = '1;
+    for (int k = 0; k < 5; k++) begin
+      interfaces[k] = random_below(INTERFACES);
+      while (!allowed[interfaces[k]]) begin
+        interfaces[k] = random_below(INTERFACES);
+      end
+      allowed[interfaces[k]] = 1'b0;
+    end
+    stream_group = pick_unused_group();
+    configure_group(stream_group, one_interface(interfaces[0]) | one_interface(interfaces[1]), 1, 1'b1);
+    session_group = pick_unused_group();
+    configure_group(session_group, one_interface(interfaces[2]), 1, 1'b1);
+    for (int k = 0; k < 6; k++) begin
+      hold_groups[k] = pick_unused_group();
+      configure_group(hold_groups[k], k == 0 ? random_row_within(allowed, HOLD_FANOUT) : one_interface(interfaces[3]),
+                      1, 1'b1);
+    end
+    for (int k = 0; k < 3; k++) begin
+      filler_groups[k] = pick_unused_group();
+      configure_group(filler_groups[k], one_interface(interfaces[4]), 1, 1'b1);
+    end
+    release_mode = RELEASE_READY;
+
+    for (int trial = 0; trial < trials; trial++) begin
+      // stream packets queued, each visited before the next of its group
+      notify_percent = 0;
+      schedule_mode = SCHEDULE_DIRECTED;
+      for (int k = 0; k < STREAM_PACKETS; k++) begin
+        send_directed(stream_group);
+        for (int j = 0; j < 3; j++) begin
+          send_directed(filler_groups[j]);
+        end
+      end
+      wait_cycles(40);
+
+      // Rows enough to stop the picks, two fillers to keep the turn, then the
+      // session's first packet, which lands in the stream's bank.
+      for (int k = 0; k < 6; k++) begin
+        directed_groups.push_back(hold_groups[k]);
+      end
+      directed_groups.push_back(filler_groups[0]);
+      directed_groups.push_back(filler_groups[1]);
+      directed_groups.push_back(session_group);
+      wait_directed();
+
+      // its record reaches the bank before the stream starts, its successor links behind it
+      wait_cycles(8);
+      for (int k = 0; k < STREAM_PACKETS; k++) begin
+        if (k == STREAM_GAP) begin
+          directed_requests.push_back(-1);
+        end
+        directed_requests.push_back(interfaces[0]);
+      end
+      directed_first = interfaces[2];
+      wait_cycles(2);
+      send_directed(session_group);
+      send_directed(filler_groups[2]);
+      while (directed_requests.size() > 0 || eg_req_valid) begin
+        @(posedge clk);
+      end
+      if (directed_first >= 0) begin
+        $display("INFO held-link trial %0d: interface %0d was set after the stream had ended", trial, interfaces[2]);
+        directed_first = -1;
+      end
+      drain(20000);
+    end
+  endtask
+
+  // Held-link trials on every record bank, then traffic concentrated on one bank
+  // by every mapping a designer might pick: groups of one residue and of one
+  // block, interfaces of one word and of one column (review R3: the bank rule for
+  // records).
   task automatic run_bank();
     bit [255:0] near;
     bit [255:0] column;
@@ -2318,6 +2447,7 @@ module hessle_mre_tb;
       end
     end
     set_engine(1'b1);
+    held_link_trials(8);
 
     use_traffic(0, 0);
     notify_percent = 100;
@@ -2505,9 +2635,58 @@ module hessle_mre_tb;
     finish_run(-1);
   endtask
 
-  // Configuration during traffic: a busy group changed by disable, wait for IDLE
-  // and commit; commits that meet traffic; weights, enables and the engine enable
-  // changed under load (review R7).
+  // One packet to a broadcast group of an idle engine: its queue is empty once
+  // the visit takes it, but the group stays busy while the visit issues its
+  // copies, one a cycle, so for 256 cycles at least. Commits are tried
+  // throughout and must all be refused.
+  task automatic commit_during_broadcast(int group);
+    logic [1:0] response;
+    bit idle;
+    bit [255:0] row;
+    int start;
+    int tries;
+    row = random_row(1 + random_below(8));
+    select_group(group);
+    stage_row(row);
+    send_directed(group);
+    // each try takes some 40 cycles, so the last one ends inside the visit
+    start = cycle;
+    tries = 0;
+    while (cycle - start < INTERFACES - 48) begin
+      read_group_idle(group, idle);
+      if (idle && cycle - start < INTERFACES) begin
+        report_error($sformatf("group %0d reads IDLE %0d cycles into its broadcast visit", group, cycle - start));
+      end
+      commit_row(group, row, response);
+      if (response !== SLVERR && cycle - start < INTERFACES) begin
+        report_error($sformatf("commit to group %0d %0d cycles into its broadcast visit answered %0d", group,
+                               cycle - start, response));
+      end
+      tries++;
+    end
+    $display("INFO %0d commits tried during the broadcast visit of group %0d", tries, group);
+    check_row(group);
+    check_group_config(group);
+
+    // idle again once the copies are out
+    idle = 1'b0;
+    while (!idle) begin
+      read_group_idle(group, idle);
+      if (cycle - start > 20000) begin
+        fail_now($sformatf("broadcast group %0d never reads idle", group));
+      end
+    end
+    commit_row(group, row, response);
+    if (response !== OKAY) begin
+      report_error($sformatf("commit to idle broadcast group %0d answered %0d", group, response));
+    end
+    check_group_config(group);
+  endtask
+
+  // Commits against a broadcast visit on an idle engine, then configuration during
+  // traffic: a busy group changed by disable, wait for IDLE and commit; commits
+  // that meet traffic; weights, enables and the engine enable changed under load
+  // (review R7).
   task automatic run_config();
     logic [31:0] value;
     logic [31:0] last_transmits;
@@ -2519,14 +2698,18 @@ module hessle_mre_tb;
     bit [255:0] row;
     configure_class(0, 32, 1, 8, 2);
     configure_class(1, 8, 1, 4, 2);
+    configure_class(2, 1, 256, 256, 1);
     set_engine(1'b1);
-
-    use_traffic(0, 1);
-    notify_percent = 100;
     schedule_mode = SCHEDULE_TRACKED;
     release_mode = RELEASE_READY;
+    commit_during_broadcast(class_groups[2][0]);
+
+    // commits and settings against traffic
+    use_traffic(0, 1);
+    notify_percent = 100;
     wait_cycles(400);
     last_transmits = '0;
+    refused_commits = 0;
 
     for (int step = 0; step < 26; step++) begin
       operation = step < 7 ? step : random_below(7);
@@ -2969,6 +3152,7 @@ module hessle_mre_tb;
     request_percent = 100;
     empty_probe_percent = 0;
     same_interface = -1;
+    directed_first = -1;
     request_taken = 1'b0;
     offered_kind = REQUEST_SPECULATIVE;
     offered_sure = 1'b0;
@@ -3075,6 +3259,7 @@ module hessle_mre_tb;
       $display("FIGURE arrival_latency_cycles %0d", probe_arrival_latency);
       $display("FIGURE transmit_latency_cycles %0d", probe_transmit_latency);
     end
+    check_figures();
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
