@@ -209,9 +209,11 @@ are laid out as follows.
      - macro h[0], word h[7:1], lane h[9:8]
      - 64 of 64
    * - batch descriptors
-     - next descriptor (10), first handle (10), last handle (10)
+     - next descriptor (10), first handle (10), last handle (10), and a bit
+       that is set when first equals last, so that the transmit needs no
+       compare behind the descriptor read at a batch boundary
      - bank d[1:0], word d[9:2]
-     - 30 of 32
+     - 31 of 32
    * - interface heads
      - two interfaces a word, each current descriptor (10), current handle
        (10), last handle (10), exhausted (1)

@@ -138,8 +138,10 @@ bitmap_width, bitmap_height = size(clusters["bitmap"][0])
 x = place(clusters["bitmap"][0], 30.0, 0.0, PINS_EAST_SOUTH)
 place(clusters["bitmap"][1], x + bitmap_width + wide_channel, 0.0, PINS_WEST_SOUTH)
 
-# Records as two columns of two facing the transmit channel; the reference counts stand
-# against the back of the east column and face the logic along the east edge.
+# Records as two columns of two, both with their pins to the west: the arrival and the
+# transmit lie west of the cluster, and the channel between the columns serves the east
+# column. The reference counts stand against the back of the east column and face the
+# logic along the east edge.
 record_width, record_height = size(clusters["record"][0])
 count_width, count_height = size(clusters["refcount"][0])
 # Positions round up to the macro grid, so the east clusters keep 0.5 um in hand.
@@ -147,7 +149,7 @@ count_x = core_width - clearance - count_width - 0.5
 record_east_x = count_x - record_width
 record_west_x = record_east_x - narrow_channel - record_width
 for row in range(2):
-    place(clusters["record"][2 * row], record_west_x, row * record_height, PINS_EAST_SOUTH)
+    place(clusters["record"][2 * row], record_west_x, row * record_height, PINS_WEST_SOUTH)
     x = place(clusters["record"][2 * row + 1], record_east_x, row * record_height, PINS_WEST_SOUTH)
 for row, inst in enumerate(clusters["refcount"]):
     place(inst, x + record_width, row * count_height, PINS_EAST_SOUTH)
@@ -163,16 +165,26 @@ def north_pairs(pairs, x):
     return x
 
 
-sessions = list(zip(clusters["session_head"], clusters["session_tail"]))
-session_pairs = [(clusters["session_head"][0], clusters["session_head"][1]),
-                 (clusters["session_tail"][0], clusters["session_tail"][1])]
-north_pairs(session_pairs, 16.0)
+# The session heads face each other across a channel. The session tails both face east:
+# the arrival logic that reads them fills the gap between the sessions and the descriptors.
+session_heads = [(clusters["session_head"][0], clusters["session_head"][1])]
+x = north_pairs(session_heads, 16.0)
+for inst in clusters["session_tail"]:
+    width, height = size(inst)
+    x = place(inst, x + narrow_channel, core_height - height, PINS_EAST_NORTH) + width
 
+# The descriptor banks each face a channel of their own to the west, where the copy and
+# transmit logic comes up from the centre of the die; the interface heads and tails face
+# each other east of them.
 descriptor = clusters["descriptor"]
-east_pairs = [(descriptor[0], descriptor[1]), (descriptor[2], descriptor[3]),
-              (clusters["interface_head"][0], clusters["interface_tail"][0])]
-east_width = sum(size(a)[0] + size(b)[0] + narrow_channel for a, b in east_pairs)
-north_pairs(east_pairs, core_width - clearance - east_width - 0.5)
+east_pairs = [(clusters["interface_head"][0], clusters["interface_tail"][0])]
+descriptor_width = sum(narrow_channel + size(inst)[0] for inst in descriptor)
+east_width = descriptor_width + sum(size(a)[0] + size(b)[0] + narrow_channel for a, b in east_pairs)
+x = core_width - clearance - east_width - 0.5
+for inst in descriptor:
+    width, height = size(inst)
+    x = place(inst, x + narrow_channel, core_height - height, PINS_WEST_NORTH) + width
+north_pairs(east_pairs, x)
 
 core_box = block.getCoreArea()
 core_x0, core_y0 = core_box.xMin() / dbu, core_box.yMin() / dbu

@@ -20,8 +20,8 @@ MIN_BUFFER     = BUFx2_ASAP7_75t_L A Y
 
 # floorplan
 # The outline is set at RTL freeze. Revision B keeps CORE_WIDTH and lowers CORE_HEIGHT.
-CORE_WIDTH    ?= 206
-CORE_HEIGHT   ?= 172
+CORE_WIDTH    ?= 226
+CORE_HEIGHT   ?= 188
 CORE_MARGIN    = 2.16
 # West and east pins stay below the revision-B north edge, so both outlines share them.
 SIDE_PIN_BOTTOM = 24

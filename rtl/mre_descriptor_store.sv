@@ -19,6 +19,7 @@ module mre_descriptor_store
   output logic [DESC_BITS-1:0]   read_next,
   output logic [HANDLE_BITS-1:0] read_first,
   output logic [HANDLE_BITS-1:0] read_last,
+  output logic                   read_single,
 
   input  logic                   link_valid,
   input  logic [DESC_BITS-1:0]   link_descriptor,
@@ -39,7 +40,7 @@ module mre_descriptor_store
 );
 
   localparam int ADDRESS_BITS = DESC_BITS - BANK_BITS;
-  localparam int WORD_BITS = DESC_BITS + 2 * HANDLE_BITS;
+  localparam int WORD_BITS = DESC_BITS + 2 * HANDLE_BITS + 1;
   localparam int LINK_DEPTH = 8;
   localparam int LINK_COUNT_BITS = $clog2(LINK_DEPTH + 1);
   localparam int LINK_SLOT_BITS = $clog2(LINK_DEPTH);
@@ -47,8 +48,9 @@ module mre_descriptor_store
   localparam int HIGH_LEVEL = RECYCLE_DEPTH - 4;
   localparam int OVERFLOW_DEPTH = 16;
   // Frees still arriving after free_room falls: the transmits between the
-  // request register and the interface stage, plus one for the registered flag.
-  localparam int OVERFLOW_RESERVE = 4;
+  // request register and the interface stage, plus one for the registered flag
+  // and one for the free register.
+  localparam int OVERFLOW_RESERVE = 5;
   // Descriptors 0 to 255 start as interface sentinels and fill addresses 0 to 63.
   localparam int FIRST_UNUSED = INTERFACES / BANKS;
 
@@ -63,20 +65,20 @@ module mre_descriptor_store
   logic [BANKS-1:0]        pool_pressure;
   logic [DESC_BITS-1:0]    pool_next [BANKS];
 
-  logic                    read_link_hit;
-  logic                    read_forward_hit;
-  logic [WORD_BITS-1:0]    read_forward_word;
   logic [BANK_BITS-1:0]    read_bank;
   logic [BANK_BITS-1:0]    read_bank_q;
-  logic                    read_forward_hit_q;
-  logic [WORD_BITS-1:0]    read_forward_word_q;
   logic [WORD_BITS-1:0]    read_word;
+
+  logic                    free_valid_q;
+  logic [DESC_BITS-1:0]    free_descriptor_q;
 
   logic [BANK_BITS-1:0]    rotate_pointer;
   logic [BANK_BITS-1:0]    choice [BANKS];
   logic [BANK_BITS-1:0]    chosen_bank;
 
-  assign link_word = {link_last, link_first, link_next};
+  // A batch of one packet is marked in the word, so the transmit needs no
+  // compare of the first and last handle behind the descriptor read.
+  assign link_word = {link_first == link_last, link_last, link_first, link_next};
   assign read_bank = read_descriptor[BANK_BITS-1:0];
 
   // bank choice for the copy
@@ -129,12 +131,32 @@ module mre_descriptor_store
   assign link_room = &queue_room;
   assign free_room = !(|pool_pressure);
 
+  // The free comes late from the transmit's successor test, so it enters the
+  // pools through a register.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      free_valid_q <= 1'b0;
+    end else begin
+      free_valid_q <= free_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    free_descriptor_q <= free_descriptor;
+  end
+
   // banks
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic [ADDRESS_BITS-1:0] queue_address [LINK_DEPTH];
     logic [WORD_BITS-1:0]    queue_word [LINK_DEPTH];
+    logic [LINK_DEPTH-1:0]   queue_live;
+    logic [LINK_DEPTH-1:0]   queue_match;
+    logic [ADDRESS_BITS-1:0] read_address_q;
     logic [LINK_COUNT_BITS-1:0] queue_count;
     logic [LINK_SLOT_BITS-1:0]  queue_slot;
+    logic                    queue_pop;
+    logic [ADDRESS_BITS-1:0] queue_head_address;
+    logic [WORD_BITS-1:0]    queue_head_word;
 
     logic                    transmit_here;
     logic                    queue_request;
@@ -166,8 +188,8 @@ module mre_descriptor_store
       .take            (allocate_take[b]),
       .spare           (allocate_spare[b]),
       .plenty          (pool_plenty[b]),
-      .release_valid   (free_valid && free_descriptor[BANK_BITS-1:0] == BANK_BITS'(b)),
-      .release_address (free_descriptor[DESC_BITS-1:BANK_BITS]),
+      .release_valid   (free_valid_q && free_descriptor_q[BANK_BITS-1:0] == BANK_BITS'(b)),
+      .release_address (free_descriptor_q[DESC_BITS-1:BANK_BITS]),
       .pressure        (pool_pressure[b]),
       .spill_request   (spill_request),
       .spill_address   (spill_address),
@@ -180,9 +202,13 @@ module mre_descriptor_store
     );
 
     // Only the transmit read is late in the cycle, so it is kept to the last
-    // mux level in front of the macro pins.
+    // mux level in front of the macro pins. The grants it decides are only
+    // registered (queue_pop here, spill and refill in the pool), and the queue
+    // and pool state moves one cycle later.
     assign transmit_here = read_valid && read_bank == BANK_BITS'(b);
-    assign queue_request = queue_count != '0;
+    assign queue_request = queue_count != LINK_COUNT_BITS'(queue_pop);
+    assign queue_head_address = queue_pop ? queue_address[1] : queue_address[0];
+    assign queue_head_word = queue_pop ? queue_word[1] : queue_word[0];
     assign queue_issue = queue_request && !transmit_here;
     assign spill_issue = spill_request && !queue_request && !transmit_here;
     assign refill_issue = refill_request && !spill_request && !queue_request && !transmit_here;
@@ -194,7 +220,7 @@ module mre_descriptor_store
       if (transmit_here) begin
         memory_address = read_descriptor[DESC_BITS-1:BANK_BITS];
       end else if (queue_request) begin
-        memory_address = queue_address[0];
+        memory_address = queue_head_address;
       end else if (spill_request) begin
         memory_address = spill_address;
       end else begin
@@ -202,7 +228,7 @@ module mre_descriptor_store
       end
       memory_write_data = '0;
       if (queue_request) begin
-        memory_write_data[WORD_BITS-1:0] = queue_word[0];
+        memory_write_data[WORD_BITS-1:0] = queue_head_word;
       end else begin
         memory_write_data[DESC_BITS-1:0] = {spill_link, BANK_BITS'(b)};
       end
@@ -221,73 +247,93 @@ module mre_descriptor_store
     );
 
     // link queue, oldest entry at slot 0
+    // An entry written to the macro leaves the queue one cycle after its write.
     logic queue_clk;
 
-    assign queue_slot = LINK_SLOT_BITS'(queue_issue ? queue_count - 1'b1 : queue_count);
+    assign queue_slot = LINK_SLOT_BITS'(queue_count - LINK_COUNT_BITS'(queue_pop));
 
     mre_clock_gate u_queue_clock_gate (
       .clk         (clk),
-      .enable      (queue_issue || link_enqueue[b]),
+      .enable      (queue_pop || link_enqueue[b]),
       .test_enable (scan_en),
       .gated_clk   (queue_clk)
     );
 
+    // A new link to an address already queued makes the older entry stale.
+    // It is still written, before the new one, but never forwarded, so at most
+    // one live entry matches a read.
     always_ff @(posedge queue_clk) begin
-      if (queue_issue) begin
+      if (queue_pop) begin
         for (int slot = 0; slot < LINK_DEPTH - 1; slot++) begin
           queue_address[slot] <= queue_address[slot + 1];
           queue_word[slot] <= queue_word[slot + 1];
+          queue_live[slot] <= queue_live[slot + 1];
         end
       end
       if (link_enqueue[b]) begin
+        for (int slot = 0; slot < LINK_DEPTH; slot++) begin
+          if (queue_address[slot] == link_descriptor[DESC_BITS-1:BANK_BITS] && slot >= int'(queue_pop)) begin
+            queue_live[LINK_SLOT_BITS'(slot - int'(queue_pop))] <= 1'b0;
+          end
+        end
         queue_address[queue_slot] <= link_descriptor[DESC_BITS-1:BANK_BITS];
         queue_word[queue_slot] <= link_word;
+        queue_live[queue_slot] <= 1'b1;
       end
     end
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         queue_count <= '0;
+        queue_pop <= 1'b0;
       end else begin
-        queue_count <= queue_count + LINK_COUNT_BITS'(link_enqueue[b]) - LINK_COUNT_BITS'(queue_issue);
+        queue_count <= queue_count + LINK_COUNT_BITS'(link_enqueue[b]) - LINK_COUNT_BITS'(queue_pop);
+        queue_pop <= queue_issue;
       end
     end
 
-    // youngest queued link to the address being read
-    always_comb begin
-      forward_hit[b] = 1'b0;
-      forward_word[b] = queue_word[0];
-      for (int slot = 0; slot < LINK_DEPTH; slot++) begin
-        if (LINK_COUNT_BITS'(slot) < queue_count && queue_address[slot] == read_descriptor[DESC_BITS-1:BANK_BITS]) begin
-          forward_hit[b] = 1'b1;
-          forward_word[b] = queue_word[slot];
-        end
+    // Each bank keeps its own copy of the read address, which cuts the fan-out
+    // of the compare below.
+    always_ff @(posedge clk) begin
+      if (transmit_here) begin
+        read_address_q <= read_descriptor[DESC_BITS-1:BANK_BITS];
       end
+    end
+
+    // live queued link to the address read in the cycle before
+    // The read owned the bank, so nothing left the queue since, and the link
+    // enqueued in the read cycle is in it now. The compare then runs from
+    // registers alongside the macro access instead of behind the read address.
+    always_comb begin
+      forward_word[b] = '0;
+      for (int slot = 0; slot < LINK_DEPTH; slot++) begin
+        queue_match[slot] = LINK_COUNT_BITS'(slot) < queue_count && queue_live[slot]
+                            && queue_address[slot] == read_address_q;
+        forward_word[b] = forward_word[b] | ({WORD_BITS{queue_match[slot]}} & queue_word[slot]);
+      end
+      forward_hit[b] = |queue_match;
     end
 
     always @(posedge clk) begin
       if (reset_n) begin
-        assert (!(link_enqueue[b] && !queue_issue && queue_count == LINK_COUNT_BITS'(LINK_DEPTH)))
+        assert (!(link_enqueue[b] && !queue_pop && queue_count == LINK_COUNT_BITS'(LINK_DEPTH)))
           else $error("descriptor bank %0d link queue overflow", b);
+        assert ((queue_match & (queue_match - 1'b1)) == '0)
+          else $error("descriptor bank %0d forwards from two links", b);
       end
     end
   end
 
-  // transmit read, forwarded from a link still queued or linked this cycle
-  assign read_link_hit = link_valid && link_descriptor == read_descriptor;
-  assign read_forward_hit = read_link_hit || forward_hit[read_bank];
-  assign read_forward_word = read_link_hit ? link_word : forward_word[read_bank];
-
+  // transmit read, forwarded from a link still queued
   always_ff @(posedge clk) begin
     read_bank_q <= read_bank;
-    read_forward_hit_q <= read_forward_hit;
-    read_forward_word_q <= read_forward_word;
   end
 
-  assign read_word = read_forward_hit_q ? read_forward_word_q : memory_read_data[read_bank_q][WORD_BITS-1:0];
+  assign read_word = forward_hit[read_bank_q] ? forward_word[read_bank_q] : memory_read_data[read_bank_q][WORD_BITS-1:0];
   assign read_next = read_word[DESC_BITS-1:0];
   assign read_first = read_word[DESC_BITS +: HANDLE_BITS];
   assign read_last = read_word[DESC_BITS + HANDLE_BITS +: HANDLE_BITS];
+  assign read_single = read_word[DESC_BITS + 2 * HANDLE_BITS];
 
   always @(posedge clk) begin
     if (reset_n) begin

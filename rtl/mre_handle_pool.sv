@@ -65,6 +65,7 @@ module mre_handle_pool
   logic [ADDRESS_BITS-1:0]          list_head;
   logic [ADDRESS_BITS:0]            list_count;
   logic                             refill_pending;
+  logic                             spill_pending;
   logic [ADDRESS_BITS-1:0]          next_address;
 
   logic recycle_high;
@@ -88,12 +89,12 @@ module mre_handle_pool
 
   // recycle FIFO writes: a release, plus a move back or a refilled handle
   // Above the high level the overflow queue goes to the list instead of back.
-  assign move_back = !overflow_empty && !recycle_high && !refill_pending;
+  assign move_back = !overflow_empty && !recycle_high && !refill_pending && !spill_pending;
   assign second_push = move_back || refill_pending;
   assign second_address = refill_pending ? list_head : overflow_entry[overflow_read];
   assign release_to_recycle = release_valid && (32'(recycle_count) + 32'(second_push) < RECYCLE_DEPTH);
   assign release_to_overflow = release_valid && !release_to_recycle;
-  assign overflow_pop = move_back || spill_issue;
+  assign overflow_pop = move_back || spill_pending;
 
   // handle hand-out
   assign load = take || !available;
@@ -106,7 +107,9 @@ module mre_handle_pool
   assign plenty = recycle_high;
 
   // free-list traffic
-  assign spill_request = !overflow_empty && recycle_high && !refill_pending;
+  // The bank grants a spill late in the cycle, so the pool only registers the
+  // grant and pops the overflow queue and moves the list head one cycle later.
+  assign spill_request = !overflow_empty && recycle_high && !refill_pending && !spill_pending;
   assign spill_address = overflow_entry[overflow_read];
   assign spill_link = list_head;
   assign refill_request = !fresh_left && list_count != '0 && recycle_count <= RECYCLE_LOW
@@ -198,9 +201,11 @@ module mre_handle_pool
     if (!reset_n) begin
       list_count <= '0;
       refill_pending <= 1'b0;
+      spill_pending <= 1'b0;
     end else begin
       refill_pending <= refill_issue;
-      if (spill_issue) begin
+      spill_pending <= spill_issue;
+      if (spill_pending) begin
         list_count <= list_count + 1'b1;
       end else if (refill_pending) begin
         list_count <= list_count - 1'b1;
@@ -209,7 +214,7 @@ module mre_handle_pool
   end
 
   always_ff @(posedge clk) begin
-    if (spill_issue) begin
+    if (spill_pending) begin
       list_head <= spill_address;
     end else if (refill_pending) begin
       list_head <= refill_link;

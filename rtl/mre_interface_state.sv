@@ -81,6 +81,10 @@ module mre_interface_state
   logic [DESC_BITS-1:0] init_odd;
 
   logic [DESCRIPTORS-1:0] successor;
+  logic                   set_valid_q;
+  logic [DESC_BITS-1:0]   set_descriptor_q;
+  logic                   clear_valid_q;
+  logic [DESC_BITS-1:0]   clear_descriptor_q;
   logic [INTERFACES-1:0]  nonempty;
 
   // Interface i starts on descriptor {i[7:2], bank}, with the bank the XOR of
@@ -179,14 +183,32 @@ module mre_interface_state
   // successor map and non-empty flags in clock-gated groups of 64
   // A copy changes at most two successor bits and one flag a cycle, so each
   // group is clocked only when it is written or during reset.
+  // Set and clear come late from the tail read, so they are registered and
+  // written one cycle later, and the two lookups below see them through a
+  // compare. The map then reads as if they had been written in their own cycle.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      set_valid_q <= 1'b0;
+      clear_valid_q <= 1'b0;
+    end else begin
+      set_valid_q <= successor_set_valid;
+      clear_valid_q <= successor_clear_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    set_descriptor_q <= successor_set_descriptor;
+    clear_descriptor_q <= successor_clear_descriptor;
+  end
+
   for (genvar group = 0; group < DESCRIPTORS / GROUP_BITS; group++) begin : g_successor
     logic                  set_here;
     logic                  clear_here;
     logic                  gated_clk;
     logic [GROUP_BITS-1:0] bits;
 
-    assign set_here = successor_set_valid && successor_set_descriptor[DESC_BITS-1:GROUP_SHIFT] == (DESC_BITS-GROUP_SHIFT)'(group);
-    assign clear_here = successor_clear_valid && successor_clear_descriptor[DESC_BITS-1:GROUP_SHIFT] == (DESC_BITS-GROUP_SHIFT)'(group);
+    assign set_here = set_valid_q && set_descriptor_q[DESC_BITS-1:GROUP_SHIFT] == (DESC_BITS-GROUP_SHIFT)'(group);
+    assign clear_here = clear_valid_q && clear_descriptor_q[DESC_BITS-1:GROUP_SHIFT] == (DESC_BITS-GROUP_SHIFT)'(group);
 
     mre_clock_gate u_successor_clock_gate (
       .clk         (clk),
@@ -200,10 +222,10 @@ module mre_interface_state
         bits <= '0;
       end else begin
         if (set_here) begin
-          bits[successor_set_descriptor[GROUP_SHIFT-1:0]] <= 1'b1;
+          bits[set_descriptor_q[GROUP_SHIFT-1:0]] <= 1'b1;
         end
         if (clear_here) begin
-          bits[successor_clear_descriptor[GROUP_SHIFT-1:0]] <= 1'b0;
+          bits[clear_descriptor_q[GROUP_SHIFT-1:0]] <= 1'b0;
         end
       end
     end
@@ -211,8 +233,10 @@ module mre_interface_state
     assign successor[group * GROUP_BITS +: GROUP_BITS] = bits;
   end
 
-  assign successor_entry = successor[successor_query_entry];
-  assign successor_finish = successor[successor_query_finish];
+  assign successor_entry = (successor[successor_query_entry] && !(clear_valid_q && clear_descriptor_q == successor_query_entry))
+                           || (set_valid_q && set_descriptor_q == successor_query_entry);
+  assign successor_finish = (successor[successor_query_finish] && !(clear_valid_q && clear_descriptor_q == successor_query_finish))
+                            || (set_valid_q && set_descriptor_q == successor_query_finish);
 
   // A set overrides a clear of the same cycle, which orders the transmit first.
   for (genvar group = 0; group < INTERFACES / GROUP_BITS; group++) begin : g_nonempty

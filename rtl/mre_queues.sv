@@ -99,6 +99,7 @@ module mre_queues
   logic [DESC_BITS-1:0]      descriptor_next;
   logic [HANDLE_BITS-1:0]    descriptor_first;
   logic [HANDLE_BITS-1:0]    descriptor_last;
+  logic                      descriptor_single;
   logic                      link_valid;
   logic [DESC_BITS-1:0]      link_descriptor;
   logic [DESC_BITS-1:0]      link_next;
@@ -119,7 +120,7 @@ module mre_queues
   logic [HANDLE_BITS-1:0]    send_handle;
   logic                      cache_lookup_valid;
   logic [HANDLE_BITS-1:0]    cache_lookup_handle;
-  logic                      cache_hit;
+  logic                      cache_match;
   logic                      record_read_valid;
   logic [PTR_BITS-1:0]       store_ptr;
   logic [LEN_BITS-1:0]       store_len;
@@ -192,6 +193,7 @@ module mre_queues
     .read_next           (descriptor_next),
     .read_first          (descriptor_first),
     .read_last           (descriptor_last),
+    .read_single         (descriptor_single),
     .link_valid          (link_valid),
     .link_descriptor     (link_descriptor),
     .link_next           (link_next),
@@ -291,13 +293,14 @@ module mre_queues
     .descriptor_next            (descriptor_next),
     .descriptor_first           (descriptor_first),
     .descriptor_last            (descriptor_last),
+    .descriptor_single          (descriptor_single),
     .descriptor_free_valid      (descriptor_free_valid),
     .descriptor_free            (descriptor_free),
     .send_valid                 (send_valid),
     .send_handle                (send_handle),
     .cache_lookup_valid         (cache_lookup_valid),
     .cache_lookup_handle        (cache_lookup_handle),
-    .cache_hit                  (cache_hit),
+    .cache_match                (cache_match),
     .record_read_valid          (record_read_valid),
     .record_ptr                 (sent_ptr),
     .record_len                 (sent_len),
@@ -342,7 +345,7 @@ module mre_queues
     .scan_en           (scan_en),
     .lookup_valid      (cache_lookup_valid),
     .lookup_handle     (cache_lookup_handle),
-    .lookup_hit        (cache_hit),
+    .lookup_match      (cache_match),
     .store_ptr         (store_ptr),
     .store_len         (store_len),
     .store_fanout      (store_fanout),

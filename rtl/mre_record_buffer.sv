@@ -241,16 +241,14 @@ module mre_record_buffer
   always_comb begin
     lookup_body_hit = |record_lookup_match;
     lookup_next_hit = |record_lookup_match || |link_lookup_match;
+    // The address is held once at most, so the matches are one-hot.
     lookup_word = '0;
     for (int e = 0; e < RECORD_ENTRIES; e++) begin
-      if (record_lookup_match[e]) begin
-        lookup_word = {record_next[e], record_body[e]};
-      end
+      lookup_word = lookup_word | ({RECORD_BITS{record_lookup_match[e]}} & {record_next[e], record_body[e]});
     end
     for (int e = 0; e < LINK_ENTRIES; e++) begin
-      if (link_lookup_match[e]) begin
-        lookup_word[BODY_BITS +: HANDLE_BITS] = link_entry_next[e];
-      end
+      lookup_word[BODY_BITS +: HANDLE_BITS] = lookup_word[BODY_BITS +: HANDLE_BITS]
+                                              | ({HANDLE_BITS{link_lookup_match[e]}} & link_entry_next[e]);
     end
   end
 

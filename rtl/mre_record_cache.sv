@@ -14,7 +14,7 @@ module mre_record_cache
 
   input  logic                   lookup_valid,
   input  logic [HANDLE_BITS-1:0] lookup_handle,
-  output logic                   lookup_hit,
+  output logic                   lookup_match,
 
   input  logic [PTR_BITS-1:0]    store_ptr,
   input  logic [LEN_BITS-1:0]    store_len,
@@ -44,6 +44,7 @@ module mre_record_cache
   logic                   fill;
   logic [ENTRIES-1:0]     entry_match;
   logic                   fill_match;
+  logic                   lookup_hit;
   logic [SLOT_BITS-1:0]   hit_slot;
 
   logic                   finish_lookup;
@@ -63,7 +64,8 @@ module mre_record_cache
   end
 
   assign fill_match = fill && finish_handle == lookup_handle;
-  assign lookup_hit = lookup_valid && (fill_match || entry_match != '0);
+  assign lookup_match = fill_match || entry_match != '0;
+  assign lookup_hit = lookup_valid && lookup_match;
 
   always_comb begin
     hit_slot = fill_pointer;

@@ -70,9 +70,9 @@ module mre_record_store
 
   logic                    read_valid_q;
   logic [BANK_BITS-1:0]    read_bank_q;
-  logic                    forward_next_q;
-  logic                    forward_body_q;
-  logic [RECORD_BITS-1:0]  forward_word_q;
+  logic                    forward_next;
+  logic                    forward_body;
+  logic [RECORD_BITS-1:0]  forward_word;
 
   assign handle_bank = record_handle[BANK_BITS-1:0];
   assign tail_bank = record_tail[BANK_BITS-1:0];
@@ -95,6 +95,7 @@ module mre_record_store
   // banks
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic                    read_hit;
+    logic [ADDRESS_BITS-1:0] read_address_q;
     logic                    bank_release;
     logic                    spill_request;
     logic [ADDRESS_BITS-1:0] spill_address;
@@ -165,12 +166,19 @@ module mre_record_store
       .bank_write_data (buffer_write_data),
       .bank_issue      (buffer_issue),
       .bank_read_body  (memory_word[b][NEXT_LSB-1:0]),
-      .lookup_valid    (read_valid),
-      .lookup_address  (read_handle[HANDLE_BITS-1:BANK_BITS]),
+      .lookup_valid    (read_valid_q),
+      .lookup_address  (read_address_q),
       .lookup_next_hit (lookup_next_hit[b]),
       .lookup_body_hit (lookup_body_hit[b]),
       .lookup_word     (lookup_word[b])
     );
+
+    // own copy of the read address for the buffer lookup
+    always_ff @(posedge clk) begin
+      if (read_hit) begin
+        read_address_q <= read_handle[HANDLE_BITS-1:BANK_BITS];
+      end
+    end
 
     // Only the transmit hit is late in the cycle, so it is kept to the last
     // mux level in front of the macro pins.
@@ -238,34 +246,28 @@ module mre_record_store
     end
   end
 
-  // The buffer is searched when the read is issued and the hit registered, so
-  // the late path is only the bank select and the one forward mux below.
-  // The hit bits are qualified and reset because the handle of an idle cycle
-  // may be unknown in simulation.
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      forward_next_q <= 1'b0;
-      forward_body_q <= 1'b0;
-    end else begin
-      forward_next_q <= read_valid && lookup_next_hit[read_bank];
-      forward_body_q <= read_valid && lookup_body_hit[read_bank];
-    end
-  end
-
+  // The buffer is searched in the cycle after the read, from registers and
+  // alongside the macro access, so the late read handle only drives the macro
+  // address. The read owned its bank, so no entry of that bank went to the
+  // macro in between, and an entry made in the read cycle is a link, whose
+  // newer next field the read may return.
   always_ff @(posedge clk) begin
     read_bank_q <= read_bank;
-    forward_word_q <= lookup_word[read_bank];
   end
+
+  assign forward_next = read_valid_q && lookup_next_hit[read_bank_q];
+  assign forward_body = read_valid_q && lookup_body_hit[read_bank_q];
+  assign forward_word = lookup_word[read_bank_q];
 
   logic [63:0] selected_memory;
 
   assign selected_memory = memory_word[read_bank_q];
 
-  assign read_ptr = forward_body_q ? forward_word_q[0 +: PTR_BITS] : selected_memory[0 +: PTR_BITS];
-  assign read_len = forward_body_q ? forward_word_q[LEN_LSB +: LEN_BITS] : selected_memory[LEN_LSB +: LEN_BITS];
-  assign read_fanout = forward_body_q ? forward_word_q[FANOUT_LSB +: FANOUT_BITS]
+  assign read_ptr = forward_body ? forward_word[0 +: PTR_BITS] : selected_memory[0 +: PTR_BITS];
+  assign read_len = forward_body ? forward_word[LEN_LSB +: LEN_BITS] : selected_memory[LEN_LSB +: LEN_BITS];
+  assign read_fanout = forward_body ? forward_word[FANOUT_LSB +: FANOUT_BITS]
                                       : selected_memory[FANOUT_LSB +: FANOUT_BITS];
-  assign read_next = forward_next_q ? forward_word_q[NEXT_LSB +: HANDLE_BITS]
+  assign read_next = forward_next ? forward_word[NEXT_LSB +: HANDLE_BITS]
                                     : selected_memory[NEXT_LSB +: HANDLE_BITS];
 
   // checks
@@ -278,7 +280,7 @@ module mre_record_store
       // A release drops the handle's pending entries, so the last read must come first.
       assert (!(release_valid && read_valid && release_handle == read_handle))
         else $error("handle %0d freed in the cycle it is read", release_handle);
-      assert (!(read_valid_q && !forward_body_q) || selected_memory[63:RECORD_BITS] == '0)
+      assert (!(read_valid_q && !forward_body) || selected_memory[63:RECORD_BITS] == '0)
         else $error("transmit read of a record word that was never written");
     end
   end

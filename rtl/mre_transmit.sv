@@ -56,6 +56,7 @@ module mre_transmit
   input  logic [DESC_BITS-1:0]      descriptor_next,
   input  logic [HANDLE_BITS-1:0]    descriptor_first,
   input  logic [HANDLE_BITS-1:0]    descriptor_last,
+  input  logic                      descriptor_single,
   output logic                      descriptor_free_valid,
   output logic [DESC_BITS-1:0]      descriptor_free,
 
@@ -63,7 +64,7 @@ module mre_transmit
   output logic [HANDLE_BITS-1:0]    send_handle,
   output logic                      cache_lookup_valid,
   output logic [HANDLE_BITS-1:0]    cache_lookup_handle,
-  input  logic                      cache_hit,
+  input  logic                      cache_match,
   output logic                      record_read_valid,
 
   input  logic [PTR_BITS-1:0]       record_ptr,
@@ -243,7 +244,7 @@ module mre_transmit
 
   assign send_last = decide_exhausted ? descriptor_last : decide_last;
   assign send_descriptor = advance ? descriptor_next : decide_descriptor;
-  assign batch_end = send_handle == send_last;
+  assign batch_end = decide_exhausted ? descriptor_single : send_handle == send_last;
   assign post_exhausted = empty || batch_end;
 
   assign descriptor_free_valid = decide_valid && advance;
@@ -255,8 +256,9 @@ module mre_transmit
   assign cache_lookup_valid = send && !decide_chained;
   assign cache_lookup_handle = decide_exhausted ? descriptor_first : decide_handle;
 
+  // The cache compare runs alongside the successor test and meets it only here.
   assign send_valid = send;
-  assign record_read_valid = send && !cache_hit;
+  assign record_read_valid = send && (decide_chained || !cache_match);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

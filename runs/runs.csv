@@ -5,3 +5,8 @@ constraint_checks,worktree (development netlist not kept),3_place,,,,,,,stoi on 
 early_constraints,worktree (RTL of design.json),3_place,,,,,,,signoff --early: exceptions fixed; sdc waits for [[timing.port]] entries; see early_constraints.rst
 groups_sizing,a0591a5,1_synth,,,,,,6867,GROUPS 256/512/768/1024: 45610/48064/51017/53677 logic cells; 512 nearest 48000; see groups_sizing.rst
 trial2,b4b9585,3_place,-0.282,-294.753,-0.008,,,21132,queues pools deepened: +8.6k cells; all violations through the descriptor store; see trial2_place.rst
+scan_stitch,worktree (b4b9585 with the back-end flow files),3_5_scan_stitch,,,,,,,8 chains of 1078/1079; scan_en tree of 156 buffers; see scan_stitch.rst
+clock_tree_axi_gate,worktree (b4b9585 with the back-end flow files),4_1_cts_tree,,,,,,,clk_axi registers 333 ps late behind 14 delay buffers (CTS-0179); SRAM leaf slew 132 ps; see clock_tree.rst
+clock_tree,worktree (b4b9585 with the back-end flow files),4_cts,-0.298,-333.567,0.002,,,,tree on clk alone; own buffer per SRAM clock pin; 3310 hold buffers; setup repair off; see clock_tree.rst
+global_route,worktree (b4b9585 with the back-end flow files),5_1_grt,-0.327,-415.037,0.002,0,,,M2 0.5 M3 0.3 M4-M6 0.15 M7 0; 164 hold buffers at global route; see global_route.rst
+trial3,b4b9585 + floorplan change,3_place,-0.235,-232.645,-0.011,,,21127,226 x 188 outline 49.3%; descriptor and record banks face west; see trial3_floorplan.rst
