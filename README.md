@@ -21,11 +21,52 @@ table `doc/design_review.rst` and the protocol models `doc/models.rst`.
 
 Figures come from the runs named beside them; `runs/runs.csv` lists every run.
 
-TARGETS_TABLE
+| target | specification | measured | run, commit |
+|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 33 ps uncertainty | 1.111 ns, no negative slack | placed, ideal clocks: WNS -0.032 ns, TNS -0.898 ns (issue target at placement: WNS no worse than -0.055 ns); not yet routed and signed off | `ci_308cf89`, 308cf89 |
+| hold at FF, 8 ps uncertainty | no negative slack | placed, ideal clocks: -0.010 ns | `ci_308cf89`, 308cf89 |
+| copy rate | at most 1,000 cycles per 1,000 copies | 1000.0 in every run that measures it | bench, `ci_308cf89`, 308cf89 |
+| transmit rate | at most 1,000 cycles per 1,000 packets | 1000.0 in every run that measures it | bench, `ci_308cf89`, 308cf89 |
+| arrival rate | at most 1,500 cycles per 1,000 notifications | at most 1000.4 | bench, `ci_308cf89`, 308cf89 |
+| arrival latency, idle engine | at most 13 cycles | 11 | bench `+test=latency`, `ci_308cf89`, 308cf89 |
+| transmit latency | at most 9 cycles | 5 | bench `+test=latency`, `ci_308cf89`, 308cf89 |
+| size | about 48,000 cells at the chosen GROUPS | 48,064 logic cells at GROUPS = 512 (first synthesis); 55,459 now | `groups_sizing`, a0591a5 and b4b9585 |
+| outline | 1.2:1, 48% utilization, set at RTL freeze | estimated 226 x 188 um core, 49.3% placed; RTL not frozen yet | `ci_308cf89`, 308cf89 |
+| SLVT share | at most 32% of cells | 0% (LVT only so far) | `ci_308cf89`, 308cf89 |
+| testbench coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches | `signoff --only coverage`, 308cf89 |
+| mutants | 26 of 30 overall, 14 of 20 in control | 29 of 30, 20 of 20 | `ci_308cf89`, 308cf89 |
+| pin edges, M7 reservation, macro orientation, keep-outs | as in the plan | held by `make flow-check` | `ci_308cf89`, 308cf89 |
+| IR drop, DRC, LVS, routed timing, power | as in `signoff/hessle_mre.limits.toml` | not run yet | |
 
 ## Status
 
-STATUS_TEXT
+The RTL, the testbench, the protocol models and the flow through placement
+are complete for revision A. The block is **not signed off**: the clock tree,
+routing, GDS and a whole `signoff run` are still open, as are the RTL freeze,
+the outline for 48% and revision B.
+
+Closed:
+
+* RTL of every unit at full size (GROUPS = 512, 18 macros); all twelve
+  testbench runs pass on the RTL with every throughput and latency figure
+  within its limit.
+* Murphi models of the unit messages, the interface-queue pipeline and the
+  session pipeline pass (`make -f mk/model.mk model`, about six minutes), and
+  each of 13 planted rule breaks is caught.
+* Mutation: 29 of 30 and 20 of 20 caught. The survivor (`!core_ready` stuck
+  at 0 in `transmit_hold`) cannot change any output, because both
+  initialization counters finish on the same edge.
+* Constraints by mode pass `signoff run --early` on the placed database.
+* Placed setup slack at the slow corner is within 5% of the period.
+
+Open (the sign-off command's own items will go to `signoff/pending` after the
+first whole run):
+
+* clock tree, hold repair, routing, GDS and the whole sign-off run;
+* the outline at RTL freeze and revision B with its hand-off views;
+* `limits_cells` in `signoff/pending`: the locked limits give `cells = 96000`,
+  twice the specification's estimate of about 48,000, and GROUPS was sized
+  against 48,000.
 
 ## Building and testing
 
