@@ -122,3 +122,77 @@ FORCE:
 # The README's test command: function checks, model tests, the flow through placement and its checks
 ci:
 	scripts/ci.sh
+
+# Stages after placement
+
+include flow/backend.mk
+.PHONY: scan cts route final gds scan-check scan-check-bad clock-report signoff
+
+scan: $(B)/3_5_scan_stitch.odb
+cts: $(B)/4_cts.odb
+route: $(B)/5_route.odb
+final: $(B)/6_final.odb
+gds: $(B)/6_final.gds
+
+BACKEND_TCL = flow/libs.tcl flow/read_backend_constraints.tcl flow/scan_func.sdc flow/constraints/func.sdc \
+	flow/constraints/common.sdc flow/constraints/interfaces.sdc flow/backend.mk
+
+# scan stitching by position
+$(B)/3_5_scan_stitch.odb: $(B)/3_place.odb flow/scan_stitch.py $(BACKEND_TCL)
+	$(call run,3_5_scan_stitch,$(OPENROAD_PYTHON) flow/scan_stitch.py)
+
+# clock tree and repair
+$(B)/4_1_cts_tree.odb: $(B)/3_5_scan_stitch.odb flow/cts.tcl flow/libs.tcl flow/backend.mk
+	$(call run,4_1_cts_tree,$(OPENROAD) flow/cts.tcl)
+
+$(B)/4_cts.odb: $(B)/4_1_cts_tree.odb flow/cts_repair.tcl $(BACKEND_TCL)
+	$(call run,4_2_cts_repair,$(OPENROAD) flow/cts_repair.tcl)
+
+# global and detailed routing
+$(B)/5_1_grt.odb: $(B)/4_cts.odb flow/global_route.tcl $(BACKEND_TCL)
+	$(call run,5_1_grt,$(OPENROAD) flow/global_route.tcl)
+
+$(B)/5_route.odb: $(B)/5_1_grt.odb flow/route.tcl
+	$(call run,5_2_route,$(OPENROAD) flow/route.tcl)
+
+# fill, final database, netlist and GDS
+$(B)/6_final.odb: $(B)/5_route.odb flow/finish.tcl $(BACKEND_TCL)
+	$(call run,6_final,$(OPENROAD) flow/finish.tcl)
+
+$(B)/6_final.v $(B)/6_final.def $(B)/6_final.spef: $(B)/6_final.odb
+
+$(B)/6_final.gds: $(B)/6_final.def flow/stream_gds.py
+	$(call run,6_gds,klayout -zz -rd design=$(DESIGN) -rd build=$(B) -rd platform=$(PLATFORM_DIR) -r flow/stream_gds.py)
+
+# scan chains shifted on the final netlist
+SCAN_NETLIST ?= $(B)/6_final.v
+scan-check: $(SCAN_NETLIST)
+	python3 scripts/check_scan.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS)
+
+# The check must reject a netlist with a broken chain.
+scan-check-bad: $(SCAN_NETLIST)
+	@if python3 scripts/check_scan.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	    --damage tests/cases/scan_broken.json > $(B)/scan_check_bad.log 2>&1; then \
+	  cat $(B)/scan_check_bad.log; echo "scan-check-bad: the broken netlist passed"; exit 1; \
+	fi
+	@grep FAIL $(B)/scan_check_bad.log
+	@python3 -c 'import json,sys; expected=json.load(open("tests/cases/scan_broken.json"))["expect"]; \
+	  log=open("$(B)/scan_check_bad.log").read(); missed=[e for e in expected if e not in log]; \
+	  sys.exit("scan-check-bad: not reported: %s" % missed if missed else 0)'
+	@echo "scan-check-bad: every break was caught"
+
+# insertion delay and skew by clock
+CLOCK_DB ?= $(B)/6_final.odb
+CLOCK_SPEF ?= $(B)/6_final.spef
+clock-report: $(CLOCK_DB)
+	for corner in slow fast; do \
+	  CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$$corner $(OPENROAD) scripts/report_clock.tcl \
+	    | grep -v STA-1212 | grep -v '^\[INFO'; \
+	done | tee $(B)/clock_report.txt
+
+# From a clean checkout to GDS, then the sign-off command and the project's own checks.
+signoff: $(B)/6_final.gds
+	status=0; \
+	signoff run signoff/$(DESIGN).toml || status=1; \
+	$(MAKE) scan-check scan-check-bad clock-report || status=1; \
+	exit $$status

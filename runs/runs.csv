@@ -11,3 +11,4 @@ clock_tree,worktree (b4b9585 with the back-end flow files),4_cts,-0.298,-333.567
 global_route,worktree (b4b9585 with the back-end flow files),5_1_grt,-0.327,-415.037,0.002,0,,,M2 0.5 M3 0.3 M4-M6 0.15 M7 0; 164 hold buffers at global route; see global_route.rst
 trial3,b4b9585 + floorplan change,3_place,-0.235,-232.645,-0.011,,,21127,226 x 188 outline 49.3%; descriptor and record banks face west; see trial3_floorplan.rst
 ci_308cf89,308cf89,3_place,-0.032,-0.898,-0.010,,,21065,clean-checkout CI: 6 passed 0 failed; 226 x 188 um core 49.3%; see ci_308cf89.rst
+cts_308cf89,308cf89,4_cts,-0.341,-29.535,-0.128,,,,scan stitched and tree built on ci_308cf89; hold repair stopped (RSZ-0064); see cts_308cf89.rst

@@ -1,0 +1,30 @@
+# Hessle-MRE settings from scan stitching to GDS
+
+# scan
+SCAN_CHAINS    = 8
+SCAN_COLUMNS   = 8
+SCAN_BUFFER    = BUFx2_ASAP7_75t_L
+SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
+
+# clock tree and repair
+CTS_BUFFER     = BUFx12_ASAP7_75t_L
+CLOCK_WIRE_LAYER = M5
+# Setup repair after the tree is off: on the first run it made no progress in nine minutes on
+# the clock-gate enables, which placement has to close.
+SETUP_REPAIR_CTS = 0
+SETUP_MARGIN_PS = 0
+HOLD_MARGIN_PS = 5
+REPAIR_TNS_PCT = 5
+
+# routing
+# The M7 reservation is in the database as obstructions, so M7 takes no extra adjustment.
+ROUTING_ADJUSTMENTS = M2 0.50 M3 0.30 M4 0.15 M5 0.15 M6 0.15 M7 0.0
+ROUTING_ITERATIONS = 64
+
+# finishing
+FILL_CELLS     = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+# The fakeram and fakeregfile macros have a LEF and no layout.
+GDS_ALLOW_EMPTY = fake.*
+
+export SCAN_CHAINS SCAN_COLUMNS SCAN_BUFFER SCAN_ENABLE_BUFFER CTS_BUFFER CLOCK_WIRE_LAYER
+export SETUP_REPAIR_CTS SETUP_MARGIN_PS HOLD_MARGIN_PS REPAIR_TNS_PCT ROUTING_ADJUSTMENTS ROUTING_ITERATIONS FILL_CELLS GDS_ALLOW_EMPTY

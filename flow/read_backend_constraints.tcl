@@ -1,0 +1,4 @@
+# Functional constraints for the stages after placement
+
+read_sdc flow/constraints/func.sdc
+read_sdc flow/scan_func.sdc
