@@ -36,12 +36,16 @@ Figures come from the runs named beside them; `runs/runs.csv` lists every run.
 | testbench coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches | `signoff --only coverage`, 308cf89 |
 | mutants | 26 of 30 overall, 14 of 20 in control | 29 of 30, 20 of 20 | `ci_308cf89`, 308cf89 |
 | pin edges, M7 reservation, macro orientation, keep-outs | as in the plan | held by `make flow-check` | `ci_308cf89`, 308cf89 |
+| clock tree | rooted at the south `clk` pin, macros on the register tree | after the tree: mean insertion 369 ps (registers) and 390 ps (macros), skew 77 ps and 57 ps at SS; setup -0.341 ns at clock-gate enables, hold -0.128 ns, not closed | `cts_308cf89`, 308cf89 |
+| scan | eight chains by strip, equal within one flip-flop | stitched by position; `scripts/check_scan.py` shifts through every chain | `scan_stitch`, first placement |
 | IR drop, DRC, LVS, routed timing, power | as in `signoff/hessle_mre.limits.toml` | not run yet | |
 
 ## Status
 
 The RTL, the testbench, the protocol models and the flow through placement
-are complete for revision A. The block is **not signed off**: the clock tree,
+are complete for revision A, and the back-end stages (scan stitching, clock
+tree, repair, routing, GDS) are written and have run through the clock tree on
+the present placement. The block is **not signed off**: timing after the tree,
 routing, GDS and a whole `signoff run` are still open, as are the RTL freeze,
 the outline for 48% and revision B.
 
@@ -62,7 +66,8 @@ Closed:
 Open (the sign-off command's own items will go to `signoff/pending` after the
 first whole run):
 
-* clock tree, hold repair, routing, GDS and the whole sign-off run;
+* timing after the clock tree (clock-gate enables of the successor map, hold
+  repair), routing, GDS and the whole sign-off run;
 * the outline at RTL freeze and revision B with its hand-off views;
 * `limits_cells` in `signoff/pending`: the locked limits give `cells = 96000`,
   twice the specification's estimate of about 48,000, and GROUPS was sized
@@ -84,6 +89,9 @@ with the damaged case that it must reject. Other targets:
 | `make synth`, `make floorplan`, `make place` | flow stages into `build/hessle_mre/`, each redone when its inputs change |
 | `make flow-check`, `make flow-check-bad` | floorplan and scan targets held on the placed database |
 | `make early` | `signoff run --early` on the placed database |
+| `make scan`, `make cts`, `make route`, `make gds` | back-end stages after placement |
+| `make scan-check`, `make clock-report` | chain shift check; insertion delay and skew by clock and corner |
+| `make signoff` | everything to GDS, then `signoff run signoff/hessle_mre.toml` and the project's own checks |
 | `make -f mk/sim.mk regress` | the twelve testbench runs under Verilator, outside sign-off |
 | `make -f mk/model.mk model` | the Murphi models (needs Debian's `rumur`; about six minutes, outside CI) |
 
