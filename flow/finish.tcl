@@ -23,13 +23,17 @@ write_sdc $build/6_final.sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/6_final.spef
+
+# With two corners loaded, the extraction annotates one of them. Reading the SPEF back for each
+# corner makes the figures below match one-corner sessions.
+foreach corner {slow fast} { read_spef -corner $corner $build/6_final.spef }
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 set summary [open $build/6_final_summary.txt w]
-puts $summary [format "setup_wns_ns %.3f" [expr {[sta::worst_slack -max] / 1000.0}]]
-puts $summary [format "setup_tns_ns %.3f" [expr {[sta::total_negative_slack -max] / 1000.0}]]
-puts $summary [format "hold_wns_ns %.3f" [expr {[sta::worst_slack -min] / 1000.0}]]
+puts $summary [format "setup_wns_ns %.3f" [expr {[sta::worst_slack -max -corner slow] / 1000.0}]]
+puts $summary [format "setup_tns_ns %.3f" [expr {[sta::total_negative_slack -max -corner slow] / 1000.0}]]
+puts $summary [format "hold_wns_ns %.3f" [expr {[sta::worst_slack -min -corner fast] / 1000.0}]]
 puts $summary "cells [llength [get_cells *]]"
 puts $summary "slvt_cells [llength [get_cells -quiet -filter "ref_name =~ *_ASAP7_75t_SL" *]]"
 utl::redirectStringBegin
