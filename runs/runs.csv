@@ -13,3 +13,4 @@ trial3,b4b9585 + floorplan change,3_place,-0.235,-232.645,-0.011,,,21127,226 x 1
 ci_308cf89,308cf89,3_place,-0.032,-0.898,-0.010,,,21065,clean-checkout CI: 6 passed 0 failed; 226 x 188 um core 49.3%; see ci_308cf89.rst
 cts_308cf89,308cf89,4_cts,-0.341,-29.535,-0.128,,,,scan stitched and tree built on ci_308cf89; hold repair stopped (RSZ-0064); see cts_308cf89.rst
 detailed_route,worktree (b4b9585 with the back-end flow files),6_final,-0.292,-320.502,-0.002,0,2,20455,extracted one corner at a time; 2 M4 spacing at the stacked record banks; see detailed_route.rst
+signoff_timing_first,dd77897 scripts on b4b9585 RTL,6_final,-0.292,-320.5,-0.094,0,2,,signoff --only timing: slack, constrained and clocks fail; see signoff_timing_first.rst
