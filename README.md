@@ -23,7 +23,7 @@ Figures come from the runs named beside them; `runs/runs.csv` lists every run.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 33 ps uncertainty | 1.111 ns, no negative slack | placed, ideal clocks: WNS -0.032 ns, TNS -0.898 ns (issue target at placement: WNS no worse than -0.055 ns); not yet routed and signed off | `ci_308cf89`, 308cf89 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 33 ps uncertainty | 1.111 ns, no negative slack | placed, ideal clocks: WNS -0.032 ns, TNS -0.898 ns (placement goal: no worse than -0.055 ns, 5% of the period); not yet routed and signed off | `ci_308cf89`, 308cf89 |
 | hold at FF, 8 ps uncertainty | no negative slack | placed, ideal clocks: -0.010 ns | `ci_308cf89`, 308cf89 |
 | copy rate | at most 1,000 cycles per 1,000 copies | 1000.0 in every run that measures it | bench, `ci_308cf89`, 308cf89 |
 | transmit rate | at most 1,000 cycles per 1,000 packets | 1000.0 in every run that measures it | bench, `ci_308cf89`, 308cf89 |
