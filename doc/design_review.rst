@@ -1,11 +1,11 @@
 Hessle-MRE design review
 ========================
 
-The plan was reviewed before any design work by reviewers who had no part in
-it and had only the requirements and the plan. They worked concrete cases
-through it by hand, recomputed its budgets and reported only faults that they
-could show with a failing case. The plan in ``doc/plan.rst`` carries each fix
-below. A covering run is named by its plusargs in the testbench
+The plan was reviewed once before any design work, from the requirements and
+the plan alone. The review worked concrete cases
+through the plan by hand, recomputed its budgets and reported only faults that
+it could show with a failing case. The plan in ``doc/plan.rst`` carries each
+fix below. A covering run is named by its plusargs in the testbench
 (``tb/hessle_mre_tb.sv``).
 
 .. list-table::
