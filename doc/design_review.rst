@@ -1,7 +1,7 @@
 Hessle-MRE design review
 ========================
 
-The plan was reviewed once before any design work, from the requirements and
+The plan was first reviewed before any design work, from the requirements and
 the plan alone. The review worked concrete cases
 through the plan by hand, recomputed its budgets and reported only faults that
 it could show with a failing case. The plan in ``doc/plan.rst`` carries each
@@ -130,3 +130,90 @@ against registered ports, ``clk_axi`` as a generated clock with single-cycle
 crossings, scan flip-flops and clock gates in the kit, pin counts per edge,
 the fit of revision B, the M7 reservation over the macros and the IR drop of
 the macros.
+
+Second round
+------------
+
+A second round worked five more cases through the plan once the RTL was
+complete. Each case was read against the RTL cycle by cycle and, except for
+the abstract, which is not built yet, given a directed testbench run of its
+own. Two of them needed a change. The run names are again testbench
+plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 35 25
+
+   * - 
+     - case
+     - severity
+     - outcome
+     - covered by
+   * - S1
+     - A copy makes interface 9 non-empty while a request for interface 9,
+       ordered at the same interface stage or earlier, is still in the
+       transmit pipeline. If that request's ``eg_rsp_empty`` or
+       ``eg_rsp_last`` left after the copy's ``eg_act``, the scheduler would
+       clear the interface after setting it and never ask for the packet.
+     - high
+     - Holds as built. Both pipelines run at fixed offsets with no stall after
+       acceptance. A response leaves two cycles after its interface stage and
+       ``eg_act`` two cycles after the copy's, so a response ordered no later
+       than the copy leaves in the same cycle or earlier. A packet response
+       ordered in the copy's own cycle sees the new successor and is not
+       ``eg_rsp_last``. The rule is in the interface specification
+       (Transmit).
+     - ``+test=act_order``, passes. An ``eg_act`` one cycle earlier fails
+       it
+   * - S2
+     - The arrival links a new packet behind a session tail whose record bank
+       the transmit reads in every cycle, and the tail's handle is later freed
+       and taken again.
+     - high
+     - Holds as built. The arrival links only in the cycle it sets the active
+       bit, so the tail has not been taken by a visit yet. The link waits in
+       the bank's record buffer, and every transmit read of the tail takes the
+       newer next field from it. Freeing a handle drops its buffer entries and
+       its cache entry, and every interface has read the record by then.
+     - ``+test=link_busy_bank``, passes. Without the forward of link
+       entries it fails
+   * - S3
+     - The plan had the M7 reservation as an obstruction in the abstract. The
+       chip router would then keep its buses off exactly the reserved tracks
+       and could route over the block's own M7 wires.
+     - high
+     - The plan now gives the rule for each view. The flow blocks every third
+       track inside the block, and the abstract leaves those tracks open from
+       edge to edge and obstructs the other two in three. A check that reads
+       the LEF is added to the hand-off checks.
+     - the M7 track check on the abstract, not built yet
+   * - S4
+     - Sixteen packets of fan-out 256 all sit in one record bank, and the
+       scheduler drains one interface at a time, so the transmit reads that
+       bank in nearly every cycle for thousands of cycles. Every fourth new
+       record and every link behind a packet in that bank waits for a free
+       cycle, and the in-order arrival stops behind the first one that finds
+       the bank's buffer full.
+     - high
+     - Holds at the specification's measure, and the RTL is unchanged. The
+       case cannot be reached in full, because 1,024 descriptors less the
+       256 sentinels hold only 768 of the 4,096 batches at a time, so the
+       drain reads the bank in about three cycles of four. Over the first
+       2,520 cycles of the drain, less than a window, arrivals ran at 2,295
+       cycles per 1,000. The arrival still places every fourth record in the
+       busy bank and then waits for it in order. This stays open.
+     - ``+test=bank_hog``, passes at 1,160.8 cycles per 1,000
+   * - S5
+     - A core reset discards requests that the engine has accepted but not
+       answered. The scheduler waits for their responses, and it still tracks
+       interfaces that the reset emptied.
+     - high
+     - A new east output ``eg_reset``, high from the edge at which the core
+       reset clears the transmit and copy pipelines until the initialization
+       ends. Both readies are low under it, and no response or ``eg_act``
+       leaves. The scheduler drops its outstanding requests and clears its
+       interface set when it sees ``eg_reset`` high. This replaces the one
+       empty request per stale interface of R9.
+     - ``+test=reset_outstanding``, passes. A late ``eg_reset`` and a
+       ``transmit_hold`` without it each fail it. The reference model's
+       ``eg_reset`` cases pass

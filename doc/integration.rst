@@ -47,13 +47,13 @@ synchronizer stage.
 
 After ``rst_n`` rises the core initializes its memories. This takes at most
 140 ``clk`` cycles (about 130 as built), after which ``STATUS.READY`` reads 1.
-Until then ``pb_ntf_ready`` and ``eg_req_ready`` are low. A core reset clears
-``CONTROL.ENGINE_ENABLE`` and the group enables but keeps the fan-out rows,
-fan-out counts and weights. After a core reset, software waits for
-``STATUS.READY``, enables the groups it wants (and commits any rows that
-changed), and then sets ``CONTROL.ENGINE_ENABLE``. Only then does
-``pb_ntf_ready`` rise. The rows, counts and weights are unknown after power-up
-and must be written before the first group is enabled.
+Until then ``pb_ntf_ready`` and ``eg_req_ready`` are low and ``eg_reset`` is
+high. A core reset clears ``CONTROL.ENGINE_ENABLE`` and the group enables but
+keeps the fan-out rows, fan-out counts and weights. After a core reset,
+software waits for ``STATUS.READY``, enables the groups it wants (and commits
+any rows that changed), and then sets ``CONTROL.ENGINE_ENABLE``. Only then
+does ``pb_ntf_ready`` rise. The rows, counts and weights are unknown after
+power-up and must be written before the first group is enabled.
 
 .. list-table::
    :header-rows: 1
@@ -63,7 +63,8 @@ and must be written before the first group is enabled.
      - effect
    * - ``rst_n`` alone
      - Discards the queued packets, handles and descriptors, the release
-       queue and the counters. The AXI side keeps working. An access that
+       queue and the counters, and raises ``eg_reset`` until the
+       initialization has finished. The AXI side keeps working. An access that
        needs the core completes with SLVERR while the core is in reset, and
        the group registers answer SLVERR until ``STATUS.READY`` is 1.
    * - ``rst_axi_n`` alone
@@ -83,13 +84,18 @@ A core reset drops the packets that the engine holds without releasing their
 buffer pointers on ``pb_rel``. The packet buffer must reclaim those buffers
 itself, for example the buffers that it announced and has not seen released.
 
-The egress scheduler may still track some interfaces as non-empty across the
-reset. The engine empties all interfaces, and each such interface costs one
-request, answered with ``eg_rsp_empty``, which clears it. This works only if
-the scheduler tracks each interface by set and clear, as the interface
-specification describes (Transmit), including the order of a clear and a set
-in one cycle. A scheduler that toggles on each event would lose an interface
-after a reset.
+The egress scheduler learns of a core reset from ``eg_reset`` on the east
+link. It is high from the edge at which the core reset takes effect until the
+initialization has finished, and ``eg_req_ready``, ``eg_rsp_valid`` and
+``eg_act_valid`` stay low meanwhile. A request that the engine accepted before
+``eg_reset`` rose has been answered by then or will never be answered. The
+scheduler must therefore drop its outstanding requests and clear every
+interface it tracks as set when it sees ``eg_reset`` high, because the reset
+has emptied every interface queue. After ``eg_reset`` falls, each interface is
+set again by its next ``eg_act``, and no request is spent on an interface
+that the reset emptied. The scheduler must track each interface by set and
+clear, as the interface specification describes (Transmit), including the
+order of a clear and a set in one cycle.
 
 Release back-pressure
 ---------------------

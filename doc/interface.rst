@@ -56,6 +56,7 @@ port                          dir  width  meaning
 ``eg_rsp_empty``              out  1      the interface had no packet; pointer and length are 0
 ``eg_act_valid``              out  1      an interface queue went from empty to non-empty
 ``eg_act_interface``          out  8      that interface
+``eg_reset``                  out  1      high from a core reset until initialization ends
 ============================  ===  =====  ==================================================
 
 Configuration (north edge)
@@ -98,21 +99,35 @@ edges. There are no asynchronous clock crossings in the block.
 edges of their own clock after they change, so each reset must be held low for
 at least four edges of its clock with the clocks running. While ``rst_n`` is
 low, and until the core initialization has finished, ``pb_ntf_ready`` and
-``eg_req_ready`` are low, and ``pb_rel_valid``, ``eg_rsp_valid`` and
-``eg_act_valid`` are low. While ``rst_axi_n`` is low, ``s_axi_awready``,
-``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid``
-are low.
+``eg_req_ready`` are low, ``pb_rel_valid``, ``eg_rsp_valid`` and
+``eg_act_valid`` are low, and ``eg_reset`` is high. While ``rst_axi_n`` is
+low, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid``
+and ``s_axi_rvalid`` are low.
 
 A core reset alone discards every queued packet, every handle and descriptor,
 the release queue and the counters, and does not release the buffers that the
 discarded packets held (the packet buffer reclaims them). It keeps the fan-out
 rows, the fan-out counts and the weights, and clears every group enable and
-``CONTROL.ENGINE_ENABLE``. The scheduler's view of an interface that it still
-tracks as non-empty costs one request, answered with ``eg_rsp_empty``. After
-``rst_n`` rises the engine initializes its memories for 140 cycles at most;
-``STATUS.READY`` then reads 1 and the readies can rise. The AXI side keeps
-working throughout: an access that needs the core domain while the core is in
-reset completes with SLVERR (see `Registers`_).
+``CONTROL.ENGINE_ENABLE``. After ``rst_n`` rises the engine initializes its
+memories for 140 cycles at most; ``STATUS.READY`` then reads 1 and the readies
+can rise. The AXI side keeps working throughout: an access that needs the core
+domain while the core is in reset completes with SLVERR (see `Registers`_).
+
+``eg_reset`` tells the egress scheduler that the core has been reset. It is a
+register output that rises on the ``clk`` edge at which the synchronized core
+reset clears the transmit pipeline and the ``eg_rsp`` and ``eg_act`` output
+registers, and it falls once the initialization has finished, within the same
+140 cycles. ``STATUS.READY`` is its inverse, and ``eg_req_ready`` and
+``pb_ntf_ready`` can rise in the cycle in which ``eg_reset`` falls, and not
+before. A request accepted before ``eg_reset`` rises is answered before it
+rises or never. When the scheduler sees ``eg_reset`` high, it must drop every
+request still outstanding and clear every interface it tracks as set (see
+`Transmit`_), because the core reset has emptied every interface queue. Once
+``eg_reset`` falls, traffic resumes as after power-up, and no request is
+answered with ``eg_rsp_empty`` because of the reset. For example, a scheduler
+that has requests for interfaces 4 and 7 outstanding and tracks interfaces 4,
+7 and 9 as set when ``eg_reset`` rises forgets both requests and all three
+interfaces, and requests none of them until an ``eg_act`` names it again.
 
 An AXI reset alone returns the slave to idle and never disturbs traffic. An
 access that the core domain had already taken completes there, and its
@@ -187,7 +202,8 @@ their copies. When the last copy of a packet has been sent, its handle is
 freed and its pointer released on ``pb_rel``.
 
 The scheduler tracks each interface by set and clear: ``eg_act`` sets it,
-``eg_rsp_last`` and ``eg_rsp_empty`` clear it. For every interface the engine
+``eg_rsp_last`` and ``eg_rsp_empty`` clear it, and ``eg_reset`` clears every
+interface (see `Clocks and resets`_). For every interface the engine
 asserts ``eg_act`` after each ``eg_rsp_last``, never before it, so an
 interface that holds a packet is always tracked as set. The two can leave in
 the same cycle for one interface, and the scheduler must then apply the clear

@@ -12,7 +12,7 @@ WEST = (bus("pb_ntf_valid", 1) + bus("pb_ntf_ready", 1) + bus("pb_ntf_ptr", 24) 
 EAST = (bus("eg_act_valid", 1) + bus("eg_act_interface", 8) + [None] + bus("eg_req_valid", 1)
         + bus("eg_req_ready", 1) + bus("eg_req_interface", 8) + [None] + bus("eg_rsp_valid", 1)
         + bus("eg_rsp_interface", 8) + bus("eg_rsp_ptr", 24) + bus("eg_rsp_len", 14)
-        + bus("eg_rsp_last", 1) + bus("eg_rsp_empty", 1))
+        + bus("eg_rsp_last", 1) + bus("eg_rsp_empty", 1) + [None] + bus("eg_reset", 1))
 
 # West to east, in declaration order; revision B keeps this order.
 NORTH = (bus("s_axi_awvalid", 1) + bus("s_axi_awready", 1) + bus("s_axi_awaddr", 16)

@@ -55,9 +55,13 @@ class Engine:
         self.stage = [0] * ROW_WORDS
         self.engine_enable = False
         self.core_reset()
+        self.finish_init()
 
     # core reset keeps rows, weights and fan-out counts
+    # eg_reset stays high until finish_init, and the scheduler forgets its
+    # outstanding requests and tracked interfaces when it rises.
     def core_reset(self):
+        self.eg_reset = True
         for group in self.groups:
             group.enable = False
         self.engine_enable = False
@@ -71,6 +75,9 @@ class Engine:
         self.releases = []
         self.counters = dict.fromkeys(
             ("arrival", "drop", "copy", "transmit", "empty", "release"), 0)
+
+    def finish_init(self):
+        self.eg_reset = False
 
     # configuration
     def write_control(self, engine_enable):
@@ -117,6 +124,8 @@ class Engine:
                 and self.groups[group].fanout > 0)
 
     def notify(self, ptr, length, group):
+        if self.eg_reset:
+            raise RuntimeError("notification accepted before initialization ended")
         if not self.accepts(group):
             self.counters["drop"] += 1
             self._release(ptr)
@@ -165,6 +174,8 @@ class Engine:
 
     # transmit
     def transmit(self, interface):
+        if self.eg_reset:
+            raise RuntimeError("request accepted while eg_reset is high")
         queue = self.interfaces[interface]
         if not queue:
             self.counters["empty"] += 1
@@ -183,10 +194,12 @@ class Engine:
 
     # replay of a transaction trace with explicit visits
     def replay(self, events):
-        """Run ('reset',), ('control', en), ('group', g, en, w), ('row', g, [ifaces]),
-        ('ntf', ptr, len, g), ('visit',), ('drain',), ('req', i).
+        """Run ('reset',), ('ready',), ('control', en), ('group', g, en, w),
+        ('row', g, [ifaces]), ('ntf', ptr, len, g), ('visit',), ('drain',), ('req', i).
+        A reset holds eg_reset high until the next ('ready',).
         Returns the output trace as ('act', i), ('rsp', Response), ('rel', ptr),
-        ('cfg', response) and ('ntf', outcome) in the order they arise."""
+        ('cfg', response), ('ntf', outcome) and ('eg_reset', level) in the order
+        they arise."""
         out = []
         for event in events:
             kind = event[0]
@@ -195,6 +208,10 @@ class Engine:
             if kind == "reset":
                 self.core_reset()
                 acts_before = releases_before = 0
+                out.append(("eg_reset", True))
+            elif kind == "ready":
+                self.finish_init()
+                out.append(("eg_reset", False))
             elif kind == "control":
                 self.write_control(event[1])
             elif kind == "group":
@@ -229,8 +246,9 @@ def compare_outputs(expected, observed):
     def pick(trace, kinds):
         return [entry for entry in trace if entry[0] in kinds]
 
-    if pick(expected, ("rsp", "ntf", "cfg")) != pick(observed, ("rsp", "ntf", "cfg")):
-        errors.append("responses, notification outcomes or configuration responses differ")
+    ordered = ("rsp", "ntf", "cfg", "eg_reset")
+    if pick(expected, ordered) != pick(observed, ordered):
+        errors.append("responses, notification outcomes, configuration responses or eg_reset differ")
     for interface in {e[1] for e in pick(expected + observed, ("act",))}:
         want = [e for e in expected if e == ("act", interface)]
         got = [e for e in observed if e == ("act", interface)]
@@ -250,14 +268,18 @@ class TraceChecker:
     once to every interface of its row, per-group acceptance order on every
     interface, responses in request order within 9 cycles, eg_rsp_last and
     eg_rsp_empty against the queue, the eg_act
-    set-and-clear rule, one release per pointer after its last copy, and
-    refused row commits.
+    set-and-clear rule, one release per pointer after its last copy, refused
+    row commits, and eg_reset: nothing is accepted or answered while it is
+    high, and requests still outstanding when it rises are never answered.
 
     Events are tuples whose second field is the cycle:
     ('reset', c), ('control', c, en), ('group', c, g, en, w, resp),
     ('row', c, g, [ifaces], resp), ('ntf', c, ptr, len, g), ('req', c, i),
-    ('rsp', c, i, ptr, len, last, empty), ('act', c, i), ('rel', c, ptr).
-    Configuration events carry the cycle in which the write completed.
+    ('rsp', c, i, ptr, len, last, empty), ('act', c, i), ('rel', c, ptr),
+    ('eg_reset', c, level) for each change of eg_reset.
+    Configuration events carry the cycle in which the write completed. A trace
+    with eg_reset events discards the engine state where eg_reset rises, which
+    is where the core reset takes effect; one without them does so at 'reset'.
     """
 
     def __init__(self, groups=GROUPS, interfaces=INTERFACES):
@@ -265,6 +287,8 @@ class TraceChecker:
         self.interface_count = interfaces
         self.groups = [Group() for _ in range(groups)]
         self.errors = []
+        self.eg_reset = False
+        self.eg_reset_seen = False
         self._reset_state()
 
     def _reset_state(self):
@@ -283,9 +307,10 @@ class TraceChecker:
         self.errors.append(f"cycle {cycle}: {message}")
 
     def check(self, events):
-        order = {"reset": 0, "control": 1, "group": 1, "row": 1,
+        order = {"reset": 0, "eg_reset": 0, "control": 1, "group": 1, "row": 1,
                  "rsp": 2, "act": 3, "rel": 4, "req": 5, "ntf": 6}
         events = sorted(events, key=lambda e: (e[1], order[e[0]]))
+        self.eg_reset_seen = any(e[0] == "eg_reset" for e in events)
         for event in events:
             getattr(self, "_" + event[0])(*event[1:])
         return self.errors
@@ -303,7 +328,14 @@ class TraceChecker:
 
     # inputs
     def _reset(self, cycle):
-        self._reset_state()
+        if not self.eg_reset_seen:
+            self._reset_state()
+
+    # The core reset drops the pointers it held without releasing them.
+    def _eg_reset(self, cycle, level):
+        if level and not self.eg_reset:
+            self._reset_state()
+        self.eg_reset = bool(level)
 
     def _control(self, cycle, enable):
         self.engine_enable = bool(enable)
@@ -325,6 +357,8 @@ class TraceChecker:
             self.fail(cycle, f"row commit to idle group {group} refused")
 
     def _ntf(self, cycle, ptr, length, group):
+        if self.eg_reset:
+            self.fail(cycle, "notification accepted while eg_reset is high")
         if not self.engine_enable:
             self.fail(cycle, "notification accepted while the engine is disabled")
         in_range = 0 <= group < self.group_count
@@ -338,15 +372,23 @@ class TraceChecker:
             self.owed[interface].append(packet)
 
     def _req(self, cycle, interface):
+        if self.eg_reset:
+            self.fail(cycle, f"request for interface {interface} accepted while eg_reset is high")
+            return
         self.requests.append((cycle, interface))
 
     # outputs
     def _act(self, cycle, interface):
+        if self.eg_reset:
+            self.fail(cycle, f"eg_act on interface {interface} while eg_reset is high")
         if self.tracked[interface]:
             self.fail(cycle, f"eg_act on interface {interface}, which is already tracked")
         self.tracked[interface] = True
 
     def _rsp(self, cycle, interface, ptr, length, last, empty):
+        if self.eg_reset:
+            self.fail(cycle, f"response on interface {interface} while eg_reset is high")
+            return
         if not self.requests:
             self.fail(cycle, f"response on interface {interface} without a request")
             return

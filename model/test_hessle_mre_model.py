@@ -1,5 +1,7 @@
 """Scenarios for the Hessle-MRE reference model and trace checker."""
 
+import pytest
+
 from hessle_mre_model import Engine, Response, TraceChecker, check_trace, compare_outputs
 
 
@@ -95,8 +97,33 @@ def test_core_reset_keeps_rows_and_clears_enables():
     assert engine.groups[6].row == frozenset({5})
     assert engine.groups[6].weight == 3
     assert not engine.groups[6].enable
+    engine.finish_init()
     assert engine.transmit(5) == Response(5, empty=True)
     assert engine.releases == []
+
+
+def test_eg_reset_held_until_initialization_ends():
+    engine = small_engine()
+    engine.set_row(6, [5])
+    engine.write_group_config(6, enable=1, weight=1)
+    engine.notify(0x60, 64, 6)
+    engine.drain_visits()
+    assert not engine.eg_reset
+
+    engine.core_reset()
+    assert engine.eg_reset
+    with pytest.raises(RuntimeError):
+        engine.transmit(5)
+    with pytest.raises(RuntimeError):
+        engine.notify(0x61, 64, 6)
+    engine.finish_init()
+    assert not engine.eg_reset
+
+    trace = [("control", 1), ("row", 1, [0]), ("group", 1, 1, 1), ("reset",),
+             ("ready",), ("req", 0)]
+    out = Engine(groups=4, interfaces=4, handles=8).replay(trace)
+    assert [e for e in out if e[0] == "eg_reset"] == [("eg_reset", True), ("eg_reset", False)]
+    assert out[-1] == ("rsp", Response(0, empty=True))
 
 
 def test_replay_and_compare_with_release_order_free():
@@ -172,3 +199,43 @@ def test_checker_same_cycle_clear_before_set():
     checker = TraceChecker(groups=4, interfaces=4)
     assert checker.check(trace) == []
     assert checker.finish(60) == []
+
+
+def reset_port_trace():
+    # interface 0 is tracked and a request for it is outstanding when eg_reset rises
+    trace = good_port_trace()
+    trace += [("ntf", 31, 0xC, 64, 2), ("act", 42, 0), ("act", 43, 1),
+              ("req", 44, 0), ("reset", 45), ("eg_reset", 47, True),
+              ("eg_reset", 178, False),
+              ("control", 190, 1), ("group", 200, 2, 1, 1, "OKAY"),
+              ("ntf", 210, 0xD, 64, 2), ("act", 221, 0), ("act", 222, 1),
+              ("req", 223, 0), ("req", 224, 1),
+              ("rsp", 228, 0, 0xD, 64, True, False), ("rsp", 229, 1, 0xD, 64, True, False),
+              ("rel", 230, 0xD)]
+    return trace
+
+
+def test_checker_eg_reset_drops_outstanding_requests():
+    assert check_trace(reset_port_trace(), groups=4, interfaces=4) == []
+
+
+def test_checker_fails_on_traffic_under_eg_reset():
+    late_response = reset_port_trace()
+    late_response.append(("rsp", 48, 0, 0xC, 64, True, False))
+    errors = check_trace(late_response, groups=4, interfaces=4)
+    assert any("while eg_reset is high" in e for e in errors)
+
+    early_request = reset_port_trace()
+    early_request.append(("req", 100, 2))
+    errors = check_trace(early_request, groups=4, interfaces=4)
+    assert any("accepted while eg_reset is high" in e for e in errors)
+
+    early_act = reset_port_trace()
+    early_act.append(("act", 177, 3))
+    errors = check_trace(early_act, groups=4, interfaces=4)
+    assert any("eg_act on interface 3 while eg_reset is high" in e for e in errors)
+
+    answered_after = reset_port_trace()
+    answered_after.append(("rsp", 179, 0, 0, 0, False, True))
+    errors = check_trace(answered_after, groups=4, interfaces=4)
+    assert any("without a request" in e for e in errors)

@@ -32,6 +32,7 @@ module hessle_mre
   output logic                      eg_rsp_empty,
   output logic                      eg_act_valid,
   output logic [INTERFACE_BITS-1:0] eg_act_interface,
+  output logic                      eg_reset,
 
   input  logic                      s_axi_awvalid,
   output logic                      s_axi_awready,
@@ -133,11 +134,26 @@ module hessle_mre
 
   // Readiness
 
+  logic init_done;
   logic core_ready;
   logic arrival_hold;
   logic transmit_hold;
 
-  assign core_ready = sessions_init_done & queues_init_done;
+  // eg_reset rises with the core reset, on the edge that clears the transmit and
+  // copy pipelines, and falls one cycle after both initializations are done.
+  // The readies and STATUS.READY all follow it, so the scheduler never sees a
+  // ready or a response under it.
+  assign init_done = sessions_init_done & queues_init_done;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      eg_reset <= 1'b1;
+    end else if (init_done) begin
+      eg_reset <= 1'b0;
+    end
+  end
+
+  assign core_ready = !eg_reset;
   assign arrival_hold = !core_ready | !engine_enable | release_hold;
   assign transmit_hold = !core_ready | release_hold;
 

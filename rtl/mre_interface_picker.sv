@@ -140,7 +140,9 @@ module mre_interface_picker
   logic                  next_row_clock;
   logic [INTERFACES-1:0] current_row_next;
 
-  assign current_row_enable = next_moves | to_current | (issue & ~current_free);
+  // The gate's clock runs ahead of the registers, so its enable leaves out the
+  // 256-bit search. With no bit left the row keeps its value anyway.
+  assign current_row_enable = next_moves | to_current | (current_valid & ~skid_valid & ~current_free);
   assign next_row_enable = to_next;
 
   always_comb begin
