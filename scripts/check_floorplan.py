@@ -1,20 +1,16 @@
 # Holds the placed design and the flow settings to the floorplan and scan targets
 
-import json
 import os
 import re
 import sys
 
-import odb
-from openroad import Design, Tech
-
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
-from pin_plan import CONTROL, NORTH, REVISION_B_CUT, SCAN_CHAINS, side_of  # noqa: E402
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from layout_measures import apply_damage, macros, pin_positions, pin_side_errors, plain, read_design, utilisation  # noqa: E402
+from pin_plan import CONTROL, NORTH, REVISION_B_CUT, SCAN_CHAINS  # noqa: E402
 
 env = dict(os.environ)
-tech = Tech()
-design = Design(tech)
-design.readDb(env["CHECK_DB"])
+tech, design = read_design(env["CHECK_DB"])
 block = design.getBlock()
 db_tech = tech.getDB().getTech()
 dbu = block.getDbUnitsPerMicron()
@@ -29,48 +25,9 @@ def um(value):
     return value / dbu
 
 
-def plain(name):
-    return name.replace("\\", "")
-
-
-def macros():
-    return [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
-
-
 # damage for the bad-input case
 if env.get("CHECK_DAMAGE"):
-    with open(env["CHECK_DAMAGE"]) as source:
-        damage = json.load(source)["damage"]
-    for item in damage:
-        if item["kind"] == "orient":
-            inst = sorted((i for i in macros() if item["macro"] in i.getName()), key=lambda i: i.getName())[item["index"]]
-            x, y = inst.getLocation()
-            inst.setPlacementStatus("PLACED")
-            inst.setOrient(item["to"])
-            inst.setLocation(x, y)
-        elif item["kind"] == "move_macro":
-            inst = sorted((i for i in macros() if item["macro"] in i.getName()), key=lambda i: i.getName())[item["index"]]
-            x, y = inst.getLocation()
-            inst.setPlacementStatus("PLACED")
-            inst.setLocation(x + int(item["dx"] * dbu), y)
-        elif item["kind"] == "move_pin":
-            bterm = next(b for b in block.getBTerms() if plain(b.getName()) == item["pin"])
-            for bpin in bterm.getBPins():
-                box = bpin.getBoxes()[0]
-                layer = box.getTechLayer()
-                shift = block.getDieArea().xMax() - box.xMax()
-                rect = (box.xMin() + shift, box.yMin(), box.xMax() + shift, box.yMax())
-                odb.dbBox_destroy(box)
-                odb.dbBox_create(bpin, layer, *rect)
-        elif item["kind"] == "drop_obstructions":
-            layer = [o for o in block.getObstructions() if o.getBBox().getTechLayer().getName() == item["layer"]]
-            for obstruction in layer[::item["every"]]:
-                odb.dbObstruction_destroy(obstruction)
-        elif item["kind"] == "setting":
-            env[item["name"]] = item["value"]
-        else:
-            sys.exit(f"unknown damage {item['kind']}")
-    print(f"[check] applied {len(damage)} damages from {env['CHECK_DAMAGE']}")
+    apply_damage(block, env["CHECK_DAMAGE"], env)
 
 die = block.getDieArea()
 core = block.getCoreArea()
@@ -149,7 +106,7 @@ for net_name in ("VDD", "VSS"):
 clearance = float(env["EDGE_CLEARANCE"])
 halo = float(env["MACRO_HALO"])
 boxes = []
-for inst in macros():
+for inst in macros(block):
     box = inst.getBBox()
     rect = (um(box.xMin() - core.xMin()), um(box.yMin() - core.yMin()),
             um(box.xMax() - core.xMin()), um(box.yMax() - core.yMin()))
@@ -242,24 +199,12 @@ if channels == 0:
     fail("keep-out", "no channel between facing macros")
 
 # pins by edge
-positions = {}
-for bterm in block.getBTerms():
-    name = plain(bterm.getName())
-    if bterm.getSigType() in ("POWER", "GROUND"):
-        continue
-    pins = list(bterm.getBPins())
-    if not pins or pins[0].getPlacementStatus() not in ("PLACED", "FIRM", "LOCKED", "COVER"):
-        fail("pin side", f"{name} is not placed")
-        continue
-    box = pins[0].getBBox()
-    x, y = (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
-    distances = {"west": x - die.xMin(), "east": die.xMax() - x, "south": y - die.yMin(), "north": die.yMax() - y}
-    edge = min(distances, key=distances.get)
-    positions[name] = (edge, um(x - core.xMin()), um(y - core.yMin()))
-    if edge != side_of(name):
-        fail("pin side", f"{name} is on the {edge} edge, its prefix belongs on the {side_of(name)}")
-    if edge in ("west", "east") and um(y - core.yMin()) > core_height - REVISION_B_CUT:
-        fail("pin height", f"{name} at y = {um(y - core.yMin()):.2f} um is above the revision-B north edge")
+positions, unplaced = pin_positions(block)
+for error in pin_side_errors(positions, unplaced):
+    fail("pin side", error)
+for name, (edge, _, y) in positions.items():
+    if edge in ("west", "east") and y > core_height - REVISION_B_CUT:
+        fail("pin height", f"{name} at y = {y:.2f} um is above the revision-B north edge")
 north_x = [positions[name][1] for name in NORTH if name in positions and positions[name][0] == "north"]
 if north_x != sorted(north_x):
     fail("pin order", "north pins are not in declaration order from west to east")
@@ -275,18 +220,12 @@ for name in CONTROL:
         fail("pin side", f"{name} missing")
 
 # utilisation: cells and taps, without fill and decap, plus macros, over the core
-area = 0.0
-for inst in block.getInsts():
-    master = inst.getMaster()
-    if master.getName().startswith(("FILLER", "DECAP")):
-        continue
-    area += um(master.getWidth()) * um(master.getHeight())
-utilisation = 100.0 * area / (core_width * core_height)
+utilisation_pct = utilisation(block)
 target = float(env["UTILISATION_TARGET"])
 tolerance = float(env["UTILISATION_TOLERANCE"])
-print(f"[check] utilisation {utilisation:.1f}% (target {target:.0f} +- {tolerance:.0f}), core {core_width:.2f} x {core_height:.2f} um")
-if abs(utilisation - target) > tolerance:
-    fail("utilisation", f"{utilisation:.1f}% is outside {target:.0f} +- {tolerance:.0f}%")
+print(f"[check] utilisation {utilisation_pct:.1f}% (target {target:.0f} +- {tolerance:.0f}), core {core_width:.2f} x {core_height:.2f} um")
+if abs(utilisation_pct - target) > tolerance:
+    fail("utilisation", f"{utilisation_pct:.1f}% is outside {target:.0f} +- {tolerance:.0f}%")
 
 # scan: every register a scan flip-flop whose SE comes from scan_en through buffers
 plain_flop = re.compile(r"^(DFF|DHL|DLL|SDFL)")

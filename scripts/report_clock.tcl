@@ -3,6 +3,28 @@
 set_thread_count $::env(THREADS)
 read_db $::env(CLOCK_DB)
 
+# damage for the bad-input case
+if {[info exists ::env(CLOCK_DAMAGE)] && $::env(CLOCK_DAMAGE) ne ""} {
+    package require json
+    set source [open $::env(CLOCK_DAMAGE)]
+    set damage [dict get [::json::json2dict [read $source]] damage]
+    close $source
+    foreach item $damage {
+        if {[dict get $item kind] ne "disconnect_clock"} { error "unknown damage [dict get $item kind]" }
+        set count 0
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![string match [dict get $item masters] [[$inst getMaster] getName]]} continue
+            if {[incr count] % [dict get $item every]} continue
+            foreach iterm [$inst getITerms] {
+                if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [regexp {^[rw]?clk$|^CLK$} [[$iterm getMTerm] getName]]} {
+                    $iterm disconnect
+                }
+            }
+        }
+    }
+    puts "\[clock\] applied [llength $damage] damages from $::env(CLOCK_DAMAGE)"
+}
+
 # One corner a session: with both loaded, a generated clock's latency mixes them.
 set corner $::env(CLOCK_CORNER)
 set process [dict get {slow SS fast FF} $corner]
@@ -57,9 +79,12 @@ foreach cell [get_cells -filter "ref_name =~ fake*" *] {
 }
 
 set table {}
+set unclocked {registers 0 macros 0}
 foreach {kind pins} [list registers $registers macros $macro_pins] {
     foreach pin $pins {
-        dict for {key value} [rise_arrivals $pin] {
+        set arrivals [rise_arrivals $pin]
+        if {[dict size $arrivals] == 0} { dict incr unclocked $kind }
+        dict for {key value} $arrivals {
             dict lappend table [linsert $key 0 $kind] $value
         }
     }
@@ -76,3 +101,23 @@ foreach key [lsort [dict keys $table]] {
     puts [format "%-8s %-6s %-9s %-5s %6d %9.1f %9.1f %9.1f %9.1f" $clock $corner $kind $side \
         [llength $values] $low $mean $high [expr {$high - $low}]]
 }
+
+# A sink or clock left out of the table would leave its figures unreported.
+set failures {}
+foreach {kind pins} [list registers $registers macros $macro_pins] {
+    if {[dict get $unclocked $kind]} {
+        lappend failures "FAIL clock report: [dict get $unclocked $kind] of [llength $pins] clock pins of $kind have no clock arrival"
+    }
+}
+foreach clock [all_clocks] {
+    set name [get_property $clock name]
+    if {[llength [get_property $clock sources]] && ![llength [dict filter $table key [list * $name *]]]} {
+        lappend failures "FAIL clock report: clock $name reaches no register or macro"
+    }
+}
+foreach line $failures { puts $line }
+if {[llength $failures]} {
+    puts "\[clock\] FAILED at the $corner corner: [llength $failures] gaps"
+    exit 1
+}
+puts "\[clock\] $corner corner: [llength $registers] register and [llength $macro_pins] macro clock pins reported"

@@ -90,7 +90,8 @@ with the damaged case that it must reject. Other targets:
 | `make flow-check`, `make flow-check-bad` | floorplan and scan targets held on the placed database |
 | `make early` | `signoff run --early` on the placed database |
 | `make scan`, `make cts`, `make route`, `make gds` | back-end stages after placement |
-| `make scan-check`, `make clock-report` | chain shift check; insertion delay and skew by clock and corner |
+| `make scan-check`, `make clock-check` | chain shift check; insertion delay and skew by clock and corner |
+| `make target-check`, `make four-state` | utilization, SLVT share, aspect ratio and pin edges; four-state simulation of the final netlist (Icarus) |
 | `make signoff` | everything to GDS, then `signoff run signoff/hessle_mre.toml` and the project's own checks |
 | `make -f mk/sim.mk regress` | the twelve testbench runs under Verilator, outside sign-off |
 | `make -f mk/model.mk model` | the Murphi models (needs Debian's `rumur`; about six minutes, outside CI) |
@@ -101,4 +102,5 @@ The project needs the `signoff` command, which is the project's sign-off:
 only its SIGNOFF PASS counts as signed off. It also uses Yosys with
 `read_slang`, OpenROAD, OpenSTA, Verilator, KLayout's Python module, Python 3
 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
-`make model` needs Rumur from Debian's packages.
+`make model` needs Rumur and `make four-state` needs Icarus Verilog, both from
+Debian's packages (`rumur`, `iverilog`).
