@@ -126,7 +126,7 @@ ci:
 # Stages after placement
 
 include flow/backend.mk
-.PHONY: scan cts route final gds scan-check scan-check-bad clock-report signoff
+.PHONY: scan cts route final gds scan-check scan-check-bad signoff
 
 scan: $(B)/3_5_scan_stitch.odb
 cts: $(B)/4_cts.odb
@@ -134,7 +134,7 @@ route: $(B)/5_route.odb
 final: $(B)/6_final.odb
 gds: $(B)/6_final.gds
 
-BACKEND_TCL = flow/libs.tcl flow/read_backend_constraints.tcl flow/scan_func.sdc flow/constraints/func.sdc \
+BACKEND_TCL = flow/libs.tcl flow/read_backend_constraints.tcl flow/constraints/func.sdc \
 	flow/constraints/common.sdc flow/constraints/interfaces.sdc flow/backend.mk
 
 # scan stitching by position
@@ -181,18 +181,12 @@ scan-check-bad: $(SCAN_NETLIST)
 	  sys.exit("scan-check-bad: not reported: %s" % missed if missed else 0)'
 	@echo "scan-check-bad: every break was caught"
 
-# insertion delay and skew by clock
-CLOCK_DB ?= $(B)/6_final.odb
-CLOCK_SPEF ?= $(B)/6_final.spef
-clock-report: $(CLOCK_DB)
-	for corner in slow fast; do \
-	  CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$$corner $(OPENROAD) scripts/report_clock.tcl \
-	    | grep -v STA-1212 | grep -v '^\[INFO'; \
-	done | tee $(B)/clock_report.txt
-
 # From a clean checkout to GDS, then the sign-off command and the project's own checks.
 signoff: $(B)/6_final.gds
 	status=0; \
 	signoff run signoff/$(DESIGN).toml || status=1; \
-	$(MAKE) scan-check scan-check-bad clock-report || status=1; \
+	$(MAKE) -k scan-check scan-check-bad target-check target-check-bad clock-check clock-check-bad \
+	  four-state four-state-bad || status=1; \
 	exit $$status
+
+include flow/checks.mk

@@ -9,9 +9,10 @@ SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
 # clock tree and repair
 CTS_BUFFER     = BUFx12_ASAP7_75t_L
 CLOCK_WIRE_LAYER = M5
-# Setup repair after the tree is off: on the first run it made no progress in nine minutes on
-# the clock-gate enables, which placement has to close.
-SETUP_REPAIR_CTS = 0
+# Setup repair after the tree and again on global-route parasitics. It was off in the first
+# pass, where the interface picker's row gate had its enable behind the 256-bit search.
+SETUP_REPAIR_CTS = 1
+SETUP_REPAIR_GRT = 1
 SETUP_MARGIN_PS = 0
 HOLD_MARGIN_PS = 5
 REPAIR_TNS_PCT = 5
@@ -27,4 +28,4 @@ FILL_CELLS     = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 GDS_ALLOW_EMPTY = fake.*
 
 export SCAN_CHAINS SCAN_COLUMNS SCAN_BUFFER SCAN_ENABLE_BUFFER CTS_BUFFER CLOCK_WIRE_LAYER
-export SETUP_REPAIR_CTS SETUP_MARGIN_PS HOLD_MARGIN_PS REPAIR_TNS_PCT ROUTING_ADJUSTMENTS ROUTING_ITERATIONS FILL_CELLS GDS_ALLOW_EMPTY
+export SETUP_REPAIR_CTS SETUP_REPAIR_GRT SETUP_MARGIN_PS HOLD_MARGIN_PS REPAIR_TNS_PCT ROUTING_ADJUSTMENTS ROUTING_ITERATIONS FILL_CELLS GDS_ALLOW_EMPTY

@@ -148,9 +148,12 @@ count_width, count_height = size(clusters["refcount"][0])
 count_x = core_width - clearance - count_width - 0.5
 record_east_x = count_x - record_width
 record_west_x = record_east_x - narrow_channel - record_width
+# One row height between the two rows of records: flush, the wire into the upper macro's lowest
+# pin came within M4 spacing of the lower macro's obstruction.
+record_pitch = record_height + 0.27
 for row in range(2):
-    place(clusters["record"][2 * row], record_west_x, row * record_height, PINS_WEST_SOUTH)
-    x = place(clusters["record"][2 * row + 1], record_east_x, row * record_height, PINS_WEST_SOUTH)
+    place(clusters["record"][2 * row], record_west_x, row * record_pitch, PINS_WEST_SOUTH)
+    x = place(clusters["record"][2 * row + 1], record_east_x, row * record_pitch, PINS_WEST_SOUTH)
 for row, inst in enumerate(clusters["refcount"]):
     place(inst, x + record_width, row * count_height, PINS_EAST_SOUTH)
 

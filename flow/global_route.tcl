@@ -22,8 +22,11 @@ utl::teeStringBegin
 global_route -congestion_iterations 100 -allow_congestion -verbose \
     -congestion_report_file $build/5_1_congestion.rpt
 
-# hold on global-route parasitics
+# setup and hold on global-route parasitics
 estimate_parasitics -global_routing
+if {$::env(SETUP_REPAIR_GRT)} {
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PCT)
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 5
 global_route -start_incremental
 detailed_placement

@@ -1,4 +1,3 @@
 # Functional constraints for the stages after placement
 
 read_sdc flow/constraints/func.sdc
-read_sdc flow/scan_func.sdc

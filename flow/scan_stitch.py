@@ -98,6 +98,12 @@ def order(members):
         column_members = sorted(members[start:start + size], key=lambda flop: centre(flop)[1])
         start += size
         ordered += column_members if column % 2 == 0 else column_members[::-1]
+    # The chain ends on the register nearest the south end that has a synchronous reset
+    # (a $_SDFF cell of synthesis), so scan_out is known once the core reset is applied.
+    for index in range(len(ordered) - 1, -1, -1):
+        if "_SDFF" in ordered[index].getName():
+            ordered.append(ordered.pop(index))
+            break
     for second in seconds:
         index = [flop.getName() for flop in ordered].index(second)
         ordered.insert(index, first_stages[second])

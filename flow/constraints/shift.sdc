@@ -18,7 +18,7 @@ source [file join [file dirname [info script]] common.sdc]
 # ports
 # In shift mode every port gets one budget of 2 ns at 10 ns, on the clock of its registers.
 set core_inputs [get_ports {pb_ntf_valid pb_ntf_ptr[*] pb_ntf_len[*] pb_ntf_group[*] pb_rel_ready eg_req_valid eg_req_interface[*] clk_axi_en scan_in[*]}]
-set core_outputs [get_ports {pb_ntf_ready pb_rel_valid pb_rel_ptr[*] eg_req_ready eg_rsp_valid eg_rsp_interface[*] eg_rsp_ptr[*] eg_rsp_len[*] eg_rsp_last eg_rsp_empty eg_act_valid eg_act_interface[*] scan_out[*]}]
+set core_outputs [get_ports {pb_ntf_ready pb_rel_valid pb_rel_ptr[*] eg_req_ready eg_rsp_valid eg_rsp_interface[*] eg_rsp_ptr[*] eg_rsp_len[*] eg_rsp_last eg_rsp_empty eg_act_valid eg_act_interface[*] eg_reset scan_out[*]}]
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 2000 $core_inputs
 set_input_delay {*}$outside -min 0 $core_inputs
