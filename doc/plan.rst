@@ -42,7 +42,8 @@ Units
 -----
 
 The top level ``hessle_mre`` holds four units, the two reset synchronizers and
-the ``clk_axi`` clock gate, and no logic beyond the readiness terms below.
+the ``clk_axi`` clock gate, and no logic beyond the readiness terms and the
+``eg_reset`` register below.
 
 .. list-table::
    :header-rows: 1
@@ -95,12 +96,20 @@ the ``clk_axi`` clock gate, and no logic beyond the readiness terms below.
 
 The top level gates the two ready ports with these terms:
 
-* ``core_ready``, both units' initialization done (``STATUS.READY``),
+* ``core_ready``, the inverse of the ``eg_reset`` register
+  (``STATUS.READY``),
 * ``arrival_hold``, which stops notifications while the core is not ready,
   while ``CONTROL.ENGINE_ENABLE`` is 0 and while the release queue is nearly
   full,
 * ``transmit_hold``, which stops requests while the core is not ready and
   while the release queue is nearly full.
+
+``eg_reset`` is one flip-flop that drives its port directly. The core reset
+sets it synchronously, on the same edge that clears the transmit and copy
+pipelines and their output registers, and it clears in the cycle after both
+units' initialization is done. Because ``core_ready`` is taken from it, both
+readies are low and ``STATUS.READY`` reads 0 for exactly as long as
+``eg_reset`` is high, and no response or ``eg_act`` can leave under it.
 
 Running out of handles does not enter these terms. The arrival's input queue
 (two entries) and its allocate stage hold up to three notifications that wait
@@ -578,8 +587,8 @@ After a core reset the units write the interface heads and tails, clear the
 reference counts and clear the group enables in the session tails. All these
 register files have 128 words and are written in parallel, one word a cycle.
 Initialization thus ends 128 cycles after the synchronized reset rises, about
-130 cycles after ``rst_n`` rises, within the 140 cycles that the interface
-specification allows.
+130 cycles after ``rst_n`` rises, and ``eg_reset`` falls one cycle later,
+within the 140 cycles that the interface specification allows.
 
 Scan
 ----
@@ -597,7 +606,7 @@ There are eight chains of equal length within one flip-flop. The die is cut
 into eight vertical strips of equal width from west to east, and chain k
 covers strip k, from ``scan_in[k]`` to ``scan_out[k]``, both on the south edge
 near the middle of the strip. No chain ends on the first stage of a reset
-synchronizer. At a core width of 206 um a strip is about 26 um wide.
+synchronizer. At a core width of 235 um a strip is about 29 um wide.
 
 Size
 ----
@@ -651,15 +660,19 @@ the core area. The macro area by LEF outline is ::
     2 x 33.25 x 84 + 4 x 16.72 x 42 + 4 x 8.36 x 42 + 8 x 8.36 x 33.6
     = 5,586 + 2,809 + 1,404 + 2,247 = 12,047 um2.
 
-With about 5,000 um2 of standard cells the core is (5,000 + 12,047) / 0.48 =
-35,514 um2, which at 1.2:1 is 206.4 x 172.0 um. The floorplan snaps this to
-206.01 x 171.72 um (site width and row grid) with a margin of 2.16 um to the
-die. The cell area is an estimate until the placement run measures it, and
-the outline is then recomputed from the measured figure.
+The outline was set at RTL freeze from the first pass through the clock tree
+(run ``first_pass`` in ``runs/``), where the standard cells, taps and clock and
+hold buffers included, took 9,655 um2. Setup repair after the tree, hold
+repair on the routes and antenna diodes add a few percent, so we size for
+10,000 um2. The core is then (10,000 + 12,047) / 0.48 = 45,931 um2, which at
+1.2:1 is 234.8 x 195.6 um. The floorplan snaps this to 235.01 x 195.48 um
+(site width and row grid, ``CORE_WIDTH`` and ``CORE_HEIGHT`` in
+``flow/settings.mk``) with a margin of 2.16 um to the die, which is
+239.33 x 199.80 um, or 47,817 um2. The routed figure is in the README.
 
 Revision B keeps the width, the south edge and the origin and lowers the north
-edge until utilization is 53%. The core is then (5,000 + 12,047) / 0.53 / 206
-= 156 um high, about 16 um lower. The north pins and the north macro band move
+edge until utilization is 53%. The core is then (10,000 + 12,047) / 0.53 / 235
+= 177 um high, about 18 um lower. The north pins and the north macro band move
 down with the edge, and everything else stays where it is.
 
 Macros
@@ -729,9 +742,9 @@ Pins
        apart), notifications and releases as two groups
    * - east
      - ``eg_``
-     - 68
-     - M4, in the same band as the west (about 1.6 um apart), as three groups
-       (``eg_act``, ``eg_req``, ``eg_rsp``)
+     - 69
+     - M4, in the same band as the west (about 1.5 um apart), as four groups
+       (``eg_act``, ``eg_req``, ``eg_rsp``, ``eg_reset``)
    * - north
      - ``s_axi_``
      - 114
@@ -752,16 +765,22 @@ M7 reservation
 ~~~~~~~~~~~~~~
 
 M7 is vertical with a pitch of 0.064 um. One track in three over the whole die
-is kept for the packet-buffer-to-egress buses that cross the block, as a
-routing blockage in the flow and an obstruction in the abstract. Over a die
-210.33 um wide that is 1,096 of 3,287 tracks, which leaves 2,191 for the
-block's signals. Counting the vertical layers M3, M5 and M7 together (27.8,
-20.8 and 15.6 tracks per um), the reservation takes 5.2 of 64.2 tracks per um,
-or 8%. Over the macros M1 to M4 are blocked, so only M5 and M7 cross them, and
-there the reservation takes 14% of the vertical tracks before the M5 straps.
-The congestion will show first on the routes between the banks. The reserved
-tracks are vertical, and in revision B they keep their positions and only get
-shorter.
+is kept for the packet-buffer-to-egress buses that cross the block. Inside the
+block the flow puts a routing blockage on every third track (tracks 0, 3, 6
+and so on, track k at 0.016 + 0.064k um from the die origin) from the south
+edge to the north edge, so the block's own wires use the other two. The
+abstract shows the chip router the opposite picture: the reserved tracks are
+left open from edge to edge and the other two tracks in three are obstructed
+over the whole die. An abstract that copied the flow's blockages as
+obstructions would close exactly the tracks that the buses need and hide the
+block's own M7 wires. Over a die 239.33 um wide that is 1,247 of 3,740 tracks,
+which leaves 2,493 for the block's signals. Counting the vertical layers M3,
+M5 and M7 together (27.8, 20.8 and 15.6 tracks per um), the reservation takes
+5.2 of 64.2 tracks per um, or 8%. Over the macros M1 to M4 are blocked, so
+only M5 and M7 cross them, and there the reservation takes 14% of the vertical
+tracks before the M5 straps. The congestion will show first on the routes
+between the banks. The reserved tracks are vertical, and in revision B they
+keep their positions and only get shorter.
 
 Power grid
 ~~~~~~~~~~
@@ -800,15 +819,36 @@ put on the register tree rather than a separate macro tree, and the
 ``clk_axi`` gate sits beside the AXI logic to keep its branch short. Cells are
 LVT, with SLVT for at most 32% of cells where timing needs it.
 
+Hand-off views
+--------------
+
+Each revision is delivered as an abstract (LEF), timing models and a pin file.
+None of these views is built yet. Before delivery each is checked by a script
+that reads the view itself, and each check must be seen to reject a damaged
+view once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - check
+     - confirms
+   * - outline and pins
+     - The LEF outline is the revision's die, and every port is a pin at the
+       layer and coordinates of the pin plan. West, east and south pins are
+       identical in both revisions, and the north pins keep their order.
+   * - M7 tracks
+     - Read from the LEF, every reserved M7 track (every third, at the
+       positions given under `M7 reservation`_) is free of obstructions and
+       pins from the south edge to the north edge of the revision, and each of
+       the other two tracks in three is covered by an M7 obstruction over the
+       same height. An abstract with the obstructions on the reserved tracks
+       must fail.
+
 Estimates
 ---------
 
-These figures are estimates, to be replaced by measured ones as the runs come
-in: the macro clock-to-output and setup (typical-only view), the macro power,
-the standard-cell area that sets the outline, and the cell counts per GROUPS
-value. Trial syntheses of the RTL while it was being written gave 50,000 to
-58,000 cells and 6,400 to 7,300 um2 of cells before scan, well above the
-5,000 um2 assumed here, so the outline at 48% will come out larger than
-206 x 172 um. The size table and the outline take their figures from the first
-recorded synthesis and placement runs, of which none has been recorded yet.
-The scan chains are not stitched yet.
+The macro clock-to-output and setup (typical-only view) and the macro power
+are estimates, and so is every timing and power figure that rests on them.
+The standard-cell area, the cell counts and the outline are measured (runs
+``groups_sizing`` and ``first_pass``).

@@ -19,9 +19,10 @@ TIE_LOW        = TIELOx1_ASAP7_75t_L L
 MIN_BUFFER     = BUFx2_ASAP7_75t_L A Y
 
 # floorplan
-# The outline is set at RTL freeze. Revision B keeps CORE_WIDTH and lowers CORE_HEIGHT.
-CORE_WIDTH    ?= 226
-CORE_HEIGHT   ?= 188
+# Set at RTL freeze for 48% on the routed database (doc/plan.rst, Outline). Revision B keeps
+# CORE_WIDTH and lowers CORE_HEIGHT.
+CORE_WIDTH    ?= 235
+CORE_HEIGHT   ?= 196
 CORE_MARGIN    = 2.16
 # West and east pins stay below the revision-B north edge, so both outlines share them.
 SIDE_PIN_BOTTOM = 24
@@ -41,7 +42,7 @@ MIN_CLOCK_LAYER = M4
 SUPPLY_LAYERS  = M8 M9
 
 # floorplan check
-# The outline is fixed at RTL freeze for 48% on the routed database; until then the band is wide.
+# The placed database comes in a few points under the routed one, so its band is wide.
 UTILISATION_TARGET = 48
 UTILISATION_TOLERANCE = 5
 

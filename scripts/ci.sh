@@ -28,7 +28,7 @@ step() {
 }
 
 # The function checks run beside the flow, which has its own threads.
-signoff run signoff/hessle_mre.toml --only lock,design,bench,mutants -j "$cores" \
+signoff run signoff/hessle_mre.toml --only lock,design,bench,mutants,coverage -j "$cores" \
   --out build/signoff/ci-function > "$logs/function.log" 2>&1 &
 function_job=$!
 
@@ -41,11 +41,11 @@ step flow-check-bad make flow-check-bad THREADS="$threads"
 start=$SECONDS
 if wait "$function_job"; then
   passed=$((passed + 1))
-  echo "ci: function (lock, design, bench, mutants) passed"
+  echo "ci: function (lock, design, bench, mutants, coverage) passed"
 else
   failed=$((failed + 1))
   failures+=("function")
-  echo "ci: function (lock, design, bench, mutants) FAILED; last lines:"
+  echo "ci: function (lock, design, bench, mutants, coverage) FAILED; last lines:"
   tail -n 40 "$logs/function.log"
 fi
 grep -E '^(PASS|FAIL|OPEN) |^figures:|^SIGNOFF' "$logs/function.log" || true

@@ -42,6 +42,12 @@ Figures come from the runs named beside them; `runs/runs.csv` lists every run.
 
 ## Status
 
+RTL freeze: the RTL under `rtl/` is frozen at commit a917c88, and the outline
+was set with it (core 235.01 x 195.48 um, die 239.33 x 199.80 um, for 48%
+utilization on the routed database; `doc/plan.rst`, Outline). From here on an
+RTL change needs a reason from a report, a review finding or a failing test,
+written in its commit.
+
 The RTL, the testbench, the protocol models and the flow through placement
 are complete for revision A, and the back-end stages (scan stitching, clock
 tree, repair, routing, GDS) are written and have run through the clock tree on
