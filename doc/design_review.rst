@@ -137,8 +137,10 @@ Second round
 A second round worked five more cases through the plan once the RTL was
 complete. Each case was read against the RTL cycle by cycle and, except for
 the abstract, which is not built yet, given a directed testbench run of its
-own. Two of them needed a change. The run names are again testbench
-plusargs.
+own, added as phases of existing runs. Two of them needed a change. The run
+names are again testbench plusargs. ``make -f mk/sim.mk probes`` builds the
+same runs with ``tb/hessle_mre_probes.sv`` bound into the design and confirms
+that each phase reached its case, which the bench cannot see at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -163,8 +165,8 @@ plusargs.
        ordered in the copy's own cycle sees the new successor and is not
        ``eg_rsp_last``. The rule is in the interface specification
        (Transmit).
-     - ``+test=act_order``, passes. An ``eg_act`` one cycle earlier fails
-       it
+     - the act_order phase of ``+test=same_interface``, passes. An
+       ``eg_act`` one cycle earlier fails it
    * - S2
      - The arrival links a new packet behind a session tail whose record bank
        the transmit reads in every cycle, and the tail's handle is later freed
@@ -175,8 +177,8 @@ plusargs.
        the bank's record buffer, and every transmit read of the tail takes the
        newer next field from it. Freeing a handle drops its buffer entries and
        its cache entry, and every interface has read the record by then.
-     - ``+test=link_busy_bank``, passes. Without the forward of link
-       entries it fails
+     - the link_busy_bank phase of ``+test=bank``, passes. Without the
+       forward of link entries it fails
    * - S3
      - The plan had the M7 reservation as an obstruction in the abstract. The
        chip router would then keep its buses off exactly the reserved tracks
@@ -199,10 +201,16 @@ plusargs.
        case cannot be reached in full, because 1,024 descriptors less the
        256 sentinels hold only 768 of the 4,096 batches at a time, so the
        drain reads the bank in about three cycles of four. Over the first
-       2,520 cycles of the drain, less than a window, arrivals ran at 2,295
+       2,537 cycles of the drain, less than a window, arrivals ran at 2,231
        cycles per 1,000. The arrival still places every fourth record in the
-       busy bank and then waits for it in order. This stays open.
-     - ``+test=bank_hog``, passes at 1,160.8 cycles per 1,000
+       busy bank and then waits for it in order. This stays open, after the
+       RTL freeze: steering new records away from the busy bank was tried
+       and halved the stall, but it moved packets enough to expose a copy
+       stall on one descriptor bank (``copy_seed_sensitivity``).
+     - the bank_hog phase of ``+test=bank``, passes at 1,150.8 cycles per
+       1,000 over its window; the shorter stretch (2,231 cycles per 1,000
+       over about 1,140 arrivals) is printed and listed as
+       ``bank_hog_stall`` in ``signoff/pending``
    * - S5
      - A core reset discards requests that the engine has accepted but not
        answered. The scheduler waits for their responses, and it still tracks
@@ -214,6 +222,6 @@ plusargs.
        leaves. The scheduler drops its outstanding requests and clears its
        interface set when it sees ``eg_reset`` high. This replaces the one
        empty request per stale interface of R9.
-     - ``+test=reset_outstanding``, passes. A late ``eg_reset`` and a
+     - the reset_outstanding phase of ``+test=reset_core``, passes. A late ``eg_reset`` and a
        ``transmit_hold`` without it each fail it. The reference model's
        ``eg_reset`` cases pass

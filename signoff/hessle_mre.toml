@@ -45,13 +45,23 @@ from = ["rst_n", "rst_axi_n"]
 reason = "asynchronous resets from the chip's reset controller, each into its two-flop synchronizer"
 
 # Drivers and loads at every port, and the budgets that the specification leaves to the chip:
-# the clock controller's clk_axi_en and every port in scan shift.
+# the clock controller's clk_axi_en, the scan chain ends in func, and every port in scan shift.
 [[timing.port]]
 name = "clk_axi_en"
 modes = ["func"]
 input_ns = [0.0, 0.4]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.222]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.222]
 
 [[timing.port]]
 name = "*"

@@ -66,6 +66,7 @@ module hessle_mre_tb;
   localparam int SCHEDULE_TRACKED = 1;
   localparam int SCHEDULE_SAME = 2;
   localparam int SCHEDULE_DIRECTED = 3;
+  localparam int SCHEDULE_HELD = 4;
 
   // release port modes
   localparam int RELEASE_READY = 0;
@@ -104,6 +105,7 @@ module hessle_mre_tb;
   logic eg_rsp_empty;
   logic eg_act_valid;
   logic [7:0] eg_act_interface;
+  logic eg_reset;
   logic s_axi_awvalid;
   logic s_axi_awready;
   logic [15:0] s_axi_awaddr;
@@ -149,6 +151,7 @@ module hessle_mre_tb;
     .eg_rsp_empty     (eg_rsp_empty),
     .eg_act_valid     (eg_act_valid),
     .eg_act_interface (eg_act_interface),
+    .eg_reset         (eg_reset),
     .s_axi_awvalid    (s_axi_awvalid),
     .s_axi_awready    (s_axi_awready),
     .s_axi_awaddr     (s_axi_awaddr),
@@ -337,6 +340,52 @@ module hessle_mre_tb;
   int probe_arrival_latency;
   int response_latency_worst;
   int refused_commits;
+
+  // scheduler that follows eg_act, eg_rsp_last, eg_rsp_empty and eg_reset alone
+  bit held[INTERFACES];
+  int held_depth;
+  bit held_exact;
+  bit held_drain;
+  int held_pointer;
+  int priority_interfaces[$];
+  int priority_threshold;
+  int priority_pointer;
+  bit directed_held_only;
+  int directed_skipped;
+  // A scheduler written before eg_reset existed keeps its view across a core reset.
+  bit legacy_view;
+
+  // eg_reset and the requests it cuts off
+  bit eg_reset_high;
+  bit eg_reset_reported;
+  int eg_reset_rise_cycle;
+  int eg_reset_fall_cycle;
+  bit ledger_on;
+  int ledger_interface[$];
+  int ledger_cycle[$];
+  int ledger_answered;
+  int ledger_dropped;
+
+  // events on one interface during an ordering trial
+  int order_interface;
+  bit order_recording;
+  int order_request_cycles[$];
+  int order_response_cycles[$];
+  int order_response_kinds[$];
+  int order_act_cycles[$];
+  int order_misses;
+  string order_hits;
+  bit hog_counting;
+  int hog_lasts;
+
+  // The directed case under way, its step and the packets it is built on. The
+  // bench only sets these. The probe build (tb/hessle_mre_probes.sv) reads them
+  // to confirm from inside the engine that each step reached its case.
+  string case_name;
+  string case_step;
+  int case_first;
+  int case_second;
+  int case_serials[$];
 
   // clock
   initial begin
@@ -774,6 +823,10 @@ module hessle_mre_tb;
 
     arrival_offered = arrival_meter_on && pb_ntf_valid && engine_enabled && unresolved_packets < HANDLES - 64 &&
                       owed_releases < 8 && pb_rel_ready;
+    if (debug_level > 1 && arrival_window_start >= 0 && !arrival_offered) begin
+      $display("DEBUG arrival window restarted at cycle %0d: valid %0d, unresolved %0d, releases owed %0d", cycle,
+               pb_ntf_valid, unresolved_packets, owed_releases);
+    end
     if (!arrival_offered) begin
       arrival_window_start = -1;
     end else if (notification_transfer) begin
@@ -971,6 +1024,121 @@ module hessle_mre_tb;
     end
   endfunction
 
+  // the scheduler's own view: a clear is applied before a set of the same cycle
+  function automatic void update_held();
+    if (eg_rsp_valid === 1'b1 && (eg_rsp_last === 1'b1 || eg_rsp_empty === 1'b1)) begin
+      held[eg_rsp_interface] = 1'b0;
+    end
+    if (eg_act_valid === 1'b1) begin
+      held[eg_act_interface] = 1'b1;
+    end
+  endfunction
+
+  // At eg_reset the scheduler drops its requests and forgets every interface.
+  function automatic void scheduler_reset();
+    if (ledger_on) begin
+      ledger_dropped += ledger_interface.size();
+      ledger_interface.delete();
+      ledger_cycle.delete();
+    end
+    if (legacy_view) begin
+      return;
+    end
+    for (int i = 0; i < INTERFACES; i++) begin
+      held[i] = 1'b0;
+      tracked[i] = 1'b0;
+      stale[i] = 1'b0;
+      inflight[i] = 0;
+      speculative_inflight[i] = 0;
+      relaxed_until[i] = 0;
+    end
+    request_interface.delete();
+    request_cycle.delete();
+    request_kind.delete();
+  endfunction
+
+  // eg_reset rises on the edge at which the core reset acts (sampled at the fourth
+  // edge with rst_n low) and keeps the egress outputs quiet until it falls
+  function automatic void track_eg_reset();
+    if (!core_ever_released && !(core_phase == 1 && core_low_edges >= 4)) begin
+      return;
+    end
+    if (eg_reset !== 1'b0 && eg_reset !== 1'b1) begin
+      if (!eg_reset_reported) begin
+        report_error("eg_reset is unknown");
+        eg_reset_reported = 1'b1;
+      end
+      return;
+    end
+    if (core_phase == 1 && core_low_edges >= 4 && eg_reset !== 1'b1 && !eg_reset_reported) begin
+      report_error($sformatf("eg_reset is 0 at the edge %0d after rst_n fell", core_low_edges));
+      eg_reset_reported = 1'b1;
+    end
+    if (core_phase == 1 && core_low_edges <= 2 && eg_reset === 1'b1 && !eg_reset_high && !eg_reset_reported) begin
+      report_error("eg_reset rose before the core reset took effect");
+      eg_reset_reported = 1'b1;
+    end
+    if (eg_reset === 1'b1) begin
+      if ((eg_rsp_valid !== 1'b0 || eg_act_valid !== 1'b0 || eg_req_ready !== 1'b0) && !eg_reset_reported) begin
+        report_error($sformatf("eg_reset is 1 with eg_rsp_valid %b, eg_act_valid %b, eg_req_ready %b", eg_rsp_valid,
+                               eg_act_valid, eg_req_ready));
+        eg_reset_reported = 1'b1;
+      end
+      if (!eg_reset_high) begin
+        eg_reset_high = 1'b1;
+        eg_reset_rise_cycle = cycle;
+        eg_reset_fall_cycle = -1;
+        scheduler_reset();
+      end
+    end else if (eg_reset_high) begin
+      eg_reset_high = 1'b0;
+      eg_reset_fall_cycle = cycle;
+      eg_reset_reported = 1'b0;
+      if (core_phase == 1) begin
+        report_error("eg_reset fell while rst_n was low");
+      end
+    end
+  endfunction
+
+  // requests accepted since the last eg_reset, each answered once in order
+  function automatic void track_ledger(bit request_transfer);
+    int iface;
+    int accepted;
+    if (eg_rsp_valid === 1'b1) begin
+      if (ledger_interface.size() == 0) begin
+        report_error($sformatf("response for interface %0d with no request outstanding since eg_reset", eg_rsp_interface));
+      end else begin
+        iface = ledger_interface.pop_front();
+        accepted = ledger_cycle.pop_front();
+        ledger_answered++;
+        if (int'(eg_rsp_interface) != iface) begin
+          report_error($sformatf("response names interface %0d, the oldest request since eg_reset was for %0d",
+                                 eg_rsp_interface, iface));
+        end
+        if (cycle - accepted > RESPONSE_LIMIT) begin
+          report_error($sformatf("response for interface %0d came %0d cycles after its request", iface, cycle - accepted));
+        end
+      end
+    end
+    if (request_transfer && eg_reset === 1'b0) begin
+      ledger_interface.push_back(int'(eg_req_interface));
+      ledger_cycle.push_back(cycle);
+    end
+  endfunction
+
+  function automatic void record_order_events(bit request_transfer);
+    if (request_transfer && int'(eg_req_interface) == order_interface) begin
+      order_request_cycles.push_back(cycle);
+    end
+    if (eg_rsp_valid === 1'b1 && int'(eg_rsp_interface) == order_interface) begin
+      order_response_cycles.push_back(cycle);
+      order_response_kinds.push_back(eg_rsp_empty === 1'b1 ? 2 : (eg_rsp_last === 1'b1 ? 1 : 0));
+    end
+    if (eg_act_valid === 1'b1 && int'(eg_act_interface) == order_interface) begin
+      order_act_cycles.push_back(cycle);
+    end
+  endfunction
+
   always @(posedge clk) begin : monitor
     bit notification_transfer;
     bit request_transfer;
@@ -982,6 +1150,19 @@ module hessle_mre_tb;
     packet_response = 1'b0;
 
     track_core_reset();
+    if (ledger_on) begin
+      track_ledger(request_transfer);
+    end
+    if (order_recording) begin
+      record_order_events(request_transfer);
+    end
+    if (hog_counting && eg_rsp_valid === 1'b1 && eg_rsp_last === 1'b1) begin
+      hog_lasts++;
+    end
+    if (core_ever_released) begin
+      update_held();
+    end
+    track_eg_reset();
     handles_before_edge = definite_handles;
     if (core_judging) begin
       if (notification_transfer) begin
@@ -1131,8 +1312,45 @@ module hessle_mre_tb;
     offered_sure = aged > inflight[same_interface];
   endfunction
 
+  function automatic bit held_eligible(int iface);
+    return held[iface] && inflight[iface] < held_depth && (!held_exact || inflight[iface] < pending[iface]);
+  endfunction
+
+  // Requests only for interfaces held set. The priority interfaces go first while
+  // the bench holds more than priority_threshold unresolved packets; in drain
+  // mode the pointer stays on one interface for as long as it qualifies.
+  function automatic void choose_held();
+    int iface;
+    int count;
+    count = priority_interfaces.size();
+    if (count > 0 && unresolved_packets > priority_threshold) begin
+      for (int k = 0; k < count; k++) begin
+        iface = priority_interfaces[(priority_pointer + k) % count];
+        if (held_eligible(iface)) begin
+          offer_request(iface);
+          priority_pointer = (priority_pointer + k + 1) % count;
+          return;
+        end
+      end
+    end
+    for (int k = 0; k < INTERFACES; k++) begin
+      iface = (held_pointer + k) % INTERFACES;
+      if (held_eligible(iface)) begin
+        offer_request(iface);
+        held_pointer = held_drain ? iface : (iface + 1) % INTERFACES;
+        return;
+      end
+    end
+  endfunction
+
   function automatic void drive_request();
     int iface;
+    // a request still offered when eg_reset rises is withdrawn with the others
+    if (eg_reset_high && !legacy_view) begin
+      eg_req_valid = 1'b0;
+      offered_sure = 1'b0;
+      return;
+    end
     if (eg_req_valid && !request_taken) begin
       return;
     end
@@ -1146,10 +1364,16 @@ module hessle_mre_tb;
         directed_first = -1;
       end else if (directed_requests.size() > 0) begin
         iface = directed_requests.pop_front();
-        if (iface >= 0) begin
+        if (iface >= 0 && directed_held_only && !held[iface]) begin
+          directed_skipped++;
+        end else if (iface >= 0) begin
           offer_request(iface);
         end
       end
+      return;
+    end
+    if (schedule_mode == SCHEDULE_HELD) begin
+      choose_held();
       return;
     end
     if (schedule_mode == SCHEDULE_OFF || !random_percent(request_percent)) begin
@@ -2259,7 +2483,8 @@ module hessle_mre_tb;
 
   // Back-to-back copies to one interface, then back-to-back transmits from it,
   // refilled at full rate while it drains (review R1: an exhausted interface is
-  // refilled again and again).
+  // refilled again and again). The ordering of eg_act against earlier responses
+  // of the same interface follows as a phase of its own.
   task automatic run_same_interface();
     int target;
     int start;
@@ -2316,6 +2541,8 @@ module hessle_mre_tb;
     schedule_mode = SCHEDULE_TRACKED;
     wait_cycles(2500);
     finish_run(-1);
+
+    act_order_phase();
   endtask
 
   function automatic bit [255:0] one_interface(int iface);
@@ -2415,7 +2642,7 @@ module hessle_mre_tb;
   // Held-link trials on every record bank, then traffic concentrated on one bank
   // by every mapping a designer might pick: groups of one residue and of one
   // block, interfaces of one word and of one column (review R3: the bank rule for
-  // records).
+  // records). The phases of a link into a busy bank and of one hogged bank follow.
   task automatic run_bank();
     bit [255:0] near;
     bit [255:0] column;
@@ -2471,6 +2698,9 @@ module hessle_mre_tb;
     end
     transmit_meter_on = 1'b0;
     finish_run(-1);
+
+    link_busy_bank_phase();
+    bank_hog_phase(2);
   endtask
 
   // Drops among normal traffic: disabled groups, groups never configured, groups
@@ -2807,10 +3037,11 @@ module hessle_mre_tb;
   endtask
 
   // A core reset with traffic in flight, with an AXI access at the reset edge and
-  // others during the reset; the configuration must survive apart from the enables,
-  // and every interface the scheduler still holds costs one empty response (review
-  // R9). Traffic then runs again on the same groups and interfaces, where a stale
-  // descriptor word would send old packets (review R2).
+  // others during the reset; the configuration must survive apart from the enables.
+  // The scheduler forgets its requests and interfaces at eg_reset, so no request is
+  // answered empty because of the reset (review R9, second round S5). Traffic then
+  // runs again on the same groups and interfaces, where a stale descriptor word
+  // would send old packets (review R2).
   task automatic core_reset_in_traffic();
     logic [31:0] value;
     logic [1:0] response;
@@ -2858,33 +3089,23 @@ module hessle_mre_tb;
       check_row(sample[k]);
     end
 
-    // each interface still tracked costs exactly one request
+    // nothing is tracked after eg_reset, so no request goes out until an eg_act
     stale_count = 0;
     for (int i = 0; i < INTERFACES; i++) begin
-      stale_count += stale[i];
+      stale_count += tracked[i] | stale[i];
+    end
+    if (stale_count != 0) begin
+      report_error($sformatf("bench scheduler still tracks %0d interfaces after eg_reset", stale_count));
     end
     empties_before = model_empties;
     schedule_mode = SCHEDULE_TRACKED;
     request_percent = 100;
     start = cycle;
-    while (1) begin
-      int left;
-      left = 0;
-      for (int i = 0; i < INTERFACES; i++) begin
-        left += stale[i];
-      end
-      if (left == 0 && request_interface.size() == 0 && !eg_req_valid) begin
-        break;
-      end
-      @(posedge clk);
-      if (cycle - start > 3000) begin
-        fail_now("stale interfaces were not cleared by empty responses");
-      end
-    end
-    $display("INFO core reset: %0d interfaces were still tracked, %0d empty responses", stale_count,
-             model_empties - empties_before);
-    if (model_empties - empties_before != stale_count && model_empties - empties_before != stale_count + 1) begin
-      report_error($sformatf("%0d stale interfaces cost %0d empty responses", stale_count, model_empties - empties_before));
+    wait_cycles(64);
+    $display("INFO core reset: eg_reset high for %0d cycles, %0d empty responses after it", eg_reset_fall_cycle -
+             eg_reset_rise_cycle, model_empties - empties_before);
+    if (model_empties != empties_before || request_interface.size() != 0) begin
+      report_error($sformatf("%0d requests answered empty after the core reset", model_empties - empties_before));
     end
 
     // the same groups again
@@ -2896,6 +3117,7 @@ module hessle_mre_tb;
     set_engine(1'b1);
   endtask
 
+  // Two core resets in traffic, then three with requests in flight
   task automatic run_reset_core();
     configure_class(0, 40, 1, 8, 2);
     configure_class(1, 2, 256, 256, 2);
@@ -2923,6 +3145,8 @@ module hessle_mre_tb;
     notify_percent = 100;
     wait_cycles(2000);
     finish_run(-1);
+
+    reset_outstanding_phase(2);
   endtask
 
   // AXI resets with traffic running and an access in flight; the core traffic
@@ -2998,6 +3222,678 @@ module hessle_mre_tb;
     end
     wait_cycles(1000);
     finish_run(-1);
+  endtask
+
+  // ------------------------------------------------------------------
+  // directed phases on the held-set scheduler
+
+  localparam int ORDER_INTERFACE = 5;
+  localparam int ORDER_OFFSETS = 21;
+  localparam int STREAM_LENGTH = 96;
+  localparam int STREAM_GROUPS = 12;
+  localparam int HOG_PACKETS = 16;
+  localparam int HOG_SINGLE_GROUPS = 64;
+  // Four requests a turn keep the bank busiest with the queues the descriptors
+  // allow, and the single-copy interfaces go first only as the backlog nears the
+  // meter's handle margin, so the broadcast drain gets every other cycle.
+  localparam int HOG_BURST = 4;
+  localparam int HOG_PRIORITY_BACKLOG = 800;
+
+  function automatic int count_held();
+    int count;
+    count = 0;
+    for (int i = 0; i < INTERFACES; i++) begin
+      count += held[i];
+    end
+    return count;
+  endfunction
+
+  // every interface with packets still to send is held set
+  function automatic int check_held_settled(string what);
+    int misses;
+    misses = 0;
+    for (int i = 0; i < INTERFACES; i++) begin
+      if (pending[i] > 0 && !held[i]) begin
+        misses++;
+        if (misses <= 4) begin
+          report_error($sformatf("%s: interface %0d holds %0d packet(s), and the scheduler has it cleared", what, i,
+                                 pending[i]));
+        end
+      end
+    end
+    return misses;
+  endfunction
+
+  function automatic void use_held(int depth, bit exact, bit drain_mode, int pointer);
+    schedule_mode = SCHEDULE_HELD;
+    held_depth = depth;
+    held_exact = exact;
+    held_drain = drain_mode;
+    held_pointer = pointer;
+    directed_held_only = 1'b0;
+  endfunction
+
+  // every accepted packet leaves through requests for held interfaces alone
+  task automatic drain_held(int limit);
+    int start;
+    int progress_cycle;
+    notify_percent = 0;
+    priority_interfaces.delete();
+    use_held(1, 1'b0, 1'b0, 0);
+    release_mode = RELEASE_READY;
+    start = cycle;
+    progress_cycle = cycle;
+    while (!engine_drained() || count_held() != 0) begin
+      @(posedge clk);
+      if (eg_rsp_valid === 1'b1 || eg_act_valid === 1'b1 || pb_rel_valid === 1'b1 || pb_ntf_ready === 1'b1) begin
+        progress_cycle = cycle;
+      end
+      if (cycle - start > limit || cycle - progress_cycle > 2000) begin
+        void'(check_held_settled("drain"));
+        report_leftovers();
+        fail_now($sformatf("engine did not drain through held interfaces within %0d cycles", limit));
+      end
+    end
+    wait_cycles(40);
+    if (!engine_drained() || count_held() != 0) begin
+      report_error("activity after the engine had drained");
+    end
+  endtask
+
+  task automatic finish_held_run();
+    drain_held(40000);
+    sweep_empty();
+    check_counters(-1);
+  endtask
+
+  task automatic wait_held(int iface, int limit, string what);
+    int start;
+    start = cycle;
+    while (!held[iface] && cycle - start < limit) begin
+      @(posedge clk);
+    end
+    if (!held[iface]) begin
+      report_error($sformatf("%s: no eg_act for interface %0d within %0d cycles", what, iface, limit));
+    end
+  endtask
+
+  // a core reset with no traffic
+  task automatic restart_core();
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_cycles(6);
+    release_core_reset();
+    wait_ready();
+  endtask
+
+  // A core reset with no traffic, the enables set again afterwards.
+  task automatic core_reset_quiet(int first_group, int second_group);
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_cycles(6);
+    release_core_reset();
+    wait_ready();
+    set_group(first_group, 1'b1, 1);
+    set_group(second_group, 1'b1, 1);
+    set_engine(1'b1);
+  endtask
+
+  function automatic string order_kind(int kind);
+    case (kind)
+      0: return "packet";
+      1: return "last";
+      default: return "empty";
+    endcase
+  endfunction
+
+  // Interface 5 holds one packet and is held set. A copy to it is notified, and
+  // offset cycles later two requests follow back to back. After a core reset the
+  // interface is held set from before the reset and its packet is gone.
+  task automatic order_trial(int offset, bit after_reset, int first_group, int second_group);
+    int start;
+    bit second_empty;
+    bit act_follows;
+    string line;
+    string variant;
+    variant = "";
+    if (after_reset) begin
+      variant = " after reset";
+    end
+    schedule_mode = SCHEDULE_DIRECTED;
+    directed_held_only = 1'b1;
+    if (!after_reset) begin
+      send_directed(first_group);
+      wait_held(ORDER_INTERFACE, 100, "first packet");
+      wait_cycles(8);
+    end
+    if (!held[ORDER_INTERFACE]) begin
+      report_error($sformatf("bench: interface %0d is not held set before the requests", ORDER_INTERFACE));
+    end
+
+    order_request_cycles.delete();
+    order_response_cycles.delete();
+    order_response_kinds.delete();
+    order_act_cycles.delete();
+    case_step = $sformatf("offset %0d%s", offset, variant);
+    order_recording = 1'b1;
+    directed_groups.push_back(second_group);
+    for (int k = 0; k < offset; k++) begin
+      directed_requests.push_back(-1);
+    end
+    directed_requests.push_back(ORDER_INTERFACE);
+    directed_requests.push_back(ORDER_INTERFACE);
+    start = cycle;
+    while ((directed_requests.size() > 0 || directed_groups.size() > 0 || eg_req_valid || inflight[ORDER_INTERFACE] > 0)
+           && cycle - start < 200) begin
+      @(posedge clk);
+    end
+    wait_cycles(24);
+    order_recording = 1'b0;
+
+    // the scheduler asks only for held interfaces, so a packet on a cleared one stays
+    use_held(1, 1'b0, 1'b0, 0);
+    start = cycle;
+    while ((pending[ORDER_INTERFACE] > 0 || inflight[ORDER_INTERFACE] > 0) && cycle - start < 300) begin
+      @(posedge clk);
+    end
+    if (pending[ORDER_INTERFACE] > 0) begin
+      report_error($sformatf("offset %0d%s: interface %0d holds %0d packet(s), and the scheduler has it cleared",
+                             offset, variant, ORDER_INTERFACE, pending[ORDER_INTERFACE]));
+      order_misses++;
+      // requests outside the protocol, so that the next trial starts empty
+      schedule_mode = SCHEDULE_DIRECTED;
+      directed_held_only = 1'b0;
+      for (int k = 0; k < 4 && pending[ORDER_INTERFACE] > 0; k++) begin
+        request_one(ORDER_INTERFACE);
+      end
+    end
+    wait_cycles(8);
+    if (held[ORDER_INTERFACE] && pending[ORDER_INTERFACE] == 0) begin
+      report_error($sformatf("offset %0d: interface %0d held set with no packet left", offset, ORDER_INTERFACE));
+    end
+
+    // outcome at the ports
+    line = "requests at";
+    foreach (order_request_cycles[k]) begin
+      line = {line, $sformatf(" %0d", order_request_cycles[k])};
+    end
+    line = {line, ", responses"};
+    foreach (order_response_cycles[k]) begin
+      line = {line, $sformatf(" %s at %0d", order_kind(order_response_kinds[k]), order_response_cycles[k])};
+    end
+    line = {line, ", eg_act at"};
+    foreach (order_act_cycles[k]) begin
+      line = {line, $sformatf(" %0d", order_act_cycles[k])};
+    end
+    second_empty = order_response_kinds.size() >= 2 && order_response_kinds[1] == 2;
+    act_follows = 1'b0;
+    foreach (order_act_cycles[k]) begin
+      if (second_empty && order_act_cycles[k] >= order_response_cycles[1]) begin
+        act_follows = 1'b1;
+      end
+    end
+    if (act_follows) begin
+      order_hits = {order_hits, $sformatf(" %0d", offset)};
+    end
+    if (directed_skipped != 0) begin
+      line = {line, $sformatf(", %0d request(s) not sent, interface not held", directed_skipped)};
+      directed_skipped = 0;
+    end
+    $display("INFO act_order%s offset %0d: %s", variant, offset, line);
+    case_step = "";
+  endtask
+
+  // Case 1: eg_act of a copy against an older eg_rsp_empty or eg_rsp_last on the
+  // same interface, swept over the offset between the copy and two requests.
+  task automatic act_order_phase();
+    int first_group;
+    int second_group;
+    case_name = "act_order";
+    first_group = pick_unused_group();
+    configure_group(first_group, one_interface(ORDER_INTERFACE), 1, 1'b1);
+    second_group = pick_unused_group();
+    configure_group(second_group, one_interface(ORDER_INTERFACE), 1, 1'b1);
+    set_engine(1'b1);
+    order_interface = ORDER_INTERFACE;
+    release_mode = RELEASE_READY;
+
+    for (int offset = 0; offset < ORDER_OFFSETS; offset++) begin
+      order_trial(offset, 1'b0, first_group, second_group);
+    end
+    $display("INFO act_order: the second request was answered empty with an eg_act in its cycle or later at offsets%s",
+             order_hits);
+
+    // A scheduler that keeps its view across the core reset still holds the
+    // interface set and asks for it; a new copy meets those requests.
+    legacy_view = 1'b1;
+    order_hits = "";
+    for (int offset = 0; offset < ORDER_OFFSETS; offset++) begin
+      schedule_mode = SCHEDULE_DIRECTED;
+      send_directed(first_group);
+      wait_held(ORDER_INTERFACE, 100, "packet before the core reset");
+      wait_cycles(8);
+      core_reset_quiet(first_group, second_group);
+      order_trial(offset, 1'b1, first_group, second_group);
+    end
+    legacy_view = 1'b0;
+    $display("INFO act_order after reset: the second request was answered empty with an eg_act in its cycle or later at offsets%s",
+             order_hits);
+    if (order_misses != 0) begin
+      $display("INFO act_order: %0d trials left a packet on a cleared interface", order_misses);
+    end
+    case_name = "";
+    finish_held_run();
+  endtask
+
+  // interfaces and groups of the busy-bank phases
+  int busy_stream_first;
+  int busy_stream_second;
+  int busy_filler_interface;
+  int busy_hold_interface;
+  int busy_session_interface;
+  int busy_reuse_interface;
+  int busy_stream_groups[STREAM_GROUPS];
+  int busy_filler_groups[STREAM_GROUPS];
+  int busy_hold_groups[6];
+  int busy_session_group;
+  int busy_reuse_group;
+
+  // Stream packets of fan-out 2, each followed by three single-copy fillers. Handles
+  // are dealt to the banks in turn, so every stream packet takes a handle of one
+  // bank. Only the stream's first interface is asked for while the bank is needed
+  // busy, so no stream packet is freed then.
+  task automatic build_stream();
+    case_serials.delete();
+    schedule_mode = SCHEDULE_OFF;
+    for (int k = 0; k < STREAM_LENGTH; k++) begin
+      case_serials.push_back(next_serial);
+      directed_groups.push_back(busy_stream_groups[k % STREAM_GROUPS]);
+      for (int j = 0; j < 3; j++) begin
+        directed_groups.push_back(busy_filler_groups[(3 * k + j) % STREAM_GROUPS]);
+      end
+      wait_directed();
+      wait_cycles(2);
+    end
+    wait_held(busy_stream_first, 200, "stream");
+    wait_cycles(40);
+  endtask
+
+  // stream requests back to back, with the listed interfaces served first once held
+  function automatic void start_stream_requests();
+    use_held(8, 1'b1, 1'b1, busy_stream_first);
+    priority_threshold = -1;
+  endfunction
+
+  task automatic wait_delivered(int serial, int limit, string what);
+    int start;
+    start = cycle;
+    while ((packet_copies_left[serial] > 0 || !packet_released[serial]) && cycle - start < limit) begin
+      @(posedge clk);
+    end
+    if (packet_copies_left[serial] > 0 || !packet_released[serial]) begin
+      report_error($sformatf("%s (packet %0d) not sent and released within %0d cycles", what, serial, limit));
+    end
+  endtask
+
+  // Case 2, main: P waits in its session in the stream's bank, held there by the
+  // hold rows; Q of the same group links behind P while the stream reads the bank
+  // in every cycle; the batch P..Q is sent once the holds have gone out.
+  task automatic link_trial(int trial, int record_wait, int link_delay);
+    case_step = $sformatf("link trial %0d", trial);
+    build_stream();
+    priority_interfaces.delete();
+    priority_interfaces.push_back(busy_session_interface);
+
+    // rows enough to stop the picks, two fillers to keep the turn, then P
+    for (int k = 0; k < 6; k++) begin
+      directed_groups.push_back(busy_hold_groups[k]);
+    end
+    directed_groups.push_back(busy_filler_groups[0]);
+    directed_groups.push_back(busy_filler_groups[1]);
+    case_first = next_serial + 8;
+    directed_groups.push_back(busy_session_group);
+    wait_directed();
+    wait_cycles(record_wait);
+    start_stream_requests();
+    wait_cycles(link_delay);
+    case_second = next_serial;
+    send_directed(busy_session_group);
+    wait_delivered(case_second, 2000, "second packet of the session");
+    while (pending[busy_stream_first] > 0 && cycle - packet_accept_cycle[case_second] < 2000) begin
+      @(posedge clk);
+    end
+    case_step = "";
+    drain_held(20000);
+  endtask
+
+  // Case 2, reuse: P in the stream's bank is taken alone, sent and freed while the
+  // stream keeps the bank busy; the second bank allocation after that takes P's
+  // handle back for R, which is sent while the bank is still busy.
+  task automatic reuse_trial();
+    case_step = "reuse trial";
+    build_stream();
+    priority_interfaces.delete();
+    priority_interfaces.push_back(busy_session_interface);
+    priority_interfaces.push_back(busy_reuse_interface);
+    start_stream_requests();
+    wait_cycles(6);
+    case_first = next_serial;
+    send_directed(busy_session_group);
+    wait_delivered(case_first, 300, "packet taken alone");
+
+    // seven fillers, then R: the fourth and the eighth allocation fall in P's bank
+    for (int k = 0; k < 7; k++) begin
+      directed_groups.push_back(busy_filler_groups[(k + 4) % STREAM_GROUPS]);
+    end
+    case_second = next_serial + 7;
+    directed_groups.push_back(busy_reuse_group);
+    wait_directed();
+    wait_delivered(case_second, 300, "packet on the reused handle");
+    if (pending[busy_stream_first] == 0) begin
+      $display("INFO reuse trial: the stream ended before R was sent");
+    end
+    case_step = "";
+    drain_held(20000);
+  endtask
+
+  // Case 2: a link into a record whose bank the transmit keeps busy, and a freed
+  // handle taken again there. The core is reset first, because the reuse trial
+  // needs the empty recycle list of a fresh engine in the stream's bank.
+  task automatic link_busy_bank_phase();
+    bit [255:0] allowed;
+    int picked[6];
+    restart_core();
+    case_name = "link_busy_bank";
+    allowed = '1;
+    for (int k = 0; k < 6; k++) begin
+      picked[k] = random_below(INTERFACES);
+      while (!allowed[picked[k]]) begin
+        picked[k] = random_below(INTERFACES);
+      end
+      allowed[picked[k]] = 1'b0;
+    end
+    busy_stream_first = picked[0];
+    busy_stream_second = picked[1];
+    busy_filler_interface = picked[2];
+    busy_hold_interface = picked[3];
+    busy_session_interface = picked[4];
+    busy_reuse_interface = picked[5];
+    for (int k = 0; k < STREAM_GROUPS; k++) begin
+      busy_stream_groups[k] = pick_unused_group();
+      configure_group(busy_stream_groups[k], one_interface(busy_stream_first) | one_interface(busy_stream_second), 1,
+                      1'b1);
+    end
+    for (int k = 0; k < STREAM_GROUPS; k++) begin
+      busy_filler_groups[k] = pick_unused_group();
+      configure_group(busy_filler_groups[k], one_interface(busy_filler_interface), 1, 1'b1);
+    end
+    for (int k = 0; k < 6; k++) begin
+      busy_hold_groups[k] = pick_unused_group();
+      configure_group(busy_hold_groups[k], k == 0 ? random_row_within(allowed, 32) : one_interface(busy_hold_interface),
+                      1, 1'b1);
+    end
+    busy_session_group = pick_unused_group();
+    configure_group(busy_session_group, one_interface(busy_session_interface), 1, 1'b1);
+    busy_reuse_group = pick_unused_group();
+    configure_group(busy_reuse_group, one_interface(busy_reuse_interface), 1, 1'b1);
+    set_engine(1'b1);
+    release_mode = RELEASE_READY;
+
+    reuse_trial();
+    link_trial(0, 8, 4);
+    link_trial(1, 8, 8);
+    link_trial(2, 12, 6);
+    link_trial(3, 0, 4);
+    case_name = "";
+    finish_held_run();
+  endtask
+
+  // Case 4: sixteen broadcast packets of sixteen groups in one record bank, drained
+  // one interface at a time, so the transmit reads that bank in most cycles, while
+  // notifications to single-copy groups are offered every cycle. The 768
+  // descriptors beside the sentinels hold about three of the sixteen batches per
+  // interface, so the copies stall until the drain frees descriptors, and the
+  // drain starts from that stall. The core is reset first, so that the handle and
+  // descriptor lists and COPY_COUNT start as after power-up.
+  task automatic bank_hog_phase(int single_class);
+    int broadcast_groups[HOG_PACKETS];
+    int single_groups[HOG_SINGLE_GROUPS];
+    int single_interfaces[8];
+    int expected_copies;
+    int previous_copies;
+    int transmits_before;
+    int empties_before;
+    int windows_before;
+    int start;
+    int phase_start;
+    int window_cycle;
+    int notifications_before;
+    int early_arrivals;
+    int stall_cycle;
+    int stall_arrivals;
+    logic [31:0] value;
+    logic [1:0] response;
+    bit [255:0] allowed;
+
+    restart_core();
+    case_name = "bank_hog";
+    for (int k = 0; k < HOG_PACKETS; k++) begin
+      broadcast_groups[k] = pick_unused_group();
+      configure_group(broadcast_groups[k], '1, 1, 1'b1);
+    end
+    allowed = '1;
+    for (int k = 0; k < 8; k++) begin
+      single_interfaces[k] = random_below(INTERFACES);
+      while (!allowed[single_interfaces[k]]) begin
+        single_interfaces[k] = random_below(INTERFACES);
+      end
+      allowed[single_interfaces[k]] = 1'b0;
+    end
+    for (int k = 0; k < HOG_SINGLE_GROUPS; k++) begin
+      single_groups[k] = pick_unused_group();
+      configure_group(single_groups[k], one_interface(single_interfaces[k % 8]), 1, 1'b1);
+      class_groups[single_class].push_back(single_groups[k]);
+    end
+    set_engine(1'b1);
+    release_mode = RELEASE_READY;
+
+    // each broadcast packet followed by three single-copy ones: all sixteen in one bank
+    case_step = "broadcast";
+    case_serials.delete();
+    schedule_mode = SCHEDULE_OFF;
+    expected_copies = 0;
+    for (int k = 0; k < HOG_PACKETS; k++) begin
+      case_serials.push_back(next_serial);
+      directed_groups.push_back(broadcast_groups[k]);
+      for (int j = 0; j < 3; j++) begin
+        directed_groups.push_back(single_groups[3 * k + j]);
+      end
+      wait_directed();
+      expected_copies += INTERFACES + 3;
+    end
+
+    // copies until the descriptors run out
+    start = cycle;
+    value = '0;
+    previous_copies = -1;
+    while (int'(value) != previous_copies) begin
+      previous_copies = int'(value);
+      wait_cycles(200);
+      read_register(REG_COPY_COUNT, value, response);
+      if (cycle - start > 12000) begin
+        fail_now($sformatf("copies still running after %0d cycles with no transmit", cycle - start));
+      end
+    end
+    $display("INFO bank_hog: %0d of %0d copies linked before the drain, %0d interfaces held set", value,
+             expected_copies, count_held());
+
+    // the drain, with notifications offered every cycle
+    case_step = "drain";
+    use_traffic(single_class, single_class);
+    drop_percent = 0;
+    notify_percent = 100;
+    priority_interfaces.delete();
+    for (int k = 0; k < 8; k++) begin
+      priority_interfaces.push_back(single_interfaces[k]);
+    end
+    priority_threshold = HOG_PRIORITY_BACKLOG;
+    use_held(HOG_BURST, 1'b1, 1'b1, 0);
+    phase_start = cycle;
+    window_cycle = -1;
+    transmits_before = total_transmits;
+    empties_before = model_empties;
+    windows_before = arrival_windows;
+    hog_lasts = 0;
+    hog_counting = 1'b1;
+    arrival_meter_on = 1'b1;
+    notifications_before = total_notifications;
+    early_arrivals = -1;
+    stall_cycle = -1;
+    stall_arrivals = 0;
+    for (int k = 0; k < 20000 && arrival_windows == windows_before; k++) begin
+      @(posedge clk);
+      if (k == 999) begin
+        early_arrivals = total_notifications - notifications_before;
+      end
+      if (stall_cycle < 0 && unresolved_packets >= HANDLES - 64) begin
+        stall_cycle = cycle;
+        stall_arrivals = total_notifications - notifications_before;
+      end
+    end
+    arrival_meter_on = 1'b0;
+    hog_counting = 1'b0;
+    window_cycle = cycle;
+    case_step = "";
+    if (early_arrivals >= 0) begin
+      $display("INFO bank_hog: %0d notifications accepted in the first 1,000 cycles of the drain", early_arrivals);
+    end
+
+    // The meter's window restarts once the backlog reaches its handle margin, so
+    // the stretch before that is shorter than a window. It is reported here and
+    // not judged.
+    if (stall_cycle < 0) begin
+      stall_cycle = window_cycle;
+      stall_arrivals = total_notifications - notifications_before;
+    end
+    $display("INFO bank_hog stall: %0d notifications in the %0d cycles of the drain before %0d packets were unresolved, %0.1f cycles per 1,000 (not a full window, not judged)",
+             stall_arrivals, stall_cycle - phase_start, HANDLES - 64,
+             real'(stall_cycle - phase_start) * 1000.0 / real'(stall_arrivals > 0 ? stall_arrivals : 1));
+    $display("INFO bank_hog: %0d packets sent in %0d runs ended by eg_rsp_last or eg_rsp_empty (%0d empty answers) until the window closed",
+             total_transmits - transmits_before, hog_lasts + model_empties - empties_before, model_empties - empties_before);
+    if (arrival_windows == windows_before) begin
+      report_error($sformatf("no window of %0d arrivals completed in %0d cycles", WINDOW_EVENTS, cycle - phase_start));
+    end
+    $display("INFO bank_hog: window closed %0d cycles after the drain started, %0d packets unresolved then",
+             window_cycle - phase_start, unresolved_packets);
+    case_name = "";
+    finish_held_run();
+  endtask
+
+  // STATUS.READY against eg_reset: READY reads 1 only once eg_reset has fallen,
+  // and eg_reset stays high until READY reads 1
+  task automatic wait_ready_against_eg_reset();
+    logic [31:0] value;
+    logic [1:0] response;
+    bit ready;
+    int start;
+    ready = 1'b0;
+    start = cycle;
+    while (!ready) begin
+      read_register(REG_STATUS, value, response);
+      if (response === OKAY && value[0] === 1'b1) begin
+        ready = 1'b1;
+        if (eg_reset_high) begin
+          wait_cycles(2);
+          if (eg_reset_high) begin
+            report_error("STATUS.READY reads 1 while eg_reset is 1");
+          end
+        end
+      end else if (response === OKAY && !eg_reset_high && eg_reset_fall_cycle >= 0 &&
+                   axi_last_read_cycle > eg_reset_fall_cycle + 2) begin
+        report_error($sformatf("eg_reset fell at cycle %0d, STATUS.READY still read 0 at %0d", eg_reset_fall_cycle,
+                               axi_last_read_cycle));
+      end
+      if (cycle - start > 4000) begin
+        fail_now("STATUS.READY never read 1");
+      end
+    end
+    if (eg_reset_fall_cycle < 0 || eg_reset_fall_cycle - core_reset_rise_cycle > INIT_LIMIT + 4) begin
+      report_error($sformatf("eg_reset fell %0d cycles after rst_n rose", eg_reset_fall_cycle - core_reset_rise_cycle));
+    end
+    for (int k = 0; k < 16 && eg_req_ready !== 1'b1; k++) begin
+      @(posedge clk);
+    end
+    if (eg_req_ready !== 1'b1) begin
+      report_error("eg_req_ready stays low after eg_reset fell");
+    end
+  endtask
+
+  // Case 5: rst_n alone asserted three times with requests in flight. Each request
+  // accepted before eg_reset rises is answered before it rises or never; the
+  // scheduler drops the rest and its interface set at eg_reset.
+  task automatic reset_outstanding_phase(int class_index);
+    int outstanding;
+    int answered_before;
+    int dropped_before;
+    int fall_cycle;
+    int start;
+    configure_class(class_index, 40, 1, 4, 2);
+    set_engine(1'b1);
+    use_traffic(class_index, class_index);
+    notify_percent = 100;
+    release_mode = RELEASE_READY;
+    use_held(3, 1'b0, 1'b0, 0);
+    ledger_on = 1'b1;
+
+    for (int round = 0; round < 3; round++) begin
+      wait_cycles(400 + random_below(400));
+      start = cycle;
+      while (ledger_interface.size() < 3 && cycle - start < 400) begin
+        @(posedge clk);
+      end
+      @(negedge clk);
+      outstanding = ledger_interface.size();
+      answered_before = ledger_answered;
+      dropped_before = ledger_dropped;
+      fall_cycle = cycle;
+      rst_n = 1'b0;
+      if (outstanding == 0) begin
+        report_error("precondition not reached: no request outstanding when rst_n fell");
+      end
+      wait_cycles(8);
+      if (!eg_reset_high) begin
+        report_error("eg_reset did not rise within 8 cycles of rst_n falling");
+      end
+      if (request_interface.size() != 0 || ledger_interface.size() != 0 || count_held() != 0) begin
+        report_error($sformatf("scheduler still has %0d requests outstanding and %0d interfaces held under eg_reset",
+                               request_interface.size(), count_held()));
+      end
+      release_core_reset();
+      wait_ready_against_eg_reset();
+      $display("INFO reset %0d: %0d requests outstanding when rst_n fell, %0d answered before eg_reset rose, %0d dropped; eg_reset rose %0d cycles after rst_n fell, fell %0d cycles after rst_n rose",
+               round, outstanding, ledger_answered - answered_before, ledger_dropped - dropped_before,
+               eg_reset_rise_cycle - fall_cycle, eg_reset_fall_cycle - core_reset_rise_cycle);
+      if (ledger_dropped == dropped_before) begin
+        $display("INFO reset %0d: every request in flight was answered before eg_reset rose", round);
+      end
+      if (request_interface.size() != 0 || count_held() != 0) begin
+        report_error("scheduler has requests or held interfaces when eg_reset falls");
+      end
+      for (int k = 0; k < class_groups[class_index].size(); k++) begin
+        set_group(class_groups[class_index][k], 1'b1, group_weight[class_groups[class_index][k]]);
+      end
+      set_engine(1'b1);
+    end
+    if (ledger_dropped == 0) begin
+      $display("PRECONDITION reset_outstanding: not reached, %0d requests answered and none dropped over three resets",
+               ledger_answered);
+      report_error("precondition not reached: no request was in flight when eg_reset rose");
+    end else begin
+      $display("PRECONDITION reset_outstanding: confirmed, %0d requests answered and %0d dropped over three resets",
+               ledger_answered, ledger_dropped);
+    end
+    wait_cycles(1500);
+    finish_held_run();
   endtask
 
   // Each run is a process of its own, so that the simulator build keeps each
@@ -3116,6 +4012,7 @@ module hessle_mre_tb;
       speculative_inflight[i] = 0;
       relaxed_until[i] = 0;
       pending[i] = 0;
+      held[i] = 1'b0;
       last_act_cycle[i] = -1;
       for (int g = 0; g < PORT_GROUPS; g++) begin
         last_delivered[i][g] = -1;
@@ -3195,6 +4092,32 @@ module hessle_mre_tb;
     probe_arrival_latency = 0;
     response_latency_worst = 0;
     refused_commits = 0;
+    held_depth = 1;
+    held_exact = 1'b0;
+    held_drain = 1'b0;
+    held_pointer = 0;
+    priority_threshold = 0;
+    priority_pointer = 0;
+    directed_held_only = 1'b0;
+    directed_skipped = 0;
+    legacy_view = 1'b0;
+    eg_reset_high = 1'b0;
+    eg_reset_reported = 1'b0;
+    eg_reset_rise_cycle = -1;
+    eg_reset_fall_cycle = -1;
+    ledger_on = 1'b0;
+    ledger_answered = 0;
+    ledger_dropped = 0;
+    order_interface = -1;
+    order_recording = 1'b0;
+    order_misses = 0;
+    order_hits = "";
+    hog_counting = 1'b0;
+    hog_lasts = 0;
+    case_name = "";
+    case_step = "";
+    case_first = -1;
+    case_second = -1;
 
     rst_n = 1'b0;
     rst_axi_n = 1'b0;
