@@ -126,11 +126,12 @@ ci:
 # Stages after placement
 
 include flow/backend.mk
-.PHONY: scan cts route final gds scan-check scan-check-bad signoff
+.PHONY: scan cts route eco final gds scan-check scan-check-bad signoff
 
 scan: $(B)/3_5_scan_stitch.odb
 cts: $(B)/4_cts.odb
 route: $(B)/5_route.odb
+eco: $(B)/5_3_eco.odb
 final: $(B)/6_final.odb
 gds: $(B)/6_final.gds
 
@@ -155,8 +156,15 @@ $(B)/5_1_grt.odb: $(B)/4_cts.odb flow/global_route.tcl $(BACKEND_TCL)
 $(B)/5_route.odb: $(B)/5_1_grt.odb flow/route.tcl
 	$(call run,5_2_route,$(OPENROAD) flow/route.tcl)
 
+# repair on extracted parasitics, rerouting only what it touches
+$(B)/5_3_eco_before.spef: $(B)/5_route.odb flow/extract.tcl
+	$(call run,5_3_extract,EXTRACT_DB=$(B)/5_route.odb EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl)
+
+$(B)/5_3_eco.odb: $(B)/5_route.odb $(B)/5_3_eco_before.spef flow/eco.tcl $(BACKEND_TCL)
+	$(call run,5_3_eco,$(OPENROAD) flow/eco.tcl)
+
 # fill, final database, netlist and GDS
-$(B)/6_final.odb: $(B)/5_route.odb flow/finish.tcl $(BACKEND_TCL)
+$(B)/6_final.odb: $(B)/5_3_eco.odb flow/finish.tcl $(BACKEND_TCL)
 	$(call run,6_final,$(OPENROAD) flow/finish.tcl)
 
 $(B)/6_final.v $(B)/6_final.def $(B)/6_final.spef: $(B)/6_final.odb

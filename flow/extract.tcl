@@ -1,0 +1,8 @@
+# Parasitics of a routed database, in a session of its own: extraction drops the router's patch
+# wires from the database in memory, so a session that goes on to edit and route must not extract.
+
+set_thread_count $::env(THREADS)
+read_db $::env(EXTRACT_DB)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(EXTRACT_SPEF)
