@@ -235,7 +235,7 @@ Registers
 The slave serves one access at a time. Write address and write data may
 arrive in either order, and a write whose address and data are both present
 goes ahead of a read presented in the same cycle. Every register is 32 bits
-wide. A write must have all four strobes set; any other write changes
+wide, and the two low address bits (the byte offset) are ignored. A write must have all four strobes set; any other write changes
 nothing and completes with SLVERR. Responses:
 
 ==========  =====  ==========================================================

@@ -340,7 +340,8 @@ round robin visits that each take the whole session queue, per-interface
 queues of packets, responses with ``last`` and ``empty``, the release after
 the last copy, ``eg_act`` when an interface queue becomes non-empty, row
 commit refused while the group has queued packets, and the core reset, which
-keeps rows and weights and clears the enables. Visits are explicit steps, so
+keeps rows and weights, clears the enables and raises ``eg_reset`` until the
+initialization ends. Visits are explicit steps, so
 a caller fixes the batch boundaries. ``Engine.replay`` runs a transaction
 trace and returns its output trace, and ``compare_outputs`` compares two
 output traces with the release order left free.
@@ -355,7 +356,9 @@ in request order within 9 cycles, ``eg_rsp_empty`` only for an interface that
 holds no packet,
 the set-and-clear rule for ``eg_act`` (clear first in one cycle), one release
 per pointer and only after its last copy, and the refusal of a row commit to
-a group with nothing owed. A refused commit for a group that still has
+a group with nothing owed, and ``eg_reset``: no response, ``eg_act`` or
+ready under it, and no request answered after it rises that was accepted
+before. A refused commit for a group that still has
 packets owed cannot be judged from the ports, because the packets may already
 be linked everywhere. Configuration events are stamped with the cycle in
 which the write completed.

@@ -39,6 +39,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched by position after placement"
 
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "every register is a 32-bit word, and the byte offset of an AXI address is ignored (doc/interface.rst, Registers)"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "rst_axi_n"]
