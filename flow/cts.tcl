@@ -19,36 +19,6 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
 set block [ord::get_db_block]
 
-# clk_axi domain in one cluster
-# Placement puts the AXI reset synchronizer by its south pin, far from the AXI slave. The tree
-# builder then clones the clk_axi gate for the two clusters, and the clone's registers lose the
-# generated clock. The gate and the synchronizer are moved to the middle of the slave's registers.
-set axi_gate [sta::sta_to_db_inst [get_cells u_axi_clock_gate/u_cell]]
-set axi_net [[$axi_gate findITerm GCLK] getNet]
-set axi_moved [list $axi_gate]
-set x_sum 0
-set y_sum 0
-set count 0
-foreach iterm [$axi_net getITerms] {
-    set inst [$iterm getInst]
-    if {$inst eq $axi_gate} continue
-    if {[regexp {^u_axi_reset_sync\\?/} [$inst getName]]} {
-        lappend axi_moved $inst
-        continue
-    }
-    lassign [$inst getLocation] x y
-    set x_sum [expr {$x_sum + $x}]
-    set y_sum [expr {$y_sum + $y}]
-    incr count
-}
-foreach inst $axi_moved {
-    $inst setLocation [expr {$x_sum / $count}] [expr {$y_sum / $count}]
-    $inst setPlacementStatus PLACED
-}
-detailed_placement
-puts [format "\[cts\] clk_axi gate and %d synchronizer flip-flops moved to (%.1f, %.1f) um among %d registers" \
-    [expr {[llength $axi_moved] - 1}] [expr {$x_sum / $count / 1000.0}] [expr {$y_sum / $count / 1000.0}] $count]
-
 # SRAM clock pins
 # The tree builder gives macros a tree of their own, clocked well ahead of the registers. The
 # SRAM clock pins leave the net for the build and are hung on register leaves afterwards.

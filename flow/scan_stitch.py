@@ -47,6 +47,33 @@ def port_x(name):
     return (box.xMin() + box.xMax()) / 2 / dbu
 
 
+# clk_axi domain in one cluster
+# Placement puts the AXI reset synchronizer by its south pin, far from the AXI slave. The tree
+# builder then clones the clk_axi gate for the two clusters, and the clone's registers lose the
+# generated clock. The gate and the synchronizer move to the middle of the slave's registers
+# here, ahead of the chains and the scan-enable tree, which are then built around them.
+axi_gate = next((inst for inst in block.getInsts() if inst.getName().replace("\\", "") == "u_axi_clock_gate/u_cell"), None)
+if axi_gate is None:
+    fail("no clk_axi gate u_axi_clock_gate/u_cell")
+axi_moved = [axi_gate]
+axi_points = []
+for iterm in axi_gate.findITerm("GCLK").getNet().getITerms():
+    inst = iterm.getInst()
+    if inst.getId() == axi_gate.getId():
+        continue
+    if re.match(r"^u_axi_reset_sync\\?/", inst.getName()):
+        axi_moved.append(inst)
+    else:
+        axi_points.append(inst.getLocation())
+axi_x = sum(x for x, _ in axi_points) // len(axi_points)
+axi_y = sum(y for _, y in axi_points) // len(axi_points)
+for inst in axi_moved:
+    inst.setLocation(axi_x, axi_y)
+    inst.setPlacementStatus("PLACED")
+tcl("detailed_placement")
+print(f"[scan_stitch] clk_axi gate and {len(axi_moved) - 1} synchronizer flip-flops moved to "
+      f"({axi_x / dbu:.1f}, {axi_y / dbu:.1f}) um among {len(axi_points)} registers")
+
 # scan flip-flops
 flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
 if not flops:
@@ -98,10 +125,11 @@ def order(members):
         column_members = sorted(members[start:start + size], key=lambda flop: centre(flop)[1])
         start += size
         ordered += column_members if column % 2 == 0 else column_members[::-1]
-    # The chain ends on the register nearest the south end that has a synchronous reset
-    # (a $_SDFF cell of synthesis), so scan_out is known once the core reset is applied.
+    # The chain ends on the register nearest the south end whose synchronous reset does not wait
+    # for its enable ($_SDFF_ or $_SDFFE_ of synthesis), so scan_out is known once the core
+    # reset is applied. A $_SDFFCE_ register resets only when enabled.
     for index in range(len(ordered) - 1, -1, -1):
-        if "_SDFF" in ordered[index].getName():
+        if "_SDFF_" in ordered[index].getName() or "_SDFFE_" in ordered[index].getName():
             ordered.append(ordered.pop(index))
             break
     for second in seconds:
