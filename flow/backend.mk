@@ -28,7 +28,8 @@ ROUTING_ADJUSTMENTS = M2 0.50 M3 0.30 M4 0.15 M5 0.15 M6 0.15 M7 0.0
 ROUTING_ITERATIONS = 64
 
 # finishing
-FILL_CELLS     = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+# Fillers of each threshold in use: rows beside SLVT cells need SLVT fillers (DPL-0050).
+FILL_CELLS     = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
 # The fakeram and fakeregfile macros have a LEF and no layout.
 GDS_ALLOW_EMPTY = fake.*
 
