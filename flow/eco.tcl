@@ -64,8 +64,9 @@ if {$setup_before < 0 || $hold_before < 0 || [dict size $slew_before]} {
 
     # slew
     # repair_design found none of these on the routed database and its buffering stopped at
-    # RSZ-0074, so a far group of loads gets a buffer of its own beside it, and a near one a
-    # stronger driver.
+    # RSZ-0074. A far group of loads gets a buffer of its own halfway along, and its driver, if a
+    # buffer, a stronger size; a buffer beside the loads still saw 327 ps at its input. A near
+    # group gets only the stronger driver.
     proc cell_xy {cell} {
         set dbu [[ord::get_db_block] getDbUnitsPerMicron]
         lassign [[sta::sta_to_db_inst $cell] getLocation] x y
@@ -91,11 +92,17 @@ if {$setup_before < 0 || $hold_before < 0 || [dict size $slew_before]} {
         set x [expr {$x_sum / [llength $loads]}]
         set y [expr {$y_sum / [llength $loads]}]
         if {abs($x - $driver_x) + abs($y - $driver_y) > 40.0} {
+            set x [expr {($x + $driver_x) / 2}]
+            set y [expr {($y + $driver_y) / 2}]
             # Without -buffer_name the command crashed naming the new instance.
             insert_buffer -net $net -load_pins [get_pins $loads] -buffer_cell [lindex [get_lib_cells */$::env(ECO_BUFFER)] 0] \
                 -location [list $x $y] -buffer_name eco_slew_buffer_$slew_index -net_name eco_slew_net_$slew_index
             incr slew_index
             puts [format "\[eco\] %s: buffer for %d loads at (%.1f, %.1f) um" $net_name [llength $loads] $x $y]
+            if {[string match BUF* [get_property $driver_cell ref_name]]} {
+                replace_cell $driver_cell [lindex [get_lib_cells */$::env(ECO_STRONG_BUFFER)] 0]
+                puts "\[eco\] $net_name: driver [get_full_name $driver_cell] now $::env(ECO_STRONG_BUFFER)"
+            }
         } elseif {[string match BUF* [get_property $driver_cell ref_name]]} {
             replace_cell $driver_cell [lindex [get_lib_cells */$::env(ECO_STRONG_BUFFER)] 0]
             puts "\[eco\] $net_name: driver [get_full_name $driver_cell] now $::env(ECO_STRONG_BUFFER)"
