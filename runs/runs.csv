@@ -14,3 +14,10 @@ ci_308cf89,308cf89,3_place,-0.032,-0.898,-0.010,,,21065,clean-checkout CI: 6 pas
 cts_308cf89,308cf89,4_cts,-0.341,-29.535,-0.128,,,,scan stitched and tree built on ci_308cf89; hold repair stopped (RSZ-0064); see cts_308cf89.rst
 detailed_route,worktree (b4b9585 with the back-end flow files),6_final,-0.292,-320.502,-0.002,0,2,20455,extracted one corner at a time; 2 M4 spacing at the stacked record banks; see detailed_route.rst
 signoff_timing_first,dd77897 scripts on b4b9585 RTL,6_final,-0.292,-320.5,-0.094,0,2,,signoff --only timing: slack, constrained and clocks fail; see signoff_timing_first.rst
+first_pass_tree,b5707e0 on the ci_308cf89 placement,4_cts,-0.183,-5.344,0.002,,,,clk_axi gate no longer cloned; interface picker row gate -188 ps; see first_pass.rst
+first_pass_route,b5707e0 on the ci_308cf89 placement,5_1_grt,-0.205,-33.018,-0.000,0,,,see first_pass.rst
+first_pass,b5707e0 on the ci_308cf89 placement,signoff,-0.133,-24.454,-0.039,0,2,21723,whole signoff FAIL (23 passed; structure routing slack electrical constrained record); 51% routed; see first_pass.rst
+second_pass_place,5c6645b (RTL a917c88),3_place,-0.073,-7.187,-0.011,,,21075,235 x 196 um outline; 46% placed; see second_pass.rst
+second_pass_tree,5c6645b (RTL a917c88),4_cts,0.004,0.000,0.002,,,,setup repair after the tree; 3662 hold buffers; see second_pass.rst
+second_pass_route,5c6645b (RTL a917c88),5_1_grt,-0.019,-0.711,0.002,0,,,setup repair at global route; see second_pass.rst
+second_pass,5c6645b and 9fd1c28 (RTL a917c88),signoff,0.0035,0.000,0.0040,0,0,21760,whole signoff FAIL: 26 passed; ir 2.52% and one slew pin fail; 47.37% routed; see second_pass.rst
