@@ -10,37 +10,47 @@ pointer goes back to the packet buffer after its last copy. The block is
 written in SystemVerilog for ASAP7 at 900 MHz, flat, with 512 groups, 1,024
 packet handles, 1,024 batch descriptors and 18 SRAM macros.
 
-![Placed layout, revision A](doc/images/hessle_mre_place.png)
+![Placed layout, revision A: macros grey with their pin edges red, flip-flops green, logic blue](doc/images/hessle_mre_place.png)
 
 The specification is `doc/interface.rst` (ports, registers, ordering and
 performance), the plan `doc/plan.rst` (units, pipeline, memories, floorplan and
 clocking), the integration notes `doc/integration.rst`, the design review
-table `doc/design_review.rst` and the protocol models `doc/models.rst`.
+table `doc/design_review.rst` and the protocol models `doc/models.rst`. A
+picture of the routed layout is `doc/images/hessle_mre_routed.png`.
 
 ## Targets and results
 
-Figures come from the runs named beside them; `runs/runs.csv` lists every run.
+The figures come from the second pass (run `second_pass`, RTL frozen at
+a917c88, flow of 5c6645b and 9fd1c28, sign-off at 9fd1c28) unless another run
+is named; `runs/runs.csv` lists every run and `runs/signoff.csv` holds the
+sign-off figures.
 
-| target | specification | measured | run, commit |
+| target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 33 ps uncertainty | 1.111 ns, no negative slack | placed, ideal clocks: WNS -0.032 ns, TNS -0.898 ns (placement goal: no worse than -0.055 ns, 5% of the period); not yet routed and signed off | `ci_308cf89`, 308cf89 |
-| hold at FF, 8 ps uncertainty | no negative slack | placed, ideal clocks: -0.010 ns | `ci_308cf89`, 308cf89 |
-| copy rate | at most 1,000 cycles per 1,000 copies | 1000.0 in every run that measures it | bench, `ci_308cf89`, 308cf89 |
-| transmit rate | at most 1,000 cycles per 1,000 packets | 1000.0 in every run that measures it | bench, `ci_308cf89`, 308cf89 |
-| arrival rate | at most 1,500 cycles per 1,000 notifications | at most 1000.4 | bench, `ci_308cf89`, 308cf89 |
-| arrival latency, idle engine | at most 13 cycles | 11 | bench `+test=latency`, `ci_308cf89`, 308cf89 |
-| transmit latency | at most 9 cycles | 5 | bench `+test=latency`, `ci_308cf89`, 308cf89 |
-| size | about 48,000 cells at the chosen GROUPS | 48,064 logic cells at GROUPS = 512 (first synthesis); 55,459 now | `groups_sizing`, a0591a5 and b4b9585 |
-| outline | 1.2:1, 48% utilization, set at RTL freeze | estimated 226 x 188 um core, 49.3% placed; RTL not frozen yet | `ci_308cf89`, 308cf89 |
-| SLVT share | at most 32% of cells | 0% (LVT only so far) | `ci_308cf89`, 308cf89 |
-| testbench coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches | `signoff --only coverage`, 308cf89 |
-| mutants | 26 of 30 overall, 14 of 20 in control | 29 of 30, 20 of 20 | `ci_308cf89`, 308cf89 |
-| pin edges, M7 reservation, macro orientation, keep-outs | as in the plan | held by `make flow-check` | `ci_308cf89`, 308cf89 |
-| clock tree | rooted at the south `clk` pin, macros on the register tree | after the tree: mean insertion 369 ps (registers) and 390 ps (macros), skew 77 ps and 57 ps at SS; setup -0.341 ns at clock-gate enables, hold -0.128 ns, not closed | `cts_308cf89`, 308cf89 |
-| scan | eight chains by strip, equal within one flip-flop | stitched by position; `scripts/check_scan.py` shifts through every chain | `scan_stitch`, first placement |
-| IR drop, DRC, LVS, routed timing, power | as in `signoff/hessle_mre.limits.toml` | not run yet | |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 33 ps uncertainty, every mode | 1.111 ns (900 MHz), no negative slack | +0.0035 ns, func and shift, SS, TT and FF | `second_pass` sign-off |
+| hold at FF and SS, 8 ps uncertainty, every mode | no negative slack | +0.0040 ns | `second_pass` sign-off |
+| copy rate | at most 1,000 cycles per 1,000 copies | 1000.0 in every run that measures it | bench, `second_pass` |
+| transmit rate | at most 1,000 cycles per 1,000 packets | 1000.0 in every run that measures it | bench, `second_pass` |
+| arrival rate | at most 1,500 cycles per 1,000 notifications | at most 1150.8 (one busy record bank); see the open items | bench, `second_pass` |
+| arrival latency, idle engine | at most 13 cycles | 11 | bench `+test=latency` |
+| transmit latency | at most 9 cycles | 5 | bench `+test=latency` |
+| size | about 48,000 cells at the chosen GROUPS | 48,064 logic cells at GROUPS = 512 at the first synthesis; 57,170 logic cells now (63,571 with buffers and ties), 10,136 registers | `groups_sizing`, `second_pass` |
+| outline | 1.2:1, 48% utilization, set at RTL freeze | core 235.01 x 195.48 um (1.202), die 239.33 x 199.80 um; 47.37% routed | `make target-check` |
+| SLVT share | at most 32% of cells | 0.36% (242 of 67,160) | `make target-check` |
+| pin edges | packet buffer west, scheduler east, AXI north, clock, reset and scan south | all 280 pins on their edges | `make target-check` |
+| M7 reservation, keep-outs, macro orientation | as in the plan | held | `make flow-check`, CI |
+| clock tree | rooted at the south `clk` pin, macros on the register tree | mean insertion 331 ps (registers), 352 ps (macros), skew 60 ps and 22 ps at SS; `clk_axi` 329 ps, skew 10 ps | `make clock-check` |
+| scan | eight chains by strip, equal within one flip-flop | 8 chains of 1,267; every chain shifts | `make scan-check` |
+| no unknown control output after reset | four-state simulation | all but `scan_out[4]` (listed) | `make four-state` |
+| IR drop | 2.5% per rail | **2.52% on VDD (fails)**, 2.04% on VSS; macro power is an estimate | `second_pass` sign-off |
+| routing, DRC, LVS | no violation | 0 router markers, 0 DRC markers beyond the classes that stock blocks break, LVS clean | `second_pass` sign-off |
+| testbench coverage | 90% of lines and branches | 99.56% of lines, 99.14% of branches | CI, ca9677c |
+| mutants | 26 of 30 overall, 14 of 20 in control | 30 of 30, 20 of 20 | CI, ca9677c |
+| power (estimate, typical-only SRAM views) | none | 126.5 mW at TT on the workload run, 107 mW of it in the macros | `second_pass` sign-off |
 
 ## Status
+
+The block is **not signed off**. The whole `signoff run` of the second pass ends `SIGNOFF FAIL` with 26 checks passed and two failed: the static IR drop on VDD (2.52% against 2.5%) and one pin over the slew limit, the input of a buffer that the ECO placed; the ECO stage now places such buffers halfway. Timing closes in both modes at every corner with extracted parasitics.
 
 RTL freeze: the RTL under `rtl/` is frozen at commit a917c88, and the outline
 was set with it (core 235.01 x 195.48 um, die 239.33 x 199.80 um, for 48%
@@ -48,36 +58,39 @@ utilization on the routed database; `doc/plan.rst`, Outline). From here on an
 RTL change needs a reason from a report, a review finding or a failing test,
 written in its commit.
 
-The RTL, the testbench, the protocol models and the flow through placement
-are complete for revision A, and the back-end stages (scan stitching, clock
-tree, repair, routing, GDS) are written and have run through the clock tree on
-the present placement. The block is **not signed off**: timing after the tree,
-routing, GDS and a whole `signoff run` are still open, as are the RTL freeze,
-the outline for 48% and revision B.
-
 Closed:
 
 * RTL of every unit at full size (GROUPS = 512, 18 macros); all twelve
-  testbench runs pass on the RTL with every throughput and latency figure
-  within its limit.
+  testbench runs pass on the RTL, on the synthesized netlist and on the final
+  netlist (gatesim).
 * Murphi models of the unit messages, the interface-queue pipeline and the
-  session pipeline pass (`make -f mk/model.mk model`, about six minutes), and
-  each of 13 planted rule breaks is caught.
-* Mutation: 29 of 30 and 20 of 20 caught. The survivor (`!core_ready` stuck
-  at 0 in `transmit_hold`) cannot change any output, because both
-  initialization counters finish on the same edge.
-* Constraints by mode pass `signoff run --early` on the placed database.
-* Placed setup slack at the slow corner is within 5% of the period.
+  session pipeline (`make -f mk/model.mk model`), with 13 planted rule breaks
+  caught.
+* The second review's cases (doc/design_review.rst, S1 to S5): `eg_reset`
+  added for a core reset with requests outstanding; the `eg_act` order, the
+  link race and the M7 rule for the abstract hold or are written down.
+* Revision A routed to GDS with the whole sign-off run; every check that
+  failed is listed in `signoff/pending`.
 
-Open (the sign-off command's own items will go to `signoff/pending` after the
-first whole run):
+Open, each with its row in `signoff/pending`:
 
-* timing after the clock tree (clock-gate enables of the successor map, hold
-  repair), routing, GDS and the whole sign-off run;
-* the outline at RTL freeze and revision B with its hand-off views;
-* `limits_cells` in `signoff/pending`: the locked limits give `cells = 96000`,
-  twice the specification's estimate of about 48,000, and GROUPS was sized
-  against 48,000.
+* `hessle_mre:ir:drop/VDD`: 2.52% at the session tail register file; the
+  next floorplan joins M8 to M6 with more via stacks or tightens the M8 pitch.
+* `four_state_scan_out4`: `scan_out[4]` is unknown after reset in the second
+  pass; chain ends are chosen by a stricter rule from the next build on.
+* `bank_hog_stall`: while the transmit reads one record bank in most cycles,
+  arrivals fall to about 2,231 cycles per 1,000 over some 1,140 arrivals,
+  short of a measuring window; the arrival still places every fourth record
+  in the busy bank.
+* `copy_seed_sensitivity`: `+test=workload +seed=8` gives 1000.4 cycles per
+  1,000 copies, over the limit of 1,000, when interface tails cluster in one
+  descriptor bank.
+* `limits_cells`: the locked limits give `cells = 96000`, twice the
+  specification's estimate of about 48,000, and GROUPS was sized against
+  48,000.
+
+Revision B and the hand-off views (LEF, Liberty, SDC, SPEF, netlist) are not
+built yet.
 
 ## Building and testing
 
@@ -85,8 +98,8 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutants checks, the
-Python reference model's tests, the flow through placement, `signoff run
+It runs the sign-off command's lock, design, bench, mutants and coverage
+checks, the Python reference model's tests, the flow through placement, `signoff run
 --early` on the placed database, and the project's floorplan check together
 with the damaged case that it must reject. Other targets:
 
@@ -95,11 +108,12 @@ with the damaged case that it must reject. Other targets:
 | `make synth`, `make floorplan`, `make place` | flow stages into `build/hessle_mre/`, each redone when its inputs change |
 | `make flow-check`, `make flow-check-bad` | floorplan and scan targets held on the placed database |
 | `make early` | `signoff run --early` on the placed database |
-| `make scan`, `make cts`, `make route`, `make gds` | back-end stages after placement |
+| `make scan`, `make cts`, `make route`, `make eco`, `make gds` | back-end stages after placement; `make eco` repairs setup, hold and slew on the routed database |
 | `make scan-check`, `make clock-check` | chain shift check; insertion delay and skew by clock and corner |
 | `make target-check`, `make four-state` | utilization, SLVT share, aspect ratio and pin edges; four-state simulation of the final netlist (Icarus) |
 | `make signoff` | everything to GDS, then `signoff run signoff/hessle_mre.toml` and the project's own checks |
 | `make -f mk/sim.mk regress` | the twelve testbench runs under Verilator, outside sign-off |
+| `make -f mk/sim.mk probes` | the same runs with `tb/hessle_mre_probes.sv` bound in, confirming that the directed phases reach their cases |
 | `make -f mk/model.mk model` | the Murphi models (needs Debian's `rumur`; about six minutes, outside CI) |
 
 ## Tools
