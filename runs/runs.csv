@@ -21,3 +21,4 @@ second_pass_place,5c6645b (RTL a917c88),3_place,-0.073,-7.187,-0.011,,,21075,235
 second_pass_tree,5c6645b (RTL a917c88),4_cts,0.004,0.000,0.002,,,,setup repair after the tree; 3662 hold buffers; see second_pass.rst
 second_pass_route,5c6645b (RTL a917c88),5_1_grt,-0.019,-0.711,0.002,0,,,setup repair at global route; see second_pass.rst
 second_pass,5c6645b and 9fd1c28 (RTL a917c88),signoff,0.0035,0.000,0.0040,0,0,21760,whole signoff FAIL: 26 passed; ir 2.52% and one slew pin fail; 47.37% routed; see second_pass.rst
+second_pass_eco,ECO of 1ec438c on the second pass; sign-off at 8bc892c,signoff,0.0035,0.000,0.0040,0,0,21760,whole signoff OPEN: 27 passed; ir 2.52% on VDD open; see second_pass.rst

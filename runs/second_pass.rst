@@ -111,12 +111,32 @@ The two failures:
   floorplan, so this stays open for the next build (``signoff/pending``).
 * electrical: one pin over the slew limit, the input of the buffer that the ECO
   put beside the far ``scan_en`` loads (0.327 ns at SS, limit 0.32). The ECO
-  now puts such a buffer halfway and upsizes the driver.
+  now puts such a buffer halfway and upsizes the driver (1ec438c); see the
+  rerun below.
 
 The own checks add one miss: ``scan_out[4]`` is unknown after reset in the
 four-state simulation, because chain 4 ends on a register that resets only
 when enabled (``four_state_scan_out4`` in ``signoff/pending``; ca9677c picks
 chain ends by a stricter rule from the next build on).
+
+ECO rerun
+---------
+
+The ECO stage of 1ec438c run again from the same routed database, in
+``build/p2eco2``, then final and GDS, and the whole sign-off at 8bc892c with
+``--record`` (run ``second_pass_eco``)::
+
+    [eco] scan_en_buffered: buffer for 2 loads at (115.7, 90.6) um
+    [eco] scan_en_buffered: driver scan_en_buffer now BUFx12f_ASAP7_75t_L
+    [eco] 247 nets rerouted
+    PASS  electrical   13 of 13 items passed    worst slew 0.2975 ns at SS (limit 0.32)
+    OPEN  ir           1 of 2 items passed      drop/VDD 2.5226 % (at most 2.5)
+    SIGNOFF OPEN hessle_mre (not signed off): 27 passed; open: ir
+
+Setup slack +0.0035 ns, hold +0.0040 ns, power 126.5 mW and wire length
+473,482 um, as before. The own checks give the same figures as above
+(utilization 47.37%, SLVT 0.36%, every chain shifts, ``scan_out[4]`` unknown
+after reset). This database is the one the README reports.
 
 Not run here: ``make signoff`` from a clean checkout (the pass was built stage
 by stage in a worktree, with the flow files named above), and revision B.

@@ -20,21 +20,21 @@ picture of the routed layout is `doc/images/hessle_mre_routed.png`.
 
 ## Targets and results
 
-The figures come from the second pass (run `second_pass`, RTL frozen at
-a917c88, flow of 5c6645b and 9fd1c28, sign-off at 9fd1c28) unless another run
-is named; `runs/runs.csv` lists every run and `runs/signoff.csv` holds the
+The figures come from the second pass after its ECO (run `second_pass_eco`:
+RTL frozen at a917c88, flow of 5c6645b and 9fd1c28 with the ECO stage of
+1ec438c, sign-off at 8bc892c) unless another run is named; `runs/runs.csv` lists every run and `runs/signoff.csv` holds the
 sign-off figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 33 ps uncertainty, every mode | 1.111 ns (900 MHz), no negative slack | +0.0035 ns, func and shift, SS, TT and FF | `second_pass` sign-off |
-| hold at FF and SS, 8 ps uncertainty, every mode | no negative slack | +0.0040 ns | `second_pass` sign-off |
-| copy rate | at most 1,000 cycles per 1,000 copies | 1000.0 in every run that measures it | bench, `second_pass` |
-| transmit rate | at most 1,000 cycles per 1,000 packets | 1000.0 in every run that measures it | bench, `second_pass` |
-| arrival rate | at most 1,500 cycles per 1,000 notifications | at most 1150.8 (one busy record bank); see the open items | bench, `second_pass` |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 33 ps uncertainty, every mode | 1.111 ns (900 MHz), no negative slack | +0.0035 ns, func and shift, SS, TT and FF | `second_pass_eco` sign-off |
+| hold at FF and SS, 8 ps uncertainty, every mode | no negative slack | +0.0040 ns | `second_pass_eco` sign-off |
+| copy rate | at most 1,000 cycles per 1,000 copies | 1000.0 in every run that measures it | bench, `second_pass_eco` |
+| transmit rate | at most 1,000 cycles per 1,000 packets | 1000.0 in every run that measures it | bench, `second_pass_eco` |
+| arrival rate | at most 1,500 cycles per 1,000 notifications | at most 1150.8 (one busy record bank); see the open items | bench, `second_pass_eco` |
 | arrival latency, idle engine | at most 13 cycles | 11 | bench `+test=latency` |
 | transmit latency | at most 9 cycles | 5 | bench `+test=latency` |
-| size | about 48,000 cells at the chosen GROUPS | 48,064 logic cells at GROUPS = 512 at the first synthesis; 57,170 logic cells now (63,571 with buffers and ties), 10,136 registers | `groups_sizing`, `second_pass` |
+| size | about 48,000 cells at the chosen GROUPS | 48,064 logic cells at GROUPS = 512 at the first synthesis; 57,170 logic cells now (63,571 with buffers and ties), 10,136 registers | `groups_sizing`, `second_pass_eco` |
 | outline | 1.2:1, 48% utilization, set at RTL freeze | core 235.01 x 195.48 um (1.202), die 239.33 x 199.80 um; 47.37% routed | `make target-check` |
 | SLVT share | at most 32% of cells | 0.36% (242 of 67,160) | `make target-check` |
 | pin edges | packet buffer west, scheduler east, AXI north, clock, reset and scan south | all 280 pins on their edges | `make target-check` |
@@ -42,15 +42,15 @@ sign-off figures.
 | clock tree | rooted at the south `clk` pin, macros on the register tree | mean insertion 331 ps (registers), 352 ps (macros), skew 60 ps and 22 ps at SS; `clk_axi` 329 ps, skew 10 ps | `make clock-check` |
 | scan | eight chains by strip, equal within one flip-flop | 8 chains of 1,267; every chain shifts | `make scan-check` |
 | no unknown control output after reset | four-state simulation | all but `scan_out[4]` (listed) | `make four-state` |
-| IR drop | 2.5% per rail | **2.52% on VDD (fails)**, 2.04% on VSS; macro power is an estimate | `second_pass` sign-off |
-| routing, DRC, LVS | no violation | 0 router markers, 0 DRC markers beyond the classes that stock blocks break, LVS clean | `second_pass` sign-off |
+| IR drop | 2.5% per rail | **2.52% on VDD (open, listed)**, 2.04% on VSS; macro power is an estimate | `second_pass_eco` sign-off |
+| routing, DRC, LVS | no violation | 0 router markers, 0 DRC markers beyond the classes that stock blocks break, LVS clean | `second_pass_eco` sign-off |
 | testbench coverage | 90% of lines and branches | 99.56% of lines, 99.14% of branches | CI, ca9677c |
 | mutants | 26 of 30 overall, 14 of 20 in control | 30 of 30, 20 of 20 | CI, ca9677c |
-| power (estimate, typical-only SRAM views) | none | 126.5 mW at TT on the workload run, 107 mW of it in the macros | `second_pass` sign-off |
+| power (estimate, typical-only SRAM views) | none | 126.5 mW at TT on the workload run, 107 mW of it in the macros | `second_pass_eco` sign-off |
 
 ## Status
 
-The block is **not signed off**. The whole `signoff run` of the second pass ends `SIGNOFF FAIL` with 26 checks passed and two failed: the static IR drop on VDD (2.52% against 2.5%) and one pin over the slew limit, the input of a buffer that the ECO placed; the ECO stage now places such buffers halfway. Timing closes in both modes at every corner with extracted parasitics.
+The block is **not signed off**. The whole `signoff run` of the second pass after its ECO ends `SIGNOFF OPEN`: 27 checks pass, among them setup and hold in both modes at every corner with extracted parasitics, routing, DRC, LVS, gate-level simulation, equivalence and crossings, and the static IR drop on VDD (2.52% against 2.5%) is open and listed.
 
 RTL freeze: the RTL under `rtl/` is frozen at commit a917c88, and the outline
 was set with it (core 235.01 x 195.48 um, die 239.33 x 199.80 um, for 48%
