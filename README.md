@@ -50,7 +50,13 @@ sign-off figures.
 
 ## Status
 
-The block is **not signed off**. The whole `signoff run` of the second pass after its ECO ends `SIGNOFF OPEN`: 27 checks pass, among them setup and hold in both modes at every corner with extracted parasitics, routing, DRC, LVS, gate-level simulation, equivalence and crossings, and the static IR drop on VDD (2.52% against 2.5%) is open and listed.
+The block is **not signed off**. The whole `signoff run` of the second pass
+after its ECO ends `SIGNOFF OPEN`: 27 checks pass, among them setup and hold
+in both modes at every corner with extracted parasitics, routing, DRC, LVS,
+gate-level simulation, equivalence and crossings, and the static IR drop on
+VDD (2.52% against 2.5%) is open and listed. The pass was built stage by stage
+in a worktree; `make signoff` has not yet been run whole from a clean
+checkout.
 
 RTL freeze: the RTL under `rtl/` is frozen at commit a917c88, and the outline
 was set with it (core 235.01 x 195.48 um, die 239.33 x 199.80 um, for 48%
