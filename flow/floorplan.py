@@ -344,7 +344,7 @@ tcl("source flow/pdn.tcl")
 # unreserved tracks only.
 reserve_every = int(env["M7_RESERVED_EVERY"])
 m7_offset, m7_pitch = 0.016, 0.064
-stack_step = 2.16
+stack_step = 1.08
 layer_m6 = tech.getDB().getTech().findLayer("M6")
 layer_m8 = tech.getDB().getTech().findLayer("M8")
 via_67 = tech.getDB().getTech().findVia("VIA67")

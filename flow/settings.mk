@@ -4,7 +4,7 @@ DESIGN         = hessle_mre
 PLATFORM_DIR   = $(FLOW_HOME)/platforms/asap7
 BUILD_DIR     ?= build/$(DESIGN)
 KIT_DIR       ?= build/kit
-THREADS       ?= 4
+THREADS        = 7
 
 # synthesis
 RTL_FILES     ?= $(shell python3 -c 'import glob, json; print(" ".join(name for pattern in json.load(open("design.json"))["files"] for name in sorted(glob.glob(pattern))))' 2>/dev/null)

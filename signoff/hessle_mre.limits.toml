@@ -74,3 +74,8 @@ max = 13
 [[goal]]
 figure = "bench_max_transmit_latency_cycles"
 max = 9
+
+# outline, set at RTL freeze for 48% utilization at 1.2:1 (die 239.33 x 199.80 um)
+[[goal]]
+figure = "die_area_um2"
+max = 47820
