@@ -8,7 +8,7 @@ CLOCK_CORNERS  = slow fast
 FOUR_STATE_NETLIST ?= $(B)/6_final.v
 FOUR_STATE_TIMEOUT = 900
 SLVT_SHARE_LIMIT = 32
-ASPECT_RATIO   = 1.2
+ASPECT_RATIO  ?= 1.2
 ASPECT_TOLERANCE = 0.02
 # The outline is fixed for 48% on the routed database; the placed database keeps the wide band.
 ROUTED_UTILISATION_TOLERANCE = 2

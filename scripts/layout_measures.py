@@ -97,6 +97,16 @@ def apply_damage(block, path, env):
                 rect = (box.xMin() + shift_x, box.yMin() + shift_y, box.xMax() + shift_x, box.yMax() + shift_y)
                 odb.dbBox_destroy(box)
                 odb.dbBox_create(bpin, layer, *rect)
+        elif item["kind"] == "nudge_pin":
+            # The pin moves along its edge by the given distance, one track for example.
+            bterm = next(b for b in block.getBTerms() if plain(b.getName()) == item["pin"])
+            shift_x, shift_y = int(round(item.get("dx", 0.0) * dbu)), int(round(item.get("dy", 0.0) * dbu))
+            for bpin in bterm.getBPins():
+                for box in list(bpin.getBoxes()):
+                    layer = box.getTechLayer()
+                    rect = (box.xMin() + shift_x, box.yMin() + shift_y, box.xMax() + shift_x, box.yMax() + shift_y)
+                    odb.dbBox_destroy(box)
+                    odb.dbBox_create(bpin, layer, *rect)
         elif item["kind"] == "drop_obstructions":
             layer = [o for o in block.getObstructions() if o.getBBox().getTechLayer().getName() == item["layer"]]
             for obstruction in layer[::item["every"]]:
@@ -128,3 +138,11 @@ def apply_damage(block, path, env):
         else:
             sys.exit(f"unknown damage {item['kind']}")
     print(f"[check] applied {len(damage)} damages from {path}")
+
+
+def verdict(failures, tag, noun):
+    """Prints the failures and the verdict line, and exits with the check's status."""
+    for line in failures:
+        print(line)
+    print(f"[{tag}] {'FAILED' if failures else 'passed'}: {len(failures)} {noun}")
+    sys.exit(1 if failures else 0)

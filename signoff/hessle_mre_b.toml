@@ -1,0 +1,20 @@
+# Hessle-MRE revision B: revision A's logic under a north edge lowered to 53% utilization
+include = ["signoff/hessle_mre.limits.toml", "signoff/hessle_mre.common.toml"]
+design = "design.json"
+patience = 4
+
+# The equivalence check proves revision B's final netlist against revision A's synthesis.
+[files]
+synth = "build/hessle_mre/1_synth.v"
+odb = "build/hessle_mre_b/6_final.odb"
+gds = "build/hessle_mre_b/6_final.gds"
+
+[frozen]
+start = "build/hessle_mre/6_final.odb"
+keep = ["logic", "ports", "pin_order"]
+reason = "a late outline change on frozen logic: the chip's netlist and the block's ports stay as in revision A (logic, ports), and the buses that reach the block keep their order on every edge (pin_order); placement, routing, pin shapes on the north edge and the outline are new"
+
+# outline for 53% utilization (doc/plan.rst, Outline): die 239.33 x 178.20 um
+[[goal]]
+figure = "die_area_um2"
+max = 42650
