@@ -163,7 +163,7 @@ $(B)/3_5_scan_stitch.odb: $(STAMPS)/scan_stitch
 
 # clock tree and repair
 $(STAMPS)/cts_tree: FORCE $(B)/3_5_scan_stitch.odb flow/cts.tcl flow/libs.tcl
-	$(call stamp,$(CTS_BUFFER) $(CLOCK_PERIOD_PS) $(REPAIR_SETTINGS))
+	$(call stamp,$(CTS_BUFFER) $(CLOCK_PERIOD_PS) $(MACRO_CLOCK_LEAD_LEVELS) $(MACRO_CLOCK_ON_TIME) $(REPAIR_SETTINGS))
 
 $(B)/4_1_cts_tree.odb: $(STAMPS)/cts_tree
 	$(call run,4_1_cts_tree,$(OPENROAD) flow/cts.tcl)
@@ -241,7 +241,7 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS = flow-check flow-check-bad scan-check scan-check-bad target-check target-check-bad \
 	clock-check clock-check-bad four-state four-state-bad
 
-.PHONY: revision-a revision-b signoff-a signoff-b own-checks fixed-edge-check fixed-edge-check-bad
+.PHONY: revision-a revision-b signoff-a signoff-b own-checks outline-b fixed-edge-check fixed-edge-check-bad
 
 signoff:
 	$(MAKE) REVISION=a $(A_BUILD)/2_1_floorplan.odb
@@ -268,6 +268,10 @@ signoff-b:
 
 own-checks:
 	$(MAKE) -k $(OWN_CHECKS)
+
+# revision B's core height for 53% from revision A's final database (doc/plan.rst, Outline)
+outline-b:
+	OUTLINE_DB=$(A_BUILD)/6_final.odb $(OPENROAD_PYTHON) scripts/outline_b.py
 
 # revision B's west, east and south edges, north pin order and M7 tracks against revision A
 EDGES_ENV = EDGES_A_DB=$(A_BUILD)/6_final.odb EDGES_B_DB=$(B_BUILD)/6_final.odb

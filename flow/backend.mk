@@ -9,6 +9,9 @@ SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
 # clock tree and repair
 CTS_BUFFER     = BUFx12_ASAP7_75t_L
 CLOCK_WIRE_LAYER = M5
+# Levels of the register tree by which the macros are clocked early (doc/plan.rst, Clock tree)
+MACRO_CLOCK_LEAD_LEVELS = 2
+MACRO_CLOCK_ON_TIME = *u_record_ram* *u_descriptor_ram*
 # Setup repair after the tree and again on global-route parasitics. It was off in the first
 # pass, where the interface picker's row gate had its enable behind the 256-bit search.
 SETUP_REPAIR_CTS = 1
@@ -33,5 +36,5 @@ FILL_CELLS     = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL
 # The fakeram and fakeregfile macros have a LEF and no layout.
 GDS_ALLOW_EMPTY = fake.*
 
-export ECO_BUFFER ECO_STRONG_BUFFER SCAN_CHAINS SCAN_COLUMNS SCAN_BUFFER SCAN_ENABLE_BUFFER CTS_BUFFER CLOCK_WIRE_LAYER
+export MACRO_CLOCK_LEAD_LEVELS MACRO_CLOCK_ON_TIME ECO_BUFFER ECO_STRONG_BUFFER SCAN_CHAINS SCAN_COLUMNS SCAN_BUFFER SCAN_ENABLE_BUFFER CTS_BUFFER CLOCK_WIRE_LAYER
 export SETUP_REPAIR_CTS SETUP_REPAIR_GRT SETUP_MARGIN_PS HOLD_MARGIN_PS REPAIR_TNS_PCT ROUTING_ADJUSTMENTS ROUTING_ITERATIONS FILL_CELLS GDS_ALLOW_EMPTY

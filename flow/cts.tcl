@@ -43,8 +43,11 @@ clock_tree_synthesis -root_buf $buffer -buf_list $buffer -sink_clustering_enable
 
 # SRAM clock pins back on the register tree
 # A macro clock pin loads 25 fF, as much as 40 flip-flops, so each gets a tree buffer of its
-# own. The buffer takes the input of the nearest register leaf buffer, which puts the macro at
-# the depth of the registers.
+# own. The buffer hangs MACRO_CLOCK_LEAD_LEVELS above the nearest register leaf buffer, so the
+# macro is clocked that many levels ahead of the registers. Every macro input needs 50 ps of
+# hold, and the macro outputs start critical paths, so the early clock serves both. The record
+# and descriptor banks (MACRO_CLOCK_ON_TIME) stay at register depth, because their address
+# and enables come late from the bank arbitration.
 proc leaf_buffers {root} {
     set leaves {}
     set pending [list $root]
@@ -89,6 +92,18 @@ foreach entry $sram_clock_pins {
         utl::error FLW 10 "no register leaf under $root_name for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
     set parent [[$best findITerm A] getNet]
+    set lead $::env(MACRO_CLOCK_LEAD_LEVELS)
+    foreach pattern $::env(MACRO_CLOCK_ON_TIME) {
+        if {[string match $pattern [[$iterm getInst] getName]]} { set lead 0 }
+    }
+    for {set level 0} {$level < $lead} {incr level} {
+        set driver ""
+        foreach candidate [$parent getITerms] {
+            if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+        set parent [[$driver findITerm A] getNet]
+    }
     set sram_buffer [odb::dbInst_create $block $buffer_master "clkbuf_sram_$index"]
     set sram_net [odb::dbNet_create $block "clknet_sram_$index"]
     $sram_net setSigType CLOCK

@@ -114,6 +114,11 @@ for flop in movable:
         strips[-1].append(first_stages[flop.getName()])
 
 
+def clock_branch(flop):
+    net = flop.findITerm("CLK").getNet()
+    return net.getName() if net is not None else ""
+
+
 # Columns alternate north and south, so a chain leaves and returns at the south edge.
 def order(members):
     seconds = {flop.getName() for flop in members} & set(first_stages)
@@ -125,6 +130,13 @@ def order(members):
         column_members = sorted(members[start:start + size], key=lambda flop: centre(flop)[1])
         start += size
         ordered += column_members if column % 2 == 0 else column_members[::-1]
+    # Flip-flops of one clock branch (the clock root or one clock gate) follow each other. A hop
+    # between branches sees their difference in insertion delay, which made most of the shift
+    # hold misses, so the chain crosses each branch boundary once per strip.
+    rank = {}
+    for flop in ordered:
+        rank.setdefault(clock_branch(flop), len(rank))
+    ordered.sort(key=lambda flop: rank[clock_branch(flop)])
     # The chain ends on the register nearest the south end whose synchronous reset does not wait
     # for its enable ($_SDFF_ or $_SDFFE_ of synthesis), so scan_out is known once the core
     # reset is applied. A $_SDFFCE_ register resets only when enabled.
@@ -208,6 +220,7 @@ for k, members in enumerate(chain_members):
         "first": members[0].getName(),
         "last": members[-1].getName(),
         "wire_um": round(length_um),
+        "branches": len({clock_branch(flop) for flop in members}),
     })
 
 # Flip-flops whose SI still takes their own QN are flip-flops left out of every chain.
@@ -218,7 +231,7 @@ if loose:
     fail(f"{len(loose)} flip-flops in no chain, such as {loose[:3]}")
 
 for entry in report:
-    print(f"[scan_stitch] chain {entry['chain']}: {entry['length']} flip-flops, "
+    print(f"[scan_stitch] chain {entry['chain']}: {entry['length']} flip-flops, {entry['branches']} clock branches, "
           f"x {entry['x_um'][0]:.1f} to {entry['x_um'][1]:.1f} um, {entry['wire_um']} um of hops, "
           f"scan_out {'inverted' if entry['inverted'] else 'true'}")
 print(f"[scan_stitch] {len(flops)} flip-flops in {chains} chains, {removed_ties} tie cells removed")
