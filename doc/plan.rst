@@ -608,6 +608,16 @@ covers strip k, from ``scan_in[k]`` to ``scan_out[k]``, both on the south edge
 near the middle of the strip. No chain ends on the first stage of a reset
 synchronizer. At a core width of 235 um a strip is about 29 um wide.
 
+Inside a strip the flip-flops of one clock branch (the clock root or one clock
+gate) are stitched one after another, in a serpentine of eight columns, before
+the chain moves to the next branch. Two flip-flops under different gates can
+be 60 ps apart in insertion delay at the fast corner, which is more than the
+30 ps clock-to-output of a direct QN-to-SI hop. Stitched by position alone, the
+chains of the trial build at c5c091d gave 399 scan-input hold misses in mode
+``func`` and 24 in ``shift`` before repair (worst -168 ps). Stitched by branch,
+the same placement gave 37 and 28 (worst -21 ps in ``shift``), for about half
+again as much hop wire (21,500 to 32,300 um).
+
 Size
 ----
 
@@ -799,10 +809,12 @@ Power grid
    * - M6
      - straps 0.288 um wide at 5.4 um pitch
    * - M7
-     - no straps, only single via stacks from M6 to M8 on unreserved tracks
-   * - M8, M9
-     - mesh of 0.8 um and 1.6 um straps at 10.8 um pitch that carries the
-       supplies, with the block's supply pins on its M9 straps
+     - no straps, only single via stacks from M6 to M8 on unreserved tracks,
+       one every 1.08 um along each M6 strap
+   * - M8
+     - 0.8 um straps at 5.4 um pitch, one over each M6 strap of its net
+   * - M9
+     - 1.6 um straps at 10.8 um pitch, the block's supply pins
 
 The static IR drop limit is 2.5% per rail for this level, 15.75 mV of 0.63 V.
 Macro power is estimated at 5 mW for each 256x256 macro and 2 mW for each
@@ -816,7 +828,19 @@ Clock tree
 
 The clock tree is rooted at the south ``clk`` pin. The macros' clock pins are
 put on the register tree rather than a separate macro tree, and the
-``clk_axi`` gate sits beside the AXI logic to keep its branch short. Cells are
+``clk_axi`` gate sits beside the AXI logic to keep its branch short.
+
+Every macro input needs 50 ps of hold at every corner, and a register next to
+a macro gives about 30 ps of clock-to-output at the fast corner. Clocked with
+the registers, 772 macro inputs missed hold in mode ``func`` before repair
+(19.9 ns in all, trial build at c5c091d), and the second pass spent about a
+thousand hold buffers on them. The macros are therefore clocked two tree
+levels ahead of the registers (``MACRO_CLOCK_LEAD_LEVELS``), which also gives
+the paths out of the macros that much more time. The record and descriptor
+banks are the exception and stay at register depth, because their address and
+enables come late from the bank arbitration: two levels early, those paths
+lost 75 ps of setup. With this split 221 macro inputs missed hold before repair
+(4.8 ns in all). Cells are
 LVT, with SLVT for at most 32% of cells where timing needs it.
 
 Hand-off views
