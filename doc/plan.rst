@@ -344,6 +344,128 @@ write and one read (R1). With a valid bit in the word instead, a refilled
 interface needs a second read to learn whether its batch is the last, and a
 batch costs four accesses.
 
+Bank queues
+-----------
+
+The transmit's read owns its record or descriptor bank in the cycle it is
+issued, so every other access to a bank waits in a small queue of that bank
+until the transmit leaves a cycle free. Every queue entry answers transmit
+reads of its address, and an entry is dropped when its handle or descriptor
+is freed, because nothing reads the word again before it is written anew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 35 35
+
+   * - queue (per bank)
+     - entries
+     - an entry leaves
+     - when the queue is full
+   * - record entries
+     - 2
+     - written in a free cycle
+     - an arrival whose new handle is in the bank waits in the enqueue stage
+   * - link entries
+     - 6
+     - read and written back in two free cycles, or dropped when its handle
+       is freed
+     - an arrival whose session tail is in the bank waits in the enqueue stage
+   * - descriptor links
+     - 8
+     - written in a free cycle, or dropped when its descriptor is freed
+     - copies wait before the tail read while any bank holds 7 or more, and
+       the interface picker is held
+
+A waiting arrival holds the arrivals behind it, because the enqueue stage
+keeps the session order. The input queue then fills and ``pb_ntf_ready``
+falls. A waiting copy delays the copies behind it. Nothing is dropped or
+reordered in either case, and only the rates change.
+
+Record banks under transmit load
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A scheduler that drains one interface after another can keep the transmit
+on one record bank for thousands of cycles. Sixteen packets of fan-out 256
+in one bank, for example, are read there in about three cycles of four
+(review case S4), which leaves that bank a free cycle in four. The arrival
+used to put every fourth new record in that bank and wait for it in order,
+and arrivals fell to about 2,231 cycles per 1,000.
+
+Each record bank therefore keeps a load count of two bits, which counts up
+in a cycle with a transmit read of the bank and down in a cycle without one.
+It is taken from the registered read, one cycle late, so that the late read
+handle drives nothing new. A bank whose count is 2 or 3 is busy. A bank read
+in three cycles of four stays busy, and a bank read in one cycle of four
+becomes busy only after two reads in a row. The arrival's allocate stage
+takes its handle, from a rotating start, out of the first of these sets that
+is not empty:
+
+1. banks with a free handle that are not busy and do not hold the session's
+   previous packet,
+2. banks with a free handle that do not hold the session's previous packet,
+3. the bank of the session's previous packet.
+
+The busy flags are registers, so the choice stays as shallow as before.
+
+A record then reaches a busy bank only when no other bank has a free handle.
+Two record entries are enough for the other banks. Arrivals come at most
+once in 1.5 cycles and rotate over at least two candidate banks, so a quiet
+bank gets at most one new record in three cycles, and the transmit reads a
+quiet bank in fewer than half of the recent cycles.
+
+A link goes to the bank of the session's tail, which the arrival does not
+choose. A session whose tail lies in a busy bank links into it once, and its
+next packet goes elsewhere, so the busy bank collects at most one link for
+each session whose tail lay there when the load began. Each link takes two
+free cycles, one link in eight cycles at three reads in four. Seven
+arrivals in a row that all link into the busy bank, at one per 1.5 cycles,
+leave 7 (1 - 1.5/8), about 5.7 entries behind, so six entries carry such a
+run without a stall. Three entries carried only three, and the in-order
+enqueue stopped behind the fourth. A longer run makes the arrival wait as
+the table above says.
+
+Descriptor banks and clustered tails
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A copy writes its link into the bank of the interface's tail descriptor,
+and the tails lie wherever earlier traffic left them, since the allocation
+places only the new tail. Suppose that the tails of twenty interfaces in a
+row are mostly in bank 0 and a broadcast visit runs over them. The links then
+go into bank 0 at nearly one a cycle. A backlogged transmit follows the copy
+a few interfaces behind, and for an interface that it had drained, the
+exhausted head is the very descriptor that the copy has just linked. Those
+reads go to bank 0 as well. Each batch of the run used to cost bank 0 two
+accesses, the queued write and the read, so bank 0 had up to two accesses
+a cycle. Its queue reached 7 and the copy waited, in the run
+``+test=workload +seed=8`` at 1000.4 cycles per 1,000 copies.
+
+The fix drops a queued link when its descriptor is freed. The transmit
+frees the head descriptor in the cycle it moves past it, after it has taken
+the word through the forward, and the successor map keeps any later read
+from the word until a new link writes it. A dead entry leaves the queue
+without a bank access, and spills and refills may use the cycle. A batch
+whose link the transmit reads while it is queued then costs its bank the
+read alone.
+
+The argument for one copy a cycle takes any bank X and any placement of the
+tails. X serves one access a cycle, and its queue gains at most one link per
+copy. An entry leaves in each cycle in which X has no transmit read, and a
+transmit read of a descriptor whose link is queued removes that entry too,
+a few cycles later, through the free. The queue can therefore only grow in a
+cycle in which a copy links into X while the transmit reads a word of X that
+was written before. That word belongs to a batch that was linked and
+written before the run of links into X, and each such word is read once. The
+growth over a run is bounded by the number of those older words that the
+transmit reads during the run, and it does not depend on how the tails are
+placed. The copy never waits while that number stays below the 6 entries
+that the copy's room test leaves. A scheduler that, through a long run of
+links into X, serves only interfaces whose head batches were written into X
+long before can still fill the queue, and the copy then waits as specified.
+The allocation keeps its rule (a bank other than the tail's, taken in turn,
+with a bank whose recycle FIFO is filling first). Steering the new
+descriptor away from busy banks does not help, because the links of a run
+go to tails that were placed before it.
+
 Pipeline
 --------
 
