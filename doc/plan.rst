@@ -371,9 +371,9 @@ is freed, because nothing reads the word again before it is written anew.
        is freed
      - an arrival whose session tail is in the bank waits in the enqueue stage
    * - descriptor links
-     - 8
+     - 12
      - written in a free cycle, or dropped when its descriptor is freed
-     - copies wait before the tail read while any bank holds 7 or more, and
+     - copies wait before the tail read while any bank holds 11 or more, and
        the interface picker is held
 
 A waiting arrival holds the arrivals behind it, because the enqueue stage
@@ -436,8 +436,9 @@ a few interfaces behind, and for an interface that it had drained, the
 exhausted head is the very descriptor that the copy has just linked. Those
 reads go to bank 0 as well. Each batch of the run used to cost bank 0 two
 accesses, the queued write and the read, so bank 0 had up to two accesses
-a cycle. Its queue reached 7 and the copy waited, in the run
-``+test=workload +seed=8`` at 1000.4 cycles per 1,000 copies.
+a cycle. Its queue of 8 entries reached 7, where the copy's room test stops
+it, and the copy waited, in the run ``+test=workload +seed=8`` at 1000.4
+cycles per 1,000 copies.
 
 The fix drops a queued link when its descriptor is freed. The transmit
 frees the head descriptor in the cycle it moves past it, after it has taken
@@ -457,8 +458,13 @@ was written before. That word belongs to a batch that was linked and
 written before the run of links into X, and each such word is read once. The
 growth over a run is bounded by the number of those older words that the
 transmit reads during the run, and it does not depend on how the tails are
-placed. The copy never waits while that number stays below the 6 entries
-that the copy's room test leaves. A scheduler that, through a long run of
+placed. The copy never waits while that number stays below the 10 entries
+that the copy's room test leaves. The copy learns its tail's bank only from
+the tail read, so the test asks for room in every bank and keeps one entry
+for the copy in the interface stage. With the drop alone and 8 entries, a
+few workload seeds still stopped the copy for a cycle or two. These were
+runs in which the transmit served interfaces whose heads and tails both lay
+in the bank of the run, and 12 entries cover them. A scheduler that, through a long run of
 links into X, serves only interfaces whose head batches were written into X
 long before can still fill the queue, and the copy then waits as specified.
 The allocation keeps its rule (a bank other than the tail's, taken in turn,
