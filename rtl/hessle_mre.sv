@@ -86,6 +86,7 @@ module hessle_mre
   logic [BANKS-1:0]                    handle_available;
   logic [BANKS-1:0][HANDLE_BITS-1:0]   handle_next;
   logic [BANKS-1:0]                    handle_take;
+  logic [BANKS-1:0]                    record_busy;
 
   logic                      record_valid;
   logic                      record_ready;
@@ -174,6 +175,7 @@ module hessle_mre
     .handle_available       (handle_available),
     .handle_next            (handle_next),
     .handle_take            (handle_take),
+    .record_busy            (record_busy),
     .record_valid           (record_valid),
     .record_ready           (record_ready),
     .record_handle          (record_handle),
@@ -225,6 +227,7 @@ module hessle_mre
     .handle_available (handle_available),
     .handle_next      (handle_next),
     .handle_take      (handle_take),
+    .record_busy      (record_busy),
     .record_valid     (record_valid),
     .record_ready     (record_ready),
     .record_handle    (record_handle),

@@ -2,11 +2,11 @@
 //
 // A notification reads its session tail in the cycle it is accepted and waits
 // in a two-entry input queue, where later tail writes of its group are
-// forwarded into it. The allocate stage drops it or takes a handle, from
-// another bank than the session's previous packet when it can. In the cycle
-// its record command is accepted the packet writes its session head and tail
-// and sets its active bit, linking behind the tail only if that bit was set
-// as the group picker sees it in the same cycle.
+// forwarded into it. The allocate stage drops it or takes a handle, from a
+// bank that the transmit is not loading and other than the session's previous
+// packet's when it can. In the cycle its record command is accepted the packet
+// writes its session head and tail and sets its active bit, linking behind the
+// tail only if that bit was set as the group picker sees it in the same cycle.
 module mre_arrival
   import hessle_mre_pkg::*;
 #(
@@ -37,6 +37,7 @@ module mre_arrival
   input  logic [BANKS-1:0]                    handle_available,
   input  logic [BANKS-1:0][HANDLE_BITS-1:0]   handle_next,
   output logic [BANKS-1:0]                    handle_take,
+  input  logic [BANKS-1:0]                    record_busy,
 
   output logic                                record_valid,
   input  logic                                record_ready,
@@ -225,14 +226,27 @@ module mre_arrival
     end
   end
 
-  // Bank choice. We take the first free bank from a rotating start and avoid
-  // the bank of the packet this one follows in its session while another bank
-  // is free. The avoided bank is settled when the packet enters the stage.
+  // Bank choice. We take the first free bank from a rotating start, keep away
+  // from banks that the transmit is loading, and avoid the bank of the packet
+  // this one follows in its session while another bank is free. The avoided
+  // bank is settled when the packet enters the stage.
   logic [BANK_BITS-1:0]   bank_start;
+  logic [BANKS-1:0]       bank_allowed;
+  logic [BANKS-1:0]       bank_quiet;
+  logic [BANKS-1:0]       bank_candidates;
   logic                   chosen_found;
   logic [BANK_BITS-1:0]   chosen_bank;
   logic                   take_now;
   logic [HANDLE_BITS-1:0] taken_handle;
+
+  always_comb begin
+    bank_allowed = handle_available;
+    if (allocate_avoid) begin
+      bank_allowed[allocate_avoid_bank] = 1'b0;
+    end
+    bank_quiet = bank_allowed & ~record_busy;
+    bank_candidates = bank_quiet != '0 ? bank_quiet : bank_allowed;
+  end
 
   always_comb begin
     logic [BANK_BITS-1:0] bank;
@@ -240,7 +254,7 @@ module mre_arrival
     chosen_bank = allocate_avoid_bank;
     for (int k = BANKS - 1; k >= 0; k--) begin
       bank = bank_start + BANK_BITS'(k);
-      if (handle_available[bank] & ~(allocate_avoid & (bank == allocate_avoid_bank))) begin
+      if (bank_candidates[bank]) begin
         chosen_found = 1'b1;
         chosen_bank = bank;
       end

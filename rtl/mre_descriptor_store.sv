@@ -4,7 +4,7 @@
 // descriptor and the first and last handle of the batch behind d. The transmit
 // read owns its bank in the cycle it is issued, so link writes from the copy wait
 // in a small queue per bank and are forwarded to transmit reads until they reach
-// the macro. Each bank keeps its free descriptors in its own pool (recycle FIFO,
+// the macro, or are dropped when the transmit frees their descriptor. Each bank keeps its free descriptors in its own pool (recycle FIFO,
 // never-used counter, free list threaded through the next fields), so a bank
 // that the transmit keeps busy holds up only its own list traffic.
 module mre_descriptor_store
@@ -41,7 +41,7 @@ module mre_descriptor_store
 
   localparam int ADDRESS_BITS = DESC_BITS - BANK_BITS;
   localparam int WORD_BITS = DESC_BITS + 2 * HANDLE_BITS + 1;
-  localparam int LINK_DEPTH = 8;
+  localparam int LINK_DEPTH = 12;
   localparam int LINK_COUNT_BITS = $clog2(LINK_DEPTH + 1);
   localparam int LINK_SLOT_BITS = $clog2(LINK_DEPTH);
   localparam int RECYCLE_DEPTH = 16;
@@ -155,6 +155,10 @@ module mre_descriptor_store
     logic [LINK_COUNT_BITS-1:0] queue_count;
     logic [LINK_SLOT_BITS-1:0]  queue_slot;
     logic                    queue_pop;
+    logic                    queue_waiting;
+    logic                    queue_head_live;
+    logic                    queue_discard;
+    logic                    bank_free;
     logic [ADDRESS_BITS-1:0] queue_head_address;
     logic [WORD_BITS-1:0]    queue_head_word;
 
@@ -206,10 +210,14 @@ module mre_descriptor_store
     // registered (queue_pop here, spill and refill in the pool), and the queue
     // and pool state moves one cycle later.
     assign transmit_here = read_valid && read_bank == BANK_BITS'(b);
-    assign queue_request = queue_count != LINK_COUNT_BITS'(queue_pop);
+    assign queue_waiting = queue_count != LINK_COUNT_BITS'(queue_pop);
+    assign queue_head_live = queue_pop ? queue_live[1] : queue_live[0];
+    assign queue_request = queue_waiting && queue_head_live;
+    assign queue_discard = queue_waiting && !queue_head_live;
     assign queue_head_address = queue_pop ? queue_address[1] : queue_address[0];
     assign queue_head_word = queue_pop ? queue_word[1] : queue_word[0];
     assign queue_issue = queue_request && !transmit_here;
+    assign bank_free = free_valid_q && free_descriptor_q[BANK_BITS-1:0] == BANK_BITS'(b);
     assign spill_issue = spill_request && !queue_request && !transmit_here;
     assign refill_issue = refill_request && !spill_request && !queue_request && !transmit_here;
     assign queue_room[b] = queue_count <= LINK_COUNT_BITS'(LINK_DEPTH - 2);
@@ -254,20 +262,29 @@ module mre_descriptor_store
 
     mre_clock_gate u_queue_clock_gate (
       .clk         (clk),
-      .enable      (queue_pop || link_enqueue[b]),
+      .enable      (queue_pop || link_enqueue[b] || bank_free),
       .test_enable (scan_en),
       .gated_clk   (queue_clk)
     );
 
-    // A new link to an address already queued makes the older entry stale.
-    // It is still written, before the new one, but never forwarded, so at most
-    // one live entry matches a read.
+    // A new link to an address already queued, or the free of a queued
+    // descriptor, makes the older entry dead. A dead entry is never forwarded
+    // and leaves the queue without a write, so at most one live entry matches a
+    // read. The transmit has taken a freed descriptor's word on, and the
+    // successor map keeps every read off it until a new link.
     always_ff @(posedge queue_clk) begin
       if (queue_pop) begin
         for (int slot = 0; slot < LINK_DEPTH - 1; slot++) begin
           queue_address[slot] <= queue_address[slot + 1];
           queue_word[slot] <= queue_word[slot + 1];
           queue_live[slot] <= queue_live[slot + 1];
+        end
+      end
+      if (bank_free) begin
+        for (int slot = 0; slot < LINK_DEPTH; slot++) begin
+          if (queue_address[slot] == free_descriptor_q[DESC_BITS-1:BANK_BITS] && slot >= int'(queue_pop)) begin
+            queue_live[LINK_SLOT_BITS'(slot - int'(queue_pop))] <= 1'b0;
+          end
         end
       end
       if (link_enqueue[b]) begin
@@ -288,7 +305,7 @@ module mre_descriptor_store
         queue_pop <= 1'b0;
       end else begin
         queue_count <= queue_count + LINK_COUNT_BITS'(link_enqueue[b]) - LINK_COUNT_BITS'(queue_pop);
-        queue_pop <= queue_issue;
+        queue_pop <= queue_issue || queue_discard;
       end
     end
 

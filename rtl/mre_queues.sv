@@ -29,6 +29,7 @@ module mre_queues
   output logic [BANKS-1:0]                    handle_available,
   output logic [BANKS-1:0][HANDLE_BITS-1:0]   handle_next,
   input  logic [BANKS-1:0]                    handle_take,
+  output logic [BANKS-1:0]                    record_busy,
 
   input  logic                                record_valid,
   output logic                                record_ready,
@@ -320,6 +321,7 @@ module mre_queues
     .handle_available (handle_available),
     .handle_next      (handle_next),
     .handle_take      (handle_take),
+    .record_busy      (record_busy),
     .record_valid     (record_valid),
     .record_ready     (record_ready),
     .record_handle    (record_handle),

@@ -9,7 +9,7 @@ module mre_record_store
   import hessle_mre_pkg::*;
 #(
   parameter int RECORD_ENTRIES = 2,
-  parameter int LINK_ENTRIES = 3,
+  parameter int LINK_ENTRIES = 6,
   parameter int RECYCLE_DEPTH = 8,
   parameter int OVERFLOW_DEPTH = 16,
   parameter int OVERFLOW_RESERVE = TRANSMIT_RELEASE_STAGES + 2
@@ -20,6 +20,7 @@ module mre_record_store
   output logic [BANKS-1:0]                     handle_available,
   output logic [BANKS-1:0][HANDLE_BITS-1:0]    handle_next,
   input  logic [BANKS-1:0]                     handle_take,
+  output logic [BANKS-1:0]                     record_busy,
 
   input  logic                                 record_valid,
   output logic                                 record_ready,
@@ -244,6 +245,29 @@ module mre_record_store
     end else begin
       read_valid_q <= read_valid;
     end
+  end
+
+  // Transmit load per bank, a saturating count up on each read and down on each
+  // cycle without one, taken from the registered read so that the late read
+  // handle drives nothing more. A bank read in more than half of the recent
+  // cycles is busy, and the arrival keeps new records out of it.
+  for (genvar b = 0; b < BANKS; b++) begin : g_load
+    logic [1:0] load_count;
+    logic       loaded;
+
+    assign loaded = read_valid_q && read_bank_q == BANK_BITS'(b);
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        load_count <= '0;
+      end else if (loaded && load_count != 2'd3) begin
+        load_count <= load_count + 1'b1;
+      end else if (!loaded && load_count != 2'd0) begin
+        load_count <= load_count - 1'b1;
+      end
+    end
+
+    assign record_busy[b] = load_count[1];
   end
 
   // The buffer is searched in the cycle after the read, from registers and

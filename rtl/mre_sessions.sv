@@ -24,6 +24,7 @@ module mre_sessions
   input  logic [BANKS-1:0]                    handle_available,
   input  logic [BANKS-1:0][HANDLE_BITS-1:0]   handle_next,
   output logic [BANKS-1:0]                    handle_take,
+  input  logic [BANKS-1:0]                    record_busy,
 
   output logic                                record_valid,
   input  logic                                record_ready,
@@ -160,6 +161,7 @@ module mre_sessions
     .handle_available       (handle_available),
     .handle_next            (handle_next),
     .handle_take            (handle_take),
+    .record_busy            (record_busy),
     .record_valid           (record_valid),
     .record_ready           (record_ready),
     .record_handle          (record_handle),
