@@ -231,6 +231,13 @@ choice is made the other way.
   forward the count (``count_forward``). The transmit's descriptor read sees
   the link written in the previous cycle through the bank's write queue
   (``descriptor_forward``).
+* The interface pipeline model writes a link into the descriptor word at
+  once, which stands for the RTL's queue and its forward, and it undefines
+  the word when the descriptor is freed. The RTL drops a freed descriptor's
+  queued link, and it relies on exactly that rule: no read reaches the word
+  of a free descriptor before a new link writes it. The model checks this
+  rule, so the change to the queue needed no change to the models. The depth
+  of the queue, and the waits of a copy when it is full, are not modelled.
 * A copy that finds no free descriptor waits in its tail-read stage and holds
   the interface picker.
 * An arrival's record write and link write enter the record bank's write

@@ -271,6 +271,9 @@ class TraceChecker:
     set-and-clear rule, one release per pointer after its last copy, refused
     row commits, and eg_reset: nothing is accepted or answered while it is
     high, and requests still outstanding when it rises are never answered.
+    Timing is free apart from the response latency, so an engine that waits
+    (accepts later, links later, raises eg_act later) passes as long as it
+    loses nothing and keeps the order.
 
     Events are tuples whose second field is the cycle:
     ('reset', c), ('control', c, en), ('group', c, g, en, w, resp),

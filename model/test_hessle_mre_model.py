@@ -239,3 +239,66 @@ def test_checker_fails_on_traffic_under_eg_reset():
     answered_after.append(("rsp", 179, 0, 0, 0, False, True))
     errors = check_trace(answered_after, groups=4, interfaces=4)
     assert any("without a request" in e for e in errors)
+
+
+def test_drain_one_interface_after_another_with_broadcast_backlog():
+    # Sixteen packets of fan-out 256 queued, then single-copy arrivals while the
+    # scheduler drains the interfaces one after another. Every interface gets
+    # its packets in group order and every pointer comes back once.
+    engine = Engine(groups=32, interfaces=256, handles=1024)
+    engine.write_control(1)
+    engine.set_row(0, range(256))
+    engine.write_group_config(0, enable=1, weight=1)
+    for group in range(1, 9):
+        engine.set_row(group, [group * 31])
+        engine.write_group_config(group, enable=1, weight=1)
+    broadcast = [0x1000 + k for k in range(16)]
+    for ptr in broadcast:
+        engine.notify(ptr, 64, 0)
+    engine.drain_visits()
+
+    sent = {interface: [] for interface in range(256)}
+    singles = []
+    for interface in range(256):
+        while True:
+            response = engine.transmit(interface)
+            if response.empty:
+                break
+            sent[interface].append(response.ptr)
+            if response.last:
+                break
+        ptr = 0x2000 + interface
+        engine.notify(ptr, 64, 1 + interface % 8)
+        singles.append((ptr, (1 + interface % 8) * 31))
+        engine.drain_visits()
+
+    for interface in range(256):
+        while not (response := engine.transmit(interface)).empty:
+            sent[interface].append(response.ptr)
+    for interface in range(256):
+        assert [p for p in sent[interface] if p in broadcast] == broadcast
+    for ptr, interface in singles:
+        assert ptr in sent[interface]
+    assert sorted(engine.releases) == sorted(broadcast + [p for p, _ in singles])
+    assert not engine.live
+
+
+def test_checker_accepts_waits():
+    # The same traffic with the engine waiting: the notifications are accepted
+    # later and further apart, and eg_act comes later. Nothing is wrong.
+    slow = []
+    for entry in good_port_trace():
+        kind, cycle = entry[0], entry[1]
+        if kind == "ntf":
+            cycle += 3 * (entry[2] - 0xA)
+        elif kind != "control" and kind != "row" and kind != "group":
+            cycle += 40
+        slow.append((kind, cycle) + entry[2:])
+    assert check_trace(slow, groups=4, interfaces=4) == []
+
+    # A wait that lets B overtake A on interface 1 is an error.
+    overtaken = list(slow)
+    overtaken[12] = ("rsp", 67, 1, 0xB, 64, False, False)
+    overtaken[15] = ("rsp", 69, 1, 0xA, 64, True, False)
+    errors = check_trace(overtaken, groups=4, interfaces=4)
+    assert any("ahead of pointer 0xa" in e for e in errors)
