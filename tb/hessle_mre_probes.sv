@@ -41,10 +41,6 @@ module hessle_mre_probes
   input logic [INTERFACE_BITS-1:0] decide_interface
 );
 
-  // A hogged bank is read by the transmit in more than half of the first 1,000
-  // cycles of the drain.
-  localparam int HOG_CYCLES = 1000;
-
   logic [RECORD_ENTRIES-1:0] entry_valid [BANKS];
   logic [ADDRESS_BITS-1:0]   entry_address [BANKS][RECORD_ENTRIES];
   logic [LINK_ENTRIES-1:0]   link_valid [BANKS];
@@ -89,9 +85,10 @@ module hessle_mre_probes
   int link_trials;
   int link_reached;
 
-  // bank_hog
+  // bank_hog: transmit reads of each bank over the bench's window
   int hog_bank;
-  int hog_early_busy;
+  int hog_window_cycles;
+  int hog_bank_reads [BANKS];
 
   function automatic int serial_of(logic [PTR_BITS-1:0] pointer);
     logic [PTR_BITS-1:0] offset;
@@ -161,6 +158,30 @@ module hessle_mre_probes
     return shared;
   endfunction
 
+  // the one bank that holds every listed packet whose record was taken, else -1
+  function automatic int accepted_bank(string what);
+    int banks[BANKS];
+    int known;
+    int shared;
+    banks = '{default: 0};
+    known = 0;
+    foreach (hessle_mre_tb.case_serials[k]) begin
+      if (handle(hessle_mre_tb.case_serials[k]) >= 0) begin
+        banks[handle(hessle_mre_tb.case_serials[k]) % BANKS]++;
+        known++;
+      end
+    end
+    shared = -1;
+    for (int b = 0; b < BANKS; b++) begin
+      if (known > 0 && banks[b] == known) begin
+        shared = b;
+      end
+    end
+    $display("PROBE %s: %0d packets with records, %0d, %0d, %0d, %0d in record banks 0 to 3", what, known, banks[0],
+             banks[1], banks[2], banks[3]);
+    return shared;
+  endfunction
+
   function automatic void watch(int serial, int bank, int address);
     watch_serial = serial;
     watch_bank = bank;
@@ -177,9 +198,9 @@ module hessle_mre_probes
     decides = 0;
     meet = 0;
     watch(-1, -1, -1);
-    if (open_case == "bank_hog" && step == "drain") begin
-      watch(-1, hog_bank, -1);
-      hog_early_busy = -1;
+    if (open_case == "bank_hog" && step == "window") begin
+      hog_window_cycles = 0;
+      hog_bank_reads = '{default: 0};
     end
   endfunction
 
@@ -215,15 +236,9 @@ module hessle_mre_probes
         end
       end
       "bank_hog": begin
-        if (step == "broadcast") begin
-          hog_bank = shared_bank("bank_hog broadcast");
-        end else begin
-          if (hog_early_busy < 0) begin
-            hog_early_busy = busy_cycles;
-          end
-          $display("PROBE bank_hog drain: record bank %0d read by the transmit in %0d of the first %0d cycles, %0d of %0d until the window closed",
-                   hog_bank, hog_early_busy, HOG_CYCLES, busy_cycles, watch_cycles);
-        end
+        hog_bank = accepted_bank("bank_hog window");
+        $display("PROBE bank_hog window: transmit reads of record banks 0 to 3 in %0d, %0d, %0d, %0d of %0d cycles",
+                 hog_bank_reads[0], hog_bank_reads[1], hog_bank_reads[2], hog_bank_reads[3], hog_window_cycles);
       end
       default: begin
       end
@@ -254,9 +269,9 @@ module hessle_mre_probes
                          reuse_reached, link_reached, link_trials));
       end
       "bank_hog": begin
-        report(name, hog_bank >= 0 && 2 * hog_early_busy > HOG_CYCLES,
-               $sformatf("the broadcast packets share record bank %0d, read by the transmit in %0d of the first %0d cycles of the drain",
-                         hog_bank, hog_early_busy, HOG_CYCLES));
+        report(name, hog_bank >= 0 && 2 * hog_bank_reads[hog_bank] > hog_window_cycles,
+               $sformatf("the hog packets share record bank %0d, read by the transmit in %0d of the %0d cycles of the window",
+                         hog_bank, hog_bank >= 0 ? hog_bank_reads[hog_bank] : 0, hog_window_cycles));
       end
       default: begin
       end
@@ -318,15 +333,18 @@ module hessle_mre_probes
         cycle_of[serial] >= step_start) begin
       watch(serial, handle(serial) % BANKS, handle(serial) / BANKS);
     end
+    if (open_case == "bank_hog" && open_step == "window") begin
+      hog_window_cycles++;
+      for (int b = 0; b < BANKS; b++) begin
+        hog_bank_reads[b] += int'(bank_read(b));
+      end
+    end
     if (open_step != "" && watch_bank >= 0) begin
       watch_cycles++;
       if (bank_read(watch_bank)) begin
         busy_cycles++;
         link_wait_cycles += int'(link_held(watch_bank, watch_address));
         record_wait_cycles += int'(entry_held(watch_bank, watch_address));
-      end
-      if (open_case == "bank_hog" && watch_cycles == HOG_CYCLES) begin
-        hog_early_busy = busy_cycles;
       end
     end
   end
@@ -341,7 +359,8 @@ module hessle_mre_probes
     link_trials = 0;
     link_reached = 0;
     hog_bank = -1;
-    hog_early_busy = -1;
+    hog_window_cycles = 0;
+    hog_bank_reads = '{default: 0};
     watch(-1, -1, -1);
   end
 

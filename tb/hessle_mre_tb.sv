@@ -67,6 +67,7 @@ module hessle_mre_tb;
   localparam int SCHEDULE_SAME = 2;
   localparam int SCHEDULE_DIRECTED = 3;
   localparam int SCHEDULE_HELD = 4;
+  localparam int SCHEDULE_HOG = 5;
 
   // release port modes
   localparam int RELEASE_READY = 0;
@@ -375,8 +376,35 @@ module hessle_mre_tb;
   int order_act_cycles[$];
   int order_misses;
   string order_hits;
-  bit hog_counting;
-  int hog_lasts;
+
+  // bank_hog stream, drain and measuring window
+  bit hog_stream;
+  int hog_position;
+  int hog_injected;
+  int hog_sent;
+  int hog_pointer;
+  int hog_single_groups[$];
+  int hog_single_next;
+  int hog_last_position;
+  int hog_drop_group;
+  int hog_offered;
+  int hog_single_interface;
+  int hog_window_hog_reads;
+  int hog_stream_start;
+  int hog_credit;
+  bit hog_bank_serial[int];
+  int hog_accept_cycles[$];
+  int hog_sent_on[INTERFACES];
+  bit group_hog[PORT_GROUPS];
+  int hog_groups[$];
+  int hog_interfaces[$];
+  int hog_window_state;
+  int hog_window_start;
+  int hog_window_end;
+  int hog_window_arrivals;
+  int hog_window_reads;
+  int hog_window_unoffered;
+  int hog_window_peak;
 
   // The directed case under way, its step and the packets it is built on. The
   // bench only sets these. The probe build (tb/hessle_mre_probes.sv) reads them
@@ -1156,9 +1184,6 @@ module hessle_mre_tb;
     if (order_recording) begin
       record_order_events(request_transfer);
     end
-    if (hog_counting && eg_rsp_valid === 1'b1 && eg_rsp_last === 1'b1) begin
-      hog_lasts++;
-    end
     if (core_ever_released) begin
       update_held();
     end
@@ -1197,6 +1222,7 @@ module hessle_mre_tb;
       end
       check_readies();
       update_meters(notification_transfer, packet_response);
+      update_hog_window(notification_transfer, packet_response);
     end
     notification_taken = notification_transfer;
     request_taken = request_transfer;
@@ -1239,6 +1265,8 @@ module hessle_mre_tb;
         group = directed_groups.pop_front();
         directed = 1'b1;
       end
+    end else if (hog_stream) begin
+      group = hog_stream_group();
     end else if (notify_percent > 0 && random_percent(notify_percent)) begin
       group = pick_traffic_group();
     end
@@ -1374,6 +1402,10 @@ module hessle_mre_tb;
     end
     if (schedule_mode == SCHEDULE_HELD) begin
       choose_held();
+      return;
+    end
+    if (schedule_mode == SCHEDULE_HOG) begin
+      choose_hog();
       return;
     end
     if (schedule_mode == SCHEDULE_OFF || !random_percent(request_percent)) begin
@@ -2700,7 +2732,7 @@ module hessle_mre_tb;
     finish_run(-1);
 
     link_busy_bank_phase();
-    bank_hog_phase(2);
+    bank_hog_phase();
   endtask
 
   // Drops among normal traffic: disabled groups, groups never configured, groups
@@ -3231,13 +3263,37 @@ module hessle_mre_tb;
   localparam int ORDER_OFFSETS = 21;
   localparam int STREAM_LENGTH = 96;
   localparam int STREAM_GROUPS = 12;
-  localparam int HOG_PACKETS = 16;
-  localparam int HOG_SINGLE_GROUPS = 64;
-  // Four requests a turn keep the bank busiest with the queues the descriptors
-  // allow, and the single-copy interfaces go first only as the backlog nears the
-  // meter's handle margin, so the broadcast drain gets every other cycle.
-  localparam int HOG_BURST = 4;
-  localparam int HOG_PRIORITY_BACKLOG = 800;
+  // Record banks of the plan, dealt to new packets in turn
+  localparam int RECORD_BANKS = 4;
+  // Eight hog packets of 32 copies on each hog interface overrun the four entries
+  // of the transmit's record cache and leave most of the 768 descriptors beside
+  // the sentinels to the single-copy batches.
+  localparam int HOG_GROUPS = 16;
+  localparam int HOG_ROW = 32;
+  localparam int HOG_QUEUE_CAP = 256;
+  localparam int HOG_SPACING = 8;
+  localparam int HOG_SINGLE_GROUPS = 9;
+  localparam int HOG_DROP_EVERY = 3;
+  // Six requests in flight keep one interface busy in every cycle.
+  localparam int HOG_DEPTH = 6;
+  // A hog copy is taken as linked this many cycles after its packet was
+  // accepted, which keeps requests that come back empty few.
+  localparam int HOG_AGE = 150;
+  // The single-copy interface goes first only while the backlog is above a line
+  // that rises to 850 packets at the end of the window, and then at most 0.36
+  // times per notification accepted. Without that limit the single-copy
+  // requests take the cycles the drain needs, the bank comes free and the stall
+  // ends. Without the line the backlog reaches the meter's handle margin.
+  localparam int HOG_BACKLOG = 850;
+  localparam int HOG_LINE_START = 400;
+  localparam int HOG_SINGLE_CREDIT = 36;
+  localparam int HOG_WARMUP = 100;
+  localparam int HOG_WINDOW_EVENTS = 2000;
+  localparam int HOG_WINDOW_LIMIT = 40000;
+  localparam int HOG_WINDOW_IDLE = 0;
+  localparam int HOG_WINDOW_ARMED = 1;
+  localparam int HOG_WINDOW_OPEN = 2;
+  localparam int HOG_WINDOW_CLOSED = 3;
 
   function automatic int count_held();
     int count;
@@ -3648,146 +3704,263 @@ module hessle_mre_tb;
     finish_held_run();
   endtask
 
-  // Case 4: sixteen broadcast packets of sixteen groups in one record bank, drained
-  // one interface at a time, so the transmit reads that bank in most cycles, while
-  // notifications to single-copy groups are offered every cycle. The 768
-  // descriptors beside the sentinels hold about three of the sixteen batches per
-  // interface, so the copies stall until the drain frees descriptors, and the
-  // drain starts from that stall. The core is reset first, so that the handle and
-  // descriptor lists and COPY_COUNT start as after power-up.
-  task automatic bank_hog_phase(int single_class);
-    int broadcast_groups[HOG_PACKETS];
-    int single_groups[HOG_SINGLE_GROUPS];
-    int single_interfaces[8];
-    int expected_copies;
-    int previous_copies;
-    int transmits_before;
-    int empties_before;
-    int windows_before;
+  // Case 4: the transmit reads one record bank in most cycles of a window of
+  // 2,000 notifications offered every cycle. Allocations go to the record banks
+  // in turn from bank 0 after a core reset, so every fourth queued packet lands
+  // in the hog bank. Hog packets (32 copies each) are offered only at those turns,
+  // more as the drain sends them. Every third notification goes to a disabled
+  // group and is dropped, because the handles would not last the window with
+  // every notification queued. The rest go to nine single-copy groups, so a
+  // quarter of their links land behind a tail in the hog bank. The drain stays
+  // on one hog interface at a time, so consecutive reads name different packets.
+  task automatic bank_hog_phase();
     int start;
-    int phase_start;
-    int window_cycle;
-    int notifications_before;
-    int early_arrivals;
-    int stall_cycle;
-    int stall_arrivals;
-    logic [31:0] value;
-    logic [1:0] response;
+    real value;
+    real share;
     bit [255:0] allowed;
+    bit [255:0] hog_row;
 
     restart_core();
     case_name = "bank_hog";
-    for (int k = 0; k < HOG_PACKETS; k++) begin
-      broadcast_groups[k] = pick_unused_group();
-      configure_group(broadcast_groups[k], '1, 1, 1'b1);
-    end
+    hog_single_interface = random_below(INTERFACES);
     allowed = '1;
-    for (int k = 0; k < 8; k++) begin
-      single_interfaces[k] = random_below(INTERFACES);
-      while (!allowed[single_interfaces[k]]) begin
-        single_interfaces[k] = random_below(INTERFACES);
-      end
-      allowed[single_interfaces[k]] = 1'b0;
+    allowed[hog_single_interface] = 1'b0;
+    hog_row = random_row_within(allowed, HOG_ROW);
+    hog_groups.delete();
+    hog_interfaces.delete();
+    for (int k = 0; k < HOG_GROUPS; k++) begin
+      hog_groups.push_back(pick_unused_group());
+      group_hog[hog_groups[k]] = 1'b1;
+      configure_group(hog_groups[k], hog_row, 1, 1'b1);
     end
+    hog_single_groups.delete();
     for (int k = 0; k < HOG_SINGLE_GROUPS; k++) begin
-      single_groups[k] = pick_unused_group();
-      configure_group(single_groups[k], one_interface(single_interfaces[k % 8]), 1, 1'b1);
-      class_groups[single_class].push_back(single_groups[k]);
+      hog_single_groups.push_back(pick_unused_group());
+      configure_group(hog_single_groups[k], one_interface(hog_single_interface), 1, 1'b1);
+    end
+    hog_drop_group = pick_unused_group();
+    configure_group(hog_drop_group, one_interface(hog_single_interface), 1, 1'b0);
+    for (int i = 0; i < INTERFACES; i++) begin
+      if (hog_row[i]) begin
+        hog_interfaces.push_back(i);
+      end
     end
     set_engine(1'b1);
     release_mode = RELEASE_READY;
 
-    // each broadcast packet followed by three single-copy ones: all sixteen in one bank
-    case_step = "broadcast";
+    // hog packets queued before the drain starts
     case_serials.delete();
+    hog_bank_serial.delete();
+    hog_accept_cycles.delete();
+    for (int i = 0; i < INTERFACES; i++) begin
+      hog_sent_on[i] = 0;
+    end
+    hog_credit = 0;
+    hog_position = 0;
+    hog_last_position = -HOG_SPACING;
+    hog_single_next = 0;
+    hog_offered = 0;
+    hog_injected = 0;
+    hog_sent = 0;
+    hog_pointer = 0;
+    use_held(HOG_DEPTH, 1'b1, 1'b1, 0);
     schedule_mode = SCHEDULE_OFF;
-    expected_copies = 0;
-    for (int k = 0; k < HOG_PACKETS; k++) begin
-      case_serials.push_back(next_serial);
-      directed_groups.push_back(broadcast_groups[k]);
-      for (int j = 0; j < 3; j++) begin
-        directed_groups.push_back(single_groups[3 * k + j]);
-      end
-      wait_directed();
-      expected_copies += INTERFACES + 3;
-    end
-
-    // copies until the descriptors run out
-    start = cycle;
-    value = '0;
-    previous_copies = -1;
-    while (int'(value) != previous_copies) begin
-      previous_copies = int'(value);
-      wait_cycles(200);
-      read_register(REG_COPY_COUNT, value, response);
-      if (cycle - start > 12000) begin
-        fail_now($sformatf("copies still running after %0d cycles with no transmit", cycle - start));
-      end
-    end
-    $display("INFO bank_hog: %0d of %0d copies linked before the drain, %0d interfaces held set", value,
-             expected_copies, count_held());
-
-    // the drain, with notifications offered every cycle
-    case_step = "drain";
-    use_traffic(single_class, single_class);
-    drop_percent = 0;
-    notify_percent = 100;
-    priority_interfaces.delete();
-    for (int k = 0; k < 8; k++) begin
-      priority_interfaces.push_back(single_interfaces[k]);
-    end
-    priority_threshold = HOG_PRIORITY_BACKLOG;
-    use_held(HOG_BURST, 1'b1, 1'b1, 0);
-    phase_start = cycle;
-    window_cycle = -1;
-    transmits_before = total_transmits;
-    empties_before = model_empties;
-    windows_before = arrival_windows;
-    hog_lasts = 0;
-    hog_counting = 1'b1;
-    arrival_meter_on = 1'b1;
-    notifications_before = total_notifications;
-    early_arrivals = -1;
-    stall_cycle = -1;
-    stall_arrivals = 0;
-    for (int k = 0; k < 20000 && arrival_windows == windows_before; k++) begin
+    hog_stream = 1'b1;
+    while (hog_injected * HOG_ROW < HOG_QUEUE_CAP) begin
       @(posedge clk);
-      if (k == 999) begin
-        early_arrivals = total_notifications - notifications_before;
-      end
-      if (stall_cycle < 0 && unresolved_packets >= HANDLES - 64) begin
-        stall_cycle = cycle;
-        stall_arrivals = total_notifications - notifications_before;
-      end
     end
-    arrival_meter_on = 1'b0;
-    hog_counting = 1'b0;
-    window_cycle = cycle;
-    case_step = "";
-    if (early_arrivals >= 0) begin
-      $display("INFO bank_hog: %0d notifications accepted in the first 1,000 cycles of the drain", early_arrivals);
+    hog_stream = 1'b0;
+    while (pb_ntf_valid) begin
+      @(posedge clk);
+    end
+    wait_cycles(HOG_QUEUE_CAP + 100);
+
+    // stream and drain together
+    schedule_mode = SCHEDULE_HOG;
+    hog_stream = 1'b1;
+    hog_stream_start = total_notifications;
+    while (total_notifications - hog_stream_start < HOG_WARMUP) begin
+      @(posedge clk);
     end
 
-    // The meter's window restarts once the backlog reaches its handle margin, so
-    // the stretch before that is shorter than a window. It is reported here and
-    // not judged.
-    if (stall_cycle < 0) begin
-      stall_cycle = window_cycle;
-      stall_arrivals = total_notifications - notifications_before;
+    // the window opens at the next acceptance and closes after HOG_WINDOW_EVENTS more
+    hog_window_state = HOG_WINDOW_ARMED;
+    start = cycle;
+    while (hog_window_state != HOG_WINDOW_CLOSED && cycle - start < HOG_WINDOW_LIMIT) begin
+      @(posedge clk);
     end
-    $display("INFO bank_hog stall: %0d notifications in the %0d cycles of the drain before %0d packets were unresolved, %0.1f cycles per 1,000 (not a full window, not judged)",
-             stall_arrivals, stall_cycle - phase_start, HANDLES - 64,
-             real'(stall_cycle - phase_start) * 1000.0 / real'(stall_arrivals > 0 ? stall_arrivals : 1));
-    $display("INFO bank_hog: %0d packets sent in %0d runs ended by eg_rsp_last or eg_rsp_empty (%0d empty answers) until the window closed",
-             total_transmits - transmits_before, hog_lasts + model_empties - empties_before, model_empties - empties_before);
-    if (arrival_windows == windows_before) begin
-      report_error($sformatf("no window of %0d arrivals completed in %0d cycles", WINDOW_EVENTS, cycle - phase_start));
+    hog_stream = 1'b0;
+    if (hog_window_state != HOG_WINDOW_CLOSED) begin
+      hog_window_state = HOG_WINDOW_IDLE;
+      case_step = "";
+      report_error($sformatf("bank_hog: %0d of %0d arrivals in the window after %0d cycles", hog_window_arrivals,
+                             HOG_WINDOW_EVENTS, cycle - start));
+    end else begin
+      hog_window_state = HOG_WINDOW_IDLE;
+      value = real'(hog_window_end - hog_window_start) * 1000.0 / real'(HOG_WINDOW_EVENTS);
+      share = real'(hog_window_reads) / real'(hog_window_end - hog_window_start);
+      $display("INFO bank_hog window %0d to %0d: %0d arrivals, %0.1f cycles per 1,000", hog_window_start,
+               hog_window_end, HOG_WINDOW_EVENTS, value);
+      $display("INFO bank_hog window: packets of the hog bank sent in %0d of %0d cycles (%0.1f%%), %0d of them hog packets; %0d hog packets offered, at most %0d packets unresolved",
+               hog_window_reads, hog_window_end - hog_window_start, 100.0 * share, hog_window_hog_reads,
+               hog_injected, hog_window_peak);
+      if (hog_window_unoffered > 0) begin
+        report_error($sformatf("bank_hog: notifications not offered, or the handle or release margin reached, in %0d cycles of the window",
+                               hog_window_unoffered));
+      end else if (2 * hog_window_reads <= hog_window_end - hog_window_start) begin
+        report_error($sformatf("bank_hog: packets of the hog bank sent in only %0d of %0d window cycles",
+                               hog_window_reads, hog_window_end - hog_window_start));
+      end else begin
+        arrival_windows++;
+        if (value > arrival_worst) begin
+          arrival_worst = value;
+        end
+      end
     end
-    $display("INFO bank_hog: window closed %0d cycles after the drain started, %0d packets unresolved then",
-             window_cycle - phase_start, unresolved_packets);
     case_name = "";
     finish_held_run();
   endtask
+
+  // nothing of the group is queued or in the arrival pipeline
+  function automatic bit hog_group_free(int group);
+    return group_last[group] < 0 || packet_copies_sent[group_last[group]] > 0;
+  endfunction
+
+  // Drops take no handle and leave the turn of the banks alone. The single-copy
+  // groups are offered in a cycle of nine and hog packets at least eight queued
+  // packets apart, so two packets of one session are nine to eleven allocations
+  // apart and the bank rule for sessions never makes the turn skip a bank. A hog
+  // group is offered again only once its previous packet has been sent.
+  function automatic int hog_stream_group();
+    int group;
+    hog_offered++;
+    if (hog_offered % HOG_DROP_EVERY == 0) begin
+      return hog_drop_group;
+    end
+    group = -1;
+    if (hog_position % RECORD_BANKS == 0) begin
+      hog_bank_serial[next_serial] = 1'b1;
+      if (hog_injected * HOG_ROW - hog_sent < HOG_QUEUE_CAP && hog_position - hog_last_position >= HOG_SPACING &&
+          hog_group_free(hog_groups[hog_injected % HOG_GROUPS])) begin
+        group = hog_groups[hog_injected % HOG_GROUPS];
+        hog_injected++;
+        hog_last_position = hog_position;
+        case_serials.push_back(next_serial);
+      end
+    end
+    if (group < 0) begin
+      group = hog_single_groups[hog_single_next % HOG_SINGLE_GROUPS];
+      hog_single_next++;
+    end
+    hog_position++;
+    return group;
+  endfunction
+
+  function automatic bit offer_listed(int list[$], inout int pointer, input bit stay);
+    int iface;
+    int count;
+    count = list.size();
+    for (int k = 0; k < count; k++) begin
+      iface = list[(pointer + k) % count];
+      if (held_eligible(iface) && (!stay || inflight[iface] < hog_linked(iface))) begin
+        offer_request(iface);
+        pointer = (pointer + k + (stay ? 0 : 1)) % count;
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // hog copies on one interface that are old enough to be linked and not yet sent
+  function automatic int hog_linked(int iface);
+    int aged;
+    aged = 0;
+    while (aged < hog_accept_cycles.size() && cycle - hog_accept_cycles[aged] > HOG_AGE) begin
+      aged++;
+    end
+    return aged - hog_sent_on[iface];
+  endfunction
+
+  function automatic void choose_hog();
+    int line;
+    line = HOG_LINE_START + (HOG_BACKLOG - HOG_LINE_START) * (total_notifications - hog_stream_start) /
+           (HOG_WARMUP + HOG_WINDOW_EVENTS);
+    if (hog_credit >= 100 && unresolved_packets > line && held_eligible(hog_single_interface)) begin
+      offer_request(hog_single_interface);
+      hog_credit -= 100;
+      return;
+    end
+    if (offer_listed(hog_interfaces, hog_pointer, 1'b1)) begin
+      return;
+    end
+    if (held_eligible(hog_single_interface)) begin
+      offer_request(hog_single_interface);
+    end
+  endfunction
+
+  // The window is judged like the arrival meter's. It also counts the cycles in
+  // which eg_rsp carries a packet of the hog bank.
+  function automatic void update_hog_window(bit notification_transfer, bit packet_response);
+    int serial;
+    bit hog_response;
+    bit bank_response;
+    hog_response = 1'b0;
+    bank_response = 1'b0;
+    if (packet_response) begin
+      serial = serial_of(eg_rsp_ptr);
+      hog_response = serial >= 0 && group_hog[packet_group[serial]];
+      bank_response = serial >= 0 && hog_bank_serial.exists(serial);
+    end
+    if (hog_response) begin
+      hog_sent++;
+      hog_sent_on[eg_rsp_interface]++;
+    end
+    if (notification_transfer && group_hog[pb_ntf_group]) begin
+      hog_accept_cycles.push_back(cycle);
+    end
+    if (notification_transfer && hog_stream && hog_credit < 100 * HOG_DEPTH) begin
+      hog_credit += HOG_SINGLE_CREDIT;
+    end
+    case (hog_window_state)
+      HOG_WINDOW_ARMED: begin
+        if (notification_transfer) begin
+          hog_window_state = HOG_WINDOW_OPEN;
+          hog_window_start = cycle;
+          hog_window_arrivals = 0;
+          hog_window_reads = 0;
+          hog_window_hog_reads = 0;
+          hog_window_unoffered = 0;
+          hog_window_peak = unresolved_packets;
+          case_step = "window";
+        end
+      end
+      HOG_WINDOW_OPEN: begin
+        hog_window_reads += int'(bank_response);
+        hog_window_hog_reads += int'(hog_response);
+        if (unresolved_packets > hog_window_peak) begin
+          hog_window_peak = unresolved_packets;
+        end
+        if (!(pb_ntf_valid && engine_enabled && unresolved_packets < HANDLES - 64 && owed_releases < 8 &&
+              pb_rel_ready)) begin
+          hog_window_unoffered++;
+          if (debug_level > 0) begin
+            $display("DEBUG hog window not offered at cycle %0d: valid %0d, unresolved %0d, releases owed %0d",
+                     cycle, pb_ntf_valid, unresolved_packets, owed_releases);
+          end
+        end
+        if (notification_transfer) begin
+          hog_window_arrivals++;
+          if (hog_window_arrivals == HOG_WINDOW_EVENTS) begin
+            hog_window_state = HOG_WINDOW_CLOSED;
+            hog_window_end = cycle;
+            case_step = "";
+          end
+        end
+      end
+      default: begin
+      end
+    endcase
+  endfunction
 
   // STATUS.READY against eg_reset: READY reads 1 only once eg_reset has fallen,
   // and eg_reset stays high until READY reads 1
@@ -4112,8 +4285,14 @@ module hessle_mre_tb;
     order_recording = 1'b0;
     order_misses = 0;
     order_hits = "";
-    hog_counting = 1'b0;
-    hog_lasts = 0;
+    hog_stream = 1'b0;
+    hog_position = 0;
+    hog_injected = 0;
+    hog_sent = 0;
+    hog_window_state = HOG_WINDOW_IDLE;
+    for (int g = 0; g < PORT_GROUPS; g++) begin
+      group_hog[g] = 1'b0;
+    end
     case_name = "";
     case_step = "";
     case_first = -1;
