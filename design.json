@@ -41,12 +41,12 @@
       "+test=fanout256 +seed=4",
       "+test=same_interface +seed=5",
       "+test=bank +seed=6",
-      "+test=drops +seed=7",
+      "+test=drops,backpressure +seed=7,9",
       "+test=exhaust +seed=8",
-      "+test=backpressure +seed=9",
       "+test=config +seed=10",
       "+test=reset_core +seed=11",
-      "+test=reset_axi +seed=12"
+      "+test=reset_axi +seed=12",
+      "+test=workload +seed=8"
     ]
   },
   "spec": "doc/interface.rst",

@@ -4317,12 +4317,27 @@ module hessle_mre_tb;
     clear_axi_master();
   endfunction
 
+  // A run may name several tests and one seed for each (+test=drops,reset_axi
+  // +seed=7,12). Each starts from a fresh bench and both resets, and the run
+  // passes when every one of them passes.
   initial begin : main
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
+    string tests;
+    string seeds;
+    string names[$];
+    int seed_list[$];
+    int failed_errors;
+    bit arrival_seen;
+    bit transmit_seen;
+    bit copy_seen;
+    real arrival_run_worst;
+    real transmit_run_worst;
+    real copy_run_worst;
+    int start;
+    if (!$value$plusargs("test=%s", tests)) begin
+      tests = "workload";
     end
-    if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 1;
+    if (!$value$plusargs("seed=%s", seeds)) begin
+      seeds = "1";
     end
     if (!$value$plusargs("debug=%d", debug_level)) begin
       debug_level = 0;
@@ -4330,42 +4345,97 @@ module hessle_mre_tb;
     if (!$value$plusargs("watchdog=%d", watchdog_cycles)) begin
       watchdog_cycles = 400000;
     end
-    initialize_bench();
-    $display("INFO test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
 
-    power_up(seed % 2 == 1);
-    run_index = -1;
-    foreach (run_names[k]) begin
-      if (run_names[k] == test_name) begin
-        run_index = k;
+    // test and seed lists
+    start = 0;
+    for (int i = 0; i <= tests.len(); i++) begin
+      if (i == tests.len() || tests[i] == ",") begin
+        names.push_back(tests.substr(start, i - 1));
+        start = i + 1;
       end
     end
-    if (run_index < 0) begin
-      fail_now($sformatf("unknown test %s", test_name));
+    start = 0;
+    for (int i = 0; i <= seeds.len(); i++) begin
+      if (i == seeds.len() || seeds[i] == ",") begin
+        seed_list.push_back(seeds.substr(start, i - 1).atoi());
+        start = i + 1;
+      end
     end
-    run_started = 1'b1;
-    wait (run_finished);
+    if (names.size() != seed_list.size()) begin
+      $display("BENCH FAIL: %0d tests and %0d seeds named", names.size(), seed_list.size());
+      $finish;
+    end
 
-    $display("INFO %0d notifications, %0d packets sent, %0d pointers released, worst response latency %0d cycles",
-             total_notifications, total_transmits, total_releases, response_latency_worst);
-    if (arrival_windows > 0) begin
-      $display("FIGURE arrival_cycles_per_k %0.1f", arrival_worst);
+    failed_errors = 0;
+    arrival_seen = 1'b0;
+    transmit_seen = 1'b0;
+    copy_seen = 1'b0;
+    arrival_run_worst = 0.0;
+    transmit_run_worst = 0.0;
+    copy_run_worst = 0.0;
+    foreach (names[t]) begin
+      test_name = names[t];
+      seed = seed_list[t];
+      for (int k = 0; k < t; k++) begin
+        if (names[k] == test_name) begin
+          $display("BENCH FAIL: test %s named twice", test_name);
+          $finish;
+        end
+      end
+      initialize_bench();
+      $display("INFO test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
+
+      power_up(seed % 2 == 1);
+      run_index = -1;
+      foreach (run_names[k]) begin
+        if (run_names[k] == test_name) begin
+          run_index = k;
+        end
+      end
+      if (run_index < 0) begin
+        fail_now($sformatf("unknown test %s", test_name));
+      end
+      run_started = 1'b1;
+      wait (run_finished);
+
+      $display("INFO %0d notifications, %0d packets sent, %0d pointers released, worst response latency %0d cycles",
+               total_notifications, total_transmits, total_releases, response_latency_worst);
+      if (arrival_windows > 0) begin
+        arrival_seen = 1'b1;
+        arrival_run_worst = arrival_worst > arrival_run_worst ? arrival_worst : arrival_run_worst;
+      end
+      if (transmit_windows > 0) begin
+        transmit_seen = 1'b1;
+        transmit_run_worst = transmit_worst > transmit_run_worst ? transmit_worst : transmit_run_worst;
+      end
+      if (copy_windows > 0) begin
+        copy_seen = 1'b1;
+        copy_run_worst = copy_worst > copy_run_worst ? copy_worst : copy_run_worst;
+      end
+      if (test_name == "latency") begin
+        $display("FIGURE arrival_latency_cycles %0d", probe_arrival_latency);
+        $display("FIGURE transmit_latency_cycles %0d", probe_transmit_latency);
+      end
+      check_figures();
+      if (error_count != 0) begin
+        $display("INFO test %s failed with %0d errors", test_name, error_count);
+      end
+      failed_errors += error_count;
     end
-    if (transmit_windows > 0) begin
-      $display("FIGURE transmit_cycles_per_k %0.1f", transmit_worst);
+
+    if (arrival_seen) begin
+      $display("FIGURE arrival_cycles_per_k %0.1f", arrival_run_worst);
     end
-    if (copy_windows > 0) begin
-      $display("FIGURE copy_cycles_per_k %0.1f", copy_worst);
+    if (transmit_seen) begin
+      $display("FIGURE transmit_cycles_per_k %0.1f", transmit_run_worst);
     end
-    if (test_name == "latency") begin
-      $display("FIGURE arrival_latency_cycles %0d", probe_arrival_latency);
-      $display("FIGURE transmit_latency_cycles %0d", probe_transmit_latency);
+    if (copy_seen) begin
+      $display("FIGURE copy_cycles_per_k %0.1f", copy_run_worst);
     end
-    check_figures();
-    if (error_count == 0) begin
+    if (failed_errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL: %0d errors", error_count);
+      $display("BENCH FAIL: %0d errors", failed_errors);
     end
     $finish;
   end
