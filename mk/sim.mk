@@ -1,6 +1,6 @@
 # Verilator build and run of the testbench outside sign-off
 #   make -f mk/sim.mk sim TEST=workload SEED=1
-#   make -f mk/sim.mk regress      (every run listed in design.json)
+#   make -f mk/sim.mk regress      (every run listed in design.json, then the workload seed sweep)
 #   make -f mk/sim.mk probes       (runs with directed cases, bench plus tb/hessle_mre_probes.sv)
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -40,12 +40,18 @@ $(BUILD)/probes/hessle_mre_tb: $(SOURCES) $(PROBE_FILE) $(ROOT)/design.json
 sim: $(BUILD)/hessle_mre_tb
 	cd $(ROOT) && $(BUILD)/hessle_mre_tb +verilator+seed+$(SEED) +test=$(TEST) +seed=$(SEED) $(PLUSARGS) +period_ns=$(PERIOD_NS)
 
-# Each plusargs entry of design.json, as sign-off runs them. A run passes when it
-# exits with 0 and its last BENCH line is BENCH PASS.
+# Each plusargs entry of design.json, as sign-off runs them, then +test=workload
+# for every seed of SWEEP_SEEDS, each with the worst figures over the sweep held
+# to the goals of signoff/hessle_mre.limits.toml. A run passes when it exits with
+# 0 and its last BENCH line is BENCH PASS.
+SWEEP_SEEDS ?= $(shell seq 1 32)
+
 regress: $(BUILD)/hessle_mre_tb
-	cd $(ROOT) && python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | \
-	{ failed=0; \
+	cd $(ROOT) && { python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'; \
+	  for seed in $(SWEEP_SEEDS); do echo "+test=workload +seed=$$seed sweep"; done; } | \
+	{ failed=0; rm -f $(BUILD)/sweep.figures; \
 	while read -r args; do \
+	  sweep=0; case "$$args" in *" sweep") sweep=1; args=$${args% sweep};; esac; \
 	  start=$$(date +%s.%N); \
 	  $(BUILD)/hessle_mre_tb +verilator+seed+$(SEED) $$args $(PLUSARGS) +period_ns=$(PERIOD_NS) > $(BUILD)/run.log 2>&1; \
 	  status=$$?; \
@@ -55,8 +61,11 @@ regress: $(BUILD)/hessle_mre_tb
 	  if [ "$$verdict" != "BENCH PASS" ]; then failed=$$((failed + 1)); fi; \
 	  printf '%-40s %-12s %6.2f s  %s\n' "$$args" "$$verdict" \
 	    "$$(echo "$$end - $$start" | bc)" "$$(grep '^FIGURE' $(BUILD)/run.log | cut -d' ' -f2- | tr '\n' ' ')"; \
+	  if [ $$sweep -eq 1 ]; then grep '^FIGURE' $(BUILD)/run.log >> $(BUILD)/sweep.figures; fi; \
 	done; \
-	echo "regress: $$failed run(s) failed"; [ $$failed -eq 0 ]; }
+	python3 $(ROOT)/mk/sweep_worst.py $(BUILD)/sweep.figures $(ROOT)/signoff/hessle_mre.limits.toml $(words $(SWEEP_SEEDS)) || failed=$$((failed + 1)); \
+	rm -f $(BUILD)/sweep.figures; \
+	echo "regress: $$failed failure(s)"; [ $$failed -eq 0 ]; }
 
 # The runs of PROBE_CASES with their design.json plusargs, on the probe build.
 # Each must pass and print a confirmed PRECONDITION line for each of its cases.
