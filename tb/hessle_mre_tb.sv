@@ -3807,10 +3807,12 @@ module hessle_mre_tb;
       if (hog_window_unoffered > 0) begin
         report_error($sformatf("bank_hog: notifications not offered, or the handle or release margin reached, in %0d cycles of the window",
                                hog_window_unoffered));
-      end else if (2 * hog_window_reads <= hog_window_end - hog_window_start) begin
+      end
+      if (2 * hog_window_reads <= hog_window_end - hog_window_start) begin
         report_error($sformatf("bank_hog: packets of the hog bank sent in only %0d of %0d window cycles",
                                hog_window_reads, hog_window_end - hog_window_start));
-      end else begin
+      end
+      if (hog_window_unoffered == 0 && 2 * hog_window_reads > hog_window_end - hog_window_start) begin
         arrival_windows++;
         if (value > arrival_worst) begin
           arrival_worst = value;
