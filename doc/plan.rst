@@ -366,14 +366,14 @@ is freed, because nothing reads the word again before it is written anew.
      - written in a free cycle
      - an arrival whose new handle is in the bank waits in the enqueue stage
    * - link entries
-     - 6
+     - 3
      - read and written back in two free cycles, or dropped when its handle
        is freed
      - an arrival whose session tail is in the bank waits in the enqueue stage
    * - descriptor links
-     - 12
+     - 10
      - written in a free cycle, or dropped when its descriptor is freed
-     - copies wait before the tail read while any bank holds 11 or more, and
+     - copies wait before the tail read while any bank holds 9 or more, and
        the interface picker is held
 
 A waiting arrival holds the arrivals behind it, because the enqueue stage
@@ -417,12 +417,14 @@ A link goes to the bank of the session's tail, which the arrival does not
 choose. A session whose tail lies in a busy bank links into it once, and its
 next packet goes elsewhere, so the busy bank collects at most one link for
 each session whose tail lay there when the load began. Each link takes two
-free cycles, one link in eight cycles at three reads in four. Seven
-arrivals in a row that all link into the busy bank, at one per 1.5 cycles,
-leave 7 (1 - 1.5/8), about 5.7 entries behind, so six entries carry such a
-run without a stall. Three entries carried only three, and the in-order
-enqueue stopped behind the fourth. A longer run makes the arrival wait as
-the table above says.
+free cycles, one link in eight cycles at three reads in four. Three arrivals
+in a row that all link into the busy bank, at one per 1.5 cycles, leave
+3 (1 - 1.5/8), about 2.4 entries behind, so the three link entries carry
+such a run without a stall, and links that come no closer than one in eight
+cycles never fill them. A longer run makes the arrival wait as the table
+above says. Six entries were tried and gave the same figure in the bank_hog
+window of ``+test=bank`` (1,000.0 cycles per 1,000 in seeds 1 to 16), for
+about 2,500 more cells, so the depth stays at three.
 
 Descriptor banks and clustered tails
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -458,13 +460,18 @@ was written before. That word belongs to a batch that was linked and
 written before the run of links into X, and each such word is read once. The
 growth over a run is bounded by the number of those older words that the
 transmit reads during the run, and it does not depend on how the tails are
-placed. The copy never waits while that number stays below the 10 entries
+placed. The copy never waits while that number stays below the 8 entries
 that the copy's room test leaves. The copy learns its tail's bank only from
 the tail read, so the test asks for room in every bank and keeps one entry
 for the copy in the interface stage. With the drop alone and 8 entries, a
 few workload seeds still stopped the copy for a cycle or two. These were
 runs in which the transmit served interfaces whose heads and tails both lay
-in the bank of the run, and 12 entries cover them. A scheduler that, through a long run of
+in the bank of the run. Over seeds 1 to 320 of ``+test=workload``, with a
+display of each bank's fill added to a copy of the RTL, the fullest queue
+held 7 entries, in three seeds, so 10 entries, whose room test stops the
+copy at 9, leave two to spare. Each entry costs about 340 cells over the
+four banks (``make synth``: 65,611 cells with 10 entries, 66,982 with 11).
+A scheduler that, through a long run of
 links into X, serves only interfaces whose head batches were written into X
 long before can still fill the queue, and the copy then waits as specified.
 The allocation keeps its rule (a bank other than the tail's, taken in turn,
