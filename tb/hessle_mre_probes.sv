@@ -4,7 +4,7 @@ module hessle_mre_probes
   import hessle_mre_pkg::*;
 #(
   parameter int RECORD_ENTRIES = 2,
-  parameter int LINK_ENTRIES = 6,
+  parameter int LINK_ENTRIES = 3,
   localparam int ADDRESS_BITS = HANDLE_BITS - BANK_BITS
 ) (
   input logic                      clk,
