@@ -41,7 +41,7 @@ module mre_descriptor_store
 
   localparam int ADDRESS_BITS = DESC_BITS - BANK_BITS;
   localparam int WORD_BITS = DESC_BITS + 2 * HANDLE_BITS + 1;
-  localparam int LINK_DEPTH = 12;
+  localparam int LINK_DEPTH = 10;
   localparam int LINK_COUNT_BITS = $clog2(LINK_DEPTH + 1);
   localparam int LINK_SLOT_BITS = $clog2(LINK_DEPTH);
   localparam int RECYCLE_DEPTH = 16;
@@ -267,11 +267,11 @@ module mre_descriptor_store
       .gated_clk   (queue_clk)
     );
 
-    // A new link to an address already queued, or the free of a queued
-    // descriptor, makes the older entry dead. A dead entry is never forwarded
-    // and leaves the queue without a write, so at most one live entry matches a
-    // read. The transmit has taken a freed descriptor's word on, and the
-    // successor map keeps every read off it until a new link.
+    // Freeing a queued descriptor makes its entry dead. A dead entry is never
+    // forwarded and leaves the queue without a write. The transmit has taken
+    // the word on, and the successor map keeps every read off it until a new
+    // link. A descriptor is linked once between its allocation and its free,
+    // so at most one live entry matches a read.
     always_ff @(posedge queue_clk) begin
       if (queue_pop) begin
         for (int slot = 0; slot < LINK_DEPTH - 1; slot++) begin
@@ -288,11 +288,6 @@ module mre_descriptor_store
         end
       end
       if (link_enqueue[b]) begin
-        for (int slot = 0; slot < LINK_DEPTH; slot++) begin
-          if (queue_address[slot] == link_descriptor[DESC_BITS-1:BANK_BITS] && slot >= int'(queue_pop)) begin
-            queue_live[LINK_SLOT_BITS'(slot - int'(queue_pop))] <= 1'b0;
-          end
-        end
         queue_address[queue_slot] <= link_descriptor[DESC_BITS-1:BANK_BITS];
         queue_word[queue_slot] <= link_word;
         queue_live[queue_slot] <= 1'b1;
@@ -337,6 +332,11 @@ module mre_descriptor_store
           else $error("descriptor bank %0d link queue overflow", b);
         assert ((queue_match & (queue_match - 1'b1)) == '0)
           else $error("descriptor bank %0d forwards from two links", b);
+        for (int slot = 0; slot < LINK_DEPTH; slot++) begin
+          assert (!(link_enqueue[b] && LINK_COUNT_BITS'(slot) < queue_count && queue_live[slot]
+                    && queue_address[slot] == link_descriptor[DESC_BITS-1:BANK_BITS]))
+            else $error("descriptor bank %0d linked into a descriptor whose link is queued", b);
+        end
       end
     end
   end

@@ -10,7 +10,7 @@ module mre_record_buffer
   import hessle_mre_pkg::*;
 #(
   parameter int RECORD_ENTRIES = 2,
-  parameter int LINK_ENTRIES = 6,
+  parameter int LINK_ENTRIES = 3,
   localparam int ADDRESS_BITS = HANDLE_BITS - BANK_BITS,
   localparam int BODY_BITS = PTR_BITS + LEN_BITS + FANOUT_BITS,
   localparam int RECORD_BITS = BODY_BITS + HANDLE_BITS

@@ -9,7 +9,7 @@ module mre_record_store
   import hessle_mre_pkg::*;
 #(
   parameter int RECORD_ENTRIES = 2,
-  parameter int LINK_ENTRIES = 6,
+  parameter int LINK_ENTRIES = 3,
   parameter int RECYCLE_DEPTH = 8,
   parameter int OVERFLOW_DEPTH = 16,
   parameter int OVERFLOW_RESERVE = TRANSMIT_RELEASE_STAGES + 2
