@@ -197,20 +197,23 @@ that each phase reached its case, which the bench cannot see at the ports.
        cycle, and the in-order arrival stops behind the first one that finds
        the bank's buffer full.
      - high
-     - Holds at the specification's measure, and the RTL is unchanged. The
-       case cannot be reached in full, because 1,024 descriptors less the
-       256 sentinels hold only 768 of the 4,096 batches at a time, so the
-       drain reads the bank in about three cycles of four. Over the first
-       2,537 cycles of the drain, less than a window, arrivals ran at 2,231
-       cycles per 1,000. The arrival still places every fourth record in the
-       busy bank and then waits for it in order. This stays open, after the
-       RTL freeze: steering new records away from the busy bank was tried
+     - Open. Sixteen broadcast packets cannot show it over a window, because
+       1,024 descriptors less the 256 sentinels hold only 768 of their 4,096
+       batches at a time. The bank_hog phase instead keeps the bank busy with
+       packets of 32 copies that are offered only where the turn of the banks
+       places them in that bank, and refilled as the drain sends them. One
+       notification in three is dropped so that the handles last the window
+       of 2,000. On the frozen RTL arrivals run at 1,617.0 cycles per 1,000
+       over that window while the transmit reads the bank in 2,603 of its
+       3,234 cycles. Steering new records away from the busy bank was tried
        and halved the stall, but it moved packets enough to expose a copy
-       stall on one descriptor bank (``copy_seed_sensitivity``).
-     - the bank_hog phase of ``+test=bank``, passes at 1,150.8 cycles per
-       1,000 over its window; the shorter stretch (2,231 cycles per 1,000
-       over about 1,140 arrivals) is printed and listed as
-       ``bank_hog_stall`` in ``signoff/pending``
+       stall on one descriptor bank (``copy_seed_sensitivity``). Note that a
+       fix which steers every new record would also steer the refills away,
+       and the phase would then report its case as not reached.
+     - the bank_hog phase of ``+test=bank``, fails at 1,617.0 cycles per
+       1,000. It fails the run itself when the hog bank's packets leave in
+       half of the window's cycles or fewer, and ``make -f mk/sim.mk
+       probes`` confirms the bank's reads from inside
    * - S5
      - A core reset discards requests that the engine has accepted but not
        answered. The scheduler waits for their responses, and it still tracks

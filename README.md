@@ -29,9 +29,9 @@ sign-off figures.
 |---|---|---|---|
 | setup at SS, 0.63 V, 100 C, 5% OCV, 33 ps uncertainty, every mode | 1.111 ns (900 MHz), no negative slack | +0.0035 ns, func and shift, SS, TT and FF | `second_pass_eco` sign-off |
 | hold at FF and SS, 8 ps uncertainty, every mode | no negative slack | +0.0040 ns | `second_pass_eco` sign-off |
-| copy rate | at most 1,000 cycles per 1,000 copies | 1000.0 in every run that measures it | bench, `second_pass_eco` |
+| copy rate | at most 1,000 cycles per 1,000 copies | 1000.0, except **1000.4** in `+test=workload +seed=8` and **1001.3** at worst over workload seeds 1 to 32 (open) | bench and `make -f mk/sim.mk regress` at 085ae83 |
 | transmit rate | at most 1,000 cycles per 1,000 packets | 1000.0 in every run that measures it | bench, `second_pass_eco` |
-| arrival rate | at most 1,500 cycles per 1,000 notifications | at most 1150.8 (one busy record bank); see the open items | bench, `second_pass_eco` |
+| arrival rate | at most 1,500 cycles per 1,000 notifications | **1617.0** while one record bank is read in most cycles (open); at most 1003.8 elsewhere | bench at 085ae83 |
 | arrival latency, idle engine | at most 13 cycles | 11 | bench `+test=latency` |
 | transmit latency | at most 9 cycles | 5 | bench `+test=latency` |
 | size | about 48,000 cells at the chosen GROUPS | 48,064 logic cells at GROUPS = 512 at the first synthesis; 57,170 logic cells now (63,571 with buffers and ties), 10,136 registers | `groups_sizing`, `second_pass_eco` |
@@ -66,9 +66,10 @@ written in its commit.
 
 Closed:
 
-* RTL of every unit at full size (GROUPS = 512, 18 macros); all twelve
-  testbench runs pass on the RTL, on the synthesized netlist and on the final
-  netlist (gatesim).
+* RTL of every unit at full size (GROUPS = 512, 18 macros). The twelve
+  testbench runs of 8bc892c pass on the RTL, on the synthesized netlist and
+  on the final netlist (gatesim). The runs added since then fail on the RTL,
+  as the open items below say.
 * Murphi models of the unit messages, the interface-queue pipeline and the
   session pipeline (`make -f mk/model.mk model`), with 13 planted rule breaks
   caught.
@@ -85,12 +86,16 @@ Open, each with its row in `signoff/pending`:
 * `four_state_scan_out4`: `scan_out[4]` is unknown after reset in the second
   pass; chain ends are chosen by a stricter rule from the next build on.
 * `bank_hog_stall`: while the transmit reads one record bank in most cycles,
-  arrivals fall to about 2,231 cycles per 1,000 over some 1,140 arrivals,
-  short of a measuring window; the arrival still places every fourth record
+  arrivals run at 1,617.0 cycles per 1,000 over a window of 2,000
+  (`+test=bank +seed=6` fails); the arrival still places every fourth record
   in the busy bank.
 * `copy_seed_sensitivity`: `+test=workload +seed=8` gives 1000.4 cycles per
   1,000 copies, over the limit of 1,000, when interface tails cluster in one
-  descriptor bank.
+  descriptor bank. The regress sweep fails seeds 8, 16 and 32, with 1001.3
+  at worst.
+* `hessle_mre:coverage`: the coverage runs stop at the first failing run, so
+  coverage is not judged while the two runs above fail. The mutant check
+  also needs every run to pass without a mutant, and has not been run since.
 * `limits_cells`: the locked limits give `cells = 96000`, twice the
   specification's estimate of about 48,000, and GROUPS was sized against
   48,000.
@@ -118,7 +123,7 @@ with the damaged case that it must reject. Other targets:
 | `make scan-check`, `make clock-check` | chain shift check; insertion delay and skew by clock and corner |
 | `make target-check`, `make four-state` | utilization, SLVT share, aspect ratio and pin edges; four-state simulation of the final netlist (Icarus) |
 | `make signoff` | everything to GDS, then `signoff run signoff/hessle_mre.toml` and the project's own checks |
-| `make -f mk/sim.mk regress` | the twelve testbench runs under Verilator, outside sign-off |
+| `make -f mk/sim.mk regress` | the twelve testbench runs under Verilator, outside sign-off, then `+test=workload` for seeds 1 to 32 with the worst copy, transmit and arrival figures held to the goals (about 20 s) |
 | `make -f mk/sim.mk probes` | the same runs with `tb/hessle_mre_probes.sv` bound in, confirming that the directed phases reach their cases |
 | `make -f mk/model.mk model` | the Murphi models (needs Debian's `rumur`; about six minutes, outside CI) |
 
