@@ -3280,11 +3280,11 @@ module hessle_mre_tb;
   // accepted, which keeps requests that come back empty few.
   localparam int HOG_AGE = 150;
   // The single-copy interface goes first only while the backlog is above a line
-  // that rises to 850 packets at the end of the window, and then at most 0.36
+  // that rises to 800 packets at the end of the window, and then at most 0.36
   // times per notification accepted. Without that limit the single-copy
   // requests take the cycles the drain needs, the bank comes free and the stall
   // ends. Without the line the backlog reaches the meter's handle margin.
-  localparam int HOG_BACKLOG = 850;
+  localparam int HOG_BACKLOG = 800;
   localparam int HOG_LINE_START = 400;
   localparam int HOG_SINGLE_CREDIT = 36;
   localparam int HOG_WARMUP = 100;
@@ -3900,8 +3900,10 @@ module hessle_mre_tb;
     end
   endfunction
 
-  // The window is judged like the arrival meter's. It also counts the cycles in
-  // which eg_rsp carries a packet of the hog bank.
+  // The window is judged like the arrival meter's, except that the release
+  // queue counts as offered until it holds RELEASE_DEPTH - RELEASE_RESERVE
+  // pointers, where the readies may fall. It also counts the cycles in which
+  // eg_rsp carries a packet of the hog bank.
   function automatic void update_hog_window(bit notification_transfer, bit packet_response);
     int serial;
     bit hog_response;
@@ -3942,8 +3944,8 @@ module hessle_mre_tb;
         if (unresolved_packets > hog_window_peak) begin
           hog_window_peak = unresolved_packets;
         end
-        if (!(pb_ntf_valid && engine_enabled && unresolved_packets < HANDLES - 64 && owed_releases < 8 &&
-              pb_rel_ready)) begin
+        if (!(pb_ntf_valid && engine_enabled && unresolved_packets < HANDLES - 64 &&
+              owed_releases < RELEASE_DEPTH - RELEASE_RESERVE && pb_rel_ready)) begin
           hog_window_unoffered++;
           if (debug_level > 0) begin
             $display("DEBUG hog window not offered at cycle %0d: valid %0d, unresolved %0d, releases owed %0d",
