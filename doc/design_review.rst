@@ -203,14 +203,14 @@ that each phase reached its case, which the bench cannot see at the ports.
        packets of 32 copies that are offered only where the turn of the banks
        places them in that bank, and refilled as the drain sends them. One
        notification in three is dropped so that the handles last the window
-       of 2,000. On the frozen RTL arrivals run at 1,617.0 cycles per 1,000
-       over that window while the transmit reads the bank in 2,603 of its
-       3,234 cycles. Steering new records away from the busy bank was tried
+       of 2,000. On the frozen RTL arrivals run at 1,640.5 cycles per 1,000
+       over that window while the transmit reads the bank in 2,650 of its
+       3,281 cycles. Steering new records away from the busy bank was tried
        and halved the stall, but it moved packets enough to expose a copy
        stall on one descriptor bank (``copy_seed_sensitivity``). Note that a
        fix which steers every new record would also steer the refills away,
        and the phase would then report its case as not reached.
-     - the bank_hog phase of ``+test=bank``, fails at 1,617.0 cycles per
+     - the bank_hog phase of ``+test=bank``, fails at 1,640.5 cycles per
        1,000. It fails the run itself when the hog bank's packets leave in
        half of the window's cycles or fewer, and ``make -f mk/sim.mk
        probes`` confirms the bank's reads from inside

@@ -29,9 +29,9 @@ sign-off figures.
 |---|---|---|---|
 | setup at SS, 0.63 V, 100 C, 5% OCV, 33 ps uncertainty, every mode | 1.111 ns (900 MHz), no negative slack | +0.0035 ns, func and shift, SS, TT and FF | `second_pass_eco` sign-off |
 | hold at FF and SS, 8 ps uncertainty, every mode | no negative slack | +0.0040 ns | `second_pass_eco` sign-off |
-| copy rate | at most 1,000 cycles per 1,000 copies | 1000.0, except **1000.4** in `+test=workload +seed=8` and **1001.3** at worst over workload seeds 1 to 32 (open) | bench and `make -f mk/sim.mk regress` at 085ae83 |
+| copy rate | at most 1,000 cycles per 1,000 copies | 1000.0, except **1000.4** in `+test=workload +seed=8` and **1001.3** at worst over workload seeds 1 to 32 (open) | bench and `make -f mk/sim.mk regress` at 9425d61 |
 | transmit rate | at most 1,000 cycles per 1,000 packets | 1000.0 in every run that measures it | bench, `second_pass_eco` |
-| arrival rate | at most 1,500 cycles per 1,000 notifications | **1617.0** while one record bank is read in most cycles (open); at most 1003.8 elsewhere | bench at 085ae83 |
+| arrival rate | at most 1,500 cycles per 1,000 notifications | **1640.5** while one record bank is read in most cycles (open); at most 1003.8 elsewhere | bench at 9425d61 |
 | arrival latency, idle engine | at most 13 cycles | 11 | bench `+test=latency` |
 | transmit latency | at most 9 cycles | 5 | bench `+test=latency` |
 | size | about 48,000 cells at the chosen GROUPS | 48,064 logic cells at GROUPS = 512 at the first synthesis; 57,170 logic cells now (63,571 with buffers and ties), 10,136 registers | `groups_sizing`, `second_pass_eco` |
@@ -86,7 +86,7 @@ Open, each with its row in `signoff/pending`:
 * `four_state_scan_out4`: `scan_out[4]` is unknown after reset in the second
   pass; chain ends are chosen by a stricter rule from the next build on.
 * `bank_hog_stall`: while the transmit reads one record bank in most cycles,
-  arrivals run at 1,617.0 cycles per 1,000 over a window of 2,000
+  arrivals run at 1,640.5 cycles per 1,000 over a window of 2,000
   (`+test=bank +seed=6` fails); the arrival still places every fourth record
   in the busy bank.
 * `copy_seed_sensitivity`: `+test=workload +seed=8` gives 1000.4 cycles per
