@@ -41,9 +41,9 @@ sim: $(BUILD)/hessle_mre_tb
 	cd $(ROOT) && $(BUILD)/hessle_mre_tb +verilator+seed+$(SEED) +test=$(TEST) +seed=$(SEED) $(PLUSARGS) +period_ns=$(PERIOD_NS)
 
 # Each plusargs entry of design.json, as sign-off runs them, then +test=workload
-# for every seed of SWEEP_SEEDS, each with the worst figures over the sweep held
-# to the goals of signoff/hessle_mre.limits.toml. A run passes when it exits with
-# 0 and its last BENCH line is BENCH PASS.
+# for every seed of SWEEP_SEEDS. A run passes when it exits with 0 and its last
+# BENCH line is BENCH PASS. The worst figures of the sweep are then held to the
+# goals of signoff/hessle_mre.limits.toml.
 SWEEP_SEEDS ?= $(shell seq 1 32)
 
 regress: $(BUILD)/hessle_mre_tb
