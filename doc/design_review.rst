@@ -137,8 +137,9 @@ Second round
 A second round worked five more cases through the plan once the RTL was
 complete. Each case was read against the RTL cycle by cycle and, except for
 the abstract, which is not built yet, given a directed testbench run of its
-own, added as phases of existing runs. Two of them needed a change. The run
-names are again testbench plusargs. ``make -f mk/sim.mk probes`` builds the
+own, added as phases of existing runs. Two of them needed a change then,
+and S4 a later one after the RTL freeze. S6 came from failing workload seeds
+after the freeze. The run names are again testbench plusargs. ``make -f mk/sim.mk probes`` builds the
 same runs with ``tb/hessle_mre_probes.sv`` bound into the design and confirms
 that each phase reached its case, which the bench cannot see at the ports.
 
@@ -178,7 +179,9 @@ that each phase reached its case, which the bench cannot see at the ports.
        newer next field from it. Freeing a handle drops its buffer entries and
        its cache entry, and every interface has read the record by then.
      - the link_busy_bank phase of ``+test=bank``, passes. Without the
-       forward of link entries it fails
+       forward of link entries it fails. Since the fix of S4 the phase's
+       reuse trial no longer takes P's handle again in the busy bank, and
+       ``make -f mk/sim.mk probes`` reports it as not reached
    * - S3
      - The plan had the M7 reservation as an obstruction in the abstract. The
        chip router would then keep its buses off exactly the reserved tracks
@@ -197,23 +200,47 @@ that each phase reached its case, which the bench cannot see at the ports.
        cycle, and the in-order arrival stops behind the first one that finds
        the bank's buffer full.
      - high
-     - Open. Sixteen broadcast packets cannot show it over a window, because
-       1,024 descriptors less the 256 sentinels hold only 768 of their 4,096
-       batches at a time. The bank_hog phase instead keeps the bank busy with
-       packets of 32 copies that are offered only where the turn of the banks
-       places them in that bank, and refilled as the drain sends them. One
-       notification in three is dropped so that the handles last the window
-       of 2,000. On the frozen RTL arrivals run at 1,640.5 cycles per 1,000
-       over that window while the transmit reads the bank in 2,650 of its
-       3,281 cycles. Steering new records away from the busy bank was tried
-       and halved the stall, but it moved packets enough to expose a copy
-       stall on one descriptor bank (``copy_seed_sensitivity``). Note that a
-       fix which steers every new record would also steer the refills away,
-       and the phase would then report its case as not reached.
-     - the bank_hog phase of ``+test=bank``, fails at 1,640.5 cycles per
-       1,000. It fails the run itself when the hog bank's packets leave in
-       half of the window's cycles or fewer, and ``make -f mk/sim.mk
-       probes`` confirms the bank's reads from inside
+     - Fixed after the RTL freeze. Sixteen broadcast packets cannot show it
+       over a window, because 1,024 descriptors less the 256 sentinels hold
+       only 768 of their 4,096 batches at a time. The bank_hog phase instead
+       keeps the bank busy with packets of 32 copies that are offered only
+       where the turn of the banks places them in that bank, and refilled as
+       the drain sends them. One notification in three is dropped so that the
+       handles last the window of 2,000. Each record bank now keeps a two-bit
+       count of transmit reads, and a bank read in most recent cycles is busy.
+       The arrival takes a new handle from a bank that is neither busy nor the
+       session's previous bank, then from any bank but the session's, then
+       from that one. A link into the busy bank waits in the bank's three link
+       entries, and a full queue makes the arrival wait in order
+       (``doc/plan.rst``, Bank queues). Six link entries gave the same figure
+       for 2,786 more cells in ``make synth``.
+     - the bank_hog phase of ``+test=bank``: 1,000.0 cycles per 1,000 over
+       the window while packets of the hog bank leave in 1,614 of its 2,000
+       cycles (1,640.5 on the frozen RTL), and 1,000.0 in seeds 1 to 32. The
+       phase fails the run itself when the hog bank's packets leave in half
+       of the window's cycles or fewer. ``make -f mk/sim.mk probes`` stops
+       earlier, at the reuse trial of link_busy_bank (S2), which no longer
+       takes P's handle again in the busy bank, so the probe has not
+       confirmed the bank's reads since the fix
+   * - S6
+     - ``+test=workload +seed=8`` ran copies at 1,000.4 cycles per 1,000, and
+       seeds 16 and 32 at 1,001.3. Earlier traffic left the tails of a run of
+       interfaces mostly in one descriptor bank. A broadcast visit linked
+       into that bank at nearly one a cycle while the transmit, a few
+       interfaces behind, read words of the same bank, so each batch cost
+       the bank a queued write and a read. The bank's link queue filled and
+       the copy waited.
+     - medium
+     - Fixed after the RTL freeze. When the transmit frees a descriptor its
+       queued link is dropped, and a dead entry leaves the queue without a
+       bank access, so a batch read from the queue costs the bank the read
+       alone. The queue holds 10 links per bank instead of 8. The allocation
+       keeps its rule, because the links of a run go to tails placed before
+       it. The plan gives the argument and the schedule that it does not
+       bound (``doc/plan.rst``, Bank queues).
+     - ``+test=workload +seed=8``: 1,000.0 (1,000.4 on the frozen RTL). The
+       sweep of ``make -f mk/sim.mk regress`` over seeds 1 to 32: worst
+       copy and transmit figures 1,000.0 (1,001.3 copy on the frozen RTL)
    * - S5
      - A core reset discards requests that the engine has accepted but not
        answered. The scheduler waits for their responses, and it still tracks

@@ -423,8 +423,9 @@ in a row that all link into the busy bank, at one per 1.5 cycles, leave
 such a run without a stall, and links that come no closer than one in eight
 cycles never fill them. A longer run makes the arrival wait as the table
 above says. Six entries were tried and gave the same figure in the bank_hog
-window of ``+test=bank`` (1,000.0 cycles per 1,000 in seeds 1 to 16), for
-about 2,500 more cells, so the depth stays at three.
+window of ``+test=bank`` (1,000.0 cycles per 1,000 in seeds 1 to 16) for
+2,786 more cells (``make synth``: 68,397 against 65,611), so the depth
+stays at three.
 
 Descriptor banks and clustered tails
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

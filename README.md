@@ -29,9 +29,9 @@ sign-off figures.
 |---|---|---|---|
 | setup at SS, 0.63 V, 100 C, 5% OCV, 33 ps uncertainty, every mode | 1.111 ns (900 MHz), no negative slack | +0.0035 ns, func and shift, SS, TT and FF | `second_pass_eco` sign-off |
 | hold at FF and SS, 8 ps uncertainty, every mode | no negative slack | +0.0040 ns | `second_pass_eco` sign-off |
-| copy rate | at most 1,000 cycles per 1,000 copies | 1000.0, except **1000.4** in `+test=workload +seed=8` and **1001.3** at worst over workload seeds 1 to 32 (open) | bench and `make -f mk/sim.mk regress` at 9425d61 |
+| copy rate | at most 1,000 cycles per 1,000 copies | 1000.0 in every run, `+test=workload +seed=8` and workload seeds 1 to 32 included (1000.4 and 1001.3 at worst on the frozen RTL) | bench and `make -f mk/sim.mk regress` at 0027907 |
 | transmit rate | at most 1,000 cycles per 1,000 packets | 1000.0 in every run that measures it | bench, `second_pass_eco` |
-| arrival rate | at most 1,500 cycles per 1,000 notifications | **1640.5** while one record bank is read in most cycles (open); at most 1003.8 elsewhere | bench at 9425d61 |
+| arrival rate | at most 1,500 cycles per 1,000 notifications | 1000.0 while one record bank is read in most cycles (1640.5 on the frozen RTL); at most 1004.6 elsewhere | bench and `make -f mk/sim.mk regress` at 0027907 |
 | arrival latency, idle engine | at most 13 cycles | 11 | bench `+test=latency` |
 | transmit latency | at most 9 cycles | 5 | bench `+test=latency` |
 | size | about 48,000 cells at the chosen GROUPS | 48,064 logic cells at GROUPS = 512 at the first synthesis; 57,170 logic cells now (63,571 with buffers and ties), 10,136 registers | `groups_sizing`, `second_pass_eco` |
@@ -44,8 +44,8 @@ sign-off figures.
 | no unknown control output after reset | four-state simulation | all but `scan_out[4]` (listed) | `make four-state` |
 | IR drop | 2.5% per rail | **2.52% on VDD (open, listed)**, 2.04% on VSS; macro power is an estimate | `second_pass_eco` sign-off |
 | routing, DRC, LVS | no violation | 0 router markers, 0 DRC markers beyond the classes that stock blocks break, LVS clean | `second_pass_eco` sign-off |
-| testbench coverage | 90% of lines and branches | 99.56% of lines, 99.14% of branches | CI, ca9677c |
-| mutants | 26 of 30 overall, 14 of 20 in control | 30 of 30, 20 of 20 | CI, ca9677c |
+| testbench coverage | 90% of lines and branches | 99.35% of lines, 98.48% of branches | `signoff run --only lock,design,bench,mutants,coverage` at 0027907 |
+| mutants | 26 of 30 overall, 14 of 20 in control | 30 of 30, 20 of 20 | `signoff run --only lock,design,bench,mutants,coverage` at 0027907 |
 | power (estimate, typical-only SRAM views) | none | 126.5 mW at TT on the workload run, 107 mW of it in the macros | `second_pass_eco` sign-off |
 
 ## Status
@@ -67,9 +67,18 @@ written in its commit.
 Closed:
 
 * RTL of every unit at full size (GROUPS = 512, 18 macros). The twelve
-  testbench runs of 8bc892c pass on the RTL, on the synthesized netlist and
-  on the final netlist (gatesim). The runs added since then fail on the RTL,
-  as the open items below say.
+  testbench runs of 8bc892c pass on the frozen RTL, on the synthesized
+  netlist and on the final netlist (gatesim). All runs of the present bench
+  and the regress sweep pass on the RTL of 0027907; gatesim has not been run
+  on it.
+* Two throughput misses of the frozen RTL, fixed in the RTL after the freeze
+  (`doc/design_review.rst`, S4 and S6): arrivals while the transmit reads
+  one record bank (`+test=bank +seed=6`, 1640.5 cycles per 1,000, now
+  1000.0) and copies when interface tails cluster in one descriptor bank
+  (`+test=workload +seed=8`, 1000.4, now 1000.0). The routed figures in the
+  table come from the frozen RTL, and the layout has to be rebuilt from the
+  changed one, which synthesizes to 65,611 cells against 63,589 (`make
+  synth`).
 * Murphi models of the unit messages, the interface-queue pipeline and the
   session pipeline (`make -f mk/model.mk model`), with 13 planted rule breaks
   caught.
@@ -85,17 +94,6 @@ Open, each with its row in `signoff/pending`:
   next floorplan joins M8 to M6 with more via stacks or tightens the M8 pitch.
 * `four_state_scan_out4`: `scan_out[4]` is unknown after reset in the second
   pass; chain ends are chosen by a stricter rule from the next build on.
-* `bank_hog_stall`: while the transmit reads one record bank in most cycles,
-  arrivals run at 1,640.5 cycles per 1,000 over a window of 2,000
-  (`+test=bank +seed=6` fails); the arrival still places every fourth record
-  in the busy bank.
-* `copy_seed_sensitivity`: `+test=workload +seed=8` gives 1000.4 cycles per
-  1,000 copies, over the limit of 1,000, when interface tails cluster in one
-  descriptor bank. The regress sweep fails seeds 8, 16 and 32, with 1001.3
-  at worst.
-* `hessle_mre:coverage`: the coverage runs stop at the first failing run, so
-  coverage is not judged while the two runs above fail. The mutant check
-  also needs every run to pass without a mutant, and has not been run since.
 * `limits_cells`: the locked limits give `cells = 96000`, twice the
   specification's estimate of about 48,000, and GROUPS was sized against
   48,000.
