@@ -405,7 +405,10 @@ is not empty:
 2. banks with a free handle that do not hold the session's previous packet,
 3. the bank of the session's previous packet.
 
-The busy flags are registers, so the choice stays as shallow as before.
+The busy flags are registers, so the choice stays as shallow as before. In
+the bank_hog window of ``+test=bank`` (2,000 notifications while the hog
+bank's packets leave in most cycles) arrivals now run at 1,000.0 cycles per
+1,000, against 1,640.5 on the frozen RTL.
 
 A record then reaches a busy bank only when no other bank has a free handle.
 Two record entries are enough for the other banks. Arrivals come at most
@@ -461,8 +464,8 @@ was written before. That word belongs to a batch that was linked and
 written before the run of links into X, and each such word is read once. The
 growth over a run is bounded by the number of those older words that the
 transmit reads during the run, and it does not depend on how the tails are
-placed. The copy never waits while that number stays below the 8 entries
-that the copy's room test leaves. The copy learns its tail's bank only from
+placed. The copy never waits while that number stays at 8 or below, the
+fill up to which the copy's room test lets it go on. The copy learns its tail's bank only from
 the tail read, so the test asks for room in every bank and keeps one entry
 for the copy in the interface stage. With the drop alone and 8 entries, a
 few workload seeds still stopped the copy for a cycle or two. These were
@@ -472,9 +475,9 @@ display of each bank's fill added to a copy of the RTL, the fullest queue
 held 7 entries, in three seeds, so 10 entries, whose room test stops the
 copy at 9, leave two to spare. Each entry costs about 340 cells over the
 four banks (``make synth``: 65,611 cells with 10 entries, 66,982 with 11).
-A scheduler that, through a long run of
-links into X, serves only interfaces whose head batches were written into X
-long before can still fill the queue, and the copy then waits as specified.
+A scheduler that, through a long run of links into X, serves only interfaces
+whose head batches were written into X long before can still fill the
+queue, and the copy then waits as specified.
 The allocation keeps its rule (a bank other than the tail's, taken in turn,
 with a bank whose recycle FIFO is filling first). Steering the new
 descriptor away from busy banks does not help, because the links of a run
