@@ -343,10 +343,9 @@ least 2,000 events while the unit is backlogged or offered one event each
 cycle. Latency is counted from the rising edge that accepts the transfer to
 the rising edge at which the result is valid, with no other traffic.
 
-The throughput figures hold for any order of requests, including a scheduler
-that drains one interface after another while packets of fan-out 256 are
-queued, and for any sequence of visits. Where the engine cannot keep a rate
-for a while, it waits and loses nothing. An arrival that cannot be queued at
+The arrival figure also holds while the scheduler drains one interface after
+another, so that the engine sends copies of a few packets in most cycles.
+Where the engine cannot keep a rate for a while, it waits and loses nothing. An arrival that cannot be queued at
 once holds the notifications behind it in order, and ``pb_ntf_ready`` falls
 once the input queue is full. A copy that cannot be linked at once holds
 the copies behind it, so its ``eg_act`` comes later. Packets, batches and
