@@ -343,6 +343,14 @@ least 2,000 events while the unit is backlogged or offered one event each
 cycle. Latency is counted from the rising edge that accepts the transfer to
 the rising edge at which the result is valid, with no other traffic.
 
+The arrival figure also holds while the scheduler drains one interface after
+another, so that the engine sends copies of a few packets in most cycles.
+Where the engine cannot keep a rate for a while, it waits and loses nothing. An arrival that cannot be queued at
+once holds the notifications behind it in order, and ``pb_ntf_ready`` falls
+once the input queue is full. A copy that cannot be linked at once holds
+the copies behind it, so its ``eg_act`` comes later. Packets, batches and
+responses keep the order given in `Where requests meet`_.
+
 ==================================  ======  ==============================================
 figure                              limit   event
 ==================================  ======  ==============================================
