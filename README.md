@@ -58,11 +58,13 @@ VDD (2.52% against 2.5%) is open and listed. The pass was built stage by stage
 in a worktree; `make signoff` has not yet been run whole from a clean
 checkout.
 
-RTL freeze: the RTL under `rtl/` is frozen at commit a917c88, and the outline
-was set with it (core 235.01 x 195.48 um, die 239.33 x 199.80 um, for 48%
-utilization on the routed database; `doc/plan.rst`, Outline). From here on an
-RTL change needs a reason from a report, a review finding or a failing test,
-written in its commit.
+RTL freeze: the RTL under `rtl/` is frozen again at commit 0027907, after the
+two throughput fixes that the closure allowed (records kept out of a bank that
+the transmit is loading, and a freed descriptor's queued link dropped); their
+reasons are the failing runs `bank_hog` and `+test=workload +seed=8`. The
+outline stays as set at the first freeze (a917c88). From here on an RTL change
+needs a reason from a report, a review finding or a failing test, written in
+its commit.
 
 Closed:
 
