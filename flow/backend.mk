@@ -17,7 +17,9 @@ MACRO_CLOCK_ON_TIME = *u_record_ram* *u_descriptor_ram*
 SETUP_REPAIR_CTS = 1
 SETUP_REPAIR_GRT = 1
 SETUP_MARGIN_PS = 0
-HOLD_MARGIN_PS = 5
+# Routing and the ECO's own placement and reroute took about 8 ps of hold in the trial at
+# c5c091d (GRT +2 ps, routed -5.9 ps, after the ECO -2 ps at a margin of 5).
+HOLD_MARGIN_PS = 12
 REPAIR_TNS_PCT = 5
 
 # ECO on the routed database: a buffer for a far group of loads over the slew limit, and a
