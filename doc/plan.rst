@@ -962,6 +962,17 @@ other macro, 2 x 5 + 16 x 2 = 42 mW at GROUPS = 512. At 0.63 V that is
 The standard-cell current comes from the power run on the sustained workload.
 Both macro figures are estimates.
 
+The current reaches the rows from the M9 pins through M8, the M6-M8 stacks,
+M6 and M5. With M8 over every other M6 strap and a stack every 2.16 um, the
+second pass dropped 2.52% on VDD, most of it in the single stacks that fed the
+north-west register files. With M8 over every M6 strap and a stack every
+1.08 um, four times the cuts, the trial build at c5c091d dropped 1.44% on VDD
+and 1.19% on VSS at the same power (``runs/closure_trial.rst``). The lowest
+nodes are now on the register files' own rails, which reach M5 through the
+one or two straps that cross each 8.36 um macro. That leaves about 1 point of
+the 2.5% limit for revision B, whose core is 21.6 um lower with the same
+current, and for the chip's own grid above the block.
+
 Clock tree
 ~~~~~~~~~~
 
