@@ -9,6 +9,7 @@ SHELL := /bin/bash
 
 OPENROAD = openroad -no_splash -exit -threads $(THREADS)
 OPENROAD_PYTHON = openroad -python -exit
+CONSTRAINT_FILES = flow/constraints/func.sdc flow/constraints/common.sdc flow/constraints/interfaces.sdc
 B = $(BUILD_DIR)
 STAMPS = $(B)/stamps
 LOGS = $(B)/logs
@@ -56,17 +57,17 @@ $(KIT_DIR)/.unpacked:
 	touch $@
 
 # synthesis
-$(STAMPS)/synth: FORCE $(RTL_FILES) flow/synth.tcl flow/settings.mk
-	$(call stamp,$(RTL_FILES) $(GROUPS_PARAMETER) $(CLOCK_PERIOD_PS) $(DONT_USE_CELLS) $(PRIMARY_VT))
+$(STAMPS)/synth: FORCE $(RTL_FILES) flow/synth.tcl
+	$(call stamp,$(RTL_FILES) $(GROUPS_PARAMETER) $(CLOCK_PERIOD_PS) $(DONT_USE_CELLS) $(PRIMARY_VT) $(MIN_BUFFER) $(TIE_HIGH) $(TIE_LOW))
 
 $(B)/1_synth.v: $(STAMPS)/synth | $(KIT_DIR)/.unpacked
 	@test -n "$(RTL_FILES)" || { echo "no RTL: design.json has no files and RTL_FILES is empty"; exit 1; }
 	$(call run,1_synth,yosys -q -l $(LOGS)/1_synth.yosys.log -c flow/synth.tcl)
 
 # floorplan, power grid and scan swap
-FLOORPLAN_INPUTS = $(B)/1_synth.v flow/floorplan.py flow/pdn.tcl flow/libs.tcl flow/settings.mk
+FLOORPLAN_INPUTS = $(B)/1_synth.v flow/floorplan.py flow/pin_plan.py flow/pdn.tcl flow/libs.tcl $(PIN_SOURCE_DB)
 $(STAMPS)/floorplan: FORCE $(FLOORPLAN_INPUTS)
-	$(call stamp,$(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN) $(SIDE_PIN_BOTTOM) $(SIDE_PIN_TOP) $(MACRO_HALO) $(EDGE_CLEARANCE) $(TAP_DISTANCE) $(M7_RESERVED_EVERY))
+	$(call stamp,$(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN) $(SIDE_PIN_BOTTOM) $(SIDE_PIN_TOP) $(MACRO_HALO) $(EDGE_CLEARANCE) $(TAP_DISTANCE) $(M7_RESERVED_EVERY) $(CHANNEL_DENSITY) $(TAPCELL) $(PRIMARY_VT) $(OTHER_VT) $(THREADS))
 
 $(B)/2_1_floorplan.odb: $(STAMPS)/floorplan
 	$(call run,2_1_floorplan,$(OPENROAD_PYTHON) flow/floorplan.py)
@@ -78,20 +79,25 @@ $(B)/2_floorplan.odb: $(STAMPS)/scan
 	$(call run,2_2_scan_swap,$(OPENROAD_PYTHON) flow/scan_swap.py)
 
 # placement
-PLACE_INPUTS = $(B)/2_floorplan.odb flow/place.tcl flow/libs.tcl flow/read_constraints.tcl \
-	flow/constraints/func.sdc flow/constraints/common.sdc flow/constraints/interfaces.sdc flow/settings.mk
+PLACE_INPUTS = $(B)/2_floorplan.odb flow/place.tcl flow/libs.tcl flow/read_constraints.tcl $(CONSTRAINT_FILES)
 $(STAMPS)/place: FORCE $(PLACE_INPUTS)
-	$(call stamp,$(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(DONT_USE_CELLS))
+	$(call stamp,$(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(DONT_USE_CELLS) $(THREADS))
 
 $(B)/3_place.odb: $(STAMPS)/place
 	$(call run,3_place,$(OPENROAD) flow/place.tcl)
 
-$(B)/3_place_summary.txt: $(B)/3_place.odb flow/report_place.tcl
+$(STAMPS)/place_report: FORCE $(B)/3_place.odb flow/report_place.tcl
+	$(call stamp,report)
+
+$(B)/3_place_summary.txt: $(STAMPS)/place_report
 	$(call run,3_place_report,$(OPENROAD) flow/report_place.tcl)
 	@cat $@
 
 # layout picture
-$(B)/3_place.png: $(B)/3_place.odb flow/picture.py
+$(STAMPS)/place_picture: FORCE $(B)/3_place.odb flow/picture.py
+	$(call stamp,picture)
+
+$(B)/3_place.png: $(STAMPS)/place_picture
 	$(call run,3_place_picture,$(OPENROAD_PYTHON) flow/picture.py)
 
 # Constraints and taps judged by the sign-off command on the placed database.
@@ -135,41 +141,69 @@ eco: $(B)/5_3_eco.odb
 final: $(B)/6_final.odb
 gds: $(B)/6_final.gds
 
-BACKEND_TCL = flow/libs.tcl flow/read_backend_constraints.tcl flow/constraints/func.sdc \
-	flow/constraints/common.sdc flow/constraints/interfaces.sdc flow/backend.mk
+BACKEND_TCL = flow/libs.tcl flow/read_backend_constraints.tcl $(CONSTRAINT_FILES)
+REPAIR_SETTINGS = $(DONT_USE_CELLS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) \
+	$(CLOCK_WIRE_LAYER) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(REPAIR_TNS_PCT) $(THREADS)
 
 # scan stitching by position
-$(B)/3_5_scan_stitch.odb: $(B)/3_place.odb flow/scan_stitch.py $(BACKEND_TCL)
+$(STAMPS)/scan_stitch: FORCE $(B)/3_place.odb flow/scan_stitch.py flow/pin_plan.py $(BACKEND_TCL)
+	$(call stamp,$(SCAN_CHAINS) $(SCAN_COLUMNS) $(SCAN_BUFFER) $(SCAN_ENABLE_BUFFER) $(REPAIR_SETTINGS))
+
+$(B)/3_5_scan_stitch.odb: $(STAMPS)/scan_stitch
 	$(call run,3_5_scan_stitch,$(OPENROAD_PYTHON) flow/scan_stitch.py)
 
 # clock tree and repair
-$(B)/4_1_cts_tree.odb: $(B)/3_5_scan_stitch.odb flow/cts.tcl flow/libs.tcl flow/backend.mk
+$(STAMPS)/cts_tree: FORCE $(B)/3_5_scan_stitch.odb flow/cts.tcl flow/libs.tcl
+	$(call stamp,$(CTS_BUFFER) $(CLOCK_PERIOD_PS) $(REPAIR_SETTINGS))
+
+$(B)/4_1_cts_tree.odb: $(STAMPS)/cts_tree
 	$(call run,4_1_cts_tree,$(OPENROAD) flow/cts.tcl)
 
-$(B)/4_cts.odb: $(B)/4_1_cts_tree.odb flow/cts_repair.tcl $(BACKEND_TCL)
+$(STAMPS)/cts_repair: FORCE $(B)/4_1_cts_tree.odb flow/cts_repair.tcl $(BACKEND_TCL)
+	$(call stamp,$(SETUP_REPAIR_CTS) $(REPAIR_SETTINGS))
+
+$(B)/4_cts.odb: $(STAMPS)/cts_repair
 	$(call run,4_2_cts_repair,$(OPENROAD) flow/cts_repair.tcl)
 
 # global and detailed routing
-$(B)/5_1_grt.odb: $(B)/4_cts.odb flow/global_route.tcl $(BACKEND_TCL)
+$(STAMPS)/grt: FORCE $(B)/4_cts.odb flow/global_route.tcl $(BACKEND_TCL)
+	$(call stamp,$(SETUP_REPAIR_GRT) $(ROUTING_ADJUSTMENTS) $(REPAIR_SETTINGS))
+
+$(B)/5_1_grt.odb: $(STAMPS)/grt
 	$(call run,5_1_grt,$(OPENROAD) flow/global_route.tcl)
 
-$(B)/5_route.odb: $(B)/5_1_grt.odb flow/route.tcl
+$(STAMPS)/route: FORCE $(B)/5_1_grt.odb flow/route.tcl
+	$(call stamp,$(ROUTING_ITERATIONS) $(REPAIR_SETTINGS))
+
+$(B)/5_route.odb: $(STAMPS)/route
 	$(call run,5_2_route,$(OPENROAD) flow/route.tcl)
 
 # repair on extracted parasitics, rerouting only what it touches
-$(B)/5_3_eco_before.spef: $(B)/5_route.odb flow/extract.tcl
+$(STAMPS)/extract: FORCE $(B)/5_route.odb flow/extract.tcl
+	$(call stamp,$(THREADS))
+
+$(B)/5_3_eco_before.spef: $(STAMPS)/extract
 	$(call run,5_3_extract,EXTRACT_DB=$(B)/5_route.odb EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl)
 
-$(B)/5_3_eco.odb: $(B)/5_route.odb $(B)/5_3_eco_before.spef flow/eco.tcl $(BACKEND_TCL)
+$(STAMPS)/eco: FORCE $(B)/5_route.odb $(B)/5_3_eco_before.spef flow/eco.tcl $(BACKEND_TCL)
+	$(call stamp,$(ECO_BUFFER) $(ECO_STRONG_BUFFER) $(ROUTING_ADJUSTMENTS) $(ROUTING_ITERATIONS) $(REPAIR_SETTINGS))
+
+$(B)/5_3_eco.odb: $(STAMPS)/eco
 	$(call run,5_3_eco,$(OPENROAD) flow/eco.tcl)
 
 # fill, final database, netlist and GDS
-$(B)/6_final.odb: $(B)/5_3_eco.odb flow/finish.tcl $(BACKEND_TCL)
+$(STAMPS)/final: FORCE $(B)/5_3_eco.odb flow/finish.tcl $(BACKEND_TCL)
+	$(call stamp,$(FILL_CELLS) $(THREADS))
+
+$(B)/6_final.odb: $(STAMPS)/final
 	$(call run,6_final,$(OPENROAD) flow/finish.tcl)
 
 $(B)/6_final.v $(B)/6_final.def $(B)/6_final.spef: $(B)/6_final.odb
 
-$(B)/6_final.gds: $(B)/6_final.def flow/stream_gds.py
+$(STAMPS)/gds: FORCE $(B)/6_final.def flow/stream_gds.py
+	$(call stamp,$(GDS_ALLOW_EMPTY) $(PRIMARY_VT) $(OTHER_VT))
+
+$(B)/6_final.gds: $(STAMPS)/gds
 	$(call run,6_gds,klayout -zz -rd design=$(DESIGN) -rd build=$(B) -rd platform=$(PLATFORM_DIR) -r flow/stream_gds.py)
 
 # scan chains shifted on the final netlist

@@ -9,7 +9,7 @@ import odb
 from openroad import Design, Tech
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from pin_plan import CONTROL, EAST, NORTH, REVISION_B_CUT, SCAN_CHAINS, WEST  # noqa: E402
+from pin_plan import CONTROL, EAST, NORTH, REVISION_B_CUT, SCAN_CHAINS, WEST, side_of  # noqa: E402
 
 env = os.environ
 platform = env["PLATFORM_DIR"]
@@ -324,11 +324,44 @@ unknown = sorted(set(pin_positions) - set(ports))
 if missing or unknown:
     fail(f"pin plan and netlist differ: missing {missing[:8]}, unknown {unknown[:8]}")
 tcl("suppress_message PPL 70")
-for plain, (layer, x, y) in pin_positions.items():
-    pin = ports[plain]
-    size_x, size_y = (0.4, 0.024) if layer == pin_layer_side else (0.024, 0.4)
-    tcl(f"place_pin -pin_name {{{pin}}} -layer {layer} -location {{{x:.3f} {y:.3f}}}"
-        f" -pin_size {{{size_x} {size_y}}} -force_to_die_boundary -placed_status")
+pin_source = env.get("PIN_SOURCE_DB", "")
+if not pin_source:
+    for plain, (layer, x, y) in pin_positions.items():
+        pin = ports[plain]
+        size_x, size_y = (0.4, 0.024) if layer == pin_layer_side else (0.024, 0.4)
+        tcl(f"place_pin -pin_name {{{pin}}} -layer {layer} -location {{{x:.3f} {y:.3f}}}"
+            f" -pin_size {{{size_x} {size_y}}} -force_to_die_boundary -placed_status")
+
+# Revision B copies the pins of revision A's database: west, east and south shapes exactly,
+# north shapes moved down with the edge, so that their x and order stay.
+else:
+    source_db = odb.dbDatabase.create()
+    odb.read_db(source_db, pin_source)
+    source_block = source_db.getChip().getBlock()
+    if source_block.getDbUnitsPerMicron() != dbu:
+        fail(f"{pin_source} has other database units")
+    source_die = source_block.getDieArea()
+    die = block.getDieArea()
+    if source_die.xMin() != die.xMin() or source_die.yMin() != die.yMin() or source_die.xMax() != die.xMax():
+        fail(f"the die of {pin_source} differs in origin or width")
+    lowered = source_die.yMax() - die.yMax()
+    print(f"[floorplan] pins copied from {pin_source}, north edge {lowered / dbu:.3f} um lower")
+    copied = 0
+    for source_term in source_block.getBTerms():
+        plain = source_term.getName().replace("\\", "")
+        if plain not in ports:
+            fail(f"{plain} of {pin_source} is not a port")
+        shift = lowered if side_of(plain) == "north" else 0
+        bterm = block.findBTerm(ports[plain])
+        for source_pin in source_term.getBPins():
+            bpin = odb.dbBPin_create(bterm)
+            for box in source_pin.getBoxes():
+                layer = tech.getDB().getTech().findLayer(box.getTechLayer().getName())
+                odb.dbBox_create(bpin, layer, box.xMin(), box.yMin() - shift, box.xMax(), box.yMax() - shift)
+            bpin.setPlacementStatus("PLACED")
+        copied += 1
+    if copied != len(ports):
+        fail(f"{copied} pins copied for {len(ports)} ports")
 
 
 # rows and taps
