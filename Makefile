@@ -38,13 +38,17 @@ define run
 endef
 
 # kit views
-# Liberty is unpacked for ABC, and the SRAM views get a renamed copy for the fast corner.
+# Liberty is unpacked for ABC, and the SRAM views get a renamed copy for the fast corner. The
+# typical corner serves only the hand-off timing model. The marker names the corners, so that a
+# kit unpacked before TT was added is unpacked again.
 SRAM_MACROS = fakeram7_256x256 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64
-kit: $(KIT_DIR)/.unpacked
-$(KIT_DIR)/.unpacked:
+KIT_CORNERS = SS TT FF
+KIT_UNPACKED = $(KIT_DIR)/.unpacked_ss_tt_ff
+kit: $(KIT_UNPACKED)
+$(KIT_UNPACKED):
 	@mkdir -p $(KIT_DIR)
 	for vt in $(PRIMARY_VT) $(OTHER_VT); do \
-	  for corner in SS FF; do \
+	  for corner in $(KIT_CORNERS); do \
 	    for lib in $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_$${vt}VT_$${corner}_nldm_*.lib.gz; do \
 	      gunzip -c $$lib > $(KIT_DIR)/$$(basename $$lib .gz); \
 	    done; \
@@ -60,7 +64,7 @@ $(KIT_DIR)/.unpacked:
 $(STAMPS)/synth: FORCE $(RTL_FILES) flow/synth.tcl
 	$(call stamp,$(RTL_FILES) $(GROUPS_PARAMETER) $(CLOCK_PERIOD_PS) $(DONT_USE_CELLS) $(PRIMARY_VT) $(MIN_BUFFER) $(TIE_HIGH) $(TIE_LOW))
 
-$(B)/1_synth.v: $(STAMPS)/synth | $(KIT_DIR)/.unpacked
+$(B)/1_synth.v: $(STAMPS)/synth | $(KIT_UNPACKED)
 	@test -n "$(RTL_FILES)" || { echo "no RTL: design.json has no files and RTL_FILES is empty"; exit 1; }
 	$(call run,1_synth,yosys -q -l $(LOGS)/1_synth.yosys.log -c flow/synth.tcl)
 
@@ -232,3 +236,4 @@ signoff: $(B)/6_final.gds
 	exit $$status
 
 include flow/checks.mk
+include flow/views.mk
