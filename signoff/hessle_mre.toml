@@ -80,3 +80,20 @@ load_ff = 4
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
+
+# Hand-off views kept in the repository by make views-commit, each equal to the one just built
+[[rebuilt]]
+committed = "views/a/hessle_mre.lef"
+built = "build/hessle_mre/views/hessle_mre.lef"
+
+[[rebuilt]]
+committed = "views/a/hessle_mre_pins.csv"
+built = "build/hessle_mre/views/hessle_mre_pins.csv"
+
+[[rebuilt]]
+committed = "views/a/hessle_mre_*.lib"
+built = "build/hessle_mre/views/hessle_mre_*.lib"
+
+[[rebuilt]]
+committed = "views/a/hessle_mre_*.sdc"
+built = "build/hessle_mre/views/hessle_mre_*.sdc"
