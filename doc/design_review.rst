@@ -188,7 +188,8 @@ that each phase reached its case, which the bench cannot see at the ports.
        track inside the block, and the abstract leaves those tracks open from
        edge to edge and obstructs the other two in three. A check that reads
        the LEF is added to the hand-off checks.
-     - the M7 track check on the abstract, not built yet
+     - ``make views-check`` reads the M7 tracks from the abstract, and
+       ``make views-check-bad`` closes one reserved track over 10 um
    * - S4
      - Sixteen packets of fan-out 256 all sit in one record bank, and the
        scheduler drains one interface at a time, so the transmit reads that

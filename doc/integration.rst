@@ -153,25 +153,6 @@ Hold is checked with an outside delay of 0 ps and 8 ps of hold uncertainty.
 The east budgets leave more time outside because the scheduler sits beyond
 the chip's bus trunk.
 
-Pins and outlines
------------------
-
-The packet buffer connects on the west edge, the egress scheduler on the east,
-AXI4-Lite on the north, and clock, resets and scan on the south. Signals route
-on M1 to M7, and one vertical M7 track in three over the whole block is left
-free for the chip's packet-buffer-to-egress buses. The block's supply pins are
-its M9 straps.
-
-Two revisions are delivered, each with its abstract, timing models and pin
-file. Revision B lowers the north edge by about 16 um to make room for the
-egress shaper's queue memory. West, east and south pins keep their exact
-coordinates and layers in both revisions, because the west and east pins all
-lie below the revision-B north edge. The north pins keep their order on the
-lowered edge. The M7 reservation holds over both outlines.
-
-The static IR drop of 2.5% per rail is the block's share alone, measured from
-its M9 straps. The drop in the chip's grid down to those straps adds to it.
-
 Scan
 ----
 
@@ -183,3 +164,226 @@ including the ``clk_axi`` gate, and ``clk_axi_en`` does not matter during
 shift. The scan ports have 2 ns outside on each side of the 10 ns shift cycle.
 In functional operation ``scan_en`` must be held at 0. The chain lengths come
 from the stitching of the chains by position, which is not done yet.
+
+Hand-off views
+--------------
+
+Each revision is handed over as the views below, built from its routed
+database by ``make views`` into ``build/hessle_mre/views/`` (revision B:
+``make views REVISION=b BUILD_DIR=build/hessle_mre_b``). The small text views
+are also kept in the repository under ``views/a/`` and ``views/b/`` by
+``make views-commit``, and sign-off compares those copies with a fresh build.
+Every text view starts with a comment line that names the script and the
+database it came from. ``manifest.txt`` in the same folder lists each file
+with its SHA-256.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - file
+     - contents
+     - made by
+   * - ``6_final.gds`` (in the build folder)
+     - the layout, the flow's own stream of the final database
+     - ``flow/stream_gds.py``
+   * - ``hessle_mre.lef``
+     - abstract: outline, pins, obstructions, supply straps
+     - ``flow/abstract.py``
+   * - ``hessle_mre_pins.csv``
+     - one line per signal pin: name, direction, edge, layer, position along
+       the edge and the pin rectangle, in um from the die's lower-left corner
+     - ``flow/abstract.py``
+   * - ``hessle_mre_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing models at SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C
+     - ``flow/timing_model.tcl``
+   * - ``hessle_mre_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - parasitics of the routed database
+     - ``flow/extract.tcl``
+   * - ``hessle_mre_func.sdc``, ``hessle_mre_shift.sdc``
+     - the block's constraints of each mode, self-contained
+     - ``flow/mode_sdc.tcl``
+   * - ``hessle_mre.v``
+     - the final netlist, a copy of ``6_final.v``
+     - ``flow/finish.tcl``
+
+The kit has one set of extraction rules (``rcx_patterns.rules``) and no
+corner variants of it. The three SPEF files are therefore one extraction
+under three names, and they are identical. The timing models read that same
+extraction, so the corners differ in their cells only.
+
+``make views-check`` reads the abstract with OpenDB's LEF reader, and the pin
+file and the three models with a small Liberty reader, and compares them with
+the routed database: every port with its direction, layer and rectangle, the
+obstructions below, supply pins on M9, ``clk`` as a clock pin, an arc at
+every port that a cell reads or drives, and clock-to-output delays that fall
+from slow to typical to fast at every output. ``make views-check-bad`` runs
+the same check on damaged copies (``tests/cases/views_bad.json``: a pin one
+track off, a reserved M7 track closed over 10 um, a pin missing from the fast
+model) and passes only when each damage is reported.
+
+Abstract
+~~~~~~~~
+
+The macro is ``CLASS BLOCK`` with ``ORIGIN 0 0`` at the die's lower-left
+corner, and its ``SIZE`` is the die. West and east pins are M4 rectangles of
+0.4 x 0.024 um on the die edge, north and south pins M5 rectangles of
+0.024 x 0.4 um. M1 to M6 are obstructed over the whole die except a notch
+around each pin, one layer spacing wider than the pin on its three inner
+sides, so the chip's router reaches a pin along its own track. M8 carries the
+block's supply straps, which are listed as M8 obstructions, and ``VDD`` and
+``VSS`` are pins on their M9 straps (1.6 um wide, running the height of the
+core). The chip joins its own M9 mesh to those straps.
+
+M7 tracks for the chip's buses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+M7 is vertical, with track k at 0.016 + 0.064k um from the die's west edge.
+Every third track (k = 0, 3, 6, and so on) is kept free for the chip's
+packet-buffer-to-egress buses from the south edge to the north edge. Inside
+the block those tracks carry a routing blockage, and no block wire or via
+uses them. The abstract shows the opposite picture: each reserved track is
+open over a lane of 0.096 um (its 0.032 um wire and one 0.032 um spacing on
+each side), and everything between two lanes is one obstruction that covers
+the block's own two tracks. Over revision A's die of 239.328 um that is
+1,247 open tracks of 3,740. Revision B keeps the track positions and only
+shortens them.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written by OpenSTA's ``write_timing_model`` in a session that
+has only its own corner loaded, because with several corners loaded the fast
+model took the slow corner's clock-to-output. The library is named
+``hessle_mre_<corner>`` and the cell ``hessle_mre``. Inputs have scalar setup
+and hold arcs to the rising edge of ``clk``, outputs have clock-to-output
+tables over their load, and ``VDD`` and ``VSS`` are pg_pins. The models are
+written from ``flow/constraints/model.sdc``, which defines ``clk`` with a
+propagated tree and holds ``scan_en`` at 0 (functional mode). It sets no
+driving cell, load or port budget, since those belong to the chip: a driving
+cell on ``clk`` would add its delay into every arc.
+
+Two things differ from the block's own constraints and must be known at the
+chip:
+
+* ``clk_axi`` is made inside the block, and a model has no arcs to a clock
+  whose source is not a port. The models therefore time the north port
+  against ``clk``, with the ``clk_axi`` gate in the arcs. The chip must give
+  the paths between the AXI master and the north port two ``clk`` periods for
+  setup, with hold at the edge before (a multicycle path of 2), which is what
+  the block's own ``clk_axi`` gives them.
+* OpenSTA writes only the late clock-to-output of each output. A hold check
+  at a receiving register in the chip therefore sees the late delay, which is
+  optimistic, and hold on the west, east and north links must be checked
+  against the fast model with margin, or flat.
+
+Parasitics come from the routed database, and the SRAMs have only a typical
+view, so their arcs are the same in all three models.
+
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+The chip's tree reaches the south ``clk`` pin, and the block's own tree adds
+its insertion delay from there. The chip must balance its other sinks against
+the figures below. The model of each corner also carries the delay on its
+``clk`` pin as ``min_clock_tree_path`` and ``max_clock_tree_path``. The table
+is filled from ``make clock-check`` of the run that is handed over, which
+reports the mean insertion delay and the skew of the rising edge at the
+registers and at the macros, by clock and corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 18 18 18 18
+
+   * - clock
+     - corner
+     - registers, mean
+     - registers, skew
+     - macros, mean
+     - macros, skew
+   * - ``clk``
+     - slow
+     -
+     -
+     -
+     -
+   * - ``clk``
+     - fast
+     -
+     -
+     -
+     -
+   * - ``clk_axi``
+     - slow
+     -
+     -
+     -
+     -
+   * - ``clk_axi``
+     - fast
+     -
+     -
+     -
+     -
+
+``eg_reset``
+~~~~~~~~~~~~
+
+``eg_reset`` is an east output like the rest of the egress link, at the
+south end of the east pins, and it must be wired to the egress scheduler. It
+is driven straight from one flip-flop, so it has a clock-to-output arc in the
+models and the east budget of 560 ps outside. It carries the core reset to
+the scheduler as described under `Buffers in flight at a core reset`_, and a
+chip that leaves it open has no way to learn that outstanding requests were
+dropped.
+
+Two outlines
+~~~~~~~~~~~~
+
+Both revisions hold the same netlist logic, and each has its own abstract,
+timing models and pin file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - revision
+     - outline
+     - pins
+   * - A
+     - core 235.01 x 195.48 um, die 239.33 x 199.80 um, 48% utilization
+     - as in ``views/a/hessle_mre_pins.csv``
+   * - B
+     - same width, south edge and origin; the north edge is lowered until
+       utilization is 53%
+     - west, east and south pins have exactly the coordinates and layers of
+       revision A; the north pins keep their order on the lowered edge
+       (``views/b/hessle_mre_pins.csv``)
+
+The west and east pins all lie between 24 and 132 um above the core origin,
+below the revision-B north edge, which is why they need not move. A chip
+floorplan can be drawn for revision A and take revision B by moving only the
+north neighbour and the north port's wiring.
+
+IR drop
+~~~~~~~
+
+The block takes 2.5% of the supply for its own static IR drop, 15.75 mV at
+0.63 V on each rail, measured by sign-off from the block's M9 straps to the
+cells. The chip's grid down to those straps adds to it, so the chip's budget
+for its own grid is the rest of its total. The figures of the run that is
+handed over are entered here from its sign-off report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - rail
+     - limit
+     - measured
+   * - ``VDD``
+     - 2.5% (15.75 mV)
+     -
+   * - ``VSS``
+     - 2.5% (15.75 mV)
+     -

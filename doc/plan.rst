@@ -822,10 +822,13 @@ LVT, with SLVT for at most 32% of cells where timing needs it.
 Hand-off views
 --------------
 
-Each revision is delivered as an abstract (LEF), timing models and a pin file.
-None of these views is built yet. Before delivery each is checked by a script
-that reads the view itself, and each check must be seen to reject a damaged
-view once.
+Each revision is delivered as an abstract (LEF), timing models and a pin file,
+with its SPEF, SDC and netlist (``doc/integration.rst``, Hand-off views).
+``make views`` builds them from the routed database. Before delivery each is
+checked by a script that reads the view itself (``make views-check``), and
+the check must reject damaged copies (``make views-check-bad``). The
+comparison of the two revisions' pin files is not written yet, since
+revision B is not built.
 
 .. list-table::
    :header-rows: 1
