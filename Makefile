@@ -227,12 +227,13 @@ scan-check-bad: $(SCAN_NETLIST)
 	  sys.exit("scan-check-bad: not reported: %s" % missed if missed else 0)'
 	@echo "scan-check-bad: every break was caught"
 
-# From a clean checkout to GDS, then the sign-off command and the project's own checks.
-signoff: $(B)/6_final.gds
+# From a clean checkout to GDS and the hand-off views, then the sign-off command and the
+# project's own checks. Sign-off compares the committed views with the ones just built.
+signoff: $(B)/6_final.gds views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml || status=1; \
 	$(MAKE) -k scan-check scan-check-bad target-check target-check-bad clock-check clock-check-bad \
-	  four-state four-state-bad || status=1; \
+	  four-state four-state-bad views-check views-check-bad || status=1; \
 	exit $$status
 
 include flow/checks.mk

@@ -38,6 +38,7 @@ $(STAMPS)/views_spef: FORCE $(VIEWS_DB) flow/extract.tcl
 $(VIEWS)/$(DESIGN)_slow.spef: $(STAMPS)/views_spef
 	@mkdir -p $(VIEWS)
 	$(call run,7_views_spef,EXTRACT_DB=$(VIEWS_DB) EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl)
+	@test -s $@ || { echo "7_views_spef: no SPEF written, see $(LOGS)/7_views_spef.log"; exit 1; }
 
 $(VIEWS)/$(DESIGN)_typical.spef $(VIEWS)/$(DESIGN)_fast.spef: $(VIEWS)/$(DESIGN)_slow.spef
 	cp $< $@
