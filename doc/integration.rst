@@ -217,10 +217,13 @@ file and the three models with a small Liberty reader, and compares them with
 the routed database: every port with its direction, layer and rectangle, the
 obstructions below, supply pins on M9, ``clk`` as a clock pin, an arc at
 every port that a cell reads or drives, and clock-to-output delays that fall
-from slow to typical to fast at every output. ``make views-check-bad`` runs
-the same check on damaged copies (``tests/cases/views_bad.json``: a pin one
-track off, a reserved M7 track closed over 10 um, a pin missing from the fast
-model) and passes only when each damage is reported.
+from slow to typical to fast at every output. It also walks every wire, via
+and supply stack of the database to confirm that none lies in an M7 lane that
+the abstract leaves open. ``make views-check-bad`` runs the same check on
+damaged copies (``tests/cases/views_bad.json``: a pin one track off, a
+reserved M7 track closed over 10 um, a pin missing from the fast model, and a
+supply wire put on a reserved track in the database) and passes only when
+each damage is reported.
 
 Abstract
 ~~~~~~~~

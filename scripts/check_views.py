@@ -111,6 +111,12 @@ def damage_views(case_path, work):
                     break
             with open(path, "w") as liberty:
                 liberty.write(text[:start] + text[position:])
+        elif item["kind"] == "database_m7_wire":
+            x = die.xMin() + int(round((item["offset"] + item["track"] * item["pitch"]) * dbu))
+            half = int(round(item["width"] * dbu)) // 2
+            wire = odb.dbSWire_create(block.findNet(item["net"]), "ROUTED")
+            odb.dbSBox_create(wire, tech.findLayer("M7"), x - half, die.yMin() + int(round(item["y0"] * dbu)),
+                              x + half, die.yMin() + int(round(item["y1"] * dbu)), "STRIPE")
         else:
             sys.exit(f"unknown damage {item['kind']}")
     print(f"[views] applied {len(damage)} damages from {case_path} to copies in {work}")
@@ -252,6 +258,43 @@ if blocked_reserved:
 if open_tracks:
     fail("M7 block track", f"{len(open_tracks)} of {track_count - reserved_count} not obstructed from edge to edge, first {open_tracks[:3]}")
 notes.append(f"M7: {reserved_count} reserved tracks of {track_count} checked")
+
+
+# The block's own M7 shapes must keep off the lanes that the abstract leaves open, or the
+# abstract would hide them from the chip's router.
+def database_m7_shapes():
+    path, path_shape = odb.dbWirePath(), odb.dbWirePathShape()
+    for net in block.getNets():
+        wire = net.getWire()
+        if wire is not None:
+            paths = odb.dbWirePathItr()
+            paths.begin(wire)
+            while paths.getNextPath(path):
+                while paths.getNextShape(path_shape):
+                    shape = path_shape.shape
+                    for box in odb.dbShape_getViaBoxes(shape) if shape.isVia() else [shape]:
+                        if box.getTechLayer() is not None and box.getTechLayer().getName() == "M7":
+                            yield net.getName(), local(box)
+        for special in net.getSWires():
+            for box in special.getWires():
+                for part in box.getViaBoxes([]) if box.isVia() else [box]:
+                    if part.getTechLayer().getName() == "M7":
+                        yield net.getName(), local(part)
+
+
+lane_pitch = m7_pitch * reserve_every
+intruders = []
+shape_count = 0
+for net_name, (x0, y0, x1, y1) in database_m7_shapes():
+    shape_count += 1
+    first = -(-(x0 - half_width - spacing - m7_offset) // lane_pitch)
+    for reserved_track in range(max(first, 0), (x1 + half_width + spacing - m7_offset) // lane_pitch + 1):
+        x = m7_offset + reserved_track * lane_pitch
+        if x - half_width - spacing < x1 and x + half_width + spacing > x0:
+            intruders.append(f"{plain(net_name)} at x = {um(x0)} to {um(x1)}, y = {um(y0)}")
+if intruders:
+    fail("M7 reserved track", f"{len(intruders)} shapes of the database lie in reserved lanes, first {intruders[:3]}")
+notes.append(f"M7: {shape_count} shapes of the database kept off the reserved lanes")
 
 # pin file
 with open(arguments.pins) as source:
