@@ -221,9 +221,10 @@ from slow to typical to fast at every output. It also walks every wire, via
 and supply stack of the database to confirm that none lies in an M7 lane that
 the abstract leaves open. ``make views-check-bad`` runs the same check on
 damaged copies (``tests/cases/views_bad.json``: a pin one track off, a
-reserved M7 track closed over 10 um, a pin missing from the fast model, and a
-supply wire put on a reserved track in the database) and passes only when
-each damage is reported.
+reserved M7 track closed over 10 um, a pin missing from the fast model, a
+pin given the wrong layer in the pin file, and a supply wire put on a
+reserved track in the database) and passes only when each damage is
+reported.
 
 Abstract
 ~~~~~~~~

@@ -69,8 +69,10 @@ def damage_views(case_path, work):
     with open(case_path) as source:
         damage = json.load(source)["damage"]
     os.makedirs(work, exist_ok=True)
-    copies = {"lef": os.path.join(work, os.path.basename(arguments.lef))}
+    copies = {"lef": os.path.join(work, os.path.basename(arguments.lef)),
+              "pins": os.path.join(work, os.path.basename(arguments.pins))}
     shutil.copyfile(arguments.lef, copies["lef"])
+    shutil.copyfile(arguments.pins, copies["pins"])
     for corner, path in liberty_paths.items():
         copies[corner] = os.path.join(work, os.path.basename(path))
         shutil.copyfile(path, copies[corner])
@@ -111,6 +113,19 @@ def damage_views(case_path, work):
                     break
             with open(path, "w") as liberty:
                 liberty.write(text[:start] + text[position:])
+        elif item["kind"] == "edit_pin_file":
+            with open(copies["pins"]) as pins:
+                lines = pins.read().splitlines(keepends=True)
+            header = next(index for index, line in enumerate(lines) if not line.startswith("#"))
+            rows = list(csv.DictReader(lines[header:]))
+            for row in rows:
+                if row["pin"] == item["pin"]:
+                    row[item["field"]] = item["value"]
+            with open(copies["pins"], "w", newline="") as pins:
+                pins.writelines(lines[:header])
+                writer = csv.DictWriter(pins, fieldnames=list(rows[0]), lineterminator="\n")
+                writer.writeheader()
+                writer.writerows(rows)
         elif item["kind"] == "database_m7_wire":
             x = die.xMin() + int(round((item["offset"] + item["track"] * item["pitch"]) * dbu))
             half = int(round(item["width"] * dbu)) // 2
@@ -126,6 +141,7 @@ def damage_views(case_path, work):
 if arguments.damage:
     copies = damage_views(arguments.damage, arguments.work or "views_bad")
     arguments.lef = copies["lef"]
+    arguments.pins = copies["pins"]
     liberty_paths = {corner: copies[corner] for corner in corners}
 
 
