@@ -288,9 +288,16 @@ def database_m7_shapes():
             while paths.getNextPath(path):
                 while paths.getNextShape(path_shape):
                     shape = path_shape.shape
-                    for box in odb.dbShape_getViaBoxes(shape) if shape.isVia() else [shape]:
-                        if box.getTechLayer() is not None and box.getTechLayer().getName() == "M7":
-                            yield net.getName(), local(box)
+                    if not shape.isVia():
+                        if shape.getTechLayer().getName() == "M7":
+                            yield net.getName(), local(shape)
+                        continue
+                    x, y = shape.getViaXY()
+                    via = shape.getTechVia() or shape.getVia()
+                    for box in via.getBoxes():
+                        if box.getTechLayer().getName() == "M7":
+                            yield net.getName(), (x + box.xMin() - die.xMin(), y + box.yMin() - die.yMin(),
+                                                  x + box.xMax() - die.xMin(), y + box.yMax() - die.yMin())
         for special in net.getSWires():
             for box in special.getWires():
                 for part in box.getViaBoxes([]) if box.isVia() else [box]:
