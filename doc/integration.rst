@@ -253,6 +253,12 @@ the block's own two tracks. Over revision A's die of 239.328 um that is
 1,247 open tracks of 3,740. Revision B keeps the track positions and only
 shortens them.
 
+OpenROAD's own global router gives these lanes no capacity: in a trial chip
+database its two test nets went round the block or overflowed on M7
+(``runs/views_trialA.rst``). A chip routed with it must lay the buses on the
+reserved tracks as pre-routes. Whether other routers use the lanes as drawn
+has not been tried.
+
 Timing models
 ~~~~~~~~~~~~~
 
@@ -289,11 +295,11 @@ Clock insertion delay
 
 The chip's tree reaches the south ``clk`` pin, and the block's own tree adds
 its insertion delay from there. The chip must balance its other sinks against
-the figures below. The model of each corner also carries the delay on its
-``clk`` pin as ``min_clock_tree_path`` and ``max_clock_tree_path``. The table
-is filled from ``make clock-check`` of the run that is handed over, which
-reports the mean insertion delay and the skew of the rising edge at the
-registers and at the macros, by clock and corner.
+the figures below. They are the late arrival of the rising edge, with the
+sign-off derates and a BUFx4 driving ``clk``, from ``make clock-check`` on the
+routed database of the trial build ``trialA`` (run record
+``runs/views_trialA.rst``). The table is refilled from the same command on
+the run that is handed over.
 
 .. list-table::
    :header-rows: 1
@@ -307,28 +313,33 @@ registers and at the macros, by clock and corner.
      - macros, skew
    * - ``clk``
      - slow
-     -
-     -
-     -
-     -
+     - 344 ps
+     - 52 ps
+     - 365 ps
+     - 18 ps
    * - ``clk``
      - fast
-     -
-     -
-     -
-     -
+     - 210 ps
+     - 30 ps
+     - 221 ps
+     - 15 ps
    * - ``clk_axi``
      - slow
-     -
-     -
+     - 344 ps
+     - 10 ps
      -
      -
    * - ``clk_axi``
      - fast
+     - 212 ps
+     - 8 ps
      -
      -
-     -
-     -
+
+The timing models carry the delay too, on their ``clk`` pin as
+``min_clock_tree_path`` and ``max_clock_tree_path``. Those figures have no
+derate and no driving cell (259 to 327 ps at the slow corner and 169 to
+209 ps at the fast corner for ``trialA``), so they read lower than the table.
 
 ``eg_reset``
 ~~~~~~~~~~~~

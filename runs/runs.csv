@@ -22,3 +22,4 @@ second_pass_tree,5c6645b (RTL a917c88),4_cts,0.004,0.000,0.002,,,,setup repair a
 second_pass_route,5c6645b (RTL a917c88),5_1_grt,-0.019,-0.711,0.002,0,,,setup repair at global route; see second_pass.rst
 second_pass,5c6645b and 9fd1c28 (RTL a917c88),signoff,0.0035,0.000,0.0040,0,0,21760,whole signoff FAIL: 26 passed; ir 2.52% and one slew pin fail; 47.37% routed; see second_pass.rst
 second_pass_eco,ECO of 1ec438c on the second pass; sign-off at 8bc892c,signoff,0.0035,0.000,0.0040,0,0,21760,whole signoff OPEN: 27 passed; ir 2.52% on VDD open; see second_pass.rst
+views_trialA,views of aba7c16 on the routed database of build trialA,views,0.003,0.000,-0.002,,,21764,make views 5 min; views-check passes; views-check-bad reports all 6 damages; signoff --only rebuilt 7 of 7; see views_trialA.rst

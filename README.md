@@ -95,8 +95,11 @@ Open, each with its row in `signoff/pending`:
   specification's estimate of about 48,000, and GROUPS was sized against
   48,000.
 
-Revision B and the hand-off views (LEF, Liberty, SDC, SPEF, netlist) are not
-built yet.
+The hand-off views (GDS, LEF, pin file, Liberty and SPEF by corner, SDC by
+mode, netlist) are built by `make views` and checked by `make views-check`.
+The copies in `views/a/` come from the routed database of the trial build
+`trialA` (`runs/views_trialA.rst`), not from the second pass above, and are
+rebuilt from the run that is handed over. Revision B is not built yet.
 
 ## Building and testing
 
@@ -117,7 +120,9 @@ with the damaged case that it must reject. Other targets:
 | `make scan`, `make cts`, `make route`, `make eco`, `make gds` | back-end stages after placement; `make eco` repairs setup, hold and slew on the routed database |
 | `make scan-check`, `make clock-check` | chain shift check; insertion delay and skew by clock and corner |
 | `make target-check`, `make four-state` | utilization, SLVT share, aspect ratio and pin edges; four-state simulation of the final netlist (Icarus) |
-| `make signoff` | everything to GDS, then `signoff run signoff/hessle_mre.toml` and the project's own checks |
+| `make views`, `make views-check`, `make views-check-bad` | hand-off views of the routed database into `build/hessle_mre/views/` (abstract, pin file, Liberty and SPEF by corner, SDC by mode, netlist, manifest with the GDS); the check of abstract, pin file and models against the database, and its damaged case |
+| `make views-commit` | copies the text views to `views/a/` (`REVISION=b BUILD_DIR=build/hessle_mre_b` for revision B) |
+| `make signoff` | everything to GDS and the views, then `signoff run signoff/hessle_mre.toml` and the project's own checks |
 | `make -f mk/sim.mk regress` | the twelve testbench runs under Verilator, outside sign-off |
 | `make -f mk/sim.mk probes` | the same runs with `tb/hessle_mre_probes.sv` bound in, confirming that the directed phases reach their cases |
 | `make -f mk/model.mk model` | the Murphi models (needs Debian's `rumur`; about six minutes, outside CI) |
