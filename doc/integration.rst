@@ -346,11 +346,11 @@ derate and no driving cell (259 to 327 ps at the slow corner and 169 to
 
 ``eg_reset`` is an east output like the rest of the egress link, at the
 south end of the east pins, and it must be wired to the egress scheduler. It
-is driven straight from one flip-flop, so it has a clock-to-output arc in the
-models and the east budget of 560 ps outside. It carries the core reset to
-the scheduler as described under `Buffers in flight at a core reset`_, and a
-chip that leaves it open has no way to learn that outstanding requests were
-dropped.
+comes from one flip-flop through the port's output buffer, so it has a
+clock-to-output arc in the models and the east budget of 560 ps outside. It
+carries the core reset to the scheduler as described under `Buffers in
+flight at a core reset`_, and a chip that leaves it open has no way to
+learn that outstanding requests were dropped.
 
 Two outlines
 ~~~~~~~~~~~~
