@@ -38,13 +38,17 @@ define run
 endef
 
 # kit views
-# Liberty is unpacked for ABC, and the SRAM views get a renamed copy for the fast corner.
+# Liberty is unpacked for ABC, and the SRAM views get a renamed copy for the fast corner. The
+# typical corner serves only the hand-off timing model. The marker names the corners, so that a
+# kit unpacked before TT was added is unpacked again.
 SRAM_MACROS = fakeram7_256x256 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64
-kit: $(KIT_DIR)/.unpacked
-$(KIT_DIR)/.unpacked:
+KIT_CORNERS = SS TT FF
+KIT_UNPACKED = $(KIT_DIR)/.unpacked_ss_tt_ff
+kit: $(KIT_UNPACKED)
+$(KIT_UNPACKED):
 	@mkdir -p $(KIT_DIR)
 	for vt in $(PRIMARY_VT) $(OTHER_VT); do \
-	  for corner in SS FF; do \
+	  for corner in $(KIT_CORNERS); do \
 	    for lib in $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_$${vt}VT_$${corner}_nldm_*.lib.gz; do \
 	      gunzip -c $$lib > $(KIT_DIR)/$$(basename $$lib .gz); \
 	    done; \
@@ -62,13 +66,13 @@ ifdef SYNTH_SOURCE
 $(STAMPS)/synth: FORCE $(SYNTH_SOURCE)
 	$(call stamp,copy)
 
-$(B)/1_synth.v: $(STAMPS)/synth | $(KIT_DIR)/.unpacked
+$(B)/1_synth.v: $(STAMPS)/synth | $(KIT_UNPACKED)
 	cp $(SYNTH_SOURCE) $@
 else
 $(STAMPS)/synth: FORCE $(RTL_FILES) flow/synth.tcl
 	$(call stamp,$(RTL_FILES) $(GROUPS_PARAMETER) $(CLOCK_PERIOD_PS) $(DONT_USE_CELLS) $(PRIMARY_VT) $(MIN_BUFFER) $(TIE_HIGH) $(TIE_LOW))
 
-$(B)/1_synth.v: $(STAMPS)/synth | $(KIT_DIR)/.unpacked
+$(B)/1_synth.v: $(STAMPS)/synth | $(KIT_UNPACKED)
 	@test -n "$(RTL_FILES)" || { echo "no RTL: design.json has no files and RTL_FILES is empty"; exit 1; }
 	$(call run,1_synth,yosys -q -l $(LOGS)/1_synth.yosys.log -c flow/synth.tcl)
 endif
@@ -239,7 +243,7 @@ B_BUILD = build/$(DESIGN)_b
 SIGNOFF_JOBS ?= 7
 SIGNOFF_FLAGS ?=
 OWN_CHECKS = flow-check flow-check-bad scan-check scan-check-bad target-check target-check-bad \
-	clock-check clock-check-bad four-state four-state-bad
+	clock-check clock-check-bad four-state four-state-bad views-check
 
 .PHONY: revision-a revision-b signoff-a signoff-b own-checks outline-b fixed-edge-check fixed-edge-check-bad
 
@@ -248,16 +252,17 @@ signoff:
 	$(MAKE) -j2 revision-a revision-b
 	status=0; \
 	$(MAKE) -j2 -k signoff-a signoff-b || status=1; \
-	$(MAKE) -k REVISION=a own-checks || status=1; \
+	$(MAKE) -k REVISION=a own-checks views-check-bad || status=1; \
 	$(MAKE) -k REVISION=b own-checks || status=1; \
 	$(MAKE) -k fixed-edge-check fixed-edge-check-bad || status=1; \
 	exit $$status
 
+# Each revision to GDS and its hand-off views, which sign-off compares with the committed ones.
 revision-a:
-	$(MAKE) REVISION=a gds
+	$(MAKE) REVISION=a gds views
 
 revision-b:
-	$(MAKE) REVISION=b gds
+	$(MAKE) REVISION=b gds views
 
 signoff-a:
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
@@ -283,3 +288,4 @@ fixed-edge-check-bad:
 	  tests/cases/fixed_edges_bad.json $(B_BUILD)/checks/fixed_edges_bad.log $(OPENROAD_PYTHON) scripts/check_fixed_edges.py
 
 include flow/checks.mk
+include flow/views.mk

@@ -18,3 +18,19 @@ reason = "a late outline change on frozen logic: the chip's netlist and the bloc
 [[goal]]
 figure = "die_area_um2"
 max = 42650
+# Hand-off views kept in the repository by make views-commit, each equal to the one just built
+[[rebuilt]]
+committed = "views/b/hessle_mre.lef"
+built = "build/hessle_mre_b/views/hessle_mre.lef"
+
+[[rebuilt]]
+committed = "views/b/hessle_mre_pins.csv"
+built = "build/hessle_mre_b/views/hessle_mre_pins.csv"
+
+[[rebuilt]]
+committed = "views/b/hessle_mre_*.lib"
+built = "build/hessle_mre_b/views/hessle_mre_*.lib"
+
+[[rebuilt]]
+committed = "views/b/hessle_mre_*.sdc"
+built = "build/hessle_mre_b/views/hessle_mre_*.sdc"
