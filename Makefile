@@ -92,12 +92,14 @@ $(B)/2_floorplan.odb: $(STAMPS)/scan
 	$(call run,2_2_scan_swap,$(OPENROAD_PYTHON) flow/scan_swap.py)
 
 # placement
-PLACE_INPUTS = $(B)/2_floorplan.odb flow/place.tcl flow/libs.tcl flow/read_constraints.tcl $(CONSTRAINT_FILES)
+PLACE_SCRIPT ?= flow/place.tcl
+PLACE_INPUTS = $(B)/2_floorplan.odb $(PLACE_SCRIPT) flow/place.tcl flow/libs.tcl flow/read_constraints.tcl \
+	$(CONSTRAINT_FILES) $(PLACE_SOURCE_DB)
 $(STAMPS)/place: FORCE $(PLACE_INPUTS)
 	$(call stamp,$(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(DONT_USE_CELLS) $(THREADS))
 
 $(B)/3_place.odb: $(STAMPS)/place
-	$(call run,3_place,$(OPENROAD) flow/place.tcl)
+	$(call run,3_place,$(OPENROAD) $(PLACE_SCRIPT))
 
 $(STAMPS)/place_report: FORCE $(B)/3_place.odb flow/report_place.tcl
 	$(call stamp,report)
@@ -159,11 +161,14 @@ REPAIR_SETTINGS = $(DONT_USE_CELLS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(
 	$(CLOCK_WIRE_LAYER) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(REPAIR_TNS_PCT) $(THREADS)
 
 # scan stitching by position
-$(STAMPS)/scan_stitch: FORCE $(B)/3_place.odb flow/scan_stitch.py flow/pin_plan.py $(BACKEND_TCL)
+# Revision B then rewires its chains as revision A's (SCAN_SOURCE_DB).
+SCAN_COPY = $(if $(SCAN_SOURCE_DB),flow/scan_copy.py $(SCAN_SOURCE_DB))
+$(STAMPS)/scan_stitch: FORCE $(B)/3_place.odb flow/scan_stitch.py flow/pin_plan.py $(BACKEND_TCL) $(SCAN_COPY)
 	$(call stamp,$(SCAN_CHAINS) $(SCAN_COLUMNS) $(SCAN_BUFFER) $(SCAN_ENABLE_BUFFER) $(REPAIR_SETTINGS))
 
 $(B)/3_5_scan_stitch.odb: $(STAMPS)/scan_stitch
 	$(call run,3_5_scan_stitch,$(OPENROAD_PYTHON) flow/scan_stitch.py)
+	$(if $(SCAN_SOURCE_DB),$(call run,3_5_scan_copy,$(OPENROAD_PYTHON) flow/scan_copy.py))
 
 # clock tree and repair
 $(STAMPS)/cts_tree: FORCE $(B)/3_5_scan_stitch.odb flow/cts.tcl flow/libs.tcl
@@ -236,8 +241,9 @@ scan-check-bad: $(SCAN_NETLIST)
 	  sys.exit("scan-check-bad: not reported: %s" % missed if missed else 0)'
 	@echo "scan-check-bad: every break was caught"
 
-# Both revisions from a clean checkout. Revision B starts from revision A's synthesis and
-# floorplan, so those come first; then both go to GDS side by side, each with THREADS.
+# Both revisions from a clean checkout. Revision B starts from revision A's synthesis,
+# floorplan and scan chains, so those come first; then both go to GDS side by side, each with
+# THREADS.
 A_BUILD = build/$(DESIGN)
 B_BUILD = build/$(DESIGN)_b
 SIGNOFF_JOBS ?= 7
@@ -248,7 +254,7 @@ OWN_CHECKS = flow-check flow-check-bad scan-check scan-check-bad target-check ta
 .PHONY: revision-a revision-b signoff-a signoff-b own-checks outline-b fixed-edge-check fixed-edge-check-bad
 
 signoff:
-	$(MAKE) REVISION=a $(A_BUILD)/2_1_floorplan.odb
+	$(MAKE) REVISION=a $(A_BUILD)/3_5_scan_stitch.odb
 	$(MAKE) -j2 revision-a revision-b
 	status=0; \
 	$(MAKE) -j2 -k signoff-a signoff-b || status=1; \

@@ -820,9 +820,21 @@ repair on the routes and antenna diodes add a few percent, so we size for
 239.33 x 199.80 um, or 47,817 um2. The routed figure is in the README.
 
 Revision B keeps the width, the south edge and the origin and lowers the north
-edge until utilization is 53%. The core is then (10,000 + 12,047) / 0.53 / 235
-= 177 um high, about 18 um lower. The north pins and the north macro band move
-down with the edge, and everything else stays where it is.
+edge until utilization is 53%, by the same definition. ``make outline-b``
+reads revision A's final database and gives the arithmetic: OUTLINE_ARITHMETIC
+
+Revision B is a flow variant on frozen logic (``REVISION=b``, settings in
+``flow/revision_b.mk``, build folder ``build/hessle_mre_b``). It starts from
+revision A's synthesized netlist, so nothing is synthesized again. The
+floorplan script places the north band flush with the new edge and copies the
+pins from revision A's floorplan database: west, east and south pins with
+their exact shapes and layers, north pins moved down with the edge at the same
+x. Placement starts from revision A's, each cell at its x and at its height
+scaled to the lower core, so that every flip-flop stays in its scan strip. The
+scan chains are then rewired flip-flop for flip-flop as in revision A, because
+the sign-off's frozen-logic check compares each scan input with revision A's.
+Grid, M7 reservation, clock tree and repair are revision A's scripts with the
+same settings.
 
 Macros
 ~~~~~~
@@ -1000,9 +1012,12 @@ Each revision is delivered as an abstract (LEF), timing models and a pin file,
 with its SPEF, SDC and netlist (``doc/integration.rst``, Hand-off views).
 ``make views`` builds them from the routed database. Before delivery each is
 checked by a script that reads the view itself (``make views-check``), and
-the check must reject damaged copies (``make views-check-bad``). The
-comparison of the two revisions' pin files is not written yet, since
-revision B is not built.
+the check must reject damaged copies (``make views-check-bad``). The fixed
+edges of the two revisions are compared on their final databases by ``make
+fixed-edge-check``: every west, east and south pin equal in position, layer
+and shape, the north pins in the same order, and the same reserved M7 tracks.
+It must reject a copy of revision B with one pin moved by one track (``make
+fixed-edge-check-bad``).
 
 .. list-table::
    :header-rows: 1
