@@ -82,6 +82,9 @@ module hessle_mre_probes
 
   // link_busy_bank
   bit reuse_reached;
+  bit reuse_freed;
+  int reuse_link_dropped;
+  int reuse_record_dropped;
   int link_trials;
   int link_reached;
 
@@ -192,7 +195,12 @@ module hessle_mre_probes
     record_wait_cycles = 0;
   endfunction
 
+  function automatic bit is_reuse(string step);
+    return step.len() > 11 && step.substr(0, 10) == "reuse trial";
+  endfunction
+
   function automatic void open_step_state(string step);
+    reuse_freed = 1'b0;
     step_start = hessle_mre_tb.cycle;
     step_after_reset = hessle_mre_tb.legacy_view;
     decides = 0;
@@ -220,16 +228,22 @@ module hessle_mre_probes
       end
       "link_busy_bank": begin
         stream_bank = shared_bank($sformatf("link_busy_bank %s, stream", step));
-        if (step == "reuse trial") begin
-          reuse_reached = stream_bank >= 0 && handle(first) >= 0 && handle(first) % BANKS == stream_bank &&
+        if (is_reuse(step)) begin
+          reuse_reached |= stream_bank >= 0 && handle(first) >= 0 && handle(first) % BANKS == stream_bank &&
                           handle(second) == handle(first) && busy(first) == 1 && busy(second) == 1;
-          $display("PROBE link_busy_bank reuse trial: stream bank %0d, P handle %0d, R handle %0d; bank read by the transmit when the records of P and R were taken: %0d, %0d; in %0d of %0d cycles from P to R",
-                   stream_bank, handle(first), handle(second), busy(first), busy(second), busy_cycles, watch_cycles);
+          $display("PROBE link_busy_bank %s: Q handle %0d linked %0d behind %0d, records of P and Q taken at cycles %0d and %0d",
+                   step, handle(first + 1), linked(first + 1), tail(first + 1), cycle_of.exists(first) ? cycle_of[first] : -1,
+                   cycle_of.exists(first + 1) ? cycle_of[first + 1] : -1);
+          $display("PROBE link_busy_bank %s: stream bank %0d, P handle %0d, R handle %0d; bank read by the transmit when the records of P and R were taken: %0d, %0d; in %0d of %0d cycles from P to R",
+                   step, stream_bank, handle(first), handle(second), busy(first), busy(second), busy_cycles, watch_cycles);
         end else begin
           reached = stream_bank >= 0 && handle(first) >= 0 && handle(first) % BANKS == stream_bank &&
                     linked(second) == 1 && tail(second) == handle(first) && link_wait_cycles > 0;
           link_trials++;
           link_reached += int'(reached);
+          $display("PROBE link_busy_bank %s: Q handle %0d linked %0d behind %0d, records of P and Q taken at cycles %0d and %0d",
+                   step, handle(first + 1), linked(first + 1), tail(first + 1), cycle_of.exists(first) ? cycle_of[first] : -1,
+                   cycle_of.exists(first + 1) ? cycle_of[first + 1] : -1);
           $display("PROBE link_busy_bank %s: stream bank %0d, P handle %0d, Q handle %0d linked %0d behind %0d; bank read by the transmit in %0d of %0d cycles, link entry of P waiting in %0d of them, P's record entry in %0d",
                    step, stream_bank, handle(first), handle(second), linked(second), tail(second), busy_cycles,
                    watch_cycles, link_wait_cycles, record_wait_cycles);
@@ -267,6 +281,9 @@ module hessle_mre_probes
         report(name, reuse_reached && link_reached > 0,
                $sformatf("P's handle reused in its busy bank: %0d; %0d of %0d trials linked Q behind P in the stream's bank while the link waited on a transmit read",
                          reuse_reached, link_reached, link_trials));
+        report("reuse_dropped_link", reuse_reached && reuse_link_dropped > 0,
+               $sformatf("P freed with its link to Q waiting in a link entry of the busy bank in %0d trials and in its queued record write in %0d, P's handle taken again there for R: %0d; live handles after the drain: %0d",
+                         reuse_link_dropped, reuse_record_dropped, reuse_reached, live_handles()));
       end
       "bank_hog": begin
         report(name, hog_bank >= 0 && 2 * hog_bank_reads[hog_bank] > hog_window_cycles,
@@ -349,6 +366,354 @@ module hessle_mre_probes
     end
   end
 
+  // ------------------------------------------------------------------
+  // Shadow of the handles and descriptors, from the store ports, against every
+  // macro write, queue drop and transmit read of the banks.
+
+`define MRE_QUEUES hessle_mre_tb.dut.u_queues
+`define MRE_RECORDS hessle_mre_tb.dut.u_queues.u_record_store
+`define MRE_DESCRIPTORS hessle_mre_tb.dut.u_queues.u_descriptor_store
+
+  localparam int BODY_BITS = PTR_BITS + LEN_BITS + FANOUT_BITS;
+  localparam int WORD_BITS = DESC_BITS + 2 * HANDLE_BITS + 1;
+  localparam int QUEUE_LIMIT = 16;
+
+  logic [BANKS-1:0]        record_write;
+  logic [BANKS-1:0]        record_spill;
+  logic [ADDRESS_BITS-1:0] record_write_address [BANKS];
+  logic [63:0]             record_write_data [BANKS];
+  logic [BANKS-1:0]        record_overflow;
+  logic [BANKS-1:0]        descriptor_issue;
+  logic [BANKS-1:0]        descriptor_discard;
+  logic [BANKS-1:0]        descriptor_spill;
+  logic [ADDRESS_BITS-1:0] descriptor_head_address [BANKS];
+  logic [ADDRESS_BITS-1:0] descriptor_spill_address [BANKS];
+  logic [31:0]             descriptor_write_data [BANKS];
+  int                      descriptor_fill [BANKS];
+  int                      load_count [BANKS];
+  int                      link_read_done [BANKS];
+  logic [LINK_ENTRIES-1:0] link_done [BANKS];
+
+`define MRE_BANK_SIGNALS(b) \
+  assign record_write[b] = `MRE_RECORDS.g_bank[b].memory_enable && `MRE_RECORDS.g_bank[b].memory_write; \
+  assign record_spill[b] = `MRE_RECORDS.g_bank[b].spill_request; \
+  assign record_write_address[b] = `MRE_RECORDS.g_bank[b].memory_address; \
+  assign record_write_data[b] = `MRE_RECORDS.g_bank[b].memory_write_data; \
+  assign record_overflow[b] = `MRE_RECORDS.g_bank[b].u_handle_pool.release_to_overflow; \
+  assign descriptor_issue[b] = `MRE_DESCRIPTORS.g_bank[b].queue_issue; \
+  assign descriptor_discard[b] = `MRE_DESCRIPTORS.g_bank[b].queue_discard; \
+  assign descriptor_spill[b] = `MRE_DESCRIPTORS.g_bank[b].memory_write && !`MRE_DESCRIPTORS.g_bank[b].queue_request; \
+  assign descriptor_head_address[b] = `MRE_DESCRIPTORS.g_bank[b].queue_head_address; \
+  assign descriptor_spill_address[b] = `MRE_DESCRIPTORS.g_bank[b].spill_address; \
+  assign descriptor_write_data[b] = `MRE_DESCRIPTORS.g_bank[b].memory_write_data; \
+  assign descriptor_fill[b] = int'(`MRE_DESCRIPTORS.g_bank[b].queue_count); \
+  assign load_count[b] = int'(`MRE_RECORDS.g_load[b].load_count); \
+  assign link_done[b] = `MRE_RECORDS.g_bank[b].u_record_buffer.link_pending | \
+                        `MRE_RECORDS.g_bank[b].u_record_buffer.link_captured; \
+  assign link_read_done[b] = $countones(link_done[b]);
+
+  `MRE_BANK_SIGNALS(0)
+  `MRE_BANK_SIGNALS(1)
+  `MRE_BANK_SIGNALS(2)
+  `MRE_BANK_SIGNALS(3)
+
+  // records
+  bit                      record_live [HANDLES];
+  logic [BODY_BITS-1:0]    record_body [HANDLES];
+  bit                      record_linked [HANDLES];
+  int                      record_next [HANDLES];
+  bit                      read_expected;
+  int                      read_expected_handle;
+  logic [BODY_BITS-1:0]    read_expected_body;
+  bit                      read_expected_linked;
+  int                      read_expected_next;
+
+  // descriptors, with a copy of each bank's link queue
+  bit                      descriptor_live [DESCRIPTORS];
+  int                      queue_address [BANKS][QUEUE_LIMIT];
+  bit                      queue_alive [BANKS][QUEUE_LIMIT];
+  logic [WORD_BITS-1:0]    queue_word [BANKS][QUEUE_LIMIT];
+  int                      queue_size [BANKS];
+
+  // how often the hazards of the bank queues were met
+  int shadow_errors;
+  int record_link_drops;
+  int record_drops_read_done;
+  int record_drop_spills;
+  int record_drop_reuses;
+  bit record_dropped [HANDLES];
+  int descriptor_drops;
+  int descriptor_dead_reallocated;
+  int descriptor_dead_relinked;
+  int descriptor_dead_spilled;
+  int reset_count;
+  int reset_record_entries;
+  int reset_link_entries;
+  int reset_link_reads;
+  int reset_descriptor_links;
+  int reset_loaded_banks;
+  bit core_reset_q;
+
+  function automatic void shadow_error(string message);
+    shadow_errors++;
+    $error("%s", message);
+  endfunction
+
+  function automatic void clear_shadow();
+    for (int h = 0; h < HANDLES; h++) begin
+      record_live[h] = 1'b0;
+      record_linked[h] = 1'b0;
+      record_dropped[h] = 1'b0;
+    end
+    for (int d = 0; d < DESCRIPTORS; d++) begin
+      descriptor_live[d] = d < INTERFACES;
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      queue_size[b] = 0;
+    end
+    read_expected = 1'b0;
+  endfunction
+
+  function automatic int live_handles();
+    int count;
+    count = 0;
+    for (int h = 0; h < HANDLES; h++) begin
+      count += int'(record_live[h]);
+    end
+    return count;
+  endfunction
+
+  function automatic bit dead_link_queued(int descriptor);
+    int b;
+    b = descriptor % BANKS;
+    for (int e = 0; e < queue_size[b]; e++) begin
+      if (queue_address[b][e] == descriptor / BANKS && !queue_alive[b][e]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void queue_pop(int b);
+    for (int e = 0; e + 1 < queue_size[b]; e++) begin
+      queue_address[b][e] = queue_address[b][e + 1];
+      queue_alive[b][e] = queue_alive[b][e + 1];
+      queue_word[b][e] = queue_word[b][e + 1];
+    end
+    queue_size[b]--;
+  endfunction
+
+  // occupancy of the queues when a core reset acts
+  function automatic void note_core_reset();
+    int records;
+    int links;
+    int reads;
+    int descriptor_links;
+    int loaded;
+    records = 0;
+    links = 0;
+    reads = 0;
+    descriptor_links = 0;
+    loaded = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      records += $countones(entry_valid[b]);
+      links += $countones(link_valid[b]);
+      reads += link_read_done[b];
+      descriptor_links += descriptor_fill[b];
+      loaded += int'(load_count[b] >= 2);
+    end
+    reset_count++;
+    reset_record_entries += records;
+    reset_link_entries += links;
+    reset_link_reads += reads;
+    reset_descriptor_links += descriptor_links;
+    reset_loaded_banks += loaded;
+    $display("PROBE core reset at cycle %0d: %0d record entries, %0d link entries (%0d read), %0d descriptor links queued, %0d busy record banks",
+             hessle_mre_tb.cycle, records, links, reads, descriptor_links, loaded);
+  endfunction
+
+  always @(posedge clk) begin : shadow
+    int h;
+    int d;
+    int b;
+    logic [BODY_BITS-1:0] body;
+    if (`MRE_QUEUES.reset_n !== 1'b1) begin
+      if (!core_reset_q && hessle_mre_tb.cycle > 10) begin
+        note_core_reset();
+      end
+      core_reset_q = 1'b1;
+      clear_shadow();
+    end else begin
+      core_reset_q = 1'b0;
+
+      // record bank writes against the live records
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (record_write[bank] === 1'b1) begin
+          h = int'(record_write_address[bank]) * BANKS + bank;
+          if (record_spill[bank] === 1'b1) begin
+            if (record_live[h]) begin
+              shadow_error($sformatf("free-list push onto live handle %0d", h));
+            end
+          end else if (!record_live[h]) begin
+            shadow_error($sformatf("record bank %0d written for handle %0d, which is free", bank, h));
+          end else if (record_write_data[bank][BODY_BITS-1:0] !== record_body[h]) begin
+            shadow_error($sformatf("record bank %0d wrote handle %0d with pointer %h, its record holds %h", bank, h,
+                                   record_write_data[bank][PTR_BITS-1:0], record_body[h][PTR_BITS-1:0]));
+          end
+        end
+      end
+
+      // the transmit read of the cycle before
+      if (read_expected) begin
+        body = {`MRE_RECORDS.read_fanout, `MRE_RECORDS.read_len, `MRE_RECORDS.read_ptr};
+        if (body !== read_expected_body) begin
+          shadow_error($sformatf("transmit read of handle %0d returned pointer %h, its record holds %h",
+                                 read_expected_handle, body[PTR_BITS-1:0], read_expected_body[PTR_BITS-1:0]));
+        end
+        if (read_expected_linked && int'(`MRE_RECORDS.read_next) != read_expected_next) begin
+          shadow_error($sformatf("transmit read of handle %0d returned next %0d, linked to %0d", read_expected_handle,
+                                 `MRE_RECORDS.read_next, read_expected_next));
+        end
+      end
+      read_expected = 1'b0;
+
+      // records that leave the transmit, from the cache or the banks
+      if (`MRE_QUEUES.u_record_cache.finish_lookup === 1'b1) begin
+        h = int'(`MRE_QUEUES.u_record_cache.finish_handle);
+        if (!record_live[h] || `MRE_QUEUES.sent_ptr !== record_body[h][PTR_BITS-1:0]) begin
+          shadow_error($sformatf("transmit sent handle %0d with pointer %h, its record holds %h (live %0d)", h,
+                                 `MRE_QUEUES.sent_ptr, record_body[h][PTR_BITS-1:0], record_live[h]));
+        end
+      end
+
+      // frees, then new records and links
+      if (`MRE_RECORDS.release_valid === 1'b1) begin
+        h = int'(`MRE_RECORDS.release_handle);
+        b = h % BANKS;
+        if (link_held(b, h / BANKS)) begin
+          record_link_drops++;
+          record_dropped[h] = 1'b1;
+          for (int e = 0; e < LINK_ENTRIES; e++) begin
+            if (link_valid[b][e] === 1'b1 && int'(link_address[b][e]) == h / BANKS && link_done[b][e] === 1'b1) begin
+              record_drops_read_done++;
+            end
+          end
+          if (record_overflow[b] === 1'b1) begin
+            record_drop_spills++;
+          end
+        end else begin
+          record_dropped[h] = 1'b0;
+        end
+        if (open_case == "link_busy_bank" && is_reuse(open_step) && h == handle(hessle_mre_tb.case_first) &&
+            !reuse_freed) begin
+          reuse_freed = 1'b1;
+          reuse_link_dropped += int'(link_held(b, h / BANKS));
+          reuse_record_dropped += int'(entry_held(b, h / BANKS));
+          $display("PROBE link_busy_bank %s: P (handle %0d) freed at cycle %0d with a link entry %s and a record entry %s, bank %0d read by the transmit: %0d",
+                   open_step, h, hessle_mre_tb.cycle, link_held(b, h / BANKS) ? "waiting" : "gone",
+                   entry_held(b, h / BANKS) ? "waiting" : "gone", b, bank_read(b));
+        end
+        record_live[h] = 1'b0;
+      end
+      if (record_valid === 1'b1 && record_ready === 1'b1) begin
+        h = int'(record_handle);
+        if (record_dropped[h]) begin
+          record_drop_reuses++;
+          record_dropped[h] = 1'b0;
+        end
+        record_live[h] = 1'b1;
+        record_body[h] = {`MRE_RECORDS.record_fanout, `MRE_RECORDS.record_len, record_ptr};
+        record_linked[h] = 1'b0;
+        if (record_link === 1'b1) begin
+          record_linked[int'(record_tail)] = 1'b1;
+          record_next[int'(record_tail)] = h;
+        end
+      end
+      if (read_valid === 1'b1) begin
+        h = int'(read_handle);
+        if (!record_live[h]) begin
+          shadow_error($sformatf("transmit read of handle %0d, which is free", h));
+        end
+        read_expected = 1'b1;
+        read_expected_handle = h;
+        read_expected_body = record_body[h];
+        read_expected_linked = record_linked[h] && !(record_valid === 1'b1 && record_ready === 1'b1 &&
+                                                     record_link === 1'b1 && int'(record_tail) == h);
+        read_expected_next = record_next[h];
+      end
+
+      // descriptor queue writes and drops, oldest entry first
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (descriptor_issue[bank] === 1'b1 || descriptor_discard[bank] === 1'b1) begin
+          d = int'(descriptor_head_address[bank]) * BANKS + bank;
+          if (queue_size[bank] == 0 || queue_address[bank][0] != int'(descriptor_head_address[bank])) begin
+            shadow_error($sformatf("descriptor bank %0d took descriptor %0d from its queue out of order", bank, d));
+          end else if (descriptor_issue[bank] === 1'b1 &&
+                       (!queue_alive[bank][0] || descriptor_write_data[bank][WORD_BITS-1:0] !== queue_word[bank][0])) begin
+            shadow_error($sformatf("descriptor bank %0d wrote a link of descriptor %0d that was dropped or changed", bank, d));
+          end else if (descriptor_discard[bank] === 1'b1 && queue_alive[bank][0]) begin
+            shadow_error($sformatf("descriptor bank %0d dropped the link of descriptor %0d, which was enqueued after its last free",
+                                   bank, d));
+          end
+          if (queue_size[bank] > 0) begin
+            queue_pop(bank);
+          end
+        end
+        if (descriptor_spill[bank] === 1'b1) begin
+          d = int'(descriptor_spill_address[bank]) * BANKS + bank;
+          if (descriptor_live[d]) begin
+            shadow_error($sformatf("free-list push onto live descriptor %0d", d));
+          end
+          if (dead_link_queued(d)) begin
+            descriptor_dead_spilled++;
+          end
+        end
+      end
+      if (`MRE_DESCRIPTORS.free_valid_q === 1'b1) begin
+        d = int'(`MRE_DESCRIPTORS.free_descriptor_q);
+        b = d % BANKS;
+        if (!descriptor_live[d]) begin
+          shadow_error($sformatf("descriptor %0d freed while free", d));
+        end
+        descriptor_live[d] = 1'b0;
+        for (int e = 0; e < queue_size[b]; e++) begin
+          if (queue_address[b][e] == d / BANKS && queue_alive[b][e]) begin
+            queue_alive[b][e] = 1'b0;
+            descriptor_drops++;
+          end
+        end
+      end
+      if (`MRE_DESCRIPTORS.allocate_valid === 1'b1) begin
+        d = int'(`MRE_DESCRIPTORS.allocate_descriptor);
+        if (descriptor_live[d]) begin
+          shadow_error($sformatf("descriptor %0d allocated while live", d));
+        end
+        if (dead_link_queued(d)) begin
+          descriptor_dead_reallocated++;
+        end
+        descriptor_live[d] = 1'b1;
+      end
+      if (`MRE_DESCRIPTORS.link_valid === 1'b1) begin
+        d = int'(`MRE_DESCRIPTORS.link_descriptor);
+        b = d % BANKS;
+        if (!descriptor_live[d]) begin
+          shadow_error($sformatf("link written into descriptor %0d, which is free", d));
+        end
+        if (dead_link_queued(d)) begin
+          descriptor_dead_relinked++;
+        end
+        if (queue_size[b] < QUEUE_LIMIT) begin
+          queue_address[b][queue_size[b]] = d / BANKS;
+          queue_alive[b][queue_size[b]] = 1'b1;
+          queue_word[b][queue_size[b]] = `MRE_DESCRIPTORS.link_word;
+          queue_size[b]++;
+        end else begin
+          shadow_error($sformatf("descriptor bank %0d holds more than %0d links", b, QUEUE_LIMIT));
+        end
+      end
+    end
+  end
+
   initial begin
     open_case = "";
     open_step = "";
@@ -356,15 +721,46 @@ module hessle_mre_probes
     order_trials = '{0, 0};
     order_meets = '{0, 0};
     reuse_reached = 1'b0;
+    reuse_link_dropped = 0;
+    reuse_record_dropped = 0;
+    reuse_freed = 1'b0;
     link_trials = 0;
     link_reached = 0;
     hog_bank = -1;
     hog_window_cycles = 0;
     hog_bank_reads = '{default: 0};
     watch(-1, -1, -1);
+    shadow_errors = 0;
+    record_link_drops = 0;
+    record_drops_read_done = 0;
+    record_drop_spills = 0;
+    record_drop_reuses = 0;
+    descriptor_drops = 0;
+    descriptor_dead_reallocated = 0;
+    descriptor_dead_relinked = 0;
+    descriptor_dead_spilled = 0;
+    reset_count = 0;
+    reset_record_entries = 0;
+    reset_link_entries = 0;
+    reset_link_reads = 0;
+    reset_descriptor_links = 0;
+    reset_loaded_banks = 0;
+    core_reset_q = 1'b1;
+    clear_shadow();
   end
 
   final begin
+    $display("PROBE bank queues: %0d record links dropped at the free of their handle (%0d after their read, %0d of those handles freed into the overflow queue, %0d taken again), %0d descriptor links dropped (%0d of those descriptors allocated again, %0d linked again and %0d pushed onto the free list while the dead entry was still queued)",
+             record_link_drops, record_drops_read_done, record_drop_spills, record_drop_reuses, descriptor_drops, descriptor_dead_reallocated,
+             descriptor_dead_relinked, descriptor_dead_spilled);
+    $display("PROBE core resets: %0d, holding %0d record entries, %0d link entries (%0d read), %0d descriptor links and %0d busy record banks in all",
+             reset_count, reset_record_entries, reset_link_entries, reset_link_reads, reset_descriptor_links,
+             reset_loaded_banks);
+    $display("PROBE shadow: %0d errors", shadow_errors);
+    if (reset_record_entries + reset_link_entries + reset_descriptor_links > 0) begin
+      $display("PRECONDITION reset_queues: confirmed, %0d core resets met %0d record entries, %0d link entries (%0d read) and %0d descriptor links",
+               reset_count, reset_record_entries, reset_link_entries, reset_link_reads, reset_descriptor_links);
+    end
     if (open_case != "") begin
       $display("PRECONDITION %s: not reached, the run ended inside the case", open_case);
       $error("run ended inside case %s", open_case);

@@ -3263,6 +3263,7 @@ module hessle_mre_tb;
   localparam int ORDER_OFFSETS = 21;
   localparam int STREAM_LENGTH = 96;
   localparam int STREAM_GROUPS = 12;
+  localparam int REUSE_TRIALS = 2;
   // Record banks of the plan, dealt to new packets in turn
   localparam int RECORD_BANKS = 4;
   // Eight hog packets of 32 copies on each hog interface overrun the four entries
@@ -3544,6 +3545,8 @@ module hessle_mre_tb;
   // interfaces and groups of the busy-bank phases
   int busy_stream_first;
   int busy_stream_second;
+  int busy_stream_third;
+  int busy_stream_fourth;
   int busy_filler_interface;
   int busy_hold_interface;
   int busy_session_interface;
@@ -3553,8 +3556,10 @@ module hessle_mre_tb;
   int busy_hold_groups[6];
   int busy_session_group;
   int busy_reuse_group;
+  int busy_fill_group;
+  int busy_wide_groups[REUSE_TRIALS];
 
-  // Stream packets of fan-out 2, each followed by three single-copy fillers. Handles
+  // Stream packets of fan-out 4, each followed by three single-copy fillers. Handles
   // are dealt to the banks in turn, so every stream packet takes a handle of one
   // bank. Only the stream's first interface is asked for while the bank is needed
   // busy, so no stream packet is freed then.
@@ -3622,34 +3627,116 @@ module hessle_mre_tb;
     drain_held(20000);
   endtask
 
-  // Case 2, reuse: P in the stream's bank is taken alone, sent and freed while the
-  // stream keeps the bank busy; the second bank allocation after that takes P's
-  // handle back for R, which is sent while the bank is still busy.
-  task automatic reuse_trial();
-    case_step = "reuse trial";
-    build_stream();
-    priority_interfaces.delete();
-    priority_interfaces.push_back(busy_session_interface);
-    priority_interfaces.push_back(busy_reuse_interface);
-    start_stream_requests();
-    wait_cycles(6);
+  // directed_first for one interface, waiting until the request has been answered
+  task automatic request_first(int iface, int limit, string what);
+    int start;
+    start = cycle;
+    directed_first = iface;
+    while ((directed_first >= 0 || inflight[iface] > 0) && cycle - start < limit) begin
+      @(posedge clk);
+    end
+    if (directed_first >= 0 || inflight[iface] > 0) begin
+      directed_first = -1;
+      report_error($sformatf("%s: request for interface %0d not answered within %0d cycles", what, iface, limit));
+    end
+  endtask
+
+  task automatic push_requests(int iface, int count);
+    for (int k = 0; k < count; k++) begin
+      directed_requests.push_back(iface);
+    end
+  endtask
+
+  // Case 2, reuse, and review R8-1: the stream's bank is made the only one with
+  // free handles when P arrives, since steering keeps new records out of a busy
+  // bank while any other bank has one. After the stream, one group fills all but
+  // two handles of each bank in turn (its packets never meet their own bank, so
+  // the turn holds). The rest of the stream is then read in passes of 32
+  // packets, which miss the record cache, so the bank is read in most cycles.
+  // A hold row and five single holds take the last free handles of the other
+  // banks and keep the picker off the session, P and Q arrive in the stream's
+  // bank, and Q links behind P there. In the first trial Q follows P at once and
+  // its link joins P's record write still queued; in the second P's record has
+  // been written and the link takes an entry of its own. P is sent and freed
+  // while that write may still wait, and R takes P's handle back.
+  task automatic reuse_trial(int trial);
+    case_step = $sformatf("reuse trial %0d", trial);
+    directed_groups.push_back(busy_wide_groups[trial]);
+    for (int k = 1; k < 6; k++) begin
+      directed_groups.push_back(busy_hold_groups[k]);
+    end
+    wait_directed();
+    wait_cycles(4);
     case_first = next_serial;
     send_directed(busy_session_group);
-    wait_delivered(case_first, 300, "packet taken alone");
+    wait_cycles(trial == 0 ? 0 : 40);
+    send_directed(busy_session_group);
+    wait_held(busy_session_interface, 300, "P and Q");
+    request_first(busy_session_interface, 100, "P");
+    wait_delivered(case_first, 100, "packet P");
 
-    // seven fillers, then R: the fourth and the eighth allocation fall in P's bank
-    for (int k = 0; k < 7; k++) begin
-      directed_groups.push_back(busy_filler_groups[(k + 4) % STREAM_GROUPS]);
+    // R on P's handle, sent while the stream still reads the bank; then Q
+    case_second = next_serial;
+    send_directed(busy_reuse_group);
+    wait_held(busy_reuse_interface, 300, "R");
+    request_first(busy_reuse_interface, 100, "R");
+    wait_delivered(case_second, 100, "packet on the reused handle");
+    if (directed_requests.size() == 0) begin
+      $display("INFO reuse trial %0d: the stream ended before R was sent", trial);
     end
-    case_second = next_serial + 7;
-    directed_groups.push_back(busy_reuse_group);
-    wait_directed();
-    wait_delivered(case_second, 300, "packet on the reused handle");
-    if (pending[busy_stream_first] == 0) begin
-      $display("INFO reuse trial: the stream ended before R was sent");
-    end
+    request_first(busy_session_interface, 100, "Q");
+    wait_delivered(case_first + 1, 100, "packet Q");
     case_step = "";
-    drain_held(20000);
+  endtask
+
+  task automatic reuse_trials();
+    build_stream();
+    wait_held(busy_stream_fourth, 200, "stream");
+
+    // all but two handles of each bank in use
+    for (int k = 0; k < HANDLES - 4 * STREAM_LENGTH - 2 * RECORD_BANKS; k++) begin
+      directed_groups.push_back(busy_fill_group);
+    end
+    wait_directed();
+    wait_cycles(40);
+    if (unresolved_packets != HANDLES - 2 * RECORD_BANKS) begin
+      report_error($sformatf("reuse trial: %0d packets queued, expected %0d", unresolved_packets,
+                             HANDLES - 2 * RECORD_BANKS));
+    end
+
+    // three copies of each stream packet in passes of 32
+    schedule_mode = SCHEDULE_DIRECTED;
+    directed_held_only = 1'b0;
+    for (int k = 0; k < STREAM_LENGTH; k += 32) begin
+      push_requests(busy_stream_first, 32);
+      push_requests(busy_stream_second, 32);
+      push_requests(busy_stream_third, 32);
+    end
+    wait_cycles(16);
+
+    // The holds of the last trial are sent ahead of the stream, which gives their
+    // handles back to the other banks; Q and R are already back in the stream's.
+    for (int trial = 0; trial < REUSE_TRIALS; trial++) begin
+      if (trial > 0) begin
+        for (int i = INTERFACES - 1; i >= 0; i--) begin
+          if (group_row[busy_wide_groups[trial - 1]][i]) begin
+            directed_requests.push_front(i);
+          end
+        end
+        for (int k = 1; k < 6; k++) begin
+          directed_requests.push_front(busy_hold_interface);
+        end
+        for (int serial = case_first - 6; serial < case_first; serial++) begin
+          wait_delivered(serial, 200, "hold of the last reuse trial");
+        end
+        wait_cycles(8);
+      end
+      reuse_trial(trial);
+    end
+    while (directed_requests.size() > 0) begin
+      @(posedge clk);
+    end
+    drain_held(40000);
   endtask
 
   // Case 2: a link into a record whose bank the transmit keeps busy, and a freed
@@ -3657,11 +3744,11 @@ module hessle_mre_tb;
   // needs the empty recycle list of a fresh engine in the stream's bank.
   task automatic link_busy_bank_phase();
     bit [255:0] allowed;
-    int picked[6];
+    int picked[8];
     restart_core();
     case_name = "link_busy_bank";
     allowed = '1;
-    for (int k = 0; k < 6; k++) begin
+    for (int k = 0; k < 8; k++) begin
       picked[k] = random_below(INTERFACES);
       while (!allowed[picked[k]]) begin
         picked[k] = random_below(INTERFACES);
@@ -3674,10 +3761,12 @@ module hessle_mre_tb;
     busy_hold_interface = picked[3];
     busy_session_interface = picked[4];
     busy_reuse_interface = picked[5];
+    busy_stream_third = picked[6];
+    busy_stream_fourth = picked[7];
     for (int k = 0; k < STREAM_GROUPS; k++) begin
       busy_stream_groups[k] = pick_unused_group();
-      configure_group(busy_stream_groups[k], one_interface(busy_stream_first) | one_interface(busy_stream_second), 1,
-                      1'b1);
+      configure_group(busy_stream_groups[k], one_interface(busy_stream_first) | one_interface(busy_stream_second) |
+                      one_interface(busy_stream_third) | one_interface(busy_stream_fourth), 1, 1'b1);
     end
     for (int k = 0; k < STREAM_GROUPS; k++) begin
       busy_filler_groups[k] = pick_unused_group();
@@ -3692,10 +3781,16 @@ module hessle_mre_tb;
     configure_group(busy_session_group, one_interface(busy_session_interface), 1, 1'b1);
     busy_reuse_group = pick_unused_group();
     configure_group(busy_reuse_group, one_interface(busy_reuse_interface), 1, 1'b1);
+    busy_fill_group = pick_unused_group();
+    configure_group(busy_fill_group, one_interface(busy_filler_interface), 1, 1'b1);
+    for (int k = 0; k < REUSE_TRIALS; k++) begin
+      busy_wide_groups[k] = pick_unused_group();
+      configure_group(busy_wide_groups[k], random_row_within(allowed, 12 + 48 * k), 1, 1'b1);
+    end
     set_engine(1'b1);
     release_mode = RELEASE_READY;
 
-    reuse_trial();
+    reuse_trials();
     link_trial(0, 8, 4);
     link_trial(1, 8, 8);
     link_trial(2, 12, 6);
