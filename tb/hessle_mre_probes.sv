@@ -92,6 +92,7 @@ module hessle_mre_probes
   int hog_bank;
   int hog_window_cycles;
   int hog_bank_reads [BANKS];
+  int hog_busy_cycles [BANKS];
 
   function automatic int serial_of(logic [PTR_BITS-1:0] pointer);
     logic [PTR_BITS-1:0] offset;
@@ -209,6 +210,7 @@ module hessle_mre_probes
     if (open_case == "bank_hog" && step == "window") begin
       hog_window_cycles = 0;
       hog_bank_reads = '{default: 0};
+      hog_busy_cycles = '{default: 0};
     end
   endfunction
 
@@ -250,9 +252,10 @@ module hessle_mre_probes
         end
       end
       "bank_hog": begin
-        hog_bank = accepted_bank("bank_hog window");
-        $display("PROBE bank_hog window: transmit reads of record banks 0 to 3 in %0d, %0d, %0d, %0d of %0d cycles",
-                 hog_bank_reads[0], hog_bank_reads[1], hog_bank_reads[2], hog_bank_reads[3], hog_window_cycles);
+        hog_bank = accepted_bank({open_case, " window"});
+        $display("PROBE %s window: transmit reads of record banks 0 to 3 in %0d, %0d, %0d, %0d of %0d cycles, busy in %0d, %0d, %0d, %0d",
+                 open_case, hog_bank_reads[0], hog_bank_reads[1], hog_bank_reads[2], hog_bank_reads[3], hog_window_cycles,
+                 hog_busy_cycles[0], hog_busy_cycles[1], hog_busy_cycles[2], hog_busy_cycles[3]);
       end
       default: begin
       end
@@ -266,7 +269,6 @@ module hessle_mre_probes
     end else begin
       $display("PRECONDITION %s: not reached, %s", name, facts);
       failures++;
-      $error("precondition of %s not reached", name);
     end
   endfunction
 
@@ -281,6 +283,9 @@ module hessle_mre_probes
         report(name, reuse_reached && link_reached > 0,
                $sformatf("P's handle reused in its busy bank: %0d; %0d of %0d trials linked Q behind P in the stream's bank while the link waited on a transmit read",
                          reuse_reached, link_reached, link_trials));
+        report("spill_dropped_link", record_drop_spills > 0 && record_drop_reuses > 0,
+               $sformatf("%0d handles freed into the overflow queue with their link entry dropped, %0d freed handles taken again after their link entry was dropped",
+                         record_drop_spills, record_drop_reuses));
         report("reuse_dropped_link", reuse_reached && reuse_link_dropped > 0,
                $sformatf("P freed with its link to Q waiting in a link entry of the busy bank in %0d trials and in its queued record write in %0d, P's handle taken again there for R: %0d; live handles after the drain: %0d",
                          reuse_link_dropped, reuse_record_dropped, reuse_reached, live_handles()));
@@ -354,6 +359,7 @@ module hessle_mre_probes
       hog_window_cycles++;
       for (int b = 0; b < BANKS; b++) begin
         hog_bank_reads[b] += int'(bank_read(b));
+        hog_busy_cycles[b] += int'(load_count[b] >= 2);
       end
     end
     if (open_step != "" && watch_bank >= 0) begin
@@ -729,6 +735,7 @@ module hessle_mre_probes
     hog_bank = -1;
     hog_window_cycles = 0;
     hog_bank_reads = '{default: 0};
+    hog_busy_cycles = '{default: 0};
     watch(-1, -1, -1);
     shadow_errors = 0;
     record_link_drops = 0;
@@ -757,6 +764,9 @@ module hessle_mre_probes
              reset_count, reset_record_entries, reset_link_entries, reset_link_reads, reset_descriptor_links,
              reset_loaded_banks);
     $display("PROBE shadow: %0d errors", shadow_errors);
+    if (failures > 0) begin
+      $error("%0d preconditions not reached", failures);
+    end
     if (reset_record_entries + reset_link_entries + reset_descriptor_links > 0) begin
       $display("PRECONDITION reset_queues: confirmed, %0d core resets met %0d record entries, %0d link entries (%0d read) and %0d descriptor links",
                reset_count, reset_record_entries, reset_link_entries, reset_link_reads, reset_descriptor_links);

@@ -3655,10 +3655,10 @@ module hessle_mre_tb;
   // packets, which miss the record cache, so the bank is read in most cycles.
   // A hold row and five single holds take the last free handles of the other
   // banks and keep the picker off the session, P and Q arrive in the stream's
-  // bank, and Q links behind P there. In the first trial Q follows P at once and
-  // its link joins P's record write still queued; in the second P's record has
-  // been written and the link takes an entry of its own. P is sent and freed
-  // while that write may still wait, and R takes P's handle back.
+  // bank, and Q links behind P there. In the first trial Q follows P at once, so
+  // its link joins P's record write if that is still queued. In the second P's
+  // record has been written and the link takes an entry of its own. P is sent
+  // and freed while that write may still wait, and R takes P's handle back.
   task automatic reuse_trial(int trial);
     case_step = $sformatf("reuse trial %0d", trial);
     directed_groups.push_back(busy_wide_groups[trial]);
@@ -3672,15 +3672,33 @@ module hessle_mre_tb;
     wait_cycles(trial == 0 ? 0 : 40);
     send_directed(busy_session_group);
     wait_held(busy_session_interface, 300, "P and Q");
+
+    // Review R8-5: in the second trial the last copies of nine stream packets
+    // fill the bank's next handle and its recycle FIFO of eight first, so P goes
+    // to the free list in memory.
+    if (trial == 1) begin
+      for (int k = 0; k < 9; k++) begin
+        directed_requests.push_front(busy_stream_fourth);
+      end
+      for (int k = 0; k < 9; k++) begin
+        wait_delivered(case_serials[k], 100, "stream packet");
+      end
+    end
     request_first(busy_session_interface, 100, "P");
     wait_delivered(case_first, 100, "packet P");
 
-    // R on P's handle, sent while the stream still reads the bank; then Q
+    // R on P's handle, sent while the stream still reads the bank; in the second
+    // trial ten packets empty the FIFO, and the refill from the list gives P's
+    // handle out again
     case_second = next_serial;
-    send_directed(busy_reuse_group);
+    for (int k = 0; k < (trial == 1 ? 10 : 1); k++) begin
+      send_directed(busy_reuse_group);
+    end
     wait_held(busy_reuse_interface, 300, "R");
-    request_first(busy_reuse_interface, 100, "R");
-    wait_delivered(case_second, 100, "packet on the reused handle");
+    for (int serial = case_second; serial < next_serial; serial++) begin
+      request_first(busy_reuse_interface, 100, "R");
+      wait_delivered(serial, 100, "packet on the reused handle");
+    end
     if (directed_requests.size() == 0) begin
       $display("INFO reuse trial %0d: the stream ended before R was sent", trial);
     end
