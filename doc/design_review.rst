@@ -179,9 +179,11 @@ that each phase reached its case, which the bench cannot see at the ports.
        newer next field from it. Freeing a handle drops its buffer entries and
        its cache entry, and every interface has read the record by then.
      - the link_busy_bank phase of ``+test=bank``, passes. Without the
-       forward of link entries it fails. Since the fix of S4 the phase's
-       reuse trial no longer takes P's handle again in the busy bank, and
-       ``make -f mk/sim.mk probes`` reports it as not reached
+       forward of link entries it fails. Since the fix of S4 a freed handle
+       is taken again in a busy bank only when no other bank has one, so the
+       reuse trials first make the stream's bank the only one with free
+       handles, and ``make -f mk/sim.mk probes`` confirms that P's handle is
+       taken again there
    * - S3
      - The plan had the M7 reservation as an obstruction in the abstract. The
        chip router would then keep its buses off exactly the reserved tracks
@@ -218,10 +220,12 @@ that each phase reached its case, which the bench cannot see at the ports.
        the window while packets of the hog bank leave in 1,614 of its 2,000
        cycles (1,640.5 on the frozen RTL), and 1,000.0 in seeds 1 to 32. The
        phase fails the run itself when the hog bank's packets leave in half
-       of the window's cycles or fewer. ``make -f mk/sim.mk probes`` stops
-       earlier, at the reuse trial of link_busy_bank (S2), which no longer
-       takes P's handle again in the busy bank, so the probe has not
-       confirmed the bank's reads since the fix
+       of the window's cycles or fewer. That check counts the packets that
+       it takes to be in the hog bank from the turn of the banks, which
+       steering no longer keeps. ``make -f mk/sim.mk probes`` finds the 59
+       hog packets of the window spread over the four banks (18, 11, 13 and
+       17), each bank read in 470 to 492 of the 2,000 cycles, so the window
+       no longer shows the S4 load. Listed as ``bank_hog_window``
    * - S6
      - ``+test=workload +seed=8`` ran copies at 1,000.4 cycles per 1,000, and
        seeds 16 and 32 at 1,001.3. Earlier traffic left the tails of a run of
@@ -255,3 +259,191 @@ that each phase reached its case, which the bench cannot see at the ports.
      - the reset_outstanding phase of ``+test=reset_core``, passes. A late ``eg_reset`` and a
        ``transmit_hold`` without it each fail it. The reference model's
        ``eg_reset`` cases pass
+
+Third round
+-----------
+
+A third round read the requirements and an earlier version of the bank-queue
+change (``doc/plan.rst``, Bank queues): records kept out of a bank that the
+transmit is loading, deeper link queues, and a freed descriptor's queued link
+dropped. The design that was built differs from that version. It keeps three
+record link entries per bank, has ten descriptor link entries, drops a freed
+descriptor's link without a bank access, and steers records by a two-bit load
+count per bank. Each case below was read against the plan, the specification
+and the RTL of 0027907, which was not changed for it.
+
+Most of these cases need state that the ports do not show, so their checks are
+in ``tb/hessle_mre_probes.sv``, which ``make -f mk/sim.mk probes`` binds into
+the design for eight of the twelve runs. The probe keeps a shadow of every
+handle and descriptor from the store ports: the live record of each handle, the
+link of each descriptor and a copy of each bank's descriptor link queue. It
+fails a run when a record bank is written for a free handle or with a body
+other than the live record's, when a free-list push lands on a live handle or
+descriptor, when a transmit read returns a pointer or a linked next field
+other than the live record's, when a descriptor queue writes an entry that was
+dropped or drops one enqueued after its descriptor's last free, and when two
+record banks are busy at once. It clears the shadow at each core reset, so a
+write left over from before the reset fails too. The directed phases are run
+by ``+test=bank`` (link_busy_bank, reuse trials).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 27 8 32 27
+
+   * -
+     - case
+     - severity
+     - design
+     - covered by
+   * - R8-1
+     - Handle X waits in a busy bank with its link (X.next = Y) queued. X is
+       freed and taken again as X'. A drop that acts late, or a queued
+       write-back, lands on X' after its record write.
+     - high
+     - Holds as built. The release drops the handle's record and link entries
+       in the cycle it reaches the bank, a link whose read is done included,
+       and the pool gets the handle on the same edge, so X' can be allocated
+       two cycles later at the earliest and no newer entry can be dropped
+       (``mre_record_buffer``). The plan's queue table gives the drop only for
+       link entries, while record entries are dropped too.
+     - Reuse trials of link_busy_bank, passes: in trial 1 P is freed with its
+       link to Q waiting in a link entry of the busy bank, and in trial 0 R
+       takes P's handle there while the bank is busy. The probe finds no
+       stale write. With link entries kept past the free (planted in a copy
+       of the RTL) the probe fails the bank run. Q's link joining P's queued
+       record write was reached in an early version of the trial only, and a
+       link of X' to a later packet is not made
+   * - R8-2
+     - Record X is still queued when Y links behind it in the same bank. The
+       link read goes to the macro before the record write, or the
+       transmit needs fields from two entries.
+     - medium
+     - Holds as built. A link into a record still queued is merged into its
+       record entry, also in the cycle that entry is written, so one address
+       is held once and a transmit read takes every field from that entry.
+     - Probe read and write checks in every probe run, and the link trials of
+       link_busy_bank, pass. A transmit read that ignores a queued link
+       (planted) fails the bank run at the first link trial
+   * - R8-3
+     - The record cache is filled while X's next field waits in a link entry,
+       and later copies of X take the old next.
+     - medium
+     - Holds as built. The cache is filled from the store's read data, after
+       the queue forward.
+     - Probe checks of the store read and of every packet sent, with the link
+       trials reading P while its link waits (24 to 38 cycles of each trial),
+       pass. The cache's own next field is checked only through packet order
+   * - R8-4
+     - A dropped descriptor link races a new allocation and link of the same
+       descriptor, and a late drop removes the new link.
+     - high
+     - Holds as built. The free is registered once and drops the entries
+       queued in that cycle, not one enqueued in it. The pool takes the
+       descriptor on the same edge, so it is allocated two cycles after the
+       free at the earliest (``mre_descriptor_store``).
+     - Probe queue copy in every probe run, passes, and writing dead entries
+       (planted) fails the workload run. Not reached: no run allocated or
+       linked a descriptor again while its dead entry was still queued, and
+       there is no directed phase for it
+   * - R8-5
+     - X (or d) is freed with its link still queued and spills onto the free
+       list, and the dead write lands after the spill or a refill read is
+       answered from the queue.
+     - high
+     - Holds as built. The drop acts before the spill can be issued, and
+       refills read the macro only.
+     - Reuse trial 1 of link_busy_bank, passes: P is freed into the overflow
+       queue with its link dropped, spills and is handed out again. The
+       descriptor side is not reached (no descriptor spilled while its dead
+       entry was queued)
+   * - R8-6
+     - A busy bank's recycle FIFO fills with frees, and spills compete with
+       links for its few free cycles.
+     - medium
+     - A release that finds the FIFO full waits in an overflow queue of 16,
+       spills have the first free cycle of the bank, and the transmit stops
+       taking requests while an overflow queue is nearly full
+       (``mre_handle_pool``). With 256 handles a bank the load lasts well
+       under the 2,000-event window of the figures.
+     - Not tested as a window. Reuse trial 1 fills the FIFO and sends one
+       release through the overflow queue
+   * - R8-7
+     - A drain that reads two banks by turns keeps both below busy, and
+       arrivals still go to them at full rate.
+     - high
+     - Applies. The load count marks a bank busy only when it is read in most
+       recent cycles. The specification claims the arrival figure while the
+       scheduler drains one interface after another.
+     - Not tested. A variant of the bank_hog phase that offered hog packets at
+       every other bank in turn was tried and did not place them in two
+       banks (banks 0 and 2 read in 500 and 625 of 2,000 window cycles), so
+       it was not kept
+   * - R8-8
+     - During the S4 load many sessions whose tails lie in the busy bank
+       link into it, one link in eight cycles.
+     - high
+     - Applies. The plan admits that a run of more than three such links makes
+       the arrival wait, and the specification claims the arrival figure for
+       a drain of one interface after another.
+     - Not tested. The bank_hog window, which this case builds on, no longer
+       loads one bank (see S4)
+   * - R8-9
+     - A scheduler reads old heads in descriptor bank X during a run of links
+       into X, and the link queue fills.
+     - high
+     - Applies. The plan states that such a schedule can stop the copy. The
+       specification gives the copy figure for a backlogged copy unit and
+       does not exclude this order.
+     - Not tested by a directed phase. The workload sweep of seeds 1 to 32
+       keeps 1,000.0
+   * - R8-10
+     - Requests to an empty interface read its sentinel word in bank X.
+     - low
+     - Applies. The word is read whenever the head is exhausted and used only
+       with the successor bit.
+     - Not tested
+   * - R8-11
+     - An arrival waits in the enqueue stage while its group is picked or
+       its session word is written by configuration.
+     - medium
+     - Holds as built. The enqueue stage takes the active bit and the tail as
+       the picker sees them in the cycle it proceeds, and a row commit is
+       refused while an arrival is in the pipeline.
+     - Partly: in the reuse trials every arrival to the busy bank waits in
+       the enqueue stage while picks go on, with the probe and scoreboard
+       checks passing. A configuration write during the wait is not tested
+   * - R8-12
+     - A core reset while the bank queues, recycle FIFOs, cache and load
+       counts hold state.
+     - medium
+     - Holds as built. All of them are reset. The plan does not list them.
+     - ``+test=reset_core`` under the probe, passes: its five resets in
+       traffic met 4 record entries, 8 link entries (one read) and 6
+       descriptor links, and no write from before a reset followed. Link
+       entries kept through the reset (planted) fail it. No reset met a busy
+       bank, and the four-state run was not repeated
+   * - R8-13
+     - Every bank busy, or a load count left high.
+     - low
+     - Holds as built. One transmit read a cycle lets one count at most reach
+       2, and the counts are reset.
+     - Probe assertion in every probe run, passes
+   * - R8-14
+     - Pools and queues at their limits.
+     - low
+     - Holds as built. The queues and pools assert against overflow, and the
+       descriptor room test counts the copy in the interface stage.
+     - ``+test=exhaust`` and the reuse trials fill the handle pools, and the
+       probe reports how often the record and link entries were full and the
+       fullest descriptor queue. A full descriptor link queue is not reached
+   * - R8-15
+     - Latency and the one-cycle loops with the deeper queues.
+     - low
+     - 11 and 5 cycles, unchanged.
+     - ``+test=latency``, passes. The loop paths were not timed
+   * - R8-16
+     - No figures after the change.
+     - low
+     - The plan gives the bank_hog window and workload seed 8 after the
+       change.
+     - The bank_hog window figure no longer shows the S4 load (see S4)

@@ -207,7 +207,7 @@ module hessle_mre_probes
     decides = 0;
     meet = 0;
     watch(-1, -1, -1);
-    if (open_case == "bank_hog" && step == "window") begin
+    if ((open_case == "bank_hog" || open_case == "two_bank") && step == "window") begin
       hog_window_cycles = 0;
       hog_bank_reads = '{default: 0};
       hog_busy_cycles = '{default: 0};
@@ -251,7 +251,7 @@ module hessle_mre_probes
                    watch_cycles, link_wait_cycles, record_wait_cycles);
         end
       end
-      "bank_hog": begin
+      "bank_hog", "two_bank": begin
         hog_bank = accepted_bank({open_case, " window"});
         $display("PROBE %s window: transmit reads of record banks 0 to 3 in %0d, %0d, %0d, %0d of %0d cycles, busy in %0d, %0d, %0d, %0d",
                  open_case, hog_bank_reads[0], hog_bank_reads[1], hog_bank_reads[2], hog_bank_reads[3], hog_window_cycles,
@@ -295,9 +295,28 @@ module hessle_mre_probes
                $sformatf("the hog packets share record bank %0d, read by the transmit in %0d of the %0d cycles of the window",
                          hog_bank, hog_bank >= 0 ? hog_bank_reads[hog_bank] : 0, hog_window_cycles));
       end
+      "two_bank": begin
+        report(name, 10 * (hog_bank_reads[0] + hog_bank_reads[1] + hog_bank_reads[2] + hog_bank_reads[3]) > 6 * hog_window_cycles
+                     && two_bank_split(),
+               $sformatf("the stream lies in two banks two apart, transmit reads of banks 0 to 3 in %0d, %0d, %0d, %0d of the %0d cycles of the window, busy in %0d, %0d, %0d, %0d",
+                         hog_bank_reads[0], hog_bank_reads[1], hog_bank_reads[2], hog_bank_reads[3], hog_window_cycles,
+                         hog_busy_cycles[0], hog_busy_cycles[1], hog_busy_cycles[2], hog_busy_cycles[3]));
+      end
       default: begin
       end
     endcase
+  endfunction
+
+  // the stream's packets in two banks two apart, half in each
+  function automatic bit two_bank_split();
+    int banks[BANKS];
+    banks = '{default: 0};
+    foreach (hessle_mre_tb.case_serials[k]) begin
+      if (handle(hessle_mre_tb.case_serials[k]) >= 0) begin
+        banks[handle(hessle_mre_tb.case_serials[k]) % BANKS]++;
+      end
+    end
+    return (banks[0] == 32 && banks[2] == 32) || (banks[1] == 32 && banks[3] == 32);
   endfunction
 
   // The bench names its case, step and packets in case_name, case_step,
@@ -355,7 +374,7 @@ module hessle_mre_probes
         cycle_of[serial] >= step_start) begin
       watch(serial, handle(serial) % BANKS, handle(serial) / BANKS);
     end
-    if (open_case == "bank_hog" && open_step == "window") begin
+    if ((open_case == "bank_hog" || open_case == "two_bank") && open_step == "window") begin
       hog_window_cycles++;
       for (int b = 0; b < BANKS; b++) begin
         hog_bank_reads[b] += int'(bank_read(b));
@@ -453,6 +472,9 @@ module hessle_mre_probes
   int descriptor_dead_relinked;
   int descriptor_dead_spilled;
   int reset_count;
+  int record_full_cycles;
+  int link_full_cycles;
+  int descriptor_fill_peak;
   int reset_record_entries;
   int reset_link_entries;
   int reset_link_reads;
@@ -539,6 +561,7 @@ module hessle_mre_probes
   endfunction
 
   always @(posedge clk) begin : shadow
+    int busy_banks;
     int h;
     int d;
     int b;
@@ -551,6 +574,24 @@ module hessle_mre_probes
       clear_shadow();
     end else begin
       core_reset_q = 1'b0;
+
+      // one transmit read a cycle lets one load count at most reach busy
+      busy_banks = 0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        busy_banks += int'(load_count[bank] >= 2);
+        if ($countones(entry_valid[bank]) == RECORD_ENTRIES) begin
+          record_full_cycles++;
+        end
+        if ($countones(link_valid[bank]) == LINK_ENTRIES) begin
+          link_full_cycles++;
+        end
+        if (descriptor_fill[bank] > descriptor_fill_peak) begin
+          descriptor_fill_peak = descriptor_fill[bank];
+        end
+      end
+      if (busy_banks > 1) begin
+        shadow_error($sformatf("%0d record banks busy at once", busy_banks));
+      end
 
       // record bank writes against the live records
       for (int bank = 0; bank < BANKS; bank++) begin
@@ -747,6 +788,9 @@ module hessle_mre_probes
     descriptor_dead_relinked = 0;
     descriptor_dead_spilled = 0;
     reset_count = 0;
+    record_full_cycles = 0;
+    link_full_cycles = 0;
+    descriptor_fill_peak = 0;
     reset_record_entries = 0;
     reset_link_entries = 0;
     reset_link_reads = 0;
@@ -763,6 +807,8 @@ module hessle_mre_probes
     $display("PROBE core resets: %0d, holding %0d record entries, %0d link entries (%0d read), %0d descriptor links and %0d busy record banks in all",
              reset_count, reset_record_entries, reset_link_entries, reset_link_reads, reset_descriptor_links,
              reset_loaded_banks);
+    $display("PROBE limits: record entries of a bank all held in %0d bank cycles, link entries in %0d, fullest descriptor link queue %0d of 10",
+             record_full_cycles, link_full_cycles, descriptor_fill_peak);
     $display("PROBE shadow: %0d errors", shadow_errors);
     if (failures > 0) begin
       $error("%0d preconditions not reached", failures);

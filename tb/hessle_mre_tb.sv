@@ -2732,6 +2732,7 @@ module hessle_mre_tb;
     finish_run(-1);
 
     link_busy_bank_phase();
+    two_bank_phase();
     bank_hog_phase();
   endtask
 
@@ -3813,6 +3814,117 @@ module hessle_mre_tb;
     link_trial(1, 8, 8);
     link_trial(2, 12, 6);
     link_trial(3, 0, 4);
+    case_name = "";
+    finish_held_run();
+  endtask
+
+  // Review R8-7: a drain whose reads take two record banks by turns, so that
+  // neither becomes busy, with notifications offered in every cycle. A wide
+  // hold row and five single holds stop the picks while the stream group and
+  // one filler group send 64 packets each by turns. With no bank busy the
+  // handles go to the banks in turn, so the stream packets lie in two banks,
+  // two apart, and its one batch is linked to 40 interfaces. The drain asks for
+  // those interfaces one after another, 64 requests each, with a request for
+  // the filler interface after every fourth so that handles come back. Every
+  // other notification goes to a disabled group.
+  task automatic two_bank_phase();
+    bit [255:0] allowed;
+    bit [255:0] stream_row;
+    int stream_interfaces[$];
+    int filler_interface;
+    int hold_interface;
+    int wide_group;
+    int stream_group;
+    int fill_group;
+    int drop_group;
+    int hold_groups[5];
+    int arrival_groups[8];
+    int windows_before;
+
+    restart_core();
+    case_name = "two_bank";
+    allowed = '1;
+    filler_interface = random_below(INTERFACES);
+    allowed[filler_interface] = 1'b0;
+    hold_interface = random_below(INTERFACES);
+    while (!allowed[hold_interface]) begin
+      hold_interface = random_below(INTERFACES);
+    end
+    allowed[hold_interface] = 1'b0;
+    stream_row = random_row_within(allowed, 40);
+    allowed &= ~stream_row;
+    for (int i = 0; i < INTERFACES; i++) begin
+      if (stream_row[i]) begin
+        stream_interfaces.push_back(i);
+      end
+    end
+    wide_group = pick_unused_group();
+    configure_group(wide_group, random_row_within(allowed, 190), 1, 1'b1);
+    for (int k = 0; k < 5; k++) begin
+      hold_groups[k] = pick_unused_group();
+      configure_group(hold_groups[k], one_interface(hold_interface), 1, 1'b1);
+    end
+    stream_group = pick_unused_group();
+    configure_group(stream_group, stream_row, 1, 1'b1);
+    fill_group = pick_unused_group();
+    configure_group(fill_group, one_interface(filler_interface), 1, 1'b1);
+    for (int k = 0; k < 8; k++) begin
+      arrival_groups[k] = pick_unused_group();
+      configure_group(arrival_groups[k], one_interface(filler_interface), 1, 1'b1);
+    end
+    drop_group = pick_unused_group();
+    configure_group(drop_group, one_interface(filler_interface), 1, 1'b0);
+    set_engine(1'b1);
+    release_mode = RELEASE_READY;
+    schedule_mode = SCHEDULE_OFF;
+
+    // holds, then the stream and its fillers by turns
+    directed_groups.push_back(wide_group);
+    for (int k = 0; k < 5; k++) begin
+      directed_groups.push_back(hold_groups[k]);
+    end
+    wait_directed();
+    wait_cycles(8);
+    case_serials.delete();
+    for (int k = 0; k < 64; k++) begin
+      case_serials.push_back(next_serial + 2 * k);
+      directed_groups.push_back(stream_group);
+      directed_groups.push_back(fill_group);
+    end
+    wait_directed();
+    foreach (stream_interfaces[k]) begin
+      wait_held(stream_interfaces[k], 400, "two_bank stream");
+    end
+
+    // drain and notifications together
+    schedule_mode = SCHEDULE_DIRECTED;
+    directed_held_only = 1'b0;
+    foreach (stream_interfaces[k]) begin
+      for (int j = 0; j < 64; j++) begin
+        directed_requests.push_back(stream_interfaces[k]);
+        if (j % 4 == 3) begin
+          directed_requests.push_back(filler_interface);
+        end
+      end
+    end
+    case_step = "window";
+    windows_before = arrival_windows;
+    arrival_meter_on = 1'b1;
+    for (int k = 0; k < WINDOW_EVENTS + 300; k++) begin
+      directed_groups.push_back(k % 2 == 0 ? arrival_groups[(k / 2) % 8] : drop_group);
+    end
+    while (directed_requests.size() > 0 && arrival_windows == windows_before) begin
+      @(posedge clk);
+    end
+    arrival_meter_on = 1'b0;
+    case_step = "";
+    if (arrival_windows == windows_before) begin
+      report_error($sformatf("two_bank: no arrival window of %0d notifications during the drain", WINDOW_EVENTS));
+    end
+    wait_directed();
+    while (directed_requests.size() > 0) begin
+      @(posedge clk);
+    end
     case_name = "";
     finish_held_run();
   endtask

@@ -31,7 +31,7 @@ sign-off figures.
 | hold at FF and SS, 8 ps uncertainty, every mode | no negative slack | +0.0040 ns | `second_pass_eco` sign-off |
 | copy rate | at most 1,000 cycles per 1,000 copies | 1000.0 in every run, `+test=workload +seed=8` and workload seeds 1 to 32 included (1000.4 and 1001.3 at worst on the frozen RTL) | bench and `make -f mk/sim.mk regress` at 0027907 |
 | transmit rate | at most 1,000 cycles per 1,000 packets | 1000.0 in every run that measures it | bench, `second_pass_eco` |
-| arrival rate | at most 1,500 cycles per 1,000 notifications | 1000.0 while one record bank is read in most cycles (1640.5 on the frozen RTL); at most 1004.6 elsewhere | bench and `make -f mk/sim.mk regress` at 0027907 |
+| arrival rate | at most 1,500 cycles per 1,000 notifications | 1000.0 in the bank_hog window (1640.5 on the frozen RTL), which no longer loads one record bank (listed); at most 1004.6 elsewhere | bench and `make -f mk/sim.mk regress` at 0027907 |
 | arrival latency, idle engine | at most 13 cycles | 11 | bench `+test=latency` |
 | transmit latency | at most 9 cycles | 5 | bench `+test=latency` |
 | size | about 48,000 cells at the chosen GROUPS | 48,064 logic cells at GROUPS = 512 at the first synthesis; 57,170 logic cells now (63,571 with buffers and ties), 10,136 registers | `groups_sizing`, `second_pass_eco` |
@@ -99,6 +99,9 @@ Open, each with its row in `signoff/pending`:
 * `limits_cells`: the locked limits give `cells = 96000`, twice the
   specification's estimate of about 48,000, and GROUPS was sized against
   48,000.
+* `bank_hog_window`: the bank_hog window of `+test=bank` no longer loads one
+  record bank, so its 1000.0 does not show the arrival rate under that load,
+  and `make -f mk/sim.mk probes` fails on its precondition.
 
 Revision B and the hand-off views (LEF, Liberty, SDC, SPEF, netlist) are not
 built yet.
@@ -124,7 +127,7 @@ with the damaged case that it must reject. Other targets:
 | `make target-check`, `make four-state` | utilization, SLVT share, aspect ratio and pin edges; four-state simulation of the final netlist (Icarus) |
 | `make signoff` | everything to GDS, then `signoff run signoff/hessle_mre.toml` and the project's own checks |
 | `make -f mk/sim.mk regress` | the twelve testbench runs under Verilator, outside sign-off, then `+test=workload` for seeds 1 to 32 with the worst copy, transmit and arrival figures held to the goals (about 20 s) |
-| `make -f mk/sim.mk probes` | the same runs with `tb/hessle_mre_probes.sv` bound in, confirming that the directed phases reach their cases |
+| `make -f mk/sim.mk probes` | eight of the runs with `tb/hessle_mre_probes.sv` bound in, which checks the bank queues against a shadow of every handle and descriptor and confirms that the directed phases reach their cases |
 | `make -f mk/model.mk model` | the Murphi models (needs Debian's `rumur`; about six minutes, outside CI) |
 
 ## Tools
