@@ -141,48 +141,50 @@ module hessle_mre_probes
     return busy_of.exists(serial) ? int'(busy_of[serial]) : -1;
   endfunction
 
-  // the one bank that holds every listed packet, else -1
-  function automatic int shared_bank(string what);
-    int banks[BANKS];
-    int shared;
-    banks = '{default: 0};
+  // listed packets whose records were taken, by bank
+  int case_banks [BANKS];
+
+  function automatic int count_case_banks();
+    int known;
+    case_banks = '{default: 0};
+    known = 0;
     foreach (hessle_mre_tb.case_serials[k]) begin
       if (handle(hessle_mre_tb.case_serials[k]) >= 0) begin
-        banks[handle(hessle_mre_tb.case_serials[k]) % BANKS]++;
+        case_banks[handle(hessle_mre_tb.case_serials[k]) % BANKS]++;
+        known++;
       end
     end
+    return known;
+  endfunction
+
+  // the one bank that holds every listed packet, else -1
+  function automatic int shared_bank(string what);
+    int shared;
+    void'(count_case_banks());
     shared = -1;
     for (int b = 0; b < BANKS; b++) begin
-      if (banks[b] == hessle_mre_tb.case_serials.size()) begin
+      if (case_banks[b] == hessle_mre_tb.case_serials.size()) begin
         shared = b;
       end
     end
     $display("PROBE %s: %0d packets, %0d, %0d, %0d, %0d in record banks 0 to 3", what,
-             hessle_mre_tb.case_serials.size(), banks[0], banks[1], banks[2], banks[3]);
+             hessle_mre_tb.case_serials.size(), case_banks[0], case_banks[1], case_banks[2], case_banks[3]);
     return shared;
   endfunction
 
   // the one bank that holds every listed packet whose record was taken, else -1
   function automatic int accepted_bank(string what);
-    int banks[BANKS];
     int known;
     int shared;
-    banks = '{default: 0};
-    known = 0;
-    foreach (hessle_mre_tb.case_serials[k]) begin
-      if (handle(hessle_mre_tb.case_serials[k]) >= 0) begin
-        banks[handle(hessle_mre_tb.case_serials[k]) % BANKS]++;
-        known++;
-      end
-    end
+    known = count_case_banks();
     shared = -1;
     for (int b = 0; b < BANKS; b++) begin
-      if (known > 0 && banks[b] == known) begin
+      if (known > 0 && case_banks[b] == known) begin
         shared = b;
       end
     end
-    $display("PROBE %s: %0d packets with records, %0d, %0d, %0d, %0d in record banks 0 to 3", what, known, banks[0],
-             banks[1], banks[2], banks[3]);
+    $display("PROBE %s: %0d packets with records, %0d, %0d, %0d, %0d in record banks 0 to 3", what, known,
+             case_banks[0], case_banks[1], case_banks[2], case_banks[3]);
     return shared;
   endfunction
 
@@ -309,14 +311,8 @@ module hessle_mre_probes
 
   // the stream's packets in two banks two apart, half in each
   function automatic bit two_bank_split();
-    int banks[BANKS];
-    banks = '{default: 0};
-    foreach (hessle_mre_tb.case_serials[k]) begin
-      if (handle(hessle_mre_tb.case_serials[k]) >= 0) begin
-        banks[handle(hessle_mre_tb.case_serials[k]) % BANKS]++;
-      end
-    end
-    return (banks[0] == 32 && banks[2] == 32) || (banks[1] == 32 && banks[3] == 32);
+    void'(count_case_banks());
+    return (case_banks[0] == 32 && case_banks[2] == 32) || (case_banks[1] == 32 && case_banks[3] == 32);
   endfunction
 
   // The bench names its case, step and packets in case_name, case_step,
