@@ -284,7 +284,8 @@ other than the live record's, when a descriptor queue writes an entry that was
 dropped or drops one enqueued after its descriptor's last free, and when two
 record banks are busy at once. It clears the shadow at each core reset, so a
 write left over from before the reset fails too. The directed phases are run
-by ``+test=bank`` (link_busy_bank, reuse trials).
+by ``+test=bank`` (link_busy_bank reuse trials, two_bank) and
+``+test=fanout256`` (old_heads).
 
 .. list-table::
    :header-rows: 1
@@ -374,10 +375,15 @@ by ``+test=bank`` (link_busy_bank, reuse trials).
      - Applies. The load count marks a bank busy only when it is read in most
        recent cycles. The specification claims the arrival figure while the
        scheduler drains one interface after another.
-     - Not tested. A variant of the bank_hog phase that offered hog packets at
-       every other bank in turn was tried and did not place them in two
-       banks (banks 0 and 2 read in 500 and 625 of 2,000 window cycles), so
-       it was not kept
+     - The two_bank phase of ``+test=bank``, passes: 1,000.0 cycles per 1,000
+       notifications (every other one dropped) while the transmit reads banks
+       0 and 2 in 1,067 and 1,051 of 2,402 cycles and neither is busy in most
+       of them. The stream's 64 packets lie 32 and 32 in banks 0 and 2 (probe
+       precondition two_bank). With record writes held back in a cycle after
+       a read of their bank (planted) the window rises to 1,091.2, within the
+       limit. It fails with the limit tightened to 1,050 in a scratch copy of
+       the testbench. The review's model gave 1,830 to 1,970 at two queued
+       arrivals in three cycles, and this phase queues one in two
    * - R8-8
      - During the S4 load many sessions whose tails lie in the busy bank
        link into it, one link in eight cycles.
@@ -391,11 +397,16 @@ by ``+test=bank`` (link_busy_bank, reuse trials).
      - A scheduler reads old heads in descriptor bank X during a run of links
        into X, and the link queue fills.
      - high
-     - Applies. The plan states that such a schedule can stop the copy. The
-       specification gives the copy figure for a backlogged copy unit and
-       does not exclude this order.
-     - Not tested by a directed phase. The workload sweep of seeds 1 to 32
-       keeps 1,000.0
+     - Applies, a miss. The plan states that such a schedule can stop the
+       copy. The specification gives the copy figure for a backlogged copy
+       unit and does not exclude this order, so the two disagree.
+     - The old_heads phase of ``+test=fanout256`` fails: 1,011.0 cycles per
+       1,000 copies. After a core reset 32 interfaces whose sentinels lie in
+       descriptor bank 0 take a batch while the engine is idle, and while a
+       group over 32 other such interfaces is linked, those 32 are asked for
+       once each. The probe finds bank 0's link queue at 10 of 10. Without
+       the 32 requests the same window runs at 1,000.0. Listed as
+       ``old_heads_copy``
    * - R8-10
      - Requests to an empty interface read its sentinel word in bank X.
      - low
@@ -435,7 +446,8 @@ by ``+test=bank`` (link_busy_bank, reuse trials).
        descriptor room test counts the copy in the interface stage.
      - ``+test=exhaust`` and the reuse trials fill the handle pools, and the
        probe reports how often the record and link entries were full and the
-       fullest descriptor queue. A full descriptor link queue is not reached
+       fullest descriptor queue, which the old_heads phase fills to 10 of 10.
+       No overflow assertion fires and no packet is lost
    * - R8-15
      - Latency and the one-cycle loops with the deeper queues.
      - low

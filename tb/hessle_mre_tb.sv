@@ -2150,37 +2150,36 @@ module hessle_mre_tb;
 
   // copies counted by COPY_COUNT between two reads; the reads meet an idle slave,
   // so the distance between their address handshakes is the window
-  task automatic measure_copies(int backlog_copies, int backlog_start);
-    logic [31:0] first_count;
+  logic [31:0] copy_first_count;
+  int copy_first_cycle;
+  int copy_first_activations;
+
+  task automatic open_copy_window();
+    logic [1:0] response;
+    read_register(REG_COPY_COUNT, copy_first_count, response);
+    copy_first_cycle = axi_last_read_cycle;
+    copy_first_activations = model_activations;
+  endtask
+
+  task automatic close_copy_window(int backlog_copies, int backlog_start, int idle_activation_cycles);
     logic [31:0] last_count;
     logic [1:0] response;
-    int first_cycle;
     int last_cycle;
-    int first_activations;
-    int idle_activation_cycles;
     real value;
-    read_register(REG_COPY_COUNT, first_count, response);
-    first_cycle = axi_last_read_cycle;
-    first_activations = model_activations;
-    idle_activation_cycles = 0;
-    while (cycle < first_cycle + COPY_WINDOW_CYCLES - 8) begin
+    while (cycle < copy_first_cycle + COPY_WINDOW_CYCLES - 8) begin
       @(posedge clk);
-      if (eg_act_valid !== 1'b1) begin
-        idle_activation_cycles++;
-        if (debug_level > 0) $display("DEBUG no eg_act at cycle %0d", cycle);
-      end
     end
     read_register(REG_COPY_COUNT, last_count, response);
     last_cycle = axi_last_read_cycle;
-    $display("INFO copy window: %0d eg_act, %0d cycles without one", model_activations - first_activations,
+    $display("INFO copy window: %0d eg_act, %0d cycles without one", model_activations - copy_first_activations,
              idle_activation_cycles);
-    if (last_count == first_count) begin
+    if (last_count == copy_first_count) begin
       report_error("COPY_COUNT did not move in the copy window");
       return;
     end
-    value = real'(last_cycle - first_cycle) * 1000.0 / real'(last_count - first_count);
-    $display("INFO copy window %0d to %0d: %0d copies, %0.1f cycles per 1,000", first_cycle, last_cycle,
-             last_count - first_count, value);
+    value = real'(last_cycle - copy_first_cycle) * 1000.0 / real'(last_count - copy_first_count);
+    $display("INFO copy window %0d to %0d: %0d copies, %0.1f cycles per 1,000", copy_first_cycle, last_cycle,
+             last_count - copy_first_count, value);
     if (last_cycle - backlog_start > backlog_copies) begin
       $display("INFO copy window outlasted its backlog of %0d copies, not used", backlog_copies);
       return;
@@ -2189,6 +2188,20 @@ module hessle_mre_tb;
     if (value > copy_worst) begin
       copy_worst = value;
     end
+  endtask
+
+  task automatic measure_copies(int backlog_copies, int backlog_start);
+    int idle_activation_cycles;
+    open_copy_window();
+    idle_activation_cycles = 0;
+    while (cycle < copy_first_cycle + COPY_WINDOW_CYCLES - 8) begin
+      @(posedge clk);
+      if (eg_act_valid !== 1'b1) begin
+        idle_activation_cycles++;
+        if (debug_level > 0) $display("DEBUG no eg_act at cycle %0d", cycle);
+      end
+    end
+    close_copy_window(backlog_copies, backlog_start, idle_activation_cycles);
   endtask
 
   // One notification to each broadcast group queues more copies than the window
@@ -2510,7 +2523,94 @@ module hessle_mre_tb;
     drain(20000);
 
     copy_window(0, 1, 40);
+    drain(20000);
+    old_heads_phase();
     finish_run(-1);
+  endtask
+
+  // record bank of the sentinel that interface i starts on after a core reset
+  function automatic int sentinel_bank(int iface);
+    return (iface & 3) ^ ((iface >> 2) & 3) ^ ((iface >> 4) & 3) ^ ((iface >> 6) & 3);
+  endfunction
+
+  // Review R8-9: a run of links into descriptor bank 0 while the transmit reads
+  // words of that bank written before the run. After a core reset the tails are
+  // the sentinels, so 32 interfaces whose sentinels lie in bank 0 take a batch
+  // first, written while the engine is idle, and a group over 32 others gives
+  // the run. The copy window opens on a visit of a group over the other 192
+  // interfaces, the run follows it, and the first 32 interfaces are asked for
+  // once each while the run is linked. Twelve more such visits keep the copy
+  // unit backlogged, and requests over the 192 interfaces in turn free their
+  // descriptors.
+  task automatic old_heads_phase();
+    int start;
+    int run_group;
+    int old_group;
+    int wide_groups[13];
+    int run_interfaces[$];
+    int old_interfaces[$];
+    bit [255:0] run_row;
+    bit [255:0] old_row;
+
+    restart_core();
+    run_row = '0;
+    old_row = '0;
+    for (int i = 0; i < INTERFACES; i++) begin
+      if (sentinel_bank(i) == 0) begin
+        if (old_interfaces.size() <= run_interfaces.size()) begin
+          old_interfaces.push_back(i);
+          old_row[i] = 1'b1;
+        end else begin
+          run_interfaces.push_back(i);
+          run_row[i] = 1'b1;
+        end
+      end
+    end
+    old_group = pick_unused_group();
+    configure_group(old_group, old_row, 1, 1'b1);
+    run_group = pick_unused_group();
+    configure_group(run_group, run_row, 1, 1'b1);
+    foreach (wide_groups[k]) begin
+      wide_groups[k] = pick_unused_group();
+      configure_group(wide_groups[k], ~(old_row | run_row), 1, 1'b1);
+    end
+    set_engine(1'b1);
+    release_mode = RELEASE_READY;
+    schedule_mode = SCHEDULE_DIRECTED;
+    notify_percent = 0;
+
+    // old words in bank 0
+    send_directed(old_group);
+    wait_held(old_interfaces[old_interfaces.size() - 1], 200, "old_heads");
+    wait_cycles(100);
+
+    // window: a wide visit, the run, then twelve more wide visits
+    send_directed(wide_groups[0]);
+    for (int round = 0; round < 14; round++) begin
+      for (int i = 0; i < INTERFACES; i++) begin
+        if (!old_row[i] && !run_row[i]) begin
+          directed_requests.push_back(i);
+        end
+      end
+    end
+    wait_cycles(30);
+    start = cycle;
+    open_copy_window();
+    send_directed(run_group);
+    for (int k = 1; k < 13; k++) begin
+      directed_groups.push_back(wide_groups[k]);
+    end
+    while (!tracked[run_interfaces[0]] && cycle - start < 1000) begin
+      @(posedge clk);
+    end
+    for (int k = old_interfaces.size() - 1; k >= 0; k--) begin
+      directed_requests.push_front(old_interfaces[k]);
+    end
+    close_copy_window(13 * 192 + 32, start - 30, -1);
+    wait_directed();
+    while (directed_requests.size() > 0) begin
+      @(posedge clk);
+    end
   endtask
 
   // Back-to-back copies to one interface, then back-to-back transmits from it,

@@ -29,7 +29,7 @@ sign-off figures.
 |---|---|---|---|
 | setup at SS, 0.63 V, 100 C, 5% OCV, 33 ps uncertainty, every mode | 1.111 ns (900 MHz), no negative slack | +0.0035 ns, func and shift, SS, TT and FF | `second_pass_eco` sign-off |
 | hold at FF and SS, 8 ps uncertainty, every mode | no negative slack | +0.0040 ns | `second_pass_eco` sign-off |
-| copy rate | at most 1,000 cycles per 1,000 copies | 1000.0 in every run, `+test=workload +seed=8` and workload seeds 1 to 32 included (1000.4 and 1001.3 at worst on the frozen RTL) | bench and `make -f mk/sim.mk regress` at 0027907 |
+| copy rate | at most 1,000 cycles per 1,000 copies | **1011.0 in the old_heads window of `+test=fanout256` (open, listed)**; 1000.0 in every other run, workload seeds 1 to 32 included | bench and `make -f mk/sim.mk regress` at 0027907 |
 | transmit rate | at most 1,000 cycles per 1,000 packets | 1000.0 in every run that measures it | bench, `second_pass_eco` |
 | arrival rate | at most 1,500 cycles per 1,000 notifications | 1000.0 in the bank_hog window (1640.5 on the frozen RTL), which no longer loads one record bank (listed); at most 1004.6 elsewhere | bench and `make -f mk/sim.mk regress` at 0027907 |
 | arrival latency, idle engine | at most 13 cycles | 11 | bench `+test=latency` |
@@ -71,8 +71,8 @@ Closed:
 * RTL of every unit at full size (GROUPS = 512, 18 macros). The twelve
   testbench runs of 8bc892c pass on the frozen RTL, on the synthesized
   netlist and on the final netlist (gatesim). All runs of the present bench
-  and the regress sweep pass on the RTL of 0027907; gatesim has not been run
-  on it.
+  but `+test=fanout256` (`old_heads_copy`) and the regress sweep pass on the
+  RTL of 0027907; gatesim has not been run on it.
 * Two throughput misses of the frozen RTL, fixed in the RTL after the freeze
   (`doc/design_review.rst`, S4 and S6): arrivals while the transmit reads
   one record bank (`+test=bank +seed=6`, 1640.5 cycles per 1,000, now
@@ -99,6 +99,10 @@ Open, each with its row in `signoff/pending`:
 * `limits_cells`: the locked limits give `cells = 96000`, twice the
   specification's estimate of about 48,000, and GROUPS was sized against
   48,000.
+* `old_heads_copy`: `+test=fanout256` fails. Copies run at 1011.0 cycles per
+  1,000 while the transmit reads old descriptor words of the bank that a run
+  of links goes into (review R8-9), which the plan admits and the
+  specification does not exclude.
 * `bank_hog_window`: the bank_hog window of `+test=bank` no longer loads one
   record bank, so its 1000.0 does not show the arrival rate under that load,
   and `make -f mk/sim.mk probes` fails on its precondition.
