@@ -311,9 +311,9 @@ by ``+test=bank`` (link_busy_bank reuse trials, two_bank) and
        link to Q waiting in a link entry of the busy bank, and in trial 0 R
        takes P's handle there while the bank is busy. The probe finds no
        stale write. With link entries kept past the free (planted in a copy
-       of the RTL) the probe fails the bank run. Q's link joining P's queued
-       record write was reached in an early version of the trial only, and a
-       link of X' to a later packet is not made
+       of the RTL) the probe fails the bank run. In trial 0 P's record is
+       written before P is freed, so the drop of a record entry that holds a
+       merged link is not reached, and no later packet links behind R
    * - R8-2
      - Record X is still queued when Y links behind it in the same bank. The
        link read goes to the macro before the record write, or the

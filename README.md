@@ -44,8 +44,8 @@ sign-off figures.
 | no unknown control output after reset | four-state simulation | all but `scan_out[4]` (listed) | `make four-state` |
 | IR drop | 2.5% per rail | **2.52% on VDD (open, listed)**, 2.04% on VSS; macro power is an estimate | `second_pass_eco` sign-off |
 | routing, DRC, LVS | no violation | 0 router markers, 0 DRC markers beyond the classes that stock blocks break, LVS clean | `second_pass_eco` sign-off |
-| testbench coverage | 90% of lines and branches | 99.35% of lines, 98.48% of branches | `signoff run --only lock,design,bench,mutants,coverage` at 0027907 |
-| mutants | 26 of 30 overall, 14 of 20 in control | 30 of 30, 20 of 20 | `signoff run --only lock,design,bench,mutants,coverage` at 0027907 |
+| testbench coverage | 90% of lines and branches | not measured on the present bench, which fails `+test=fanout256` (listed); 99.56% of lines and 99.16% of branches with the old_heads window left uncounted in a scratch copy | `signoff run --only lock,design,bench,mutants,coverage` |
+| mutants | 26 of 30 overall, 14 of 20 in control | not measured on the present bench (as above); 30 of 30 and 20 of 20 in the same scratch copy | `signoff run --only lock,design,bench,mutants,coverage` |
 | power (estimate, typical-only SRAM views) | none | 126.5 mW at TT on the workload run, 107 mW of it in the macros | `second_pass_eco` sign-off |
 
 ## Status
