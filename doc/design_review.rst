@@ -285,7 +285,7 @@ dropped or drops one enqueued after its descriptor's last free, and when two
 record banks are busy at once. It clears the shadow at each core reset, so a
 write left over from before the reset fails too. The directed phases are run
 by ``+test=bank`` (link_busy_bank reuse trials, two_bank) and
-``+test=fanout256`` (old_heads).
+``+test=fanout256`` (old_heads, dead_links).
 
 .. list-table::
    :header-rows: 1
@@ -342,10 +342,14 @@ by ``+test=bank`` (link_busy_bank reuse trials, two_bank) and
        queued in that cycle, not one enqueued in it. The pool takes the
        descriptor on the same edge, so it is allocated two cycles after the
        free at the earliest (``mre_descriptor_store``).
-     - Probe queue copy in every probe run, passes, and writing dead entries
-       (planted) fails the workload run. Not reached: no run allocated or
-       linked a descriptor again while its dead entry was still queued, and
-       there is no directed phase for it
+     - The dead_links phase of ``+test=fanout256`` and the probe's queue copy,
+       pass. Requests for empty interfaces whose sentinels lie in bank 0 keep
+       that bank read, four links are dropped behind a waiting one, and
+       copies by turns to another interface allocate and link three of those
+       descriptors again while their dead entries are still queued (probe
+       precondition dead_links). A drop acting twelve cycles late (planted)
+       fails the fanout256 run, in the probe and in the testbench's
+       scoreboard, and writing dead entries (planted) fails the workload run
    * - R8-5
      - X (or d) is freed with its link still queued and spills onto the free
        list, and the dead write lands after the spill or a refill read is

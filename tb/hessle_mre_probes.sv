@@ -297,6 +297,11 @@ module hessle_mre_probes
                $sformatf("the hog packets share record bank %0d, read by the transmit in %0d of the %0d cycles of the window",
                          hog_bank, hog_bank >= 0 ? hog_bank_reads[hog_bank] : 0, hog_window_cycles));
       end
+      "dead_links": begin
+        report(name, descriptor_dead_relinked > 0,
+               $sformatf("%0d descriptors allocated again and %0d linked again while their dropped link was still queued",
+                         descriptor_dead_reallocated, descriptor_dead_relinked));
+      end
       "two_bank": begin
         report(name, 10 * (hog_bank_reads[0] + hog_bank_reads[1] + hog_bank_reads[2] + hog_bank_reads[3]) > 6 * hog_window_cycles
                      && two_bank_split(),

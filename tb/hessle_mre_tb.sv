@@ -2525,6 +2525,7 @@ module hessle_mre_tb;
     copy_window(0, 1, 40);
     drain(20000);
     old_heads_phase();
+    dead_links_phase();
     finish_run(-1);
   endtask
 
@@ -2611,6 +2612,82 @@ module hessle_mre_tb;
     while (directed_requests.size() > 0) begin
       @(posedge clk);
     end
+  endtask
+
+  // Review R8-4: a descriptor freed while its link is queued, then allocated and
+  // linked again while that dead entry is still queued. After a core reset,
+  // requests for empty interfaces whose sentinels lie in descriptor bank 0 read
+  // that bank in every cycle, so its queue does not drain. A link into one such
+  // sentinel waits at the head, links into four more queue behind it, and the
+  // four interfaces are asked for, which frees their sentinels with the links
+  // dead in the queue. Copies to one interface elsewhere, by turns from two
+  // groups, then allocate from bank 0 among others and link behind what they
+  // allocated.
+  task automatic dead_links_phase();
+    int head_group;
+    int run_group;
+    int turn_groups[2];
+    int turn_interface;
+    int head_interface;
+    int run_interfaces[$];
+    int poll_interfaces[$];
+    bit [255:0] run_row;
+
+    restart_core();
+    case_name = "dead_links";
+    run_row = '0;
+    head_interface = -1;
+    turn_interface = -1;
+    for (int i = 0; i < INTERFACES; i++) begin
+      if (sentinel_bank(i) == 0) begin
+        if (head_interface < 0) begin
+          head_interface = i;
+        end else if (run_interfaces.size() < 4) begin
+          run_interfaces.push_back(i);
+          run_row[i] = 1'b1;
+        end else begin
+          poll_interfaces.push_back(i);
+        end
+      end else if (turn_interface < 0) begin
+        turn_interface = i;
+      end
+    end
+    head_group = pick_unused_group();
+    configure_group(head_group, one_interface(head_interface), 1, 1'b1);
+    run_group = pick_unused_group();
+    configure_group(run_group, run_row, 1, 1'b1);
+    foreach (turn_groups[k]) begin
+      turn_groups[k] = pick_unused_group();
+      configure_group(turn_groups[k], one_interface(turn_interface), 1, 1'b1);
+    end
+    set_engine(1'b1);
+    release_mode = RELEASE_READY;
+    schedule_mode = SCHEDULE_DIRECTED;
+    notify_percent = 0;
+
+    // bank 0 read in every cycle, the head link, then the four behind it
+    for (int k = 0; k < 400; k++) begin
+      directed_requests.push_back(poll_interfaces[k % poll_interfaces.size()]);
+    end
+    wait_cycles(8);
+    case_step = "dead links";
+    send_directed(head_group);
+    send_directed(run_group);
+    foreach (run_interfaces[k]) begin
+      wait_held(run_interfaces[k], 200, "dead_links");
+    end
+    for (int k = run_interfaces.size() - 1; k >= 0; k--) begin
+      directed_requests.push_front(run_interfaces[k]);
+    end
+    wait_cycles(8);
+    for (int k = 0; k < 24; k++) begin
+      send_directed(turn_groups[k % 2]);
+    end
+    while (directed_requests.size() > 0) begin
+      @(posedge clk);
+    end
+    case_step = "";
+    case_name = "";
   endtask
 
   // Back-to-back copies to one interface, then back-to-back transmits from it,
