@@ -416,7 +416,9 @@ by ``+test=bank`` (link_busy_bank reuse trials, two_bank) and
      - low
      - Applies. The word is read whenever the head is exhausted and used only
        with the successor bit.
-     - Not tested
+     - Not measured against the copy figure. The dead_links phase keeps bank
+       0's queue from draining with 400 requests for empty interfaces whose
+       sentinels lie there, which shows the reads
    * - R8-11
      - An arrival waits in the enqueue stage while its group is picked or
        its session word is written by configuration.
@@ -442,7 +444,8 @@ by ``+test=bank`` (link_busy_bank reuse trials, two_bank) and
      - low
      - Holds as built. One transmit read a cycle lets one count at most reach
        2, and the counts are reset.
-     - Probe assertion in every probe run, passes
+     - Probe assertion in every probe run, passes. A load count that never
+       counts down (planted) fails the workload run
    * - R8-14
      - Pools and queues at their limits.
      - low
@@ -463,3 +466,11 @@ by ``+test=bank`` (link_busy_bank reuse trials, two_bank) and
      - The plan gives the bank_hog window and workload seed 8 after the
        change.
      - The bank_hog window figure no longer shows the S4 load (see S4)
+
+Three cases have no test of their own. R8-6 cannot fill a window of the
+specification's length, because a bank has 256 handles. R8-8 needs a load on
+one bank over a whole window, which the bank_hog phase no longer builds (S4).
+R8-10 is read but not measured. The probe's checks run only under
+``make -f mk/sim.mk probes``, since the sign-off testbench does not reach
+inside the design. Link entries kept past the free (R8-1) are caught there and
+not by the testbench alone, which passes the bank run with that fault.
