@@ -408,7 +408,9 @@ is not empty:
 The busy flags are registers, so the choice stays as shallow as before. In
 the bank_hog window of ``+test=bank`` (2,000 notifications while the hog
 bank's packets leave in most cycles) arrivals now run at 1,000.0 cycles per
-1,000, against 1,640.5 on the frozen RTL.
+1,000, against 1,640.5 on the frozen RTL. The probe run finds, though, that
+with steering the window's hog packets spread over all four banks, so the
+window no longer loads one bank (``doc/design_review.rst``, S4).
 
 A record then reaches a busy bank only when no other bank has a free handle.
 Two record entries are enough for the other banks. Arrivals come at most
@@ -477,7 +479,9 @@ copy at 9, leave two to spare. Each entry costs about 340 cells over the
 four banks (``make synth``: 65,611 cells with 10 entries, 66,982 with 11).
 A scheduler that, through a long run of links into X, serves only interfaces
 whose head batches were written into X long before can still fill the
-queue, and the copy then waits as specified.
+queue, and the copy then waits as specified. The old_heads phase of
+``+test=fanout256`` builds such a run of 32 links and measures 1,011.0 cycles
+per 1,000 copies, above the specification's 1,000 (review R8-9).
 The allocation keeps its rule (a bank other than the tail's, taken in turn,
 with a bank whose recycle FIFO is filling first). Steering the new
 descriptor away from busy banks does not help, because the links of a run

@@ -3865,9 +3865,9 @@ module hessle_mre_tb;
     request_first(busy_session_interface, 100, "P");
     wait_delivered(case_first, 100, "packet P");
 
-    // R on P's handle, sent while the stream still reads the bank; in the second
+    // R on P's handle, sent while the stream still reads the bank. In the second
     // trial ten packets empty the FIFO, and the refill from the list gives P's
-    // handle out again
+    // handle out again.
     case_second = next_serial;
     for (int k = 0; k < (trial == 1 ? 10 : 1); k++) begin
       send_directed(busy_reuse_group);
@@ -3910,8 +3910,9 @@ module hessle_mre_tb;
     end
     wait_cycles(16);
 
-    // The holds of the last trial are sent ahead of the stream, which gives their
-    // handles back to the other banks; Q and R are already back in the stream's.
+    // The holds of the last trial are asked for ahead of the stream, which gives
+    // their handles back to the other banks. Q and R are back in the stream's
+    // bank by then.
     for (int trial = 0; trial < REUSE_TRIALS; trial++) begin
       if (trial > 0) begin
         for (int i = INTERFACES - 1; i >= 0; i--) begin
