@@ -2150,37 +2150,36 @@ module hessle_mre_tb;
 
   // copies counted by COPY_COUNT between two reads; the reads meet an idle slave,
   // so the distance between their address handshakes is the window
-  task automatic measure_copies(int backlog_copies, int backlog_start);
-    logic [31:0] first_count;
+  logic [31:0] copy_first_count;
+  int copy_first_cycle;
+  int copy_first_activations;
+
+  task automatic open_copy_window();
+    logic [1:0] response;
+    read_register(REG_COPY_COUNT, copy_first_count, response);
+    copy_first_cycle = axi_last_read_cycle;
+    copy_first_activations = model_activations;
+  endtask
+
+  task automatic close_copy_window(int backlog_copies, int backlog_start, int idle_activation_cycles);
     logic [31:0] last_count;
     logic [1:0] response;
-    int first_cycle;
     int last_cycle;
-    int first_activations;
-    int idle_activation_cycles;
     real value;
-    read_register(REG_COPY_COUNT, first_count, response);
-    first_cycle = axi_last_read_cycle;
-    first_activations = model_activations;
-    idle_activation_cycles = 0;
-    while (cycle < first_cycle + COPY_WINDOW_CYCLES - 8) begin
+    while (cycle < copy_first_cycle + COPY_WINDOW_CYCLES - 8) begin
       @(posedge clk);
-      if (eg_act_valid !== 1'b1) begin
-        idle_activation_cycles++;
-        if (debug_level > 0) $display("DEBUG no eg_act at cycle %0d", cycle);
-      end
     end
     read_register(REG_COPY_COUNT, last_count, response);
     last_cycle = axi_last_read_cycle;
-    $display("INFO copy window: %0d eg_act, %0d cycles without one", model_activations - first_activations,
+    $display("INFO copy window: %0d eg_act, %0d cycles without one", model_activations - copy_first_activations,
              idle_activation_cycles);
-    if (last_count == first_count) begin
+    if (last_count == copy_first_count) begin
       report_error("COPY_COUNT did not move in the copy window");
       return;
     end
-    value = real'(last_cycle - first_cycle) * 1000.0 / real'(last_count - first_count);
-    $display("INFO copy window %0d to %0d: %0d copies, %0.1f cycles per 1,000", first_cycle, last_cycle,
-             last_count - first_count, value);
+    value = real'(last_cycle - copy_first_cycle) * 1000.0 / real'(last_count - copy_first_count);
+    $display("INFO copy window %0d to %0d: %0d copies, %0.1f cycles per 1,000", copy_first_cycle, last_cycle,
+             last_count - copy_first_count, value);
     if (last_cycle - backlog_start > backlog_copies) begin
       $display("INFO copy window outlasted its backlog of %0d copies, not used", backlog_copies);
       return;
@@ -2189,6 +2188,20 @@ module hessle_mre_tb;
     if (value > copy_worst) begin
       copy_worst = value;
     end
+  endtask
+
+  task automatic measure_copies(int backlog_copies, int backlog_start);
+    int idle_activation_cycles;
+    open_copy_window();
+    idle_activation_cycles = 0;
+    while (cycle < copy_first_cycle + COPY_WINDOW_CYCLES - 8) begin
+      @(posedge clk);
+      if (eg_act_valid !== 1'b1) begin
+        idle_activation_cycles++;
+        if (debug_level > 0) $display("DEBUG no eg_act at cycle %0d", cycle);
+      end
+    end
+    close_copy_window(backlog_copies, backlog_start, idle_activation_cycles);
   endtask
 
   // One notification to each broadcast group queues more copies than the window
@@ -2510,7 +2523,171 @@ module hessle_mre_tb;
     drain(20000);
 
     copy_window(0, 1, 40);
+    drain(20000);
+    old_heads_phase();
+    dead_links_phase();
     finish_run(-1);
+  endtask
+
+  // record bank of the sentinel that interface i starts on after a core reset
+  function automatic int sentinel_bank(int iface);
+    return (iface & 3) ^ ((iface >> 2) & 3) ^ ((iface >> 4) & 3) ^ ((iface >> 6) & 3);
+  endfunction
+
+  // Review R8-9: a run of links into descriptor bank 0 while the transmit reads
+  // words of that bank written before the run. After a core reset the tails are
+  // the sentinels, so 32 interfaces whose sentinels lie in bank 0 take a batch
+  // first, written while the engine is idle, and a group over 32 others gives
+  // the run. The copy window opens on a visit of a group over the other 192
+  // interfaces, the run follows it, and the first 32 interfaces are asked for
+  // once each while the run is linked. Twelve more such visits keep the copy
+  // unit backlogged, and requests over the 192 interfaces in turn free their
+  // descriptors.
+  task automatic old_heads_phase();
+    int start;
+    int run_group;
+    int old_group;
+    int wide_groups[13];
+    int run_interfaces[$];
+    int old_interfaces[$];
+    bit [255:0] run_row;
+    bit [255:0] old_row;
+
+    restart_core();
+    run_row = '0;
+    old_row = '0;
+    for (int i = 0; i < INTERFACES; i++) begin
+      if (sentinel_bank(i) == 0) begin
+        if (old_interfaces.size() <= run_interfaces.size()) begin
+          old_interfaces.push_back(i);
+          old_row[i] = 1'b1;
+        end else begin
+          run_interfaces.push_back(i);
+          run_row[i] = 1'b1;
+        end
+      end
+    end
+    old_group = pick_unused_group();
+    configure_group(old_group, old_row, 1, 1'b1);
+    run_group = pick_unused_group();
+    configure_group(run_group, run_row, 1, 1'b1);
+    foreach (wide_groups[k]) begin
+      wide_groups[k] = pick_unused_group();
+      configure_group(wide_groups[k], ~(old_row | run_row), 1, 1'b1);
+    end
+    set_engine(1'b1);
+    release_mode = RELEASE_READY;
+    schedule_mode = SCHEDULE_DIRECTED;
+    notify_percent = 0;
+
+    // old words in bank 0
+    send_directed(old_group);
+    wait_held(old_interfaces[old_interfaces.size() - 1], 200, "old_heads");
+    wait_cycles(100);
+
+    // window: a wide visit, the run, then twelve more wide visits
+    send_directed(wide_groups[0]);
+    for (int round = 0; round < 14; round++) begin
+      for (int i = 0; i < INTERFACES; i++) begin
+        if (!old_row[i] && !run_row[i]) begin
+          directed_requests.push_back(i);
+        end
+      end
+    end
+    wait_cycles(30);
+    start = cycle;
+    open_copy_window();
+    send_directed(run_group);
+    for (int k = 1; k < 13; k++) begin
+      directed_groups.push_back(wide_groups[k]);
+    end
+    while (!tracked[run_interfaces[0]] && cycle - start < 1000) begin
+      @(posedge clk);
+    end
+    for (int k = old_interfaces.size() - 1; k >= 0; k--) begin
+      directed_requests.push_front(old_interfaces[k]);
+    end
+    close_copy_window(13 * 192 + 32, start - 30, -1);
+    wait_directed();
+    while (directed_requests.size() > 0) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // Review R8-4: a descriptor freed while its link is queued, then allocated and
+  // linked again while that dead entry is still queued. After a core reset,
+  // requests for empty interfaces whose sentinels lie in descriptor bank 0 read
+  // that bank in every cycle, so its queue does not drain. A link into one such
+  // sentinel waits at the head, links into four more queue behind it, and the
+  // four interfaces are asked for, which frees their sentinels with the links
+  // dead in the queue. Copies to one interface elsewhere, by turns from two
+  // groups, then allocate from bank 0 among others and link behind what they
+  // allocated.
+  task automatic dead_links_phase();
+    int head_group;
+    int run_group;
+    int turn_groups[2];
+    int turn_interface;
+    int head_interface;
+    int run_interfaces[$];
+    int poll_interfaces[$];
+    bit [255:0] run_row;
+
+    restart_core();
+    case_name = "dead_links";
+    run_row = '0;
+    head_interface = -1;
+    turn_interface = -1;
+    for (int i = 0; i < INTERFACES; i++) begin
+      if (sentinel_bank(i) == 0) begin
+        if (head_interface < 0) begin
+          head_interface = i;
+        end else if (run_interfaces.size() < 4) begin
+          run_interfaces.push_back(i);
+          run_row[i] = 1'b1;
+        end else begin
+          poll_interfaces.push_back(i);
+        end
+      end else if (turn_interface < 0) begin
+        turn_interface = i;
+      end
+    end
+    head_group = pick_unused_group();
+    configure_group(head_group, one_interface(head_interface), 1, 1'b1);
+    run_group = pick_unused_group();
+    configure_group(run_group, run_row, 1, 1'b1);
+    foreach (turn_groups[k]) begin
+      turn_groups[k] = pick_unused_group();
+      configure_group(turn_groups[k], one_interface(turn_interface), 1, 1'b1);
+    end
+    set_engine(1'b1);
+    release_mode = RELEASE_READY;
+    schedule_mode = SCHEDULE_DIRECTED;
+    notify_percent = 0;
+
+    // bank 0 read in every cycle, the head link, then the four behind it
+    for (int k = 0; k < 400; k++) begin
+      directed_requests.push_back(poll_interfaces[k % poll_interfaces.size()]);
+    end
+    wait_cycles(8);
+    case_step = "dead links";
+    send_directed(head_group);
+    send_directed(run_group);
+    foreach (run_interfaces[k]) begin
+      wait_held(run_interfaces[k], 200, "dead_links");
+    end
+    for (int k = run_interfaces.size() - 1; k >= 0; k--) begin
+      directed_requests.push_front(run_interfaces[k]);
+    end
+    wait_cycles(8);
+    for (int k = 0; k < 24; k++) begin
+      send_directed(turn_groups[k % 2]);
+    end
+    while (directed_requests.size() > 0) begin
+      @(posedge clk);
+    end
+    case_step = "";
+    case_name = "";
   endtask
 
   // Back-to-back copies to one interface, then back-to-back transmits from it,
@@ -2732,6 +2909,7 @@ module hessle_mre_tb;
     finish_run(-1);
 
     link_busy_bank_phase();
+    two_bank_phase();
     bank_hog_phase();
   endtask
 
@@ -3263,6 +3441,7 @@ module hessle_mre_tb;
   localparam int ORDER_OFFSETS = 21;
   localparam int STREAM_LENGTH = 96;
   localparam int STREAM_GROUPS = 12;
+  localparam int REUSE_TRIALS = 2;
   // Record banks of the plan, dealt to new packets in turn
   localparam int RECORD_BANKS = 4;
   // Eight hog packets of 32 copies on each hog interface overrun the four entries
@@ -3544,6 +3723,8 @@ module hessle_mre_tb;
   // interfaces and groups of the busy-bank phases
   int busy_stream_first;
   int busy_stream_second;
+  int busy_stream_third;
+  int busy_stream_fourth;
   int busy_filler_interface;
   int busy_hold_interface;
   int busy_session_interface;
@@ -3553,8 +3734,10 @@ module hessle_mre_tb;
   int busy_hold_groups[6];
   int busy_session_group;
   int busy_reuse_group;
+  int busy_fill_group;
+  int busy_wide_groups[REUSE_TRIALS];
 
-  // Stream packets of fan-out 2, each followed by three single-copy fillers. Handles
+  // Stream packets of fan-out 4, each followed by three single-copy fillers. Handles
   // are dealt to the banks in turn, so every stream packet takes a handle of one
   // bank. Only the stream's first interface is asked for while the bank is needed
   // busy, so no stream packet is freed then.
@@ -3622,34 +3805,135 @@ module hessle_mre_tb;
     drain_held(20000);
   endtask
 
-  // Case 2, reuse: P in the stream's bank is taken alone, sent and freed while the
-  // stream keeps the bank busy; the second bank allocation after that takes P's
-  // handle back for R, which is sent while the bank is still busy.
-  task automatic reuse_trial();
-    case_step = "reuse trial";
-    build_stream();
-    priority_interfaces.delete();
-    priority_interfaces.push_back(busy_session_interface);
-    priority_interfaces.push_back(busy_reuse_interface);
-    start_stream_requests();
-    wait_cycles(6);
+  // directed_first for one interface, waiting until the request has been answered
+  task automatic request_first(int iface, int limit, string what);
+    int start;
+    start = cycle;
+    directed_first = iface;
+    while ((directed_first >= 0 || inflight[iface] > 0) && cycle - start < limit) begin
+      @(posedge clk);
+    end
+    if (directed_first >= 0 || inflight[iface] > 0) begin
+      directed_first = -1;
+      report_error($sformatf("%s: request for interface %0d not answered within %0d cycles", what, iface, limit));
+    end
+  endtask
+
+  task automatic push_requests(int iface, int count);
+    for (int k = 0; k < count; k++) begin
+      directed_requests.push_back(iface);
+    end
+  endtask
+
+  // Case 2, reuse, and review R8-1: the stream's bank is made the only one with
+  // free handles when P arrives, since steering keeps new records out of a busy
+  // bank while any other bank has one. After the stream, one group fills all but
+  // two handles of each bank in turn (its packets never meet their own bank, so
+  // the turn holds). The rest of the stream is then read in passes of 32
+  // packets, which miss the record cache, so the bank is read in most cycles.
+  // A hold row and five single holds take the last free handles of the other
+  // banks and keep the picker off the session, P and Q arrive in the stream's
+  // bank, and Q links behind P there. In the first trial Q follows P at once, so
+  // its link joins P's record write if that is still queued. In the second P's
+  // record has been written and the link takes an entry of its own. P is sent
+  // and freed while that write may still wait, and R takes P's handle back.
+  task automatic reuse_trial(int trial);
+    case_step = $sformatf("reuse trial %0d", trial);
+    directed_groups.push_back(busy_wide_groups[trial]);
+    for (int k = 1; k < 6; k++) begin
+      directed_groups.push_back(busy_hold_groups[k]);
+    end
+    wait_directed();
+    wait_cycles(4);
     case_first = next_serial;
     send_directed(busy_session_group);
-    wait_delivered(case_first, 300, "packet taken alone");
+    wait_cycles(trial == 0 ? 0 : 40);
+    send_directed(busy_session_group);
+    wait_held(busy_session_interface, 300, "P and Q");
 
-    // seven fillers, then R: the fourth and the eighth allocation fall in P's bank
-    for (int k = 0; k < 7; k++) begin
-      directed_groups.push_back(busy_filler_groups[(k + 4) % STREAM_GROUPS]);
+    // Review R8-5: in the second trial the last copies of nine stream packets
+    // fill the bank's next handle and its recycle FIFO of eight first, so P goes
+    // to the free list in memory.
+    if (trial == 1) begin
+      for (int k = 0; k < 9; k++) begin
+        directed_requests.push_front(busy_stream_fourth);
+      end
+      for (int k = 0; k < 9; k++) begin
+        wait_delivered(case_serials[k], 100, "stream packet");
+      end
     end
-    case_second = next_serial + 7;
-    directed_groups.push_back(busy_reuse_group);
-    wait_directed();
-    wait_delivered(case_second, 300, "packet on the reused handle");
-    if (pending[busy_stream_first] == 0) begin
-      $display("INFO reuse trial: the stream ended before R was sent");
+    request_first(busy_session_interface, 100, "P");
+    wait_delivered(case_first, 100, "packet P");
+
+    // R on P's handle, sent while the stream still reads the bank. In the second
+    // trial ten packets empty the FIFO, and the refill from the list gives P's
+    // handle out again.
+    case_second = next_serial;
+    for (int k = 0; k < (trial == 1 ? 10 : 1); k++) begin
+      send_directed(busy_reuse_group);
     end
+    wait_held(busy_reuse_interface, 300, "R");
+    for (int serial = case_second; serial < next_serial; serial++) begin
+      request_first(busy_reuse_interface, 100, "R");
+      wait_delivered(serial, 100, "packet on the reused handle");
+    end
+    if (directed_requests.size() == 0) begin
+      $display("INFO reuse trial %0d: the stream ended before R was sent", trial);
+    end
+    request_first(busy_session_interface, 100, "Q");
+    wait_delivered(case_first + 1, 100, "packet Q");
     case_step = "";
-    drain_held(20000);
+  endtask
+
+  task automatic reuse_trials();
+    build_stream();
+    wait_held(busy_stream_fourth, 200, "stream");
+
+    // all but two handles of each bank in use
+    for (int k = 0; k < HANDLES - 4 * STREAM_LENGTH - 2 * RECORD_BANKS; k++) begin
+      directed_groups.push_back(busy_fill_group);
+    end
+    wait_directed();
+    wait_cycles(40);
+    if (unresolved_packets != HANDLES - 2 * RECORD_BANKS) begin
+      report_error($sformatf("reuse trial: %0d packets queued, expected %0d", unresolved_packets,
+                             HANDLES - 2 * RECORD_BANKS));
+    end
+
+    // three copies of each stream packet in passes of 32
+    schedule_mode = SCHEDULE_DIRECTED;
+    directed_held_only = 1'b0;
+    for (int k = 0; k < STREAM_LENGTH; k += 32) begin
+      push_requests(busy_stream_first, 32);
+      push_requests(busy_stream_second, 32);
+      push_requests(busy_stream_third, 32);
+    end
+    wait_cycles(16);
+
+    // The holds of the last trial are asked for ahead of the stream, which gives
+    // their handles back to the other banks. Q and R are back in the stream's
+    // bank by then.
+    for (int trial = 0; trial < REUSE_TRIALS; trial++) begin
+      if (trial > 0) begin
+        for (int i = INTERFACES - 1; i >= 0; i--) begin
+          if (group_row[busy_wide_groups[trial - 1]][i]) begin
+            directed_requests.push_front(i);
+          end
+        end
+        for (int k = 1; k < 6; k++) begin
+          directed_requests.push_front(busy_hold_interface);
+        end
+        for (int serial = case_first - 6; serial < case_first; serial++) begin
+          wait_delivered(serial, 200, "hold of the last reuse trial");
+        end
+        wait_cycles(8);
+      end
+      reuse_trial(trial);
+    end
+    while (directed_requests.size() > 0) begin
+      @(posedge clk);
+    end
+    drain_held(40000);
   endtask
 
   // Case 2: a link into a record whose bank the transmit keeps busy, and a freed
@@ -3657,11 +3941,11 @@ module hessle_mre_tb;
   // needs the empty recycle list of a fresh engine in the stream's bank.
   task automatic link_busy_bank_phase();
     bit [255:0] allowed;
-    int picked[6];
+    int picked[8];
     restart_core();
     case_name = "link_busy_bank";
     allowed = '1;
-    for (int k = 0; k < 6; k++) begin
+    for (int k = 0; k < 8; k++) begin
       picked[k] = random_below(INTERFACES);
       while (!allowed[picked[k]]) begin
         picked[k] = random_below(INTERFACES);
@@ -3674,10 +3958,12 @@ module hessle_mre_tb;
     busy_hold_interface = picked[3];
     busy_session_interface = picked[4];
     busy_reuse_interface = picked[5];
+    busy_stream_third = picked[6];
+    busy_stream_fourth = picked[7];
     for (int k = 0; k < STREAM_GROUPS; k++) begin
       busy_stream_groups[k] = pick_unused_group();
-      configure_group(busy_stream_groups[k], one_interface(busy_stream_first) | one_interface(busy_stream_second), 1,
-                      1'b1);
+      configure_group(busy_stream_groups[k], one_interface(busy_stream_first) | one_interface(busy_stream_second) |
+                      one_interface(busy_stream_third) | one_interface(busy_stream_fourth), 1, 1'b1);
     end
     for (int k = 0; k < STREAM_GROUPS; k++) begin
       busy_filler_groups[k] = pick_unused_group();
@@ -3692,14 +3978,131 @@ module hessle_mre_tb;
     configure_group(busy_session_group, one_interface(busy_session_interface), 1, 1'b1);
     busy_reuse_group = pick_unused_group();
     configure_group(busy_reuse_group, one_interface(busy_reuse_interface), 1, 1'b1);
+    busy_fill_group = pick_unused_group();
+    configure_group(busy_fill_group, one_interface(busy_filler_interface), 1, 1'b1);
+    for (int k = 0; k < REUSE_TRIALS; k++) begin
+      busy_wide_groups[k] = pick_unused_group();
+      configure_group(busy_wide_groups[k], random_row_within(allowed, 12 + 48 * k), 1, 1'b1);
+    end
     set_engine(1'b1);
     release_mode = RELEASE_READY;
 
-    reuse_trial();
+    reuse_trials();
     link_trial(0, 8, 4);
     link_trial(1, 8, 8);
     link_trial(2, 12, 6);
     link_trial(3, 0, 4);
+    case_name = "";
+    finish_held_run();
+  endtask
+
+  // Review R8-7: a drain whose reads take two record banks by turns, so that
+  // neither becomes busy, with notifications offered in every cycle. A wide
+  // hold row and five single holds stop the picks while the stream group and
+  // one filler group send 64 packets each by turns. With no bank busy the
+  // handles go to the banks in turn, so the stream packets lie in two banks,
+  // two apart, and its one batch is linked to 40 interfaces. The drain asks for
+  // those interfaces one after another, 64 requests each, with a request for
+  // the filler interface after every fourth so that handles come back. Every
+  // other notification goes to a disabled group.
+  task automatic two_bank_phase();
+    bit [255:0] allowed;
+    bit [255:0] stream_row;
+    int stream_interfaces[$];
+    int filler_interface;
+    int hold_interface;
+    int wide_group;
+    int stream_group;
+    int fill_group;
+    int drop_group;
+    int hold_groups[5];
+    int arrival_groups[8];
+    int windows_before;
+
+    restart_core();
+    case_name = "two_bank";
+    allowed = '1;
+    filler_interface = random_below(INTERFACES);
+    allowed[filler_interface] = 1'b0;
+    hold_interface = random_below(INTERFACES);
+    while (!allowed[hold_interface]) begin
+      hold_interface = random_below(INTERFACES);
+    end
+    allowed[hold_interface] = 1'b0;
+    stream_row = random_row_within(allowed, 40);
+    allowed &= ~stream_row;
+    for (int i = 0; i < INTERFACES; i++) begin
+      if (stream_row[i]) begin
+        stream_interfaces.push_back(i);
+      end
+    end
+    wide_group = pick_unused_group();
+    configure_group(wide_group, random_row_within(allowed, 190), 1, 1'b1);
+    for (int k = 0; k < 5; k++) begin
+      hold_groups[k] = pick_unused_group();
+      configure_group(hold_groups[k], one_interface(hold_interface), 1, 1'b1);
+    end
+    stream_group = pick_unused_group();
+    configure_group(stream_group, stream_row, 1, 1'b1);
+    fill_group = pick_unused_group();
+    configure_group(fill_group, one_interface(filler_interface), 1, 1'b1);
+    for (int k = 0; k < 8; k++) begin
+      arrival_groups[k] = pick_unused_group();
+      configure_group(arrival_groups[k], one_interface(filler_interface), 1, 1'b1);
+    end
+    drop_group = pick_unused_group();
+    configure_group(drop_group, one_interface(filler_interface), 1, 1'b0);
+    set_engine(1'b1);
+    release_mode = RELEASE_READY;
+    schedule_mode = SCHEDULE_OFF;
+
+    // holds, then the stream and its fillers by turns
+    directed_groups.push_back(wide_group);
+    for (int k = 0; k < 5; k++) begin
+      directed_groups.push_back(hold_groups[k]);
+    end
+    wait_directed();
+    wait_cycles(8);
+    case_serials.delete();
+    for (int k = 0; k < 64; k++) begin
+      case_serials.push_back(next_serial + 2 * k);
+      directed_groups.push_back(stream_group);
+      directed_groups.push_back(fill_group);
+    end
+    wait_directed();
+    foreach (stream_interfaces[k]) begin
+      wait_held(stream_interfaces[k], 400, "two_bank stream");
+    end
+
+    // drain and notifications together
+    schedule_mode = SCHEDULE_DIRECTED;
+    directed_held_only = 1'b0;
+    foreach (stream_interfaces[k]) begin
+      for (int j = 0; j < 64; j++) begin
+        directed_requests.push_back(stream_interfaces[k]);
+        if (j % 4 == 3) begin
+          directed_requests.push_back(filler_interface);
+        end
+      end
+    end
+    case_step = "window";
+    windows_before = arrival_windows;
+    arrival_meter_on = 1'b1;
+    for (int k = 0; k < WINDOW_EVENTS + 300; k++) begin
+      directed_groups.push_back(k % 2 == 0 ? arrival_groups[(k / 2) % 8] : drop_group);
+    end
+    while (directed_requests.size() > 0 && arrival_windows == windows_before) begin
+      @(posedge clk);
+    end
+    arrival_meter_on = 1'b0;
+    case_step = "";
+    if (arrival_windows == windows_before) begin
+      report_error($sformatf("two_bank: no arrival window of %0d notifications during the drain", WINDOW_EVENTS));
+    end
+    wait_directed();
+    while (directed_requests.size() > 0) begin
+      @(posedge clk);
+    end
     case_name = "";
     finish_held_run();
   endtask

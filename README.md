@@ -29,9 +29,9 @@ sign-off figures.
 |---|---|---|---|
 | setup at SS, 0.63 V, 100 C, 5% OCV, 33 ps uncertainty, every mode | 1.111 ns (900 MHz), no negative slack | +0.0035 ns, func and shift, SS, TT and FF | `second_pass_eco` sign-off |
 | hold at FF and SS, 8 ps uncertainty, every mode | no negative slack | +0.0040 ns | `second_pass_eco` sign-off |
-| copy rate | at most 1,000 cycles per 1,000 copies | 1000.0 in every run, `+test=workload +seed=8` and workload seeds 1 to 32 included (1000.4 and 1001.3 at worst on the frozen RTL) | bench and `make -f mk/sim.mk regress` at 0027907 |
+| copy rate | at most 1,000 cycles per 1,000 copies | **1011.0 in the old_heads window of `+test=fanout256` (open, listed)**; 1000.0 in every other run, workload seeds 1 to 32 included | bench and `make -f mk/sim.mk regress` at 0027907 |
 | transmit rate | at most 1,000 cycles per 1,000 packets | 1000.0 in every run that measures it | bench, `second_pass_eco` |
-| arrival rate | at most 1,500 cycles per 1,000 notifications | 1000.0 while one record bank is read in most cycles (1640.5 on the frozen RTL); at most 1004.6 elsewhere | bench and `make -f mk/sim.mk regress` at 0027907 |
+| arrival rate | at most 1,500 cycles per 1,000 notifications | 1000.0 in the bank_hog window (1640.5 on the frozen RTL), which no longer loads one record bank (listed); at most 1004.6 elsewhere | bench and `make -f mk/sim.mk regress` at 0027907 |
 | arrival latency, idle engine | at most 13 cycles | 11 | bench `+test=latency` |
 | transmit latency | at most 9 cycles | 5 | bench `+test=latency` |
 | size | about 48,000 cells at the chosen GROUPS | 48,064 logic cells at GROUPS = 512 at the first synthesis; 57,170 logic cells now (63,571 with buffers and ties), 10,136 registers | `groups_sizing`, `second_pass_eco` |
@@ -44,8 +44,8 @@ sign-off figures.
 | no unknown control output after reset | four-state simulation | all but `scan_out[4]` (listed) | `make four-state` |
 | IR drop | 2.5% per rail | **2.52% on VDD (open, listed)**, 2.04% on VSS; macro power is an estimate | `second_pass_eco` sign-off |
 | routing, DRC, LVS | no violation | 0 router markers, 0 DRC markers beyond the classes that stock blocks break, LVS clean | `second_pass_eco` sign-off |
-| testbench coverage | 90% of lines and branches | 99.35% of lines, 98.48% of branches | `signoff run --only lock,design,bench,mutants,coverage` at 0027907 |
-| mutants | 26 of 30 overall, 14 of 20 in control | 30 of 30, 20 of 20 | `signoff run --only lock,design,bench,mutants,coverage` at 0027907 |
+| testbench coverage | 90% of lines and branches | not measured on the present bench, which fails `+test=fanout256` (listed); 99.56% of lines and 99.16% of branches with the old_heads window left uncounted in a scratch copy | `signoff run --only lock,design,bench,mutants,coverage` |
+| mutants | 26 of 30 overall, 14 of 20 in control | not measured on the present bench (as above); 30 of 30 and 20 of 20 in the same scratch copy | `signoff run --only lock,design,bench,mutants,coverage` |
 | power (estimate, typical-only SRAM views) | none | 126.5 mW at TT on the workload run, 107 mW of it in the macros | `second_pass_eco` sign-off |
 
 ## Status
@@ -71,8 +71,8 @@ Closed:
 * RTL of every unit at full size (GROUPS = 512, 18 macros). The twelve
   testbench runs of 8bc892c pass on the frozen RTL, on the synthesized
   netlist and on the final netlist (gatesim). All runs of the present bench
-  and the regress sweep pass on the RTL of 0027907; gatesim has not been run
-  on it.
+  but `+test=fanout256` (`old_heads_copy`) and the regress sweep pass on the
+  RTL of 0027907; gatesim has not been run on it.
 * Two throughput misses of the frozen RTL, fixed in the RTL after the freeze
   (`doc/design_review.rst`, S4 and S6): arrivals while the transmit reads
   one record bank (`+test=bank +seed=6`, 1640.5 cycles per 1,000, now
@@ -99,6 +99,13 @@ Open, each with its row in `signoff/pending`:
 * `limits_cells`: the locked limits give `cells = 96000`, twice the
   specification's estimate of about 48,000, and GROUPS was sized against
   48,000.
+* `old_heads_copy`: `+test=fanout256` fails. Copies run at 1011.0 cycles per
+  1,000 while the transmit reads old descriptor words of the bank that a run
+  of links goes into (review R8-9), which the plan admits and the
+  specification does not exclude.
+* `bank_hog_window`: the bank_hog window of `+test=bank` no longer loads one
+  record bank, so its 1000.0 does not show the arrival rate under that load,
+  and `make -f mk/sim.mk probes` fails on its precondition.
 
 The hand-off views (GDS, LEF, pin file, Liberty and SPEF by corner, SDC by
 mode, netlist) are built by `make views` and checked by `make views-check`.
@@ -129,7 +136,7 @@ with the damaged case that it must reject. Other targets:
 | `make views-commit` | copies the text views to `views/a/` (`views/b/` with `REVISION=b`) |
 | `make signoff` | both revisions to GDS and their views, then `signoff run` on each and the project's own checks |
 | `make -f mk/sim.mk regress` | the twelve testbench runs under Verilator, outside sign-off, then `+test=workload` for seeds 1 to 32 with the worst copy, transmit and arrival figures held to the goals (about 20 s) |
-| `make -f mk/sim.mk probes` | the same runs with `tb/hessle_mre_probes.sv` bound in, confirming that the directed phases reach their cases |
+| `make -f mk/sim.mk probes` | eight of the runs with `tb/hessle_mre_probes.sv` bound in, which checks the bank queues against a shadow of every handle and descriptor and confirms that the directed phases reach their cases |
 | `make -f mk/model.mk model` | the Murphi models (needs Debian's `rumur`; about six minutes, outside CI) |
 
 ## Tools
