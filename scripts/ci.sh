@@ -3,8 +3,10 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-cores=${CI_CORES:-6}
-threads=${CI_THREADS:-8}
+# Placement takes most of the run, and the function checks about two minutes beside it, so
+# the flow gets most of the cores.
+cores=${CI_CORES:-3}
+threads=${CI_THREADS:-12}
 logs=build/ci
 rm -rf "$logs"
 mkdir -p "$logs"
