@@ -825,7 +825,13 @@ repair on the routes and antenna diodes add a few percent, so we size for
 
 Revision B keeps the width, the south edge and the origin and lowers the north
 edge until utilization is 53%, by the same definition. ``make outline-b``
-reads revision A's final database and gives the arithmetic: OUTLINE_ARITHMETIC
+reads revision A's final database and gives the arithmetic. The final database
+of run ``closure_a`` uses 22,013 um2 (standard cells with taps, and macros) of
+the 235.01 x 195.48 um core, 47.92%. At 53% the core is 22,013 / 0.53 /
+235.01 = 176.74 um high. The height snaps to 4 rows over a multiple of
+2.16 um, which allows 173.88, 176.04 or 178.20 um (53.87%, 53.21% and
+52.56%), and 176.04 um is nearest. The north edge comes down by 19.44 um, and
+the die is 239.33 x 180.36 um, or 43,165 um2.
 
 Revision B is a flow variant on frozen logic (``REVISION=b``, settings in
 ``flow/revision_b.mk``, build folder ``build/hessle_mre_b``). It starts from

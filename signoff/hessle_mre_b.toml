@@ -14,10 +14,10 @@ start = "build/hessle_mre/6_final.odb"
 keep = ["logic", "ports", "pin_order"]
 reason = "a late outline change on frozen logic: the chip's netlist and the block's ports stay as in revision A (logic, ports), and the buses that reach the block keep their order on every edge (pin_order); placement, routing, pin shapes on the north edge and the outline are new"
 
-# outline for 53% utilization (doc/plan.rst, Outline): die 239.33 x 178.20 um
+# outline for 53% utilization (doc/plan.rst, Outline): die 239.33 x 180.36 um
 [[goal]]
 figure = "die_area_um2"
-max = 42650
+max = 43166
 # Hand-off views kept in the repository by make views-commit, each equal to the one just built
 [[rebuilt]]
 committed = "views/b/hessle_mre.lef"
