@@ -34,6 +34,22 @@ def only_load(net, what):
     return loads[0]
 
 
+def scan_sinks(net):
+    """Scan flip-flops whose SI the net reaches directly or through buffers (repair on long hops)."""
+    found, pending = [], [net]
+    while pending:
+        current = pending.pop()
+        for iterm in current.getITerms():
+            inst = iterm.getInst()
+            if iterm.getMTerm().getName() == "SI" and is_scan_flop(inst):
+                found.append(inst)
+            elif iterm.isInputSignal() and inst.getMaster().getName().startswith("BUF"):
+                out = inst.findITerm("Y").getNet()
+                if out is not None:
+                    pending.append(out)
+    return found
+
+
 # A's chains, from scan_in[k] through its buffer and each QN to the next SI
 source_db = odb.dbDatabase.create()
 odb.read_db(source_db, source_path)
@@ -43,8 +59,7 @@ for k in range(chains):
     net = only_load(source.findBTerm(f"scan_in[{k}]").getNet(), f"scan_in[{k}] of {source_path}").findITerm("Y").getNet()
     names = []
     while True:
-        sinks = [iterm.getInst() for iterm in net.getITerms()
-                 if iterm.getMTerm().getName() == "SI" and is_scan_flop(iterm.getInst())]
+        sinks = scan_sinks(net)
         if not sinks:
             break
         if len(sinks) > 1:
