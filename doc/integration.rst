@@ -295,51 +295,58 @@ Clock insertion delay
 
 The chip's tree reaches the south ``clk`` pin, and the block's own tree adds
 its insertion delay from there. The chip must balance its other sinks against
-the figures below. They are the late arrival of the rising edge, with the
+the figures below. They are the late arrival of the rising edge with the
 sign-off derates and a BUFx4 driving ``clk``, from ``make clock-check`` on the
-routed database of the trial build ``trialA`` (run record
-``runs/views_trialA.rst``). The table is refilled from the same command on
-the run that is handed over.
+final database of each revision (runs ``closure_a`` and ``closure_b``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 12 18 18 18 18
+   :widths: 14 10 10 17 17 16 16
 
    * - clock
+     - revision
      - corner
      - registers, mean
      - registers, skew
      - macros, mean
      - macros, skew
    * - ``clk``
+     - A
      - slow
-     - 344 ps
-     - 52 ps
-     - 365 ps
-     - 18 ps
+     - 346 ps
+     - 91 ps
+     - 323 ps
+     - 86 ps
    * - ``clk``
+     - A
      - fast
-     - 210 ps
-     - 30 ps
-     - 221 ps
-     - 15 ps
+     - 209 ps
+     - 51 ps
+     - 197 ps
+     - 49 ps
    * - ``clk_axi``
+     - A
      - slow
-     - 344 ps
-     - 10 ps
+     - 336 ps
+     - 4 ps
      -
      -
    * - ``clk_axi``
+     - A
      - fast
-     - 212 ps
-     - 8 ps
+     - 202 ps
+     - 4 ps
      -
      -
+CLOCK_B_ROWS
+Ten of the eighteen macros are clocked two tree levels ahead of the
+registers, which is why their mean is lower. The skew at the registers that
+face the ports is what sign-off bounds: 32 ps at SS in revision A against the
+limit of 56 ps.
 
 The timing models carry the delay too, on their ``clk`` pin as
 ``min_clock_tree_path`` and ``max_clock_tree_path``. Those figures have no
-derate and no driving cell (259 to 327 ps at the slow corner and 169 to
-209 ps at the fast corner for ``trialA``), so they read lower than the table.
+derate and no driving cell, so they read lower than the table.
 
 ``eg_reset``
 ~~~~~~~~~~~~
@@ -383,22 +390,26 @@ north neighbour and the north port's wiring.
 IR drop
 ~~~~~~~
 
-The block takes 2.5% of the supply for its own static IR drop, 15.75 mV at
-0.63 V on each rail, measured by sign-off from the block's M9 straps to the
-cells. The chip's grid down to those straps adds to it, so the chip's budget
-for its own grid is the rest of its total. The figures of the run that is
-handed over are entered here from its sign-off report.
+The block takes 2.5% of the supply for its own static IR drop, measured by
+sign-off at the typical corner (0.7 V, so 17.5 mV) from the block's M9 straps
+to the cells, with each rail fed over all its M9 pin shapes. The chip's grid
+down to those straps adds to it, so the chip's budget for its own grid is the
+rest of its total. The macro power behind these figures is an estimate.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 30 50
+   :widths: 14 14 22 50
 
    * - rail
+     - revision
      - limit
      - measured
    * - ``VDD``
-     - 2.5% (15.75 mV)
-     -
+     - A
+     - 2.5% (17.5 mV)
+     - 1.445% (10.1 mV), run ``closure_a``
    * - ``VSS``
-     - 2.5% (15.75 mV)
-     -
+     - A
+     - 2.5% (17.5 mV)
+     - 1.194% (8.36 mV), run ``closure_a``
+IR_B_ROWS

@@ -977,10 +977,11 @@ Power grid
    * - M9
      - 1.6 um straps at 10.8 um pitch, the block's supply pins
 
-The static IR drop limit is 2.5% per rail for this level, 15.75 mV of 0.63 V.
-Macro power is estimated at 5 mW for each 256x256 macro and 2 mW for each
-other macro, 2 x 5 + 16 x 2 = 42 mW at GROUPS = 512. At 0.63 V that is
-7.9 mA for a bitmap macro, 3.2 mA for each other macro and 67 mA for all 18.
+The static IR drop limit is 2.5% per rail for this level. Sign-off judges it at
+the typical corner, where that is 17.5 mV of 0.7 V. Macro power is estimated
+at 5 mW for each 256x256 macro and 2 mW for each other macro, 2 x 5 + 16 x 2
+= 42 mW at GROUPS = 512. At 0.7 V that is 7.1 mA for a bitmap macro, 2.9 mA
+for each other macro and 60 mA for all 18.
 The standard-cell current comes from the power run on the sustained workload.
 Both macro figures are estimates.
 

@@ -10,108 +10,94 @@ pointer goes back to the packet buffer after its last copy. The block is
 written in SystemVerilog for ASAP7 at 900 MHz, flat, with 512 groups, 1,024
 packet handles, 1,024 batch descriptors and 18 SRAM macros.
 
-![Placed layout, revision A: macros grey with their pin edges red, flip-flops green, logic blue](doc/images/hessle_mre_place.png)
+![Placed layout of revision A, run closure_a: macros grey with their pin edges red, flip-flops green, logic blue](doc/images/hessle_mre_place.png)
 
 The specification is `doc/interface.rst` (ports, registers, ordering and
 performance), the plan `doc/plan.rst` (units, pipeline, memories, floorplan and
 clocking), the integration notes `doc/integration.rst`, the design review
 table `doc/design_review.rst` and the protocol models `doc/models.rst`. A
-picture of the routed layout is `doc/images/hessle_mre_routed.png`.
+picture of the routed layout of the same run is
+`doc/images/hessle_mre_routed.png`.
 
 ## Targets and results
 
-The figures come from the second pass after its ECO (run `second_pass_eco`:
-RTL frozen at a917c88, flow of 5c6645b and 9fd1c28 with the ECO stage of
-1ec438c, sign-off at 8bc892c) unless another run is named; `runs/runs.csv` lists every run and `runs/signoff.csv` holds the
-sign-off figures.
+Two outlines are built from one netlist. Revision A is the base outline;
+revision B lowers the north edge for a larger north neighbour and keeps the
+west, east and south edges. Figures come from the runs `closure_a` and
+`closure_b` (RTL frozen at 0027907, layout of 04eb2fe, `make signoff` at
+SIGNOFF_COMMIT); `runs/closure_a.rst` and `runs/closure_b.rst` give the stages,
+`runs/signoff.csv` the sign-off figures and `runs/runs.csv` every run.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 33 ps uncertainty, every mode | 1.111 ns (900 MHz), no negative slack | +0.0035 ns, func and shift, SS, TT and FF | `second_pass_eco` sign-off |
-| hold at FF and SS, 8 ps uncertainty, every mode | no negative slack | +0.0040 ns | `second_pass_eco` sign-off |
-| copy rate | at most 1,000 cycles per 1,000 copies | **1011.0 in the old_heads window of `+test=fanout256` (open, listed)**; 1000.0 in every other run, workload seeds 1 to 32 included | bench and `make -f mk/sim.mk regress` at 0027907 |
-| transmit rate | at most 1,000 cycles per 1,000 packets | 1000.0 in every run that measures it | bench, `second_pass_eco` |
-| arrival rate | at most 1,500 cycles per 1,000 notifications | 1000.0 in the bank_hog window (1640.5 on the frozen RTL), which no longer loads one record bank (listed); at most 1004.6 elsewhere | bench and `make -f mk/sim.mk regress` at 0027907 |
-| arrival latency, idle engine | at most 13 cycles | 11 | bench `+test=latency` |
-| transmit latency | at most 9 cycles | 5 | bench `+test=latency` |
-| size | about 48,000 cells at the chosen GROUPS | 48,064 logic cells at GROUPS = 512 at the first synthesis; 57,170 logic cells now (63,571 with buffers and ties), 10,136 registers | `groups_sizing`, `second_pass_eco` |
-| outline | 1.2:1, 48% utilization, set at RTL freeze | core 235.01 x 195.48 um (1.202), die 239.33 x 199.80 um; 47.37% routed | `make target-check` |
-| SLVT share | at most 32% of cells | 0.36% (242 of 67,160) | `make target-check` |
-| pin edges | packet buffer west, scheduler east, AXI north, clock, reset and scan south | all 280 pins on their edges | `make target-check` |
-| M7 reservation, keep-outs, macro orientation | as in the plan | held | `make flow-check`, CI |
-| clock tree | rooted at the south `clk` pin, macros on the register tree | mean insertion 331 ps (registers), 352 ps (macros), skew 60 ps and 22 ps at SS; `clk_axi` 329 ps, skew 10 ps | `make clock-check` |
-| scan | eight chains by strip, equal within one flip-flop | 8 chains of 1,267; every chain shifts | `make scan-check` |
-| no unknown control output after reset | four-state simulation | all but `scan_out[4]` (listed) | `make four-state` |
-| IR drop | 2.5% per rail | **2.52% on VDD (open, listed)**, 2.04% on VSS; macro power is an estimate | `second_pass_eco` sign-off |
-| routing, DRC, LVS | no violation | 0 router markers, 0 DRC markers beyond the classes that stock blocks break, LVS clean | `second_pass_eco` sign-off |
-| testbench coverage | 90% of lines and branches | not measured on the present bench, which fails `+test=fanout256` (listed); 99.56% of lines and 99.16% of branches with the old_heads window left uncounted in a scratch copy | `signoff run --only lock,design,bench,mutants,coverage` |
-| mutants | 26 of 30 overall, 14 of 20 in control | not measured on the present bench (as above); 30 of 30 and 20 of 20 in the same scratch copy | `signoff run --only lock,design,bench,mutants,coverage` |
-| power (estimate, typical-only SRAM views) | none | 126.5 mW at TT on the workload run, 107 mW of it in the macros | `second_pass_eco` sign-off |
+| target | specification | revision A | revision B | checked by |
+|---|---|---|---|---|
+| setup at SS, 0.63 V, 100 C, 5% OCV, 33 ps uncertainty, every mode | 1.111 ns (900 MHz), no negative slack | +0.0125 ns | B_SETUP | sign-off `slack` |
+| hold at FF and SS, 8 ps uncertainty, every mode | no negative slack | +0.0106 ns | B_HOLD | sign-off `slack` |
+| slew and capacitance | Liberty's and the SDC's limits | worst slew 0.309 ns (0.32), load 18.2 fF (23.0) | B_SLEW | sign-off `electrical` |
+| clock skew at port registers | 56 ps | 32 ps at SS | B_SKEW | sign-off `clocks` |
+| IR drop, static, typical corner | 2.5% per rail | VDD 1.445%, VSS 1.194% | B_IR | sign-off `ir` |
+| routing, DRC, LVS | no violation | none; DRC beyond the stock classes none; LVS clean | B_ROUTE | sign-off |
+| equivalence with synthesis, with the RTL | proved | pass, pass | B_EQUIV | sign-off `equiv`, `rtl` |
+| frozen logic, ports and pin order against revision A | unchanged | (base) | B_FROZEN | sign-off `frozen` |
+| copy rate | at most 1,000 cycles per 1,000 copies | 1000.0, but 1011.0 in the old_heads window (open) | same netlist | bench |
+| transmit rate | at most 1,000 cycles per 1,000 packets | 1000.0 | same netlist | bench |
+| arrival rate | at most 1,500 cycles per 1,000 notifications | at most 1002.5; under one loaded record bank not measured (open) | same netlist | bench |
+| arrival and transmit latency, idle engine | at most 13 and 9 cycles | 11 and 5 | same netlist | bench `+test=latency` |
+| size | about 48,000 cells at the chosen GROUPS | 48,064 logic cells at GROUPS = 512 at the first synthesis; 65,593 cells now, 10,464 registers | same netlist | `groups_sizing`, sign-off `size` |
+| utilization | 48% (A), 53% (B) | 47.92% | B_UTIL | `make target-check` |
+| outline | A 1.2:1; B the same width, south edge and origin | core 235.01 x 195.48 um, die 239.33 x 199.80 um (47,818 um2) | core 235.01 x 176.04 um, die 239.33 x 180.36 um (43,165 um2) | sign-off `goals`, `make target-check` |
+| fixed edges of B | west, east and south pins, north pin order and M7 tracks as A's | | B_EDGES | `make fixed-edge-check` |
+| SLVT share | at most 32% of cells | 0.31% | B_SLVT | `make target-check` |
+| scan | eight chains by strip, equal within one flip-flop | 8 chains of 1,308; every chain shifts | B_SCAN | `make scan-check` |
+| no unknown control output after reset | four-state simulation | 21 outputs known | B_FOURSTATE | `make four-state` |
+| hand-off views | abstract with the M7 lanes, models per corner, pin file | built and checked | B_VIEWS | `make views-check` |
+| testbench coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | stopped by the failing run (open); 99.56% and 99.16%, 30 of 30 and 20 of 20 with the old_heads window uncounted | same netlist | sign-off `coverage`, `mutants` |
+| power (estimate, typical-only SRAM views) | none | 126.8 mW at TT on the workload run | B_POWER | sign-off `power` |
 
 ## Status
 
-The block is **not signed off**. The whole `signoff run` of the second pass
-after its ECO ends `SIGNOFF OPEN`: 27 checks pass, among them setup and hold
-in both modes at every corner with extracted parasitics, routing, DRC, LVS,
-gate-level simulation, equivalence and crossings, and the static IR drop on
-VDD (2.52% against 2.5%) is open and listed. The pass was built stage by stage
-in a worktree; `make signoff` has not yet been run whole from a clean
-checkout.
+The block is **not signed off**. `make signoff` at SIGNOFF_COMMIT ends
+SIGNOFF_VERDICTS. Every layout and timing check passes on both revisions;
+what stays open is one throughput case of the RTL that a review found after
+the RTL freeze, and the checks that it stops.
 
-RTL freeze: the RTL under `rtl/` is frozen again at commit 0027907, after the
-two throughput fixes that the closure allowed (records kept out of a bank that
-the transmit is loading, and a freed descriptor's queued link dropped); their
+RTL freeze: the RTL under `rtl/` is frozen at commit 0027907, after the two
+throughput fixes that the closure allowed (records kept out of a bank that the
+transmit is loading, and a freed descriptor's queued link dropped); their
 reasons are the failing runs `bank_hog` and `+test=workload +seed=8`. The
-outline stays as set at the first freeze (a917c88). From here on an RTL change
-needs a reason from a report, a review finding or a failing test, written in
-its commit.
+outline stays as set at the first freeze (a917c88).
 
 Closed:
 
-* RTL of every unit at full size (GROUPS = 512, 18 macros). The twelve
-  testbench runs of 8bc892c pass on the frozen RTL, on the synthesized
-  netlist and on the final netlist (gatesim). All runs of the present bench
-  but `+test=fanout256` (`old_heads_copy`) and the regress sweep pass on the
-  RTL of 0027907; gatesim has not been run on it.
-* Two throughput misses of the frozen RTL, fixed in the RTL after the freeze
-  (`doc/design_review.rst`, S4 and S6): arrivals while the transmit reads
-  one record bank (`+test=bank +seed=6`, 1640.5 cycles per 1,000, now
-  1000.0) and copies when interface tails cluster in one descriptor bank
-  (`+test=workload +seed=8`, 1000.4, now 1000.0). The routed figures in the
-  table come from the frozen RTL, and the layout has to be rebuilt from the
-  changed one, which synthesizes to 65,611 cells against 63,589 (`make
-  synth`).
-* Murphi models of the unit messages, the interface-queue pipeline and the
-  session pipeline (`make -f mk/model.mk model`), with 13 planted rule breaks
-  caught.
-* The second review's cases (doc/design_review.rst, S1 to S5): `eg_reset`
-  added for a core reset with requests outstanding; the `eg_act` order, the
-  link race and the M7 rule for the abstract hold or are written down.
-* Revision A routed to GDS with the whole sign-off run; every check that
-  failed is listed in `signoff/pending`.
+* Both throughput misses of the earlier freeze (`doc/design_review.rst`, S4
+  and S6): the bank_hog window ran at 1640.5 cycles per 1,000 arrivals and
+  `+test=workload +seed=8` at 1000.4 copy cycles per 1,000; both now give
+  1000.0, and 32 workload seeds in `make -f mk/sim.mk regress` give at worst
+  1000.0 copy, 1000.0 transmit and 1004.6 arrival cycles per 1,000.
+* IR drop: 1.445% on VDD after the grid was given an M8 strap over every M6
+  strap and four times the M6-M8 cuts (`runs/closure_trial.rst`).
+* Hold at its causes: scan chains stitched one clock branch after another and
+  ten macros clocked two tree levels early cut the misses before repair from
+  772 to 162 at macro inputs and from 399 to 60 at scan inputs in mode `func`.
+* `make four-state` passes, `scan_out[4]` included.
+* Revision B from revision A's netlist, pins, placement and chains, with its
+  own sign-off configuration, a frozen check against revision A and the
+  fixed-edge check.
+* Hand-off views of both outlines, with their check (`doc/integration.rst`).
 
 Open, each with its row in `signoff/pending`:
 
-* `hessle_mre:ir:drop/VDD`: 2.52% at the session tail register file; the
-  next floorplan joins M8 to M6 with more via stacks or tightens the M8 pitch.
-* `four_state_scan_out4`: `scan_out[4]` is unknown after reset in the second
-  pass; chain ends are chosen by a stricter rule from the next build on.
-* `limits_cells`: the locked limits give `cells = 96000`, twice the
-  specification's estimate of about 48,000, and GROUPS was sized against
-  48,000.
-* `old_heads_copy`: `+test=fanout256` fails. Copies run at 1011.0 cycles per
-  1,000 while the transmit reads old descriptor words of the bank that a run
-  of links goes into (review R8-9), which the plan admits and the
-  specification does not exclude.
+* `+test=fanout256 +seed=4` fails in its old_heads window: copies run at
+  1011.0 cycles per 1,000 while the transmit reads old descriptor words of the
+  bank that a run of links goes into (review R8-9), because that bank's link
+  queue fills. The plan admits this schedule and the specification does not
+  exclude it, so it is a design miss; a fix bounds such reads or deepens the
+  queue, and needs new layout. The same run fails on both netlists
+  (`gatesim`), and coverage and mutants cannot run while it fails.
 * `bank_hog_window`: the bank_hog window of `+test=bank` no longer loads one
-  record bank, so its 1000.0 does not show the arrival rate under that load,
-  and `make -f mk/sim.mk probes` fails on its precondition.
-
-The hand-off views (GDS, LEF, pin file, Liberty and SPEF by corner, SDC by
-mode, netlist) are built by `make views` and checked by `make views-check`.
-The copies in `views/a/` come from the routed database of the trial build
-`trialA` (`runs/views_trialA.rst`), not from the second pass above, and are
-rebuilt from the run that is handed over. Revision B is not built yet.
+  record bank under the new steering, so its 1000.0 does not show the arrival
+  rate under that load (review S4, R8-8), and `make -f mk/sim.mk probes`
+  reports the precondition as not reached.
+OPEN_B
 
 ## Building and testing
 
@@ -126,7 +112,7 @@ with the damaged case that it must reject. Other targets:
 
 | target | does |
 |---|---|
-| `make synth`, `make floorplan`, `make place` | flow stages into `build/hessle_mre/`, each redone when its inputs change |
+| `make synth`, `make floorplan`, `make place` | flow stages into `build/hessle_mre/`, each redone when the content of its inputs or settings changes (seven threads, `THREADS` in `flow/settings.mk`) |
 | `make flow-check`, `make flow-check-bad` | floorplan and scan targets held on the placed database |
 | `make early` | `signoff run --early` on the placed database |
 | `make scan`, `make cts`, `make route`, `make eco`, `make gds` | back-end stages after placement; `make eco` repairs setup, hold and slew on the routed database |
@@ -134,7 +120,10 @@ with the damaged case that it must reject. Other targets:
 | `make target-check`, `make four-state` | utilization, SLVT share, aspect ratio and pin edges; four-state simulation of the final netlist (Icarus) |
 | `make views`, `make views-check`, `make views-check-bad` | hand-off views of a routed revision into `build/hessle_mre/views/` (`REVISION=b` for `build/hessle_mre_b/views/`): abstract, pin file, Liberty and SPEF by corner, SDC by mode, netlist, manifest with the GDS; the check of abstract, pin file and models against the database, and its damaged case |
 | `make views-commit` | copies the text views to `views/a/` (`views/b/` with `REVISION=b`) |
-| `make signoff` | both revisions to GDS and their views, then `signoff run` on each and the project's own checks |
+| `make signoff` | both revisions to GDS and their views, then `signoff run` on each and the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make REVISION=b ...` | any target for revision B, in `build/hessle_mre_b/`, from revision A's netlist, pins, placement and chains (`flow/revision_b.mk`) |
+| `make outline-b` | revision B's core height for 53% from revision A's final database |
+| `make fixed-edge-check`, `make fixed-edge-check-bad` | revision B's west, east and south pins, north pin order and M7 tracks against revision A's final database, and a copy with one pin moved by one track that it must reject |
 | `make -f mk/sim.mk regress` | the twelve testbench runs under Verilator, outside sign-off, then `+test=workload` for seeds 1 to 32 with the worst copy, transmit and arrival figures held to the goals (about 20 s) |
 | `make -f mk/sim.mk probes` | eight of the runs with `tb/hessle_mre_probes.sv` bound in, which checks the bank queues against a shadow of every handle and descriptor and confirms that the directed phases reach their cases |
 | `make -f mk/model.mk model` | the Murphi models (needs Debian's `rumur`; about six minutes, outside CI) |
