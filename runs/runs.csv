@@ -24,3 +24,6 @@ second_pass,5c6645b and 9fd1c28 (RTL a917c88),signoff,0.0035,0.000,0.0040,0,0,21
 second_pass_eco,ECO of 1ec438c on the second pass; sign-off at 8bc892c,signoff,0.0035,0.000,0.0040,0,0,21760,whole signoff OPEN: 27 passed; ir 2.52% on VDD open; see second_pass.rst
 closure_synth,0027907 (and a917c88 for comparison),1_synth,,,,,,8410,bank-queue fixes: 65,593 cells against 63,571 frozen; see closure_synth.rst
 views_trialA,views of aba7c16 on the routed database of build trialA,views,0.003,0.000,-0.002,,,21764,make views 5 min; views-check passes; views-check-bad reports all 6 damages; signoff --only rebuilt 7 of 7; see views_trialA.rst
+closure_trial_a,c5c091d (RTL a917c88),signoff (layout and timing),0.003,0.000,-0.0023,0,,21764,new grid: IR VDD 1.44% VSS 1.19%; hold -2.3 ps at sign-off on four macro inputs; 3776 hold buffers; see closure_trial.rst
+closure_trial_b,c542d9b (RTL a917c88),signoff (frozen equiv slack),0.019,0.000,-0.0032,0,,21814,revision B from trial A: 53% routed; frozen logic failed on 9521 scan inputs; equiv passed; see closure_trial.rst
+closure_a,04eb2fe (RTL 0027907),signoff,0.0125,0.000,0.0106,0,0,22013,whole signoff FAIL 24 passed: gatesim (old_heads run) rebuilt (trial views) record; open bench coverage mutants; IR VDD 1.445%; 3120 hold buffers; see closure_a.rst
