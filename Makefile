@@ -203,11 +203,12 @@ $(STAMPS)/extract: FORCE $(B)/5_route.odb flow/extract.tcl
 $(B)/5_3_eco_before.spef: $(STAMPS)/extract
 	$(call run,5_3_extract,EXTRACT_DB=$(B)/5_route.odb EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl)
 
-$(STAMPS)/eco: FORCE $(B)/5_route.odb $(B)/5_3_eco_before.spef flow/eco.tcl $(BACKEND_TCL)
+ECO_SCRIPT ?= flow/eco.tcl
+$(STAMPS)/eco: FORCE $(B)/5_route.odb $(B)/5_3_eco_before.spef flow/eco.tcl $(ECO_SCRIPT) $(BACKEND_TCL)
 	$(call stamp,$(ECO_BUFFER) $(ECO_STRONG_BUFFER) $(ROUTING_ADJUSTMENTS) $(ROUTING_ITERATIONS) $(REPAIR_SETTINGS))
 
 $(B)/5_3_eco.odb: $(STAMPS)/eco
-	$(call run,5_3_eco,$(OPENROAD) flow/eco.tcl)
+	$(call run,5_3_eco,$(OPENROAD) $(ECO_SCRIPT))
 
 # fill, final database, netlist and GDS
 $(STAMPS)/final: FORCE $(B)/5_3_eco.odb flow/finish.tcl $(BACKEND_TCL)
