@@ -210,12 +210,25 @@ $(STAMPS)/eco: FORCE $(B)/5_route.odb $(B)/5_3_eco_before.spef flow/eco.tcl $(EC
 $(B)/5_3_eco.odb: $(STAMPS)/eco
 	$(call run,5_3_eco,$(OPENROAD) $(ECO_SCRIPT))
 
+# Revision B reroutes the nets of any router marker that its ECO leaves (ROUTE_FIX).
+ifdef ROUTE_FIX
+$(STAMPS)/route_fix: FORCE $(B)/5_3_eco.odb flow/route_fix.tcl flow/libs.tcl
+	$(call stamp,$(ROUTING_ADJUSTMENTS) $(ROUTING_ITERATIONS) $(REPAIR_SETTINGS))
+
+$(B)/5_4_route_fix.odb: $(STAMPS)/route_fix
+	$(call run,5_4_route_fix,$(OPENROAD) flow/route_fix.tcl)
+
+FINISH_DB = $(B)/5_4_route_fix.odb
+else
+FINISH_DB = $(B)/5_3_eco.odb
+endif
+
 # fill, final database, netlist and GDS
-$(STAMPS)/final: FORCE $(B)/5_3_eco.odb flow/finish.tcl $(BACKEND_TCL)
+$(STAMPS)/final: FORCE $(FINISH_DB) flow/finish.tcl $(BACKEND_TCL)
 	$(call stamp,$(FILL_CELLS) $(THREADS))
 
 $(B)/6_final.odb: $(STAMPS)/final
-	$(call run,6_final,$(OPENROAD) flow/finish.tcl)
+	$(call run,6_final,FINISH_DB=$(FINISH_DB) $(OPENROAD) flow/finish.tcl)
 
 $(B)/6_final.v $(B)/6_final.def $(B)/6_final.spef: $(B)/6_final.odb
 

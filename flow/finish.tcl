@@ -2,7 +2,7 @@
 
 set build $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
-read_db $build/5_3_eco.odb
+read_db $::env(FINISH_DB)
 source flow/libs.tcl
 set ::clock_tree_built 1
 source flow/read_backend_constraints.tcl
