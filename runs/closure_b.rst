@@ -25,6 +25,11 @@ Trials and fixes on the way
   that pin's net and starts the detailed route again, and gives a flip-flop
   that drives a net over the slew limit its strongest twin (eight nets after
   routing at 53%, all driven by flip-flops, against none in revision A).
+* After the restart, that ECO ended with 43 router markers (19 shorts on M2,
+  most of them at new hold buffers, and 24 spacing and end-of-line markers).
+  A route-fix stage (``flow/route_fix.tcl``, revision B only) removes the
+  wires of every net in a marker and routes them again, up to three rounds,
+  and the final stage then reads its database.
 
 Stages
 ------
