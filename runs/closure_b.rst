@@ -40,14 +40,14 @@ stage               setup WNS  setup TNS  hold      overflow  DRC markers
 after the tree      +0.003     0          +0.010
 global route        -0.018     -0.19      +0.008    0
 routed, extracted   +0.008                -0.010              0
-B_ECO_ROW
+after ECO and fix  +0.008     0          +0.011              0
 B_SIGNOFF_ROW
 ==================  =========  =========  ========  ========  ===========
 
 Wall times: floorplan 93 s, placement 930 s, scan stitching 52 s and copy 3 s,
 tree 29 s, tree repair 283 s (2,730 hold buffers), global route 323 s (150),
 detailed route 1,895 s (7 iterations, 20,142 markers after the first, none at
-the end), extraction 33 s, B_TIMES.
+the end), extraction 33 s, ECO 2,163 s (317 hold buffers, eight flip-flops to SDFHx4, four slew buffers, 483 nets rerouted, one restart at DRT-1231), route fix 900 s (49 nets, none left after one round), final 138 s, GDS 16 s: 6,860 s, or 114 minutes, without the ECO that stopped. The views took about 4 minutes.
 
 B's chains are A's, so each holds A's flip-flops of one strip, but B's
 placement moved them: the direct hops of the eight chains add up to about
