@@ -338,11 +338,38 @@ final database of each revision (runs ``closure_a`` and ``closure_b``).
      - 4 ps
      -
      -
-CLOCK_B_ROWS
+   * - ``clk``
+     - B
+     - slow
+     - 333 ps
+     - 61 ps
+     - 307 ps
+     - 86 ps
+   * - ``clk``
+     - B
+     - fast
+     - 203 ps
+     - 45 ps
+     - 189 ps
+     - 46 ps
+   * - ``clk_axi``
+     - B
+     - slow
+     - 309 ps
+     - 9 ps
+     -
+     -
+   * - ``clk_axi``
+     - B
+     - fast
+     - 188 ps
+     - 7 ps
+     -
+     -
 Ten of the eighteen macros are clocked two tree levels ahead of the
 registers, which is why their mean is lower. The skew at the registers that
-face the ports is what sign-off bounds: 32 ps at SS in revision A against the
-limit of 56 ps.
+face the ports is what sign-off bounds: 32 ps at SS in revision A and 28 ps
+in revision B against the limit of 56 ps.
 
 The timing models carry the delay too, on their ``clk`` pin as
 ``min_clock_tree_path`` and ``max_clock_tree_path``. Those figures have no
@@ -412,4 +439,11 @@ rest of its total. The macro power behind these figures is an estimate.
      - A
      - 2.5% (17.5 mV)
      - 1.194% (8.36 mV), run ``closure_a``
-IR_B_ROWS
+   * - ``VDD``
+     - B
+     - 2.5% (17.5 mV)
+     - 1.434% (10.0 mV), run ``closure_b``
+   * - ``VSS``
+     - B
+     - 2.5% (17.5 mV)
+     - 1.304% (9.13 mV), run ``closure_b``

@@ -3,8 +3,12 @@ Hessle-MRE 1.0
 
 Release 1.0 hands over both outlines of the multicast replication engine,
 built from the RTL frozen at 0027907 by ``make signoff`` at commit
-SIGNOFF_COMMIT (runs ``closure_a`` and ``closure_b``). It is **not signed
-off**: RELEASE_VERDICTS.
+fbb1228 (runs ``closure_a`` and ``closure_b``). It is **not signed
+off**: the sign-off command ended ``SIGNOFF OPEN`` for revision A and
+``SIGNOFF FAIL`` for revision B, and ``signoff run --release``, which allows
+nothing open, was not run on either configuration in this session. The
+release goes on from these routed databases, which are the best that were
+built.
 
 What is handed over, for each revision, is built by ``make views`` into
 ``build/hessle_mre/views/`` (revision A) and ``build/hessle_mre_b/views/``
@@ -38,4 +42,15 @@ delay and the share of the IR-drop limit for both revisions.
 Open in this release
 --------------------
 
-OPEN_ITEMS
+* The copy rate misses its goal in one order of requests: 1011.0 cycles per
+  1,000 copies while the transmit reads old descriptor words of the bank that
+  a run of links goes into (review R8-9, ``+test=fanout256 +seed=4``). The
+  same run fails on both netlists, and coverage and mutants cannot run while
+  it fails. A fix needs RTL and layout.
+* The bank_hog window no longer loads one record bank, so the arrival rate
+  under that load is not measured.
+* Revision B's clock slew is 70.2 ps at TT on 11 register clock pins against
+  60 ps.
+
+Each item has its row in ``signoff/pending``, and the README gives the
+figures of both revisions with their runs.

@@ -109,6 +109,13 @@ which stops coverage and mutants; these are listed in ``signoff/pending``.
 views were then committed from this build and the record is renewed by the
 run of ``make signoff``.
 
+``make signoff SIGNOFF_FLAGS=--record`` at fbb1228 then rebuilt nothing (the
+stage stamps were unchanged), ran both revisions' sign-off side by side and
+the own checks of both. Revision A ended ``SIGNOFF OPEN``, 25 passed, with
+rebuilt passing on the committed views and bench, coverage, mutants and
+gatesim open on the listed old_heads run; the figures are in
+``runs/signoff.csv``.
+
 Own checks
 ----------
 

@@ -41,7 +41,7 @@ after the tree      +0.003     0          +0.010
 global route        -0.018     -0.19      +0.008    0
 routed, extracted   +0.008                -0.010              0
 after ECO and fix  +0.008     0          +0.011              0
-B_SIGNOFF_ROW
+sign-off           +0.0082    0          +0.0113             0
 ==================  =========  =========  ========  ========  ===========
 
 Wall times: floorplan 93 s, placement 930 s, scan stitching 52 s and copy 3 s,
@@ -54,4 +54,33 @@ placement moved them: the direct hops of the eight chains add up to about
 98,000 um against about 24,000 um in A, and chain 0 spans x = 2 to 147 um.
 The chains shift at 10 ns, so this costs wire and no slack.
 
-B_SIGNOFF_TEXT
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` at fbb1228 ran ``signoff run
+signoff/hessle_mre_b.toml -j 7 --record`` beside revision A's run. It ended
+``SIGNOFF FAIL``, 25 passed. Frozen (logic, ports and pin order against
+revision A's final database), equiv (against revision A's synthesis), rtl,
+slack, electrical, ir, routing, drc, lvs, power and goals passed::
+
+    logic : 0 changes
+    registers : 10464 of 10464 registers' next states proved equal to the synthesised netlist
+    setup/func/SS : 0.008211 ns (at least 0)
+    hold/func/FF : 0.011328 ns (at least 0)
+    slew/func/SS : 0 pins over; worst u_queues/u_transmit/decide_handle[4]$_DFF_P_/SI 0.3177 ns (at most 0.32)
+    drop/VDD : 1.4336 % (at most 2.5), 10 mV at u_sessions/u_session_tables/g_macro[0].g_present.u_session_tail_ram/u_macro
+    drop/VSS : 1.3041 % (at most 2.5), 9.13 mV at u_queues/u_interface_state/u_interface_tail_ram/u_macro
+    die_area_um2 : 43165 (at most 43166)
+
+Clocks failed on the clock slew at TT::
+
+    slew/func/TT : 70.201 ps (at most 60), u_queues/u_record_cache/g_entry[1].fanout[7]$_DFF_P_/CLK; 11 of 10464 pins over
+
+The leaf of the record cache's entry-1 clock gate drives 14 flip-flops in B
+(10 in A), which B's placement and ECO spread further; revision A reads
+41 ps. It is listed in ``signoff/pending`` and not repaired in this session.
+Bench, coverage, mutants and gatesim are open with revision A's rows, since
+the netlist and the bench are the same.
+
+The wire is 560,841 um against revision A's 498,068 um; most of the
+difference is the copied chains.

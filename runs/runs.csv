@@ -27,3 +27,5 @@ views_trialA,views of aba7c16 on the routed database of build trialA,views,0.003
 closure_trial_a,c5c091d (RTL a917c88),signoff (layout and timing),0.003,0.000,-0.0023,0,,21764,new grid: IR VDD 1.44% VSS 1.19%; hold -2.3 ps at sign-off on four macro inputs; 3776 hold buffers; see closure_trial.rst
 closure_trial_b,c542d9b (RTL a917c88),signoff (frozen equiv slack),0.019,0.000,-0.0032,0,,21814,revision B from trial A: 53% routed; frozen logic failed on 9521 scan inputs; equiv passed; see closure_trial.rst
 closure_a,04eb2fe (RTL 0027907),signoff,0.0125,0.000,0.0106,0,0,22013,whole signoff FAIL 24 passed: gatesim (old_heads run) rebuilt (trial views) record; open bench coverage mutants; IR VDD 1.445%; 3120 hold buffers; see closure_a.rst
+closure_b,fbb1228 (RTL 0027907; revision B of closure_a),signoff,0.0082,0.000,0.0113,0,0,22012,whole signoff FAIL 25 passed: clocks (clock slew 70.2 ps at TT on 11 pins); open bench coverage mutants gatesim; frozen and equiv pass; 53.2% routed; IR VDD 1.434%; see closure_b.rst
+closure_signoff,fbb1228 make signoff (both revisions),signoff,0.0125,0.000,0.0106,0,0,22013,revision A OPEN 25 passed (open bench coverage mutants gatesim); revision B FAIL 25 passed (clocks); CI at fbb1228 6 passed; see closure_a.rst and closure_b.rst

@@ -24,41 +24,46 @@ picture of the routed layout of the same run is
 Two outlines are built from one netlist. Revision A is the base outline;
 revision B lowers the north edge for a larger north neighbour and keeps the
 west, east and south edges. Figures come from the runs `closure_a` and
-`closure_b` (RTL frozen at 0027907, layout of 04eb2fe, `make signoff` at
-SIGNOFF_COMMIT); `runs/closure_a.rst` and `runs/closure_b.rst` give the stages,
-`runs/signoff.csv` the sign-off figures and `runs/runs.csv` every run.
+`closure_b` (RTL frozen at 0027907, revision A laid out at 94a571f and
+revision B at 9dccb81, `make signoff` at fbb1228); `runs/closure_a.rst` and
+`runs/closure_b.rst` give the stages, `runs/signoff.csv` the sign-off figures
+and `runs/runs.csv` every run.
 
 | target | specification | revision A | revision B | checked by |
 |---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 33 ps uncertainty, every mode | 1.111 ns (900 MHz), no negative slack | +0.0125 ns | B_SETUP | sign-off `slack` |
-| hold at FF and SS, 8 ps uncertainty, every mode | no negative slack | +0.0106 ns | B_HOLD | sign-off `slack` |
-| slew and capacitance | Liberty's and the SDC's limits | worst slew 0.309 ns (0.32), load 18.2 fF (23.0) | B_SLEW | sign-off `electrical` |
-| clock skew at port registers | 56 ps | 32 ps at SS | B_SKEW | sign-off `clocks` |
-| IR drop, static, typical corner | 2.5% per rail | VDD 1.445%, VSS 1.194% | B_IR | sign-off `ir` |
-| routing, DRC, LVS | no violation | none; DRC beyond the stock classes none; LVS clean | B_ROUTE | sign-off |
-| equivalence with synthesis, with the RTL | proved | pass, pass | B_EQUIV | sign-off `equiv`, `rtl` |
-| frozen logic, ports and pin order against revision A | unchanged | (base) | B_FROZEN | sign-off `frozen` |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 33 ps uncertainty, every mode | 1.111 ns (900 MHz), no negative slack | +0.0125 ns | +0.0082 ns | sign-off `slack` |
+| hold at FF and SS, 8 ps uncertainty, every mode | no negative slack | +0.0106 ns | +0.0113 ns | sign-off `slack` |
+| slew and capacitance | Liberty's and the SDC's limits | worst slew 0.309 ns (0.32), load 18.2 fF (23.0) | worst slew 0.318 ns (0.32), load 15.1 fF (23.0) | sign-off `electrical` |
+| clock skew at port registers, clock slew | 56 ps, 60 ps | 32 ps at SS, 41 ps | 28 ps at SS; **clock slew 70.2 ps at TT on 11 register clock pins against 60 ps (fails)** | sign-off `clocks` |
+| IR drop, static, typical corner | 2.5% per rail | VDD 1.445%, VSS 1.194% | VDD 1.434%, VSS 1.304% | sign-off `ir` |
+| routing, DRC, LVS | no violation | none; DRC beyond the stock classes none; LVS clean | none; DRC beyond the stock classes none; LVS clean | sign-off |
+| equivalence with synthesis, with the RTL | proved | pass, pass | pass against revision A's synthesis, pass | sign-off `equiv`, `rtl` |
+| frozen logic, ports and pin order against revision A | unchanged | (base) | no change in logic, ports or pin order | sign-off `frozen` |
 | copy rate | at most 1,000 cycles per 1,000 copies | 1000.0, but 1011.0 in the old_heads window (open) | same netlist | bench |
 | transmit rate | at most 1,000 cycles per 1,000 packets | 1000.0 | same netlist | bench |
 | arrival rate | at most 1,500 cycles per 1,000 notifications | at most 1002.5; under one loaded record bank not measured (open) | same netlist | bench |
 | arrival and transmit latency, idle engine | at most 13 and 9 cycles | 11 and 5 | same netlist | bench `+test=latency` |
 | size | about 48,000 cells at the chosen GROUPS | 48,064 logic cells at GROUPS = 512 at the first synthesis; 65,593 cells now, 10,464 registers | same netlist | `groups_sizing`, sign-off `size` |
-| utilization | 48% (A), 53% (B) | 47.92% | B_UTIL | `make target-check` |
+| utilization | 48% (A), 53% (B) | 47.92% | 53.21% | `make target-check` |
 | outline | A 1.2:1; B the same width, south edge and origin | core 235.01 x 195.48 um, die 239.33 x 199.80 um (47,818 um2) | core 235.01 x 176.04 um, die 239.33 x 180.36 um (43,165 um2) | sign-off `goals`, `make target-check` |
-| fixed edges of B | west, east and south pins, north pin order and M7 tracks as A's | | B_EDGES | `make fixed-edge-check` |
-| SLVT share | at most 32% of cells | 0.31% | B_SLVT | `make target-check` |
-| scan | eight chains by strip, equal within one flip-flop | 8 chains of 1,308; every chain shifts | B_SCAN | `make scan-check` |
-| no unknown control output after reset | four-state simulation | 21 outputs known | B_FOURSTATE | `make four-state` |
-| hand-off views | abstract with the M7 lanes, models per corner, pin file | built and checked | B_VIEWS | `make views-check` |
+| fixed edges of B | west, east and south pins, north pin order and M7 tracks as A's | | 166 pins equal, 114 north pins in order, 1,247 reserved tracks equal; a copy with one pin moved one track is rejected | `make fixed-edge-check` |
+| SLVT share | at most 32% of cells | 0.31% | 0.65% | `make target-check` |
+| scan | eight chains by strip, equal within one flip-flop | 8 chains of 1,308; every chain shifts | revision A's 8 chains of 1,308; every chain shifts | `make scan-check` |
+| no unknown control output after reset | four-state simulation | 21 outputs known | 21 outputs known | `make four-state` |
+| hand-off views | abstract with the M7 lanes, models per corner, pin file | built and checked | built and checked | `make views-check` |
 | testbench coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | stopped by the failing run (open); 99.56% and 99.16%, 30 of 30 and 20 of 20 with the old_heads window uncounted | same netlist | sign-off `coverage`, `mutants` |
-| power (estimate, typical-only SRAM views) | none | 126.8 mW at TT on the workload run | B_POWER | sign-off `power` |
+| power (estimate, typical-only SRAM views) | none | 126.8 mW at TT on the workload run | 126.9 mW | sign-off `power` |
 
 ## Status
 
-The block is **not signed off**. `make signoff` at SIGNOFF_COMMIT ends
-SIGNOFF_VERDICTS. Every layout and timing check passes on both revisions;
-what stays open is one throughput case of the RTL that a review found after
-the RTL freeze, and the checks that it stops.
+The block is **not signed off**. `make signoff` at fbb1228, with both
+builds carried over in its build folder (`runs/closure_a.rst`), ends
+`SIGNOFF OPEN` for revision A (25 checks pass; open: bench, coverage, mutants
+and gatesim) and `SIGNOFF FAIL` for revision B (25 pass; clocks fails on the
+clock slew at TT; the same four open). Every layout and timing check passes
+on revision A, and on revision B all but that one. What stays open besides is
+one throughput case of the RTL that a review found after the RTL freeze, and
+the checks that it stops. The release note is `doc/release-1.0.rst`.
 
 RTL freeze: the RTL under `rtl/` is frozen at commit 0027907, after the two
 throughput fixes that the closure allowed (records kept out of a bank that the
@@ -97,7 +102,11 @@ Open, each with its row in `signoff/pending`:
   record bank under the new steering, so its 1000.0 does not show the arrival
   rate under that load (review S4, R8-8), and `make -f mk/sim.mk probes`
   reports the precondition as not reached.
-OPEN_B
+* Revision B's clock slew: 70.2 ps at TT against 60 ps on 11 register clock
+  pins, the worst at a flip-flop of the record cache's entry-1 clock gate,
+  whose leaf buffer drives 14 flip-flops that B's placement spread further
+  than A's (A: 41 ps). Not yet repaired; the fix is an ECO on B's routed
+  database that upsizes or splits that leaf.
 
 ## Building and testing
 
