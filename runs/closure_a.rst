@@ -53,8 +53,8 @@ session-head register file, which is clocked two tree levels early::
 
 It came out of the tree at -20 ps and was mended by setup repair at global
 route and on the routed database. The macro lead costs these paths what it
-gives the paths out of the macros; the record and descriptor banks, whose
-address paths were 75 ps short with the lead, keep register depth.
+gives the paths out of the macros. The record and descriptor banks, whose
+address paths were 75 ps short when clocked early, keep register depth.
 
 Hold. The ECO found -2.9 ps after routing and inserted 373 buffers with the
 12 ps margin; sign-off reads +10.6 ps at FF in both modes, at a record bank's
