@@ -254,7 +254,7 @@ module hessle_mre_probes
         end
       end
       "bank_hog", "two_bank": begin
-        hog_bank = accepted_bank({open_case, " window"});
+        hog_bank = open_case == "bank_hog" ? shared_bank("bank_hog window") : accepted_bank("two_bank window");
         $display("PROBE %s window: transmit reads of record banks 0 to 3 in %0d, %0d, %0d, %0d of %0d cycles, busy in %0d, %0d, %0d, %0d",
                  open_case, hog_bank_reads[0], hog_bank_reads[1], hog_bank_reads[2], hog_bank_reads[3], hog_window_cycles,
                  hog_busy_cycles[0], hog_busy_cycles[1], hog_busy_cycles[2], hog_busy_cycles[3]);
@@ -293,9 +293,11 @@ module hessle_mre_probes
                          reuse_link_dropped, reuse_record_dropped, reuse_reached, live_handles()));
       end
       "bank_hog": begin
-        report(name, hog_bank >= 0 && 2 * hog_bank_reads[hog_bank] > hog_window_cycles,
-               $sformatf("the hog packets share record bank %0d, read by the transmit in %0d of the %0d cycles of the window",
-                         hog_bank, hog_bank >= 0 ? hog_bank_reads[hog_bank] : 0, hog_window_cycles));
+        report(name, hog_bank >= 0 && hessle_mre_tb.case_serials.size() > 0 && hog_window_cycles > 0 &&
+                     4 * hog_bank_reads[hog_bank] >= 3 * hog_window_cycles,
+               $sformatf("the %0d hog packets share record bank %0d, read by the transmit in %0d of the %0d cycles of the window (at least three in four needed)",
+                         hessle_mre_tb.case_serials.size(), hog_bank, hog_bank >= 0 ? hog_bank_reads[hog_bank] : 0,
+                         hog_window_cycles));
       end
       "dead_links": begin
         report(name, descriptor_dead_relinked > 0,
