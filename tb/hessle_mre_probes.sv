@@ -93,6 +93,10 @@ module hessle_mre_probes
   int hog_window_cycles;
   int hog_bank_reads [BANKS];
   int hog_busy_cycles [BANKS];
+  int hog_bank_records [BANKS];
+  int hog_bank_links [BANKS];
+  int hog_busy_takes;
+  int hog_busy_alone;
 
   function automatic int serial_of(logic [PTR_BITS-1:0] pointer);
     logic [PTR_BITS-1:0] offset;
@@ -213,6 +217,10 @@ module hessle_mre_probes
       hog_window_cycles = 0;
       hog_bank_reads = '{default: 0};
       hog_busy_cycles = '{default: 0};
+      hog_bank_records = '{default: 0};
+      hog_bank_links = '{default: 0};
+      hog_busy_takes = 0;
+      hog_busy_alone = 0;
     end
   endfunction
 
@@ -258,6 +266,11 @@ module hessle_mre_probes
         $display("PROBE %s window: transmit reads of record banks 0 to 3 in %0d, %0d, %0d, %0d of %0d cycles, busy in %0d, %0d, %0d, %0d",
                  open_case, hog_bank_reads[0], hog_bank_reads[1], hog_bank_reads[2], hog_bank_reads[3], hog_window_cycles,
                  hog_busy_cycles[0], hog_busy_cycles[1], hog_busy_cycles[2], hog_busy_cycles[3]);
+        $display("PROBE %s window: new records in record banks 0 to 3 %0d, %0d, %0d, %0d, links behind a tail there %0d, %0d, %0d, %0d",
+                 open_case, hog_bank_records[0], hog_bank_records[1], hog_bank_records[2], hog_bank_records[3],
+                 hog_bank_links[0], hog_bank_links[1], hog_bank_links[2], hog_bank_links[3]);
+        $display("PROBE %s window: %0d handles taken in a busy bank, %0d of them while no bank that was not busy had a handle ready",
+                 open_case, hog_busy_takes, hog_busy_alone);
       end
       default: begin
       end
@@ -360,6 +373,12 @@ module hessle_mre_probes
         cycle_of[serial] = hessle_mre_tb.cycle;
         busy_of[serial] = bank_read(bank);
       end
+      if ((open_case == "bank_hog" || open_case == "two_bank") && open_step == "window") begin
+        hog_bank_records[record_handle[BANK_BITS-1:0]]++;
+        if (record_link === 1'b1) begin
+          hog_bank_links[record_tail[BANK_BITS-1:0]]++;
+        end
+      end
     end
 
     // requests for the ordering interface, and the copy's interface stage
@@ -382,6 +401,10 @@ module hessle_mre_probes
       for (int b = 0; b < BANKS; b++) begin
         hog_bank_reads[b] += int'(bank_read(b));
         hog_busy_cycles[b] += int'(load_count[b] >= 2);
+      end
+      if (handle_take === 1'b1 && take_busy[take_bank] === 1'b1) begin
+        hog_busy_takes++;
+        hog_busy_alone += int'((take_available & ~take_busy) == '0);
       end
     end
     if (open_step != "" && watch_bank >= 0) begin
@@ -444,6 +467,17 @@ module hessle_mre_probes
   `MRE_BANK_SIGNALS(1)
   `MRE_BANK_SIGNALS(2)
   `MRE_BANK_SIGNALS(3)
+
+  // the arrival's bank choice
+  logic                    handle_take;
+  logic [BANK_BITS-1:0]    take_bank;
+  logic [BANKS-1:0]        take_available;
+  logic [BANKS-1:0]        take_busy;
+
+  assign handle_take = hessle_mre_tb.dut.u_sessions.u_arrival.take_now;
+  assign take_bank = hessle_mre_tb.dut.u_sessions.u_arrival.chosen_bank;
+  assign take_available = hessle_mre_tb.dut.u_sessions.u_arrival.handle_available;
+  assign take_busy = hessle_mre_tb.dut.u_sessions.u_arrival.record_busy;
 
   // records
   bit                      record_live [HANDLES];
@@ -780,6 +814,10 @@ module hessle_mre_probes
     hog_window_cycles = 0;
     hog_bank_reads = '{default: 0};
     hog_busy_cycles = '{default: 0};
+    hog_bank_records = '{default: 0};
+    hog_bank_links = '{default: 0};
+    hog_busy_takes = 0;
+    hog_busy_alone = 0;
     watch(-1, -1, -1);
     shadow_errors = 0;
     record_link_drops = 0;

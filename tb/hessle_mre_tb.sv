@@ -377,26 +377,22 @@ module hessle_mre_tb;
   int order_misses;
   string order_hits;
 
-  // bank_hog stream, drain and measuring window
+  // bank_hog placement, stream, drain and measuring window
   bit hog_stream;
-  int hog_position;
-  int hog_injected;
-  int hog_sent;
+  bit hog_park_drain;
   int hog_pointer;
+  int hog_group;
+  int hog_park_group;
+  int hog_park_interface;
   int hog_single_groups[$];
   int hog_single_next;
-  int hog_last_position;
   int hog_drop_group;
   int hog_offered;
   int hog_single_interface;
-  int hog_window_hog_reads;
   int hog_stream_start;
   int hog_credit;
-  bit hog_bank_serial[int];
-  int hog_accept_cycles[$];
   int hog_sent_on[INTERFACES];
   bit group_hog[PORT_GROUPS];
-  int hog_groups[$];
   int hog_interfaces[$];
   int hog_window_state;
   int hog_window_start;
@@ -3444,29 +3440,26 @@ module hessle_mre_tb;
   localparam int REUSE_TRIALS = 2;
   // Record banks of the plan, dealt to new packets in turn
   localparam int RECORD_BANKS = 4;
-  // Eight hog packets of 32 copies on each hog interface overrun the four entries
-  // of the transmit's record cache and leave most of the 768 descriptors beside
-  // the sentinels to the single-copy batches.
-  localparam int HOG_GROUPS = 16;
-  localparam int HOG_ROW = 32;
-  localparam int HOG_QUEUE_CAP = 256;
-  localparam int HOG_SPACING = 8;
+  // 24 hog packets of 128 copies give 3,072 reads of the hog bank, which cover
+  // 4,000 cycles at three reads in four. So few packets leave the handles to
+  // the single-copy backlog of the window.
+  localparam int HOG_PACKETS = 24;
+  localparam int HOG_ROW = 128;
   localparam int HOG_SINGLE_GROUPS = 9;
   localparam int HOG_DROP_EVERY = 3;
-  // Six requests in flight keep one interface busy in every cycle.
   localparam int HOG_DEPTH = 6;
-  // A hog copy is taken as linked this many cycles after its packet was
-  // accepted, which keeps requests that come back empty few.
-  localparam int HOG_AGE = 150;
-  // The single-copy interface goes first only while the backlog is above a line
-  // that rises to 800 packets at the end of the window, and then at most 0.36
-  // times per notification accepted. Without that limit the single-copy
-  // requests take the cycles the drain needs, the bank comes free and the stall
-  // ends. Without the line the backlog reaches the meter's handle margin.
-  localparam int HOG_BACKLOG = 800;
-  localparam int HOG_LINE_START = 400;
-  localparam int HOG_SINGLE_CREDIT = 36;
-  localparam int HOG_WARMUP = 100;
+  // Single-copy requests take 22 of every 100 request slots. Over a window of
+  // 2,000 arrivals in about 2,350 cycles their backlog grows by 1,333 - 517 =
+  // 816 packets, which stays below the meter's margin of 960 handles.
+  localparam int HOG_SINGLE_SHARE = 22;
+  // cycles for a freed handle to be taken before the next one is freed
+  localparam int HOG_SETTLE = 8;
+  // the 1,024 descriptors less the 256 sentinels
+  localparam int HOG_SPACED_PACKETS = 768;
+  localparam int HOG_FILL_SPACING = 6;
+  // at most six hog batches of 128 copies are still to be linked
+  localparam int HOG_LINK_WAIT = 1000;
+  localparam int HOG_WARMUP = 64;
   localparam int HOG_WINDOW_EVENTS = 2000;
   localparam int HOG_WINDOW_LIMIT = 40000;
   localparam int HOG_WINDOW_IDLE = 0;
@@ -4107,17 +4100,18 @@ module hessle_mre_tb;
     finish_held_run();
   endtask
 
-  // Case 4: the transmit reads one record bank in most cycles of a window of
-  // 2,000 notifications offered every cycle. Allocations go to the record banks
-  // in turn from bank 0 after a core reset, so every fourth queued packet lands
-  // in the hog bank. Hog packets (32 copies each) are offered only at those turns,
-  // more as the drain sends them. Every third notification goes to a disabled
-  // group and is dropped, because the handles would not last the window with
-  // every notification queued. The rest go to nine single-copy groups, so a
-  // quarter of their links land behind a tail in the hog bank. The drain stays
-  // on one hog interface at a time, so consecutive reads name different packets.
+  // Case 4, review S4: the transmit reads one record bank in most cycles of a
+  // window of 2,000 notifications offered every cycle. Steering keeps new
+  // records out of a busy bank, so the hog packets are placed before the
+  // window, each on a handle of bank 0 that is the only free handle. The park
+  // group first takes all 1,024 handles in turn over the banks, because each of
+  // its packets avoids the bank of the one before. Its interface is then asked
+  // for one packet at a time, and a waiting notification takes the handle so
+  // freed: a hog packet in bank 0, a park packet in the others. With no other
+  // bank to go to, the hog packets share their session and batch.
   task automatic bank_hog_phase();
     int start;
+    int park_first;
     real value;
     real share;
     bit [255:0] allowed;
@@ -4125,17 +4119,27 @@ module hessle_mre_tb;
 
     restart_core();
     case_name = "bank_hog";
-    hog_single_interface = random_below(INTERFACES);
     allowed = '1;
+    hog_single_interface = random_below(INTERFACES);
     allowed[hog_single_interface] = 1'b0;
-    hog_row = random_row_within(allowed, HOG_ROW);
-    hog_groups.delete();
-    hog_interfaces.delete();
-    for (int k = 0; k < HOG_GROUPS; k++) begin
-      hog_groups.push_back(pick_unused_group());
-      group_hog[hog_groups[k]] = 1'b1;
-      configure_group(hog_groups[k], hog_row, 1, 1'b1);
+    hog_park_interface = random_below(INTERFACES);
+    while (!allowed[hog_park_interface]) begin
+      hog_park_interface = random_below(INTERFACES);
     end
+    allowed[hog_park_interface] = 1'b0;
+    hog_row = random_row_within(allowed, HOG_ROW);
+    hog_interfaces.delete();
+    for (int i = 0; i < INTERFACES; i++) begin
+      if (hog_row[i]) begin
+        hog_interfaces.push_back(i);
+      end
+      hog_sent_on[i] = 0;
+    end
+    hog_group = pick_unused_group();
+    group_hog[hog_group] = 1'b1;
+    configure_group(hog_group, hog_row, 1, 1'b1);
+    hog_park_group = pick_unused_group();
+    configure_group(hog_park_group, one_interface(hog_park_interface), 1, 1'b1);
     hog_single_groups.delete();
     for (int k = 0; k < HOG_SINGLE_GROUPS; k++) begin
       hog_single_groups.push_back(pick_unused_group());
@@ -4143,43 +4147,68 @@ module hessle_mre_tb;
     end
     hog_drop_group = pick_unused_group();
     configure_group(hog_drop_group, one_interface(hog_single_interface), 1, 1'b0);
-    for (int i = 0; i < INTERFACES; i++) begin
-      if (hog_row[i]) begin
-        hog_interfaces.push_back(i);
-      end
-    end
     set_engine(1'b1);
     release_mode = RELEASE_READY;
 
-    // hog packets queued before the drain starts
-    case_serials.delete();
-    hog_bank_serial.delete();
-    hog_accept_cycles.delete();
-    for (int i = 0; i < INTERFACES; i++) begin
-      hog_sent_on[i] = 0;
-    end
-    hog_credit = 0;
-    hog_position = 0;
-    hog_last_position = -HOG_SPACING;
-    hog_single_next = 0;
-    hog_offered = 0;
-    hog_injected = 0;
-    hog_sent = 0;
-    hog_pointer = 0;
-    use_held(HOG_DEPTH, 1'b1, 1'b1, 0);
+    // Every handle to the park group. Its first packets come far enough apart
+    // to be linked one batch each, which takes every free descriptor, and the
+    // visits stop. The hog packets then wait in their session and batch.
     schedule_mode = SCHEDULE_OFF;
-    hog_stream = 1'b1;
-    while (hog_injected * HOG_ROW < HOG_QUEUE_CAP) begin
+    park_first = next_serial;
+    for (int k = 0; k < HANDLES; k++) begin
+      directed_groups.push_back(hog_park_group);
+      if (k < HOG_SPACED_PACKETS) begin
+        wait_directed();
+        wait_cycles(HOG_FILL_SPACING);
+      end
+    end
+    wait_directed();
+    wait_held(hog_park_interface, 400, "bank_hog park packets");
+    if (unresolved_packets != HANDLES) begin
+      report_error($sformatf("bank_hog: %0d park packets queued, expected %0d", unresolved_packets, HANDLES));
+    end
+
+    // hog packets on the freed handles of bank 0
+    start = cycle;
+    schedule_mode = SCHEDULE_DIRECTED;
+    directed_held_only = 1'b0;
+    case_serials.delete();
+    for (int k = 0; k < RECORD_BANKS * HOG_PACKETS; k++) begin
+      if (k % RECORD_BANKS == 0) begin
+        case_serials.push_back(next_serial);
+        send_directed(hog_group);
+      end else begin
+        send_directed(hog_park_group);
+      end
+      request_first(hog_park_interface, 200, "bank_hog park");
+      wait_delivered(park_first + k, 200, "bank_hog park packet");
+      wait_cycles(HOG_SETTLE);
+    end
+    $display("INFO bank_hog: %0d hog packets placed in %0d cycles", HOG_PACKETS, cycle - start);
+
+    // the rest of the park packets, then time for the hog batches to be linked
+    use_held(HOG_DEPTH, 1'b1, 1'b0, 0);
+    schedule_mode = SCHEDULE_HOG;
+    hog_park_drain = 1'b1;
+    start = cycle;
+    while (pending[hog_park_interface] > 0 && cycle - start < 20000) begin
       @(posedge clk);
     end
-    hog_stream = 1'b0;
-    while (pb_ntf_valid) begin
-      @(posedge clk);
+    hog_park_drain = 1'b0;
+    if (pending[hog_park_interface] > 0) begin
+      report_error($sformatf("bank_hog: %0d park packets left after %0d cycles", pending[hog_park_interface],
+                             cycle - start));
     end
-    wait_cycles(HOG_QUEUE_CAP + 100);
+    foreach (hog_interfaces[k]) begin
+      wait_held(hog_interfaces[k], 2000, "bank_hog hog copies");
+    end
+    wait_cycles(HOG_LINK_WAIT);
 
     // stream and drain together
-    schedule_mode = SCHEDULE_HOG;
+    hog_credit = 0;
+    hog_pointer = 0;
+    hog_offered = 0;
+    hog_single_next = 0;
     hog_stream = 1'b1;
     hog_stream_start = total_notifications;
     while (total_notifications - hog_stream_start < HOG_WARMUP) begin
@@ -4204,18 +4233,17 @@ module hessle_mre_tb;
       share = real'(hog_window_reads) / real'(hog_window_end - hog_window_start);
       $display("INFO bank_hog window %0d to %0d: %0d arrivals, %0.1f cycles per 1,000", hog_window_start,
                hog_window_end, HOG_WINDOW_EVENTS, value);
-      $display("INFO bank_hog window: packets of the hog bank sent in %0d of %0d cycles (%0.1f%%), %0d of them hog packets; %0d hog packets offered, at most %0d packets unresolved",
-               hog_window_reads, hog_window_end - hog_window_start, 100.0 * share, hog_window_hog_reads,
-               hog_injected, hog_window_peak);
+      $display("INFO bank_hog window: hog packets sent in %0d of %0d cycles (%0.1f%%), at most %0d packets unresolved",
+               hog_window_reads, hog_window_end - hog_window_start, 100.0 * share, hog_window_peak);
       if (hog_window_unoffered > 0) begin
         report_error($sformatf("bank_hog: notifications not offered, or the handle or release margin reached, in %0d cycles of the window",
                                hog_window_unoffered));
       end
-      if (2 * hog_window_reads <= hog_window_end - hog_window_start) begin
-        report_error($sformatf("bank_hog: packets of the hog bank sent in only %0d of %0d window cycles",
-                               hog_window_reads, hog_window_end - hog_window_start));
+      if (4 * hog_window_reads < 3 * (hog_window_end - hog_window_start)) begin
+        report_error($sformatf("bank_hog: hog packets sent in only %0d of %0d window cycles", hog_window_reads,
+                               hog_window_end - hog_window_start));
       end
-      if (hog_window_unoffered == 0 && 2 * hog_window_reads > hog_window_end - hog_window_start) begin
+      if (hog_window_unoffered == 0 && 4 * hog_window_reads >= 3 * (hog_window_end - hog_window_start)) begin
         arrival_windows++;
         if (value > arrival_worst) begin
           arrival_worst = value;
@@ -4226,76 +4254,55 @@ module hessle_mre_tb;
     finish_held_run();
   endtask
 
-  // nothing of the group is queued or in the arrival pipeline
-  function automatic bit hog_group_free(int group);
-    return group_last[group] < 0 || packet_copies_sent[group_last[group]] > 0;
-  endfunction
-
-  // Drops take no handle and leave the turn of the banks alone. The single-copy
-  // groups are offered in a cycle of nine and hog packets at least eight queued
-  // packets apart, so two packets of one session are nine to eleven allocations
-  // apart and the bank rule for sessions never makes the turn skip a bank. A hog
-  // group is offered again only once its previous packet has been sent.
+  // Drops take no handle. They keep the queued packets of the window at the
+  // required one per 1.5 cycles and let the handles last the window.
   function automatic int hog_stream_group();
     int group;
     hog_offered++;
     if (hog_offered % HOG_DROP_EVERY == 0) begin
       return hog_drop_group;
     end
-    group = -1;
-    if (hog_position % RECORD_BANKS == 0) begin
-      hog_bank_serial[next_serial] = 1'b1;
-      if (hog_injected * HOG_ROW - hog_sent < HOG_QUEUE_CAP && hog_position - hog_last_position >= HOG_SPACING &&
-          hog_group_free(hog_groups[hog_injected % HOG_GROUPS])) begin
-        group = hog_groups[hog_injected % HOG_GROUPS];
-        hog_injected++;
-        hog_last_position = hog_position;
-        case_serials.push_back(next_serial);
-      end
-    end
-    if (group < 0) begin
-      group = hog_single_groups[hog_single_next % HOG_SINGLE_GROUPS];
-      hog_single_next++;
-    end
-    hog_position++;
+    group = hog_single_groups[hog_single_next % HOG_SINGLE_GROUPS];
+    hog_single_next++;
     return group;
   endfunction
 
-  function automatic bit offer_listed(int list[$], inout int pointer, input bit stay);
+  // the next hog copy, on the first hog interface with copies left to ask for
+  function automatic bit offer_hog();
     int iface;
-    int count;
-    count = list.size();
-    for (int k = 0; k < count; k++) begin
-      iface = list[(pointer + k) % count];
-      if (held_eligible(iface) && (!stay || inflight[iface] < hog_linked(iface))) begin
+    while (hog_pointer < hog_interfaces.size() && hog_sent_on[hog_interfaces[hog_pointer]] == HOG_PACKETS) begin
+      hog_pointer++;
+    end
+    for (int k = hog_pointer; k < hog_interfaces.size() && k < hog_pointer + 2; k++) begin
+      iface = hog_interfaces[k];
+      if (held[iface] && inflight[iface] < HOG_PACKETS - hog_sent_on[iface]) begin
         offer_request(iface);
-        pointer = (pointer + k + (stay ? 0 : 1)) % count;
         return 1'b1;
       end
     end
     return 1'b0;
   endfunction
 
-  // hog copies on one interface that are old enough to be linked and not yet sent
-  function automatic int hog_linked(int iface);
-    int aged;
-    aged = 0;
-    while (aged < hog_accept_cycles.size() && cycle - hog_accept_cycles[aged] > HOG_AGE) begin
-      aged++;
-    end
-    return aged - hog_sent_on[iface];
-  endfunction
-
   function automatic void choose_hog();
-    int line;
-    line = HOG_LINE_START + (HOG_BACKLOG - HOG_LINE_START) * (total_notifications - hog_stream_start) /
-           (HOG_WARMUP + HOG_WINDOW_EVENTS);
-    if (hog_credit >= 100 && unresolved_packets > line && held_eligible(hog_single_interface)) begin
+    if (hog_park_drain) begin
+      if (held_eligible(hog_park_interface)) begin
+        offer_request(hog_park_interface);
+      end
+      return;
+    end
+    if (!hog_stream) begin
+      return;
+    end
+    hog_credit += HOG_SINGLE_SHARE;
+    if (hog_credit >= 100 && held_eligible(hog_single_interface)) begin
       offer_request(hog_single_interface);
       hog_credit -= 100;
       return;
     end
-    if (offer_listed(hog_interfaces, hog_pointer, 1'b1)) begin
+    if (hog_credit > 200) begin
+      hog_credit = 200;
+    end
+    if (offer_hog()) begin
       return;
     end
     if (held_eligible(hog_single_interface)) begin
@@ -4306,27 +4313,17 @@ module hessle_mre_tb;
   // The window is judged like the arrival meter's, except that the release
   // queue counts as offered until it holds RELEASE_DEPTH - RELEASE_RESERVE
   // pointers, where the readies may fall. It also counts the cycles in which
-  // eg_rsp carries a packet of the hog bank.
+  // eg_rsp carries a hog packet.
   function automatic void update_hog_window(bit notification_transfer, bit packet_response);
     int serial;
     bit hog_response;
-    bit bank_response;
     hog_response = 1'b0;
-    bank_response = 1'b0;
     if (packet_response) begin
       serial = serial_of(eg_rsp_ptr);
       hog_response = serial >= 0 && group_hog[packet_group[serial]];
-      bank_response = serial >= 0 && hog_bank_serial.exists(serial);
     end
     if (hog_response) begin
-      hog_sent++;
       hog_sent_on[eg_rsp_interface]++;
-    end
-    if (notification_transfer && group_hog[pb_ntf_group]) begin
-      hog_accept_cycles.push_back(cycle);
-    end
-    if (notification_transfer && hog_stream && hog_credit < 100 * HOG_DEPTH) begin
-      hog_credit += HOG_SINGLE_CREDIT;
     end
     case (hog_window_state)
       HOG_WINDOW_ARMED: begin
@@ -4335,15 +4332,13 @@ module hessle_mre_tb;
           hog_window_start = cycle;
           hog_window_arrivals = 0;
           hog_window_reads = 0;
-          hog_window_hog_reads = 0;
           hog_window_unoffered = 0;
           hog_window_peak = unresolved_packets;
           case_step = "window";
         end
       end
       HOG_WINDOW_OPEN: begin
-        hog_window_reads += int'(bank_response);
-        hog_window_hog_reads += int'(hog_response);
+        hog_window_reads += int'(hog_response);
         if (unresolved_packets > hog_window_peak) begin
           hog_window_peak = unresolved_packets;
         end
@@ -4693,9 +4688,7 @@ module hessle_mre_tb;
     order_misses = 0;
     order_hits = "";
     hog_stream = 1'b0;
-    hog_position = 0;
-    hog_injected = 0;
-    hog_sent = 0;
+    hog_park_drain = 1'b0;
     hog_window_state = HOG_WINDOW_IDLE;
     for (int g = 0; g < PORT_GROUPS; g++) begin
       group_hog[g] = 1'b0;
