@@ -206,27 +206,29 @@ that each phase reached its case, which the bench cannot see at the ports.
      - Fixed after the RTL freeze. Sixteen broadcast packets cannot show it
        over a window, because 1,024 descriptors less the 256 sentinels hold
        only 768 of their 4,096 batches at a time. The bank_hog phase instead
-       keeps the bank busy with packets of 32 copies that are offered only
-       where the turn of the banks places them in that bank, and refilled as
-       the drain sends them. One notification in three is dropped so that the
-       handles last the window of 2,000. Each record bank now keeps a two-bit
-       count of transmit reads, and a bank read in most recent cycles is busy.
+       places 24 packets of 128 copies in one bank before its window and
+       drains their interfaces one after another. One notification in three
+       is dropped so that the handles last the window of 2,000. Each record
+       bank now keeps a two-bit count of transmit reads, and a bank read in
+       most recent cycles is busy.
        The arrival takes a new handle from a bank that is neither busy nor the
        session's previous bank, then from any bank but the session's, then
        from that one. A link into the busy bank waits in the bank's three link
        entries, and a full queue makes the arrival wait in order
        (``doc/plan.rst``, Bank queues). Six link entries gave the same figure
        for 2,786 more cells in ``make synth``.
-     - the bank_hog phase of ``+test=bank``: 1,000.0 cycles per 1,000 over
-       the window while packets of the hog bank leave in 1,614 of its 2,000
-       cycles (1,640.5 on the frozen RTL), and 1,000.0 in seeds 1 to 32. The
-       phase fails the run itself when the hog bank's packets leave in half
-       of the window's cycles or fewer. That check counts the packets that
-       it takes to be in the hog bank from the turn of the banks, which
-       steering no longer keeps. ``make -f mk/sim.mk probes`` finds the 59
-       hog packets of the window spread over the four banks (18, 11, 13 and
-       17), each bank read in 470 to 492 of the 2,000 cycles, so the window
-       no longer shows the S4 load. Listed as ``bank_hog_window``
+     - the bank_hog phase of ``+test=bank``: 1,175.5 cycles per 1,000 over
+       the window of 2,000 arrivals while hog packets leave in 1,834 of its
+       2,351 cycles (the earlier form of the phase gave 1,640.5 before
+       steering), and 1,171.5 to 1,181.5 in seeds 1 to 12. The phase fails the
+       run itself when hog packets leave in fewer than three cycles of four.
+       Since steering keeps new records out of the loaded bank, the hog
+       packets are placed before the window on handles of bank 0 that are
+       the only free ones (``doc/plan.rst``, Record banks under transmit
+       load). ``make -f mk/sim.mk probes`` confirms all 24 in bank 0, read
+       by the transmit in 1,834 of the 2,351 cycles and busy in all of them.
+       The same probe check was not reached on the earlier form of the phase,
+       whose 59 hog packets lay 16, 13, 15 and 15 in the four banks
    * - S6
      - ``+test=workload +seed=8`` ran copies at 1,000.4 cycles per 1,000, and
        seeds 16 and 32 at 1,001.3. Earlier traffic left the tails of a run of
@@ -396,8 +398,9 @@ by ``+test=bank`` (link_busy_bank reuse trials, two_bank) and
      - Applies. The plan admits that a run of more than three such links makes
        the arrival wait, and the specification claims the arrival figure for
        a drain of one interface after another.
-     - Not tested. The bank_hog window, which this case builds on, no longer
-       loads one bank (see S4)
+     - Not tested. The bank_hog window loads one bank (see S4), but its
+       single-copy sessions keep their tails elsewhere, and the probe run
+       counts only 3 links behind a tail in the loaded bank
    * - R8-9
      - A scheduler reads old heads in descriptor bank X during a run of links
        into X, and the link queue fills.
@@ -466,12 +469,12 @@ by ``+test=bank`` (link_busy_bank reuse trials, two_bank) and
      - low
      - The plan gives the bank_hog window and workload seed 8 after the
        change.
-     - The bank_hog window figure no longer shows the S4 load (see S4)
+     - The bank_hog window of ``+test=bank`` under one loaded bank (see S4)
 
 Three cases have no test of their own. R8-6 cannot fill a window of the
-specification's length, because a bank has 256 handles. R8-8 needs a load on
-one bank over a whole window, which the bank_hog phase no longer builds (S4).
-R8-10 is read but not measured. The probe's checks run only under
+specification's length, because a bank has 256 handles. R8-8 needs runs of
+links into the bank that the bank_hog window loads, and that window directs
+none. R8-10 is read but not measured. The probe's checks run only under
 ``make -f mk/sim.mk probes``, since the sign-off testbench does not reach
 inside the design. Link entries kept past the free (R8-1) are caught there and
 not by the testbench alone, which passes the bank run with that fault.

@@ -405,18 +405,32 @@ is not empty:
 2. banks with a free handle that do not hold the session's previous packet,
 3. the bank of the session's previous packet.
 
-The busy flags are registers, so the choice stays as shallow as before. In
-the bank_hog window of ``+test=bank`` (2,000 notifications while the hog
-bank's packets leave in most cycles) arrivals now run at 1,000.0 cycles per
-1,000, against 1,640.5 on the frozen RTL. The probe run finds, though, that
-with steering the window's hog packets spread over all four banks, so the
-window no longer loads one bank (``doc/design_review.rst``, S4).
+The busy flags are registers, so the choice stays as shallow as before.
 
-A record then reaches a busy bank only when no other bank has a free handle.
-Two record entries are enough for the other banks. Arrivals come at most
-once in 1.5 cycles and rotate over at least two candidate banks, so a quiet
-bank gets at most one new record in three cycles, and the transmit reads a
-quiet bank in fewer than half of the recent cycles.
+Steering also keeps the packets that would load a bank out of it, so the
+bank_hog phase of ``+test=bank`` places its 24 hog packets (128 copies each)
+in bank 0 before its window opens. One group first takes all 1,024 handles
+in turn over the banks. Its interface is then asked for one packet at a
+time, and the one handle so freed goes to a notification that waits for it,
+a hog packet whenever the handle is in bank 0. The window drains the hog
+interfaces one after another, with 22 request slots in 100 left to a
+single-copy interface, while a notification is offered in every cycle and
+one in three goes to a disabled group. In ``make -f mk/sim.mk sim TEST=bank
+SEED=6`` the 2,000 arrivals of the window take 1,175.5 cycles per 1,000,
+within the limit of 1,500, and the transmit reads bank 0 in 1,834 of the
+2,351 cycles. The earlier form of the phase gave 1,640.5 before steering.
+
+A record reaches a busy bank only when no other bank has a free handle
+ready. In the bank_hog window the other banks hand out handles from their
+free lists in memory, which their pools fetch one at a time, and the probe
+run (``make -f mk/sim.mk probes``) counts 80 of the window's new records in
+bank 0. In 73 of these no quiet bank had a handle ready, and in the other 7
+the only one that had held the session's previous packet. Each of them waits
+for a free cycle of bank 0. Two record entries are enough for the other
+banks. Arrivals come at most once in 1.5 cycles and rotate over at least two
+candidate banks, so a quiet bank gets at most one new record in three
+cycles, and the transmit reads a quiet bank in fewer than half of the recent
+cycles.
 
 A link goes to the bank of the session's tail, which the arrival does not
 choose. A session whose tail lies in a busy bank links into it once, and its
@@ -427,10 +441,12 @@ in a row that all link into the busy bank, at one per 1.5 cycles, leave
 3 (1 - 1.5/8), about 2.4 entries behind, so the three link entries carry
 such a run without a stall, and links that come no closer than one in eight
 cycles never fill them. A longer run makes the arrival wait as the table
-above says. Six entries were tried and gave the same figure in the bank_hog
-window of ``+test=bank`` (1,000.0 cycles per 1,000 in seeds 1 to 16) for
-2,786 more cells (``make synth``: 68,397 against 65,611), so the depth
-stays at three.
+above says. Six entries were tried and gave the same figure in the earlier
+bank_hog window of ``+test=bank`` (1,000.0 cycles per 1,000 in seeds 1 to
+16) for 2,786 more cells (``make synth``: 68,397 against 65,611), so the
+depth stays at three. That window did not load one bank, and the present one
+puts only 3 links behind a tail in bank 0, so neither shows what the depth
+is worth under the load.
 
 Descriptor banks and clustered tails
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -41,7 +41,7 @@ and `runs/runs.csv` every run.
 | frozen logic, ports and pin order against revision A | unchanged | (base) | no change in logic, ports or pin order | sign-off `frozen` |
 | copy rate | at most 1,000 cycles per 1,000 copies | 1000.0, but 1011.0 in the old_heads window (open) | same netlist | bench |
 | transmit rate | at most 1,000 cycles per 1,000 packets | 1000.0 | same netlist | bench |
-| arrival rate | at most 1,500 cycles per 1,000 notifications | at most 1002.5; under one loaded record bank not measured (open) | same netlist | bench |
+| arrival rate | at most 1,500 cycles per 1,000 notifications | at most 1002.5 at the sign-off run; 1175.5 under one loaded record bank (bank_hog window, `make -f mk/sim.mk sim TEST=bank SEED=6`, after that run) | same netlist | bench |
 | arrival and transmit latency, idle engine | at most 13 and 9 cycles | 11 and 5 | same netlist | bench `+test=latency` |
 | size | about 48,000 cells at the chosen GROUPS | 48,064 logic cells at GROUPS = 512 at the first synthesis; 65,593 cells now, 10,464 registers | same netlist | `groups_sizing`, sign-off `size` |
 | utilization | 48% (A), 53% (B) | 47.92% | 53.21% | `make target-check` |
@@ -75,9 +75,14 @@ Closed:
 
 * Both throughput misses of the earlier freeze (`doc/design_review.rst`, S4
   and S6): the bank_hog window ran at 1640.5 cycles per 1,000 arrivals and
-  `+test=workload +seed=8` at 1000.4 copy cycles per 1,000; both now give
-  1000.0, and 32 workload seeds in `make -f mk/sim.mk regress` give at worst
-  1000.0 copy, 1000.0 transmit and 1004.6 arrival cycles per 1,000.
+  `+test=workload +seed=8` at 1000.4 copy cycles per 1,000. The workload run
+  now gives 1000.0, and 32 workload seeds in `make -f mk/sim.mk regress` give
+  at worst 1000.0 copy, 1000.0 transmit and 1004.6 arrival cycles per 1,000.
+  The bank_hog window, rebuilt so that its hog packets all lie in one record
+  bank, gives 1175.5 arrival cycles per 1,000 while the transmit reads that
+  bank in 1,834 of its 2,351 cycles, and `make -f mk/sim.mk probes` confirms
+  that all 24 hog packets lie there. That run is on the RTL under Verilator,
+  and sign-off with its gate-level runs has not been repeated since.
 * IR drop: 1.445% on VDD after the grid was given an M8 strap over every M6
   strap and four times the M6-M8 cuts (`runs/closure_trial.rst`).
 * Hold at its causes: scan chains stitched one clock branch after another and
@@ -98,10 +103,6 @@ Open, each with its row in `signoff/pending`:
   exclude it, so it is a design miss; a fix bounds such reads or deepens the
   queue, and needs new layout. The same run fails on both netlists
   (`gatesim`), and coverage and mutants cannot run while it fails.
-* `bank_hog_window`: the bank_hog window of `+test=bank` no longer loads one
-  record bank under the new steering, so its 1000.0 does not show the arrival
-  rate under that load (review S4, R8-8), and `make -f mk/sim.mk probes`
-  reports the precondition as not reached.
 * Revision B's clock slew: 70.2 ps at TT against 60 ps on 11 register clock
   pins, the worst at a flip-flop of the record cache's entry-1 clock gate,
   whose leaf buffer drives 14 flip-flops that B's placement spread further
