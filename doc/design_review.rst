@@ -216,7 +216,8 @@ that each phase reached its case, which the bench cannot see at the ports.
        from that one. A link into the busy bank waits in the bank's three link
        entries, and a full queue makes the arrival wait in order
        (``doc/plan.rst``, Bank queues). Six link entries gave the same figure
-       for 2,786 more cells in ``make synth``.
+       for 2,786 more cells in ``make synth``, measured in the earlier form
+       of the window, which did not load one bank.
      - the bank_hog phase of ``+test=bank``: 1,175.5 cycles per 1,000 over
        the window of 2,000 arrivals while hog packets leave in 1,834 of its
        2,351 cycles (the earlier form of the phase gave 1,640.5 before
