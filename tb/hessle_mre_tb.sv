@@ -336,6 +336,12 @@ module hessle_mre_tb;
   real transmit_worst;
   int copy_windows;
   real copy_worst;
+  bit old_heads_meter;
+  int old_heads_cycles;
+  int old_heads_offered;
+  int old_heads_accepted;
+  int old_heads_packets;
+  int old_heads_empties;
   bit latency_probe;
   int probe_transmit_latency;
   int probe_arrival_latency;
@@ -1219,6 +1225,13 @@ module hessle_mre_tb;
       check_readies();
       update_meters(notification_transfer, packet_response);
       update_hog_window(notification_transfer, packet_response);
+      if (old_heads_meter) begin
+        old_heads_cycles++;
+        old_heads_offered += int'(eg_req_valid === 1'b1);
+        old_heads_accepted += int'(request_transfer);
+        old_heads_packets += int'(packet_response);
+        old_heads_empties += int'(eg_rsp_valid === 1'b1 && eg_rsp_empty === 1'b1);
+      end
     end
     notification_taken = notification_transfer;
     request_taken = request_transfer;
@@ -2593,6 +2606,12 @@ module hessle_mre_tb;
     wait_cycles(30);
     start = cycle;
     open_copy_window();
+    old_heads_cycles = 0;
+    old_heads_offered = 0;
+    old_heads_accepted = 0;
+    old_heads_packets = 0;
+    old_heads_empties = 0;
+    old_heads_meter = 1'b1;
     send_directed(run_group);
     for (int k = 1; k < 13; k++) begin
       directed_groups.push_back(wide_groups[k]);
@@ -2603,6 +2622,13 @@ module hessle_mre_tb;
     for (int k = old_interfaces.size() - 1; k >= 0; k--) begin
       directed_requests.push_front(old_interfaces[k]);
     end
+    while (cycle < copy_first_cycle + COPY_WINDOW_CYCLES - 8) begin
+      @(posedge clk);
+    end
+    old_heads_meter = 1'b0;
+    $display("INFO old_heads transmit: %0d cycles, request offered in %0d, accepted in %0d, %0d packets, %0d empty, %0.1f cycles per 1,000 accepted requests",
+             old_heads_cycles, old_heads_offered, old_heads_accepted, old_heads_packets, old_heads_empties,
+             real'(old_heads_offered) * 1000.0 / real'(old_heads_accepted));
     close_copy_window(13 * 192 + 32, start - 30, -1);
     wait_directed();
     while (directed_requests.size() > 0) begin
