@@ -414,16 +414,24 @@ by ``+test=bank`` (link_busy_bank reuse trials, two_bank) and
        descriptor bank 0 take a batch while the engine is idle, and while a
        group over 32 other such interfaces is linked, those 32 are asked for
        once each. The probe finds bank 0's link queue at 10 of 10. Without
-       the 32 requests the same window runs at 1,000.0. Listed as
-       ``old_heads_copy``
+       the 32 requests the same window runs at 1,000.0. The bench's count of
+       the transmit in that window finds 39 of 2,383 requests refused. Three
+       changes were tried (``runs/old_heads.rst``): 31 link entries (1,000.0
+       at 30% more cells, but not with R8-10's requests), holding requests
+       while a queue fills (the loss moves to the transmit) and no read for
+       an empty interface (R8-10 only). Listed as a miss on the bench,
+       gate-level, coverage and mutant rows
    * - R8-10
      - Requests to an empty interface read its sentinel word in bank X.
      - low
      - Applies. The word is read whenever the head is exhausted and used only
        with the successor bit.
-     - Not measured against the copy figure. The dead_links phase keeps bank
-       0's queue from draining with 400 requests for empty interfaces whose
-       sentinels lie there, which shows the reads
+     - The dead_links phase keeps bank 0's queue from draining with 400
+       requests for empty interfaces whose sentinels lie there, which shows
+       the reads. Against the copy figure it was measured only with the
+       scratch plusarg of ``runs/old_heads/attempt3.patch``: the old_heads
+       window gives 1,039.5 cycles per 1,000 when its 32 old interfaces take
+       no batch and are asked for three times each
    * - R8-11
      - An arrival waits in the enqueue stage while its group is picked or
        its session word is written by configuration.

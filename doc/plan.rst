@@ -491,13 +491,27 @@ runs in which the transmit served interfaces whose heads and tails both lay
 in the bank of the run. Over seeds 1 to 320 of ``+test=workload``, with a
 display of each bank's fill added to a copy of the RTL, the fullest queue
 held 7 entries, in three seeds, so 10 entries, whose room test stops the
-copy at 9, leave two to spare. Each entry costs about 340 cells over the
-four banks (``make synth``: 65,611 cells with 10 entries, 66,982 with 11).
+copy at 9, leave two to spare. One more entry in each bank costs about
+1,371 cells (``make synth``: 65,611 cells with 10 entries, 66,982 with 11),
+and about 950 an entry over a sweep from 10 to 40 entries
+(``runs/old_heads.rst``).
 A scheduler that, through a long run of links into X, serves only interfaces
 whose head batches were written into X long before can still fill the
 queue, and the copy then waits as specified. The old_heads phase of
 ``+test=fanout256`` builds such a run of 32 links and measures 1,011.0 cycles
-per 1,000 copies, above the specification's 1,000 (review R8-9).
+per 1,000 copies, above the specification's 1,000 (review R8-9). The
+transmit loses in the same window: 39 of its 2,383 requests are refused,
+because the 32 freed heads of bank X overflow X's recycle FIFO and their
+list pushes wait for bank cycles. Three changes were tried and measured
+(``runs/old_heads.rst``). Queues of 31 entries pass this window at 30% more
+cells, but requests for empty interfaces whose heads lie in X (review R8-10)
+can keep X busy for as long as the scheduler likes, and then no depth is
+enough. Holding requests while a queue fills moves the loss to the transmit,
+and skipping the read for an empty interface removes only R8-10. With four
+single-port descriptor macros, one copy a cycle under every schedule needs
+a bound in the specification on the older words of one bank that the
+scheduler reads during a run of links into that bank, so the miss stays
+listed.
 The allocation keeps its rule (a bank other than the tail's, taken in turn,
 with a bank whose recycle FIFO is filling first). Steering the new
 descriptor away from busy banks does not help, because the links of a run
