@@ -99,10 +99,15 @@ Open, each with its row in `signoff/pending`:
 * `+test=fanout256 +seed=4` fails in its old_heads window: copies run at
   1011.0 cycles per 1,000 while the transmit reads old descriptor words of the
   bank that a run of links goes into (review R8-9), because that bank's link
-  queue fills. The plan admits this schedule and the specification does not
-  exclude it, so it is a design miss; a fix bounds such reads or deepens the
-  queue, and needs new layout. The same run fails on both netlists
-  (`gatesim`), and coverage and mutants cannot run while it fails.
+  queue fills, and 39 of the window's 2,383 transmit requests are refused.
+  Three changes were tried and measured (`runs/old_heads.rst`): 31 link
+  entries pass this window at 30% more cells but not when requests for empty
+  interfaces keep the bank busy, holding requests moves the loss to the
+  transmit, and skipping the read for an empty interface removes only that
+  part. With four single-port descriptor macros the copy figure needs a bound
+  on the scheduler that the specification does not give, so the miss stays
+  listed. The same run fails on both netlists (`gatesim`), and coverage and
+  mutants cannot run while it fails.
 * Revision B's clock slew: 70.2 ps at TT against 60 ps on 11 register clock
   pins, the worst at a flip-flop of the record cache's entry-1 clock gate,
   whose leaf buffer drives 14 flip-flops that B's placement spread further
