@@ -874,12 +874,17 @@ scaled to the lower core, so that every flip-flop stays in its scan strip. The
 scan chains are then rewired flip-flop for flip-flop as in revision A, because
 the sign-off's frozen-logic check compares each scan input with revision A's.
 Grid, M7 reservation, clock tree and repair are revision A's scripts with the
-same settings. At 53% two things differ after routing: eight flip-flops drove
-nets over the slew limit, and the ECO's detailed route stopped once at a pin
-without an access point and then left 43 markers. Revision B's ECO therefore
-gives such flip-flops their strongest twin and starts the detailed route
-again after removing that pin's wires (``flow/eco_b.tcl``), and a route-fix
-stage reroutes the nets of any marker left (``flow/route_fix.tcl``).
+same settings. At 53% three things differ after routing: eight flip-flops
+drove nets over the slew limit, the ECO's detailed route stopped once at a
+pin without an access point and then left 43 markers, and the leaf buffers of
+the record cache's entry gates stood about 75 um from their flip-flops, which
+gave 70.2 ps of clock slew at TT against the limit of 60. Revision B's ECO
+therefore gives such flip-flops their strongest twin, splits every clock leaf
+with a register clock pin above 50 ps at the slow corner between its buffer
+and a twin on the same input net, each at the centre of its half of the
+loads, and starts the detailed route again after removing the wires of a pin
+without access (``flow/eco_b.tcl``). A route-fix stage then reroutes the nets
+of any marker left (``flow/route_fix.tcl``).
 
 Macros
 ~~~~~~

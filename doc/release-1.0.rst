@@ -2,13 +2,13 @@ Hessle-MRE 1.0
 ==============
 
 Release 1.0 hands over both outlines of the multicast replication engine,
-built from the RTL frozen at 0027907 by ``make signoff`` at commit
-fbb1228 (runs ``closure_a`` and ``closure_b``). It is **not signed
-off**: the sign-off command ended ``SIGNOFF OPEN`` for revision A and
-``SIGNOFF FAIL`` for revision B, and ``signoff run --release``, which allows
-nothing open, was not run on either configuration in this session. The
-release goes on from these routed databases, which are the best that were
-built.
+built from the RTL frozen at 0027907 and checked by ``make signoff
+SIGNOFF_FLAGS=--record`` at commit 37a558f (runs ``closure_a`` and
+``closure_b2``). It is **not signed off**. The sign-off command ended
+``SIGNOFF OPEN`` for both revisions, with every layout, timing, clock and
+power check passing, and ``signoff run --release``, which allows nothing
+open, ended ``SIGNOFF FAIL`` on both for the same open checks. The release
+goes on from these routed databases, which are the best that were built.
 
 What is handed over, for each revision, is built by ``make views`` into
 ``build/hessle_mre/views/`` (revision A) and ``build/hessle_mre_b/views/``
@@ -44,13 +44,14 @@ Open in this release
 
 * The copy rate misses its goal in one order of requests: 1011.0 cycles per
   1,000 copies while the transmit reads old descriptor words of the bank that
-  a run of links goes into (review R8-9, ``+test=fanout256 +seed=4``). The
-  same run fails on both netlists, and coverage and mutants cannot run while
-  it fails. A fix needs RTL and layout.
-* The bank_hog window no longer loads one record bank, so the arrival rate
-  under that load is not measured.
-* Revision B's clock slew is 70.2 ps at TT on 11 register clock pins against
-  60 ps.
+  a run of links goes into (review R8-9, ``+test=fanout256 +seed=4``), and
+  the transmit is refused 39 of 2,383 requests in the same window. The same
+  run fails on both netlists, and coverage and mutants cannot run while it
+  fails. Three trials did not close it (``runs/old_heads.rst``). With four
+  single-port descriptor macros, one copy a cycle under every schedule needs
+  a bound on the scheduler that the specification does not give.
+* Revision B's hold margin is 1.6 ps at FF, on a path out of the record
+  cache whose clock leaves the ECO split.
 
-Each item has its row in ``signoff/pending``, and the README gives the
+Each open check has its row in ``signoff/pending``, and the README gives the
 figures of both revisions with their runs.

@@ -116,6 +116,14 @@ rebuilt passing on the committed views and bench, coverage, mutants and
 gatesim open on the listed old_heads run; the figures are in
 ``runs/signoff.csv``.
 
+``make signoff SIGNOFF_FLAGS=--record`` at 37a558f, after the bank_hog window
+was rebuilt and revision B's clock leaves were split, again rebuilt nothing
+of revision A. Revision A ended ``SIGNOFF OPEN``, 25 passed, with the same
+slack, clock and IR figures. The bench's worst arrival figure is now the
+bank_hog window's 1175.5 cycles per 1,000, on the RTL and both netlists.
+``signoff run signoff/hessle_mre.toml --release`` at the same commit ended
+``SIGNOFF FAIL`` on the four open checks, since a release allows nothing open.
+
 Own checks
 ----------
 

@@ -78,9 +78,57 @@ Clocks failed on the clock slew at TT::
 
 The leaf of the record cache's entry-1 clock gate drives 14 flip-flops in B
 (10 in A), which B's placement and ECO spread further; revision A reads
-41 ps. It is listed in ``signoff/pending`` and not repaired in this session.
-Bench, coverage, mutants and gatesim are open with revision A's rows, since
-the netlist and the bench are the same.
+41 ps. Bench, coverage, mutants and gatesim are open with revision A's rows,
+since the netlist and the bench are the same.
+
+Clock-leaf split (run ``closure_b2``)
+-------------------------------------
+
+The flow's slow corner showed the cause on the final database. The four
+entry gates of the record cache each end in a leaf buffer ``clkbuf_3_7__f``,
+and all four stood at (194.6, 73) um while their 12 or 13 flip-flops lay near
+(230, 40) um. The worst pin read 66 ps at the slow corner, with 18 ps of wire
+delay behind a buffer whose own output slew was 26 ps, so a stronger buffer
+would not have helped::
+
+    13   16.5598   26.0217   26.9308 1374.9675 ^ clkbuf_3_7__f_u_queues/u_record_cache/g_entry[1].gated_clk/Y (BUFx12_ASAP7_75t_L)
+                   66.0497   18.3890 1393.3564 ^ u_queues/u_record_cache/g_entry[1].fanout[7]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+
+``flow/eco_b.tcl`` now splits, inside B's ECO, every clock leaf with a
+register clock pin above 50 ps at the slow corner. The loads fall into two
+groups by position, the leaf buffer moves to the centre of one, and a twin on
+the same input net stands at the centre of the other, so the path keeps its
+depth. Revision A's worst pin reads 47.7 ps there and 41 ps in sign-off. On
+B's routed database the ECO split the four leaves (4 to 9 loads moved to
+each twin). Only the ECO and the stages after it ran again, at e76fc0e:
+
+=====================  ============  ============
+figure                 closure_b     closure_b2
+=====================  ============  ============
+clock slew at TT       70.2 ps       36.9 ps
+pins over 60 ps        11            0
+setup at SS            +0.0082 ns    +0.0085 ns
+hold at FF             +0.0113 ns    +0.0016 ns
+hold buffers in ECO    317           351
+nets rerouted in ECO   483           550
+route-fix nets         49            47
+wire                   560,841 um    560,802 um
+=====================  ============  ============
+
+Wall times: ECO 1,946 s (one restart at DRT-1231), route fix 833 s (none
+left after one round), final 135 s, GDS 15 s, views about 6 minutes.
+
+``make signoff SIGNOFF_FLAGS=--record`` at 37a558f, with revision A carried
+over unchanged, gave ``SIGNOFF OPEN``, 26 passed, clocks among them::
+
+    slew/func/TT : 36.945 ps (at most 60), u_queues/u_record_cache/g_entry[0].fanout[8]$_DFF_P_/CLK; 0 of 10464 pins over
+    hold/func/FF : 0.001586 ns (at least 0), u_queues/u_record_cache/g_entry[1].len[5]$_DFF_P_/QN to u_queues/u_transmit/eg_rsp_len[5]$_SDFF_PN0_/D
+
+The hold margin fell from 11.3 to 1.6 ps on a path out of the record cache,
+whose clock arrival the split changed. It passes
+with little to spare. The ECO's hold repair ran after the split but on
+parasitics extracted before it, so it did not see the new leaf wires. Open are only bench, coverage, mutants and gatesim,
+with revision A's rows (the old_heads miss, ``runs/old_heads.rst``).
 
 The wire is 560,841 um against revision A's 498,068 um; most of the
 difference is the copied chains.

@@ -13,7 +13,7 @@ trial3,b4b9585 + floorplan change,3_place,-0.235,-232.645,-0.011,,,21127,226 x 1
 ci_308cf89,308cf89,3_place,-0.032,-0.898,-0.010,,,21065,clean-checkout CI: 6 passed 0 failed; 226 x 188 um core 49.3%; see ci_308cf89.rst
 cts_308cf89,308cf89,4_cts,-0.341,-29.535,-0.128,,,,scan stitched and tree built on ci_308cf89; hold repair stopped (RSZ-0064); see cts_308cf89.rst
 detailed_route,worktree (b4b9585 with the back-end flow files),6_final,-0.292,-320.502,-0.002,0,2,20455,extracted one corner at a time; 2 M4 spacing at the stacked record banks; see detailed_route.rst
-signoff_timing_first,dd77897 scripts on b4b9585 RTL,6_final,-0.292,-320.5,-0.094,0,2,,signoff --only timing: slack, constrained and clocks fail; see signoff_timing_first.rst
+signoff_timing_first,dd77897 scripts on b4b9585 RTL,6_final,-0.292,-320.5,-0.094,0,2,,"signoff --only timing: slack, constrained and clocks fail; see signoff_timing_first.rst"
 first_pass_tree,b5707e0 on the ci_308cf89 placement,4_cts,-0.183,-5.344,0.002,,,,clk_axi gate no longer cloned; interface picker row gate -188 ps; see first_pass.rst
 first_pass_route,b5707e0 on the ci_308cf89 placement,5_1_grt,-0.205,-33.018,-0.000,0,,,see first_pass.rst
 first_pass,b5707e0 on the ci_308cf89 placement,signoff,-0.133,-24.454,-0.039,0,2,21723,whole signoff FAIL (23 passed; structure routing slack electrical constrained record); 51% routed; see first_pass.rst
@@ -22,10 +22,13 @@ second_pass_tree,5c6645b (RTL a917c88),4_cts,0.004,0.000,0.002,,,,setup repair a
 second_pass_route,5c6645b (RTL a917c88),5_1_grt,-0.019,-0.711,0.002,0,,,setup repair at global route; see second_pass.rst
 second_pass,5c6645b and 9fd1c28 (RTL a917c88),signoff,0.0035,0.000,0.0040,0,0,21760,whole signoff FAIL: 26 passed; ir 2.52% and one slew pin fail; 47.37% routed; see second_pass.rst
 second_pass_eco,ECO of 1ec438c on the second pass; sign-off at 8bc892c,signoff,0.0035,0.000,0.0040,0,0,21760,whole signoff OPEN: 27 passed; ir 2.52% on VDD open; see second_pass.rst
-closure_synth,0027907 (and a917c88 for comparison),1_synth,,,,,,8410,bank-queue fixes: 65,593 cells against 63,571 frozen; see closure_synth.rst
+closure_synth,0027907 (and a917c88 for comparison),1_synth,,,,,,8410,"bank-queue fixes: 65,593 cells against 63,571 frozen; see closure_synth.rst"
 views_trialA,views of aba7c16 on the routed database of build trialA,views,0.003,0.000,-0.002,,,21764,make views 5 min; views-check passes; views-check-bad reports all 6 damages; signoff --only rebuilt 7 of 7; see views_trialA.rst
 closure_trial_a,c5c091d (RTL a917c88),signoff (layout and timing),0.003,0.000,-0.0023,0,,21764,new grid: IR VDD 1.44% VSS 1.19%; hold -2.3 ps at sign-off on four macro inputs; 3776 hold buffers; see closure_trial.rst
 closure_trial_b,c542d9b (RTL a917c88),signoff (frozen equiv slack),0.019,0.000,-0.0032,0,,21814,revision B from trial A: 53% routed; frozen logic failed on 9521 scan inputs; equiv passed; see closure_trial.rst
 closure_a,04eb2fe (RTL 0027907),signoff,0.0125,0.000,0.0106,0,0,22013,whole signoff FAIL 24 passed: gatesim (old_heads run) rebuilt (trial views) record; open bench coverage mutants; IR VDD 1.445%; 3120 hold buffers; see closure_a.rst
 closure_b,fbb1228 (RTL 0027907; revision B of closure_a),signoff,0.0082,0.000,0.0113,0,0,22012,whole signoff FAIL 25 passed: clocks (clock slew 70.2 ps at TT on 11 pins); open bench coverage mutants gatesim; frozen and equiv pass; 53.2% routed; IR VDD 1.434%; see closure_b.rst
 closure_signoff,fbb1228 make signoff (both revisions),signoff,0.0125,0.000,0.0106,0,0,22013,revision A OPEN 25 passed (open bench coverage mutants gatesim); revision B FAIL 25 passed (clocks); CI at fbb1228 6 passed; see closure_a.rst and closure_b.rst
+closure_b2,e76fc0e (RTL 0027907; revision B of closure_a; ECO with clock-leaf split),signoff,0.0085,0.000,0.0016,0,0,22015,whole signoff OPEN 26 passed (open bench coverage mutants gatesim); clock slew 36.9 ps at TT (70.2 before); frozen and equiv pass; 53.2% routed; IR VDD 1.434%; see closure_b.rst
+closure_signoff2,37a558f make signoff (both revisions),signoff,0.0125,0.000,0.0106,0,0,22013,revision A OPEN 25 passed; revision B OPEN 26 passed; open on both only bench coverage mutants gatesim (old_heads miss after three trials); --release FAIL on both; see closure_a.rst and closure_b.rst
+old_heads_trials,rtl10 branch (patches in runs/old_heads),RTL simulation,,,,,,,three RTL trials on review R8-9: 31 link entries 1000.0 at 85559 cells but 1027.4 with requests for empty interfaces; request hold moves the loss to the transmit; no read for empty interfaces removes R8-10 only; see old_heads.rst

@@ -24,24 +24,24 @@ picture of the routed layout of the same run is
 Two outlines are built from one netlist. Revision A is the base outline;
 revision B lowers the north edge for a larger north neighbour and keeps the
 west, east and south edges. Figures come from the runs `closure_a` and
-`closure_b` (RTL frozen at 0027907, revision A laid out at 94a571f and
-revision B at 9dccb81, `make signoff` at fbb1228); `runs/closure_a.rst` and
-`runs/closure_b.rst` give the stages, `runs/signoff.csv` the sign-off figures
-and `runs/runs.csv` every run.
+`closure_b2` (RTL frozen at 0027907, revision A laid out at 94a571f and
+revision B at e76fc0e, `make signoff SIGNOFF_FLAGS=--record` at 37a558f);
+`runs/closure_a.rst` and `runs/closure_b.rst` give the stages,
+`runs/signoff.csv` the sign-off figures and `runs/runs.csv` every run.
 
 | target | specification | revision A | revision B | checked by |
 |---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 33 ps uncertainty, every mode | 1.111 ns (900 MHz), no negative slack | +0.0125 ns | +0.0082 ns | sign-off `slack` |
-| hold at FF and SS, 8 ps uncertainty, every mode | no negative slack | +0.0106 ns | +0.0113 ns | sign-off `slack` |
-| slew and capacitance | Liberty's and the SDC's limits | worst slew 0.309 ns (0.32), load 18.2 fF (23.0) | worst slew 0.318 ns (0.32), load 15.1 fF (23.0) | sign-off `electrical` |
-| clock skew at port registers, clock slew | 56 ps, 60 ps | 32 ps at SS, 41 ps | 28 ps at SS; **clock slew 70.2 ps at TT on 11 register clock pins against 60 ps (fails)** | sign-off `clocks` |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 33 ps uncertainty, every mode | 1.111 ns (900 MHz), no negative slack | +0.0125 ns | +0.0085 ns | sign-off `slack` |
+| hold at FF and SS, 8 ps uncertainty, every mode | no negative slack | +0.0106 ns | +0.0016 ns | sign-off `slack` |
+| slew and capacitance | Liberty's and the SDC's limits | worst slew 0.296 ns (0.32), load 16.9 fF (23.0) | worst slew 0.318 ns (0.32), load 13.4 fF (23.0) | sign-off `electrical` |
+| clock skew at port registers, clock slew | 56 ps, 60 ps | 32 ps at SS, 41 ps at TT | 28 ps at SS, 37 ps at TT (70.2 ps in run `closure_b`, before the clock-leaf split) | sign-off `clocks` |
 | IR drop, static, typical corner | 2.5% per rail | VDD 1.445%, VSS 1.194% | VDD 1.434%, VSS 1.304% | sign-off `ir` |
 | routing, DRC, LVS | no violation | none; DRC beyond the stock classes none; LVS clean | none; DRC beyond the stock classes none; LVS clean | sign-off |
 | equivalence with synthesis, with the RTL | proved | pass, pass | pass against revision A's synthesis, pass | sign-off `equiv`, `rtl` |
 | frozen logic, ports and pin order against revision A | unchanged | (base) | no change in logic, ports or pin order | sign-off `frozen` |
-| copy rate | at most 1,000 cycles per 1,000 copies | 1000.0, but 1011.0 in the old_heads window (open) | same netlist | bench |
+| copy rate | at most 1,000 cycles per 1,000 copies | 1000.0, but 1011.0 in the old_heads window (open after three trials) | same netlist | bench |
 | transmit rate | at most 1,000 cycles per 1,000 packets | 1000.0 | same netlist | bench |
-| arrival rate | at most 1,500 cycles per 1,000 notifications | at most 1002.5 at the sign-off run; 1175.5 under one loaded record bank (bank_hog window, `make -f mk/sim.mk sim TEST=bank SEED=6`, after that run) | same netlist | bench |
+| arrival rate | at most 1,500 cycles per 1,000 notifications | 1175.5 at worst, in the bank_hog window with one record bank loaded; 1000.0 to 1002.5 elsewhere | same netlist | bench |
 | arrival and transmit latency, idle engine | at most 13 and 9 cycles | 11 and 5 | same netlist | bench `+test=latency` |
 | size | about 48,000 cells at the chosen GROUPS | 48,064 logic cells at GROUPS = 512 at the first synthesis; 65,593 cells now, 10,464 registers | same netlist | `groups_sizing`, sign-off `size` |
 | utilization | 48% (A), 53% (B) | 47.92% | 53.21% | `make target-check` |
@@ -56,14 +56,15 @@ and `runs/runs.csv` every run.
 
 ## Status
 
-The block is **not signed off**. `make signoff` at fbb1228, with both
-builds carried over in its build folder (`runs/closure_a.rst`), ends
-`SIGNOFF OPEN` for revision A (25 checks pass; open: bench, coverage, mutants
-and gatesim) and `SIGNOFF FAIL` for revision B (25 pass; clocks fails on the
-clock slew at TT; the same four open). Every layout and timing check passes
-on revision A, and on revision B all but that one. What stays open besides is
-one throughput case of the RTL that a review found after the RTL freeze, and
-the checks that it stops. The release note is `doc/release-1.0.rst`.
+The block is **not signed off**. `make signoff SIGNOFF_FLAGS=--record` at
+37a558f, with both builds carried over in its build folder, ends
+`SIGNOFF OPEN` for revision A (25 checks pass) and for revision B (26 pass).
+Every layout, timing, clock and power check passes on both. The four open
+checks, bench, coverage, mutants and gatesim, are held by one throughput
+miss of the RTL (the old_heads window, review R8-9), which three trials did
+not close (`runs/old_heads.rst`). `signoff run --release` fails on both,
+since it allows nothing open. Every own check passes, and each is seen to
+fail on its damaged case. The release note is `doc/release-1.0.rst`.
 
 RTL freeze: the RTL under `rtl/` is frozen at commit 0027907, after the two
 throughput fixes that the closure allowed (records kept out of a bank that the
@@ -78,11 +79,6 @@ Closed:
   `+test=workload +seed=8` at 1000.4 copy cycles per 1,000. The workload run
   now gives 1000.0, and 32 workload seeds in `make -f mk/sim.mk regress` give
   at worst 1000.0 copy, 1000.0 transmit and 1004.6 arrival cycles per 1,000.
-  The bank_hog window, rebuilt so that its hog packets all lie in one record
-  bank, gives 1175.5 arrival cycles per 1,000 while the transmit reads that
-  bank in 1,834 of its 2,351 cycles, and `make -f mk/sim.mk probes` confirms
-  that all 24 hog packets lie there. That run is on the RTL under Verilator,
-  and sign-off with its gate-level runs has not been repeated since.
 * IR drop: 1.445% on VDD after the grid was given an M8 strap over every M6
   strap and four times the M6-M8 cuts (`runs/closure_trial.rst`).
 * Hold at its causes: scan chains stitched one clock branch after another and
@@ -93,6 +89,15 @@ Closed:
   own sign-off configuration, a frozen check against revision A and the
   fixed-edge check.
 * Hand-off views of both outlines, with their check (`doc/integration.rst`).
+* Revision B's clock slew: 70.2 ps at TT on 11 register clock pins in run
+  `closure_b`, from clock leaves that stood about 75 um from their
+  flip-flops. B's ECO now splits such a leaf in two, and run `closure_b2`
+  reads 36.9 ps (`runs/closure_b.rst`).
+* The arrival rate under one loaded record bank: the bank_hog window now
+  places all its hog packets in one bank, which the transmit reads in 1,834
+  of 2,351 cycles, and gives 1175.5 cycles per 1,000 (review S4). `make -f
+  mk/sim.mk probes` confirms that all 24 hog packets lie there, and the
+  sign-off run at 37a558f ran it on the RTL and both netlists.
 
 Open, each with its row in `signoff/pending`:
 
@@ -108,12 +113,6 @@ Open, each with its row in `signoff/pending`:
   on the scheduler that the specification does not give, so the miss stays
   listed. The same run fails on both netlists (`gatesim`), and coverage and
   mutants cannot run while it fails.
-* Revision B's clock slew: 70.2 ps at TT against 60 ps on 11 register clock
-  pins, the worst at a flip-flop of the record cache's entry-1 clock gate,
-  whose leaf buffer drives 14 flip-flops that B's placement spread further
-  than A's (A: 41 ps). Not yet repaired; the fix is an ECO on B's routed
-  database that upsizes or splits that leaf.
-
 ## Building and testing
 
 The test command, which CI runs through `.ci/run`, is
