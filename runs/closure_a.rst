@@ -122,7 +122,10 @@ of revision A. Revision A ended ``SIGNOFF OPEN``, 25 passed, with the same
 slack, clock and IR figures. The bench's worst arrival figure is now the
 bank_hog window's 1175.5 cycles per 1,000, on the RTL and both netlists.
 ``signoff run signoff/hessle_mre.toml --release`` at the same commit ended
-``SIGNOFF FAIL`` on the four open checks, since a release allows nothing open.
+``SIGNOFF FAIL``, 26 passed, failed on the four open checks, since a release
+allows nothing open::
+
+    SIGNOFF FAIL hessle_mre (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, levels, faults
 
 Own checks
 ----------

@@ -129,6 +129,10 @@ whose clock arrival the split changed. It passes
 with little to spare. The ECO's hold repair ran after the split but on
 parasitics extracted before it, so it did not see the new leaf wires. Open are only bench, coverage, mutants and gatesim,
 with revision A's rows (the old_heads miss, ``runs/old_heads.rst``).
+``signoff run signoff/hessle_mre_b.toml --release`` at the same commit failed
+on those four::
+
+    SIGNOFF FAIL hessle_mre_b (not signed off): 27 passed; failed: bench, coverage, mutants, gatesim; not applicable: antenna, levels, faults
 
 The wire is 560,841 um against revision A's 498,068 um; most of the
 difference is the copied chains.

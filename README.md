@@ -62,8 +62,9 @@ The block is **not signed off**. `make signoff SIGNOFF_FLAGS=--record` at
 Every layout, timing, clock and power check passes on both. The four open
 checks, bench, coverage, mutants and gatesim, are held by one throughput
 miss of the RTL (the old_heads window, review R8-9), which three trials did
-not close (`runs/old_heads.rst`). `signoff run --release` fails on both,
-since it allows nothing open. Every own check passes, and each is seen to
+not close (`runs/old_heads.rst`). `signoff run --release` at the same
+commit ends `SIGNOFF FAIL` on both, on those four checks, since it allows
+nothing open. Every own check passes, and each is seen to
 fail on its damaged case. The release note is `doc/release-1.0.rst`.
 
 RTL freeze: the RTL under `rtl/` is frozen at commit 0027907, after the two
