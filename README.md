@@ -40,7 +40,7 @@ revision B at e76fc0e, `make signoff SIGNOFF_FLAGS=--record` at 37a558f);
 | equivalence with synthesis, with the RTL | proved | pass, pass | pass against revision A's synthesis, pass | sign-off `equiv`, `rtl` |
 | frozen logic, ports and pin order against revision A | unchanged | (base) | no change in logic, ports or pin order | sign-off `frozen` |
 | copy rate | at most 1,000 cycles per 1,000 copies | 1000.0, but 1011.0 in the old_heads window (open after three trials) | same netlist | bench |
-| transmit rate | at most 1,000 cycles per 1,000 packets | 1000.0 | same netlist | bench |
+| transmit rate | at most 1,000 cycles per 1,000 packets | 1000.0 in its windows; not measured in the old_heads window, where 39 of 2,383 requests are refused | same netlist | bench |
 | arrival rate | at most 1,500 cycles per 1,000 notifications | 1175.5 at worst, in the bank_hog window with one record bank loaded; 1000.0 to 1002.5 elsewhere | same netlist | bench |
 | arrival and transmit latency, idle engine | at most 13 and 9 cycles | 11 and 5 | same netlist | bench `+test=latency` |
 | size | about 48,000 cells at the chosen GROUPS | 48,064 logic cells at GROUPS = 512 at the first synthesis; 65,593 cells now, 10,464 registers | same netlist | `groups_sizing`, sign-off `size` |
@@ -51,7 +51,7 @@ revision B at e76fc0e, `make signoff SIGNOFF_FLAGS=--record` at 37a558f);
 | scan | eight chains by strip, equal within one flip-flop | 8 chains of 1,308; every chain shifts | revision A's 8 chains of 1,308; every chain shifts | `make scan-check` |
 | no unknown control output after reset | four-state simulation | 21 outputs known | 21 outputs known | `make four-state` |
 | hand-off views | abstract with the M7 lanes, models per corner, pin file | built and checked | built and checked | `make views-check` |
-| testbench coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | stopped by the failing run (open); 99.56% and 99.16%, 30 of 30 and 20 of 20 with the old_heads window uncounted | same netlist | sign-off `coverage`, `mutants` |
+| testbench coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | stopped by the failing run (open); 99.56% and 99.16%, 30 of 30 and 20 of 20 with the old_heads window uncounted (scratch copy of 63506db) | same netlist | sign-off `coverage`, `mutants` |
 | power (estimate, typical-only SRAM views) | none | 126.8 mW at TT on the workload run | 126.9 mW | sign-off `power` |
 
 ## Status
