@@ -115,6 +115,9 @@ route-fix nets         49            47
 wire                   560,841 um    560,802 um
 =====================  ============  ============
 
+The routed layout of this run is ``doc/images/hessle_mre_b_routed.png``
+(``flow/layout_picture.py`` on its GDS, M1 to M7 and the macro outlines).
+
 Wall times: ECO 1,946 s (one restart at DRT-1231), route fix 833 s (none
 left after one round), final 135 s, GDS 15 s, views about 6 minutes.
 

@@ -15,9 +15,10 @@ packet handles, 1,024 batch descriptors and 18 SRAM macros.
 The specification is `doc/interface.rst` (ports, registers, ordering and
 performance), the plan `doc/plan.rst` (units, pipeline, memories, floorplan and
 clocking), the integration notes `doc/integration.rst`, the design review
-table `doc/design_review.rst` and the protocol models `doc/models.rst`. A
-picture of the routed layout of the same run is
-`doc/images/hessle_mre_routed.png`.
+table `doc/design_review.rst` and the protocol models `doc/models.rst`.
+Pictures of the routed layouts are `doc/images/hessle_mre_routed.png`
+(revision A, run `closure_a`) and `doc/images/hessle_mre_b_routed.png`
+(revision B, run `closure_b2`).
 
 ## Targets and results
 
