@@ -8,8 +8,7 @@ SIGNOFF_FLAGS=--record`` at commit 37a558f (runs ``closure_a`` and
 ``SIGNOFF OPEN`` for both revisions, with every layout, timing, clock and
 power check passing, and ``signoff run --release``, which allows nothing
 open, ended ``SIGNOFF FAIL`` on both for the same four checks (bench,
-coverage, mutants and gatesim). The release commit is the one that carries
-this note. The release
+coverage, mutants and gatesim). The release
 goes on from these routed databases, which are the best that were built.
 
 What is handed over, for each revision, is built by ``make views`` into
