@@ -399,6 +399,7 @@ module hessle_mre_tb;
   int hog_stream_start;
   int hog_credit;
   int hog_sent_on[INTERFACES];
+  int hog_packets;
   bit group_hog[PORT_GROUPS];
   int hog_interfaces[$];
   int hog_window_state;
@@ -4149,17 +4150,8 @@ module hessle_mre_tb;
   // Case 4, review S4: the transmit reads one record bank in most cycles of a
   // window of 2,000 notifications offered every cycle. Steering keeps new
   // records out of a busy bank, so the hog packets are placed before the
-  // window, each on a handle of bank 0 that is the only free handle. The park
-  // group first takes all 1,024 handles in turn over the banks, because each of
-  // its packets avoids the bank of the one before. Its interface is then asked
-  // for one packet at a time, and a waiting notification takes the handle so
-  // freed: a hog packet in bank 0, a park packet in the others. With no other
-  // bank to go to, the hog packets share their session and batch.
+  // window, each on a handle of bank 0 that is the only free handle.
   task automatic bank_hog_phase();
-    int start;
-    int park_first;
-    real value;
-    real share;
     bit [255:0] allowed;
     bit [255:0] hog_row;
 
@@ -4196,6 +4188,38 @@ module hessle_mre_tb;
     set_engine(1'b1);
     release_mode = RELEASE_READY;
 
+    place_hog_packets(HOG_PACKETS);
+
+    // stream and drain together
+    hog_credit = 0;
+    hog_pointer = 0;
+    hog_offered = 0;
+    hog_single_next = 0;
+    hog_stream = 1'b1;
+    hog_stream_start = total_notifications;
+    while (total_notifications - hog_stream_start < HOG_WARMUP) begin
+      @(posedge clk);
+    end
+
+    measure_hog_window();
+    hog_stream = 1'b0;
+    case_name = "";
+    finish_held_run();
+  endtask
+
+  // The hog packets on handles of record bank 0, each the only free handle when
+  // it is taken. The park group first takes all 1,024 handles in turn over the
+  // banks, because each of its packets avoids the bank of the one before. Its
+  // interface is then asked for one packet at a time, and a waiting
+  // notification takes the handle so freed: a hog packet in bank 0, a park
+  // packet in the others. With no other bank to go to, the hog packets share
+  // their session and batch. The park interface is drained afterwards and the
+  // hog batch linked to every hog interface.
+  task automatic place_hog_packets(int packets);
+    int start;
+    int park_first;
+    hog_packets = packets;
+
     // Every handle to the park group. Its first packets come far enough apart
     // to be linked one batch each, which takes every free descriptor, and the
     // visits stop. The hog packets then wait in their session and batch.
@@ -4209,9 +4233,9 @@ module hessle_mre_tb;
       end
     end
     wait_directed();
-    wait_held(hog_park_interface, 400, "bank_hog park packets");
+    wait_held(hog_park_interface, 400, {case_name, " park packets"});
     if (unresolved_packets != HANDLES) begin
-      report_error($sformatf("bank_hog: %0d park packets queued, expected %0d", unresolved_packets, HANDLES));
+      report_error($sformatf("%s: %0d park packets queued, expected %0d", case_name, unresolved_packets, HANDLES));
     end
 
     // hog packets on the freed handles of bank 0
@@ -4219,18 +4243,18 @@ module hessle_mre_tb;
     schedule_mode = SCHEDULE_DIRECTED;
     directed_held_only = 1'b0;
     case_serials.delete();
-    for (int k = 0; k < RECORD_BANKS * HOG_PACKETS; k++) begin
+    for (int k = 0; k < RECORD_BANKS * packets; k++) begin
       if (k % RECORD_BANKS == 0) begin
         case_serials.push_back(next_serial);
         send_directed(hog_group);
       end else begin
         send_directed(hog_park_group);
       end
-      request_first(hog_park_interface, 200, "bank_hog park");
-      wait_delivered(park_first + k, 200, "bank_hog park packet");
+      request_first(hog_park_interface, 200, {case_name, " park"});
+      wait_delivered(park_first + k, 200, {case_name, " park packet"});
       wait_cycles(HOG_SETTLE);
     end
-    $display("INFO bank_hog: %0d hog packets placed in %0d cycles", HOG_PACKETS, cycle - start);
+    $display("INFO %s: %0d hog packets placed in %0d cycles", case_name, packets, cycle - start);
 
     // the rest of the park packets, then time for the hog batches to be linked
     use_held(HOG_DEPTH, 1'b1, 1'b0, 0);
@@ -4242,51 +4266,47 @@ module hessle_mre_tb;
     end
     hog_park_drain = 1'b0;
     if (pending[hog_park_interface] > 0) begin
-      report_error($sformatf("bank_hog: %0d park packets left after %0d cycles", pending[hog_park_interface],
+      report_error($sformatf("%s: %0d park packets left after %0d cycles", case_name, pending[hog_park_interface],
                              cycle - start));
     end
     foreach (hog_interfaces[k]) begin
-      wait_held(hog_interfaces[k], 2000, "bank_hog hog copies");
+      wait_held(hog_interfaces[k], 2000, {case_name, " hog copies"});
     end
     wait_cycles(HOG_LINK_WAIT);
+  endtask
 
-    // stream and drain together
-    hog_credit = 0;
-    hog_pointer = 0;
-    hog_offered = 0;
-    hog_single_next = 0;
-    hog_stream = 1'b1;
-    hog_stream_start = total_notifications;
-    while (total_notifications - hog_stream_start < HOG_WARMUP) begin
-      @(posedge clk);
-    end
-
+  // A window of HOG_WINDOW_EVENTS arrivals under the hog drain, judged like the
+  // arrival meter's and counted as an arrival window only while the hog packets
+  // keep bank 0 read in three cycles of four.
+  task automatic measure_hog_window();
+    int start;
+    real value;
+    real share;
     // the window opens at the next acceptance and closes after HOG_WINDOW_EVENTS more
     hog_window_state = HOG_WINDOW_ARMED;
     start = cycle;
     while (hog_window_state != HOG_WINDOW_CLOSED && cycle - start < HOG_WINDOW_LIMIT) begin
       @(posedge clk);
     end
-    hog_stream = 1'b0;
     if (hog_window_state != HOG_WINDOW_CLOSED) begin
       hog_window_state = HOG_WINDOW_IDLE;
       case_step = "";
-      report_error($sformatf("bank_hog: %0d of %0d arrivals in the window after %0d cycles", hog_window_arrivals,
+      report_error($sformatf("%s: %0d of %0d arrivals in the window after %0d cycles", case_name, hog_window_arrivals,
                              HOG_WINDOW_EVENTS, cycle - start));
     end else begin
       hog_window_state = HOG_WINDOW_IDLE;
       value = real'(hog_window_end - hog_window_start) * 1000.0 / real'(HOG_WINDOW_EVENTS);
       share = real'(hog_window_reads) / real'(hog_window_end - hog_window_start);
-      $display("INFO bank_hog window %0d to %0d: %0d arrivals, %0.1f cycles per 1,000", hog_window_start,
+      $display("INFO %s window %0d to %0d: %0d arrivals, %0.1f cycles per 1,000", case_name, hog_window_start,
                hog_window_end, HOG_WINDOW_EVENTS, value);
-      $display("INFO bank_hog window: hog packets sent in %0d of %0d cycles (%0.1f%%), at most %0d packets unresolved",
-               hog_window_reads, hog_window_end - hog_window_start, 100.0 * share, hog_window_peak);
+      $display("INFO %s window: hog packets sent in %0d of %0d cycles (%0.1f%%), at most %0d packets unresolved",
+               case_name, hog_window_reads, hog_window_end - hog_window_start, 100.0 * share, hog_window_peak);
       if (hog_window_unoffered > 0) begin
-        report_error($sformatf("bank_hog: notifications not offered, or the handle or release margin reached, in %0d cycles of the window",
-                               hog_window_unoffered));
+        report_error($sformatf("%s: notifications not offered, or the handle or release margin reached, in %0d cycles of the window",
+                               case_name, hog_window_unoffered));
       end
       if (4 * hog_window_reads < 3 * (hog_window_end - hog_window_start)) begin
-        report_error($sformatf("bank_hog: hog packets sent in only %0d of %0d window cycles", hog_window_reads,
+        report_error($sformatf("%s: hog packets sent in only %0d of %0d window cycles", case_name, hog_window_reads,
                                hog_window_end - hog_window_start));
       end
       if (hog_window_unoffered == 0 && 4 * hog_window_reads >= 3 * (hog_window_end - hog_window_start)) begin
@@ -4296,8 +4316,6 @@ module hessle_mre_tb;
         end
       end
     end
-    case_name = "";
-    finish_held_run();
   endtask
 
   // Drops take no handle. They keep the queued packets of the window at the
@@ -4316,12 +4334,12 @@ module hessle_mre_tb;
   // the next hog copy, on the first hog interface with copies left to ask for
   function automatic bit offer_hog();
     int iface;
-    while (hog_pointer < hog_interfaces.size() && hog_sent_on[hog_interfaces[hog_pointer]] == HOG_PACKETS) begin
+    while (hog_pointer < hog_interfaces.size() && hog_sent_on[hog_interfaces[hog_pointer]] == hog_packets) begin
       hog_pointer++;
     end
     for (int k = hog_pointer; k < hog_interfaces.size() && k < hog_pointer + 2; k++) begin
       iface = hog_interfaces[k];
-      if (held[iface] && inflight[iface] < HOG_PACKETS - hog_sent_on[iface]) begin
+      if (held[iface] && inflight[iface] < hog_packets - hog_sent_on[iface]) begin
         offer_request(iface);
         return 1'b1;
       end
