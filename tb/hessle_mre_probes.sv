@@ -99,6 +99,18 @@ module hessle_mre_probes
   int hog_busy_takes;
   int hog_busy_alone;
 
+  // arrival_tails: links into the hog bank over the bench's window
+  int tails_bank;
+  int tails_hog_bank;
+  int tails_window_cycles;
+  int tails_reads;
+  int tails_busy;
+  int tails_links;
+  int tails_run;
+  int tails_run_peak;
+  int tails_runs_over_three;
+  int tails_link_full;
+
   // old_heads and empty_polls: descriptor bank 0 over the bench's window
   int heads_window_cycles;
   int heads_fill_peak;
@@ -241,6 +253,16 @@ module hessle_mre_probes
       hog_busy_takes = 0;
       hog_busy_alone = 0;
     end
+    if (open_case == "arrival_tails" && step == "window") begin
+      tails_window_cycles = 0;
+      tails_reads = 0;
+      tails_busy = 0;
+      tails_links = 0;
+      tails_run = 0;
+      tails_run_peak = 0;
+      tails_runs_over_three = 0;
+      tails_link_full = 0;
+    end
     if (is_heads(open_case) && step == "window") begin
       heads_window_cycles = 0;
       heads_fill_peak = 0;
@@ -300,6 +322,17 @@ module hessle_mre_probes
         $display("PROBE %s window: %0d handles taken in a busy bank, %0d of them while no bank that was not busy had a handle ready",
                  open_case, hog_busy_takes, hog_busy_alone);
       end
+      "arrival_tails": begin
+        if (step == "placement") begin
+          tails_bank = shared_bank("arrival_tails tails");
+          tails_hog_bank = handle(first) >= 0 ? handle(first) % BANKS : -1;
+          $display("PROBE arrival_tails: hog packets in record bank %0d", tails_hog_bank);
+        end else begin
+          $display("PROBE arrival_tails window: %0d links behind a tail in record bank %0d, longest run %0d, %0d runs of more than three; the bank read by the transmit in %0d and busy in %0d of %0d cycles, its link entries all held in %0d",
+                   tails_links, tails_hog_bank, tails_run_peak, tails_runs_over_three, tails_reads, tails_busy,
+                   tails_window_cycles, tails_link_full);
+        end
+      end
       "old_heads", "empty_polls": begin
         $display("PROBE %s window: descriptor bank 0's link queue at most %0d of %0d, full in %0d and at the copy's room limit in %0d of %0d cycles; the transmit read the bank in those for an empty interface %0d times, for a linked word %0d times",
                  open_case, heads_fill_peak, DESCRIPTOR_LINK_DEPTH, heads_full_cycles, heads_limit_cycles,
@@ -344,6 +377,14 @@ module hessle_mre_probes
                $sformatf("the %0d hog packets share record bank %0d, read by the transmit in %0d of the %0d cycles of the window (at least three in four needed)",
                          hessle_mre_tb.case_serials.size(), hog_bank, hog_bank >= 0 ? hog_bank_reads[hog_bank] : 0,
                          hog_window_cycles));
+      end
+      "arrival_tails": begin
+        report(name, tails_bank >= 0 && tails_bank == tails_hog_bank && tails_window_cycles > 0 &&
+                     tails_run_peak > 3 && 4 * tails_reads >= 3 * tails_window_cycles &&
+                     4 * tails_busy >= 3 * tails_window_cycles,
+               $sformatf("the %0d tails share record bank %0d and the hog packets bank %0d; in the window %0d arrivals linked behind a tail in the hog bank, in runs of up to %0d with %0d runs of more than three, while the transmit read that bank in %0d and it was busy in %0d of %0d cycles",
+                         hessle_mre_tb.case_serials.size(), tails_bank, tails_hog_bank, tails_links, tails_run_peak,
+                         tails_runs_over_three, tails_reads, tails_busy, tails_window_cycles));
       end
       "old_heads": begin
         report(name, heads_fill_peak == DESCRIPTOR_LINK_DEPTH && heads_linked_reads > heads_empty_reads, heads_facts());
@@ -418,6 +459,24 @@ module hessle_mre_probes
           hog_bank_links[record_tail[BANK_BITS-1:0]]++;
         end
       end
+    end
+
+    // A run is broken by a record that links elsewhere or not at all.
+    if (open_case == "arrival_tails" && open_step == "window" && record_valid === 1'b1 && record_ready === 1'b1) begin
+      if (record_link === 1'b1 && int'(record_tail[BANK_BITS-1:0]) == tails_hog_bank) begin
+        tails_links++;
+        tails_run++;
+        tails_run_peak = tails_run > tails_run_peak ? tails_run : tails_run_peak;
+        tails_runs_over_three += int'(tails_run == 4);
+      end else begin
+        tails_run = 0;
+      end
+    end
+    if (open_case == "arrival_tails" && open_step == "window" && tails_hog_bank >= 0) begin
+      tails_window_cycles++;
+      tails_reads += int'(bank_read(tails_hog_bank));
+      tails_busy += int'(load_count[tails_hog_bank] >= 2);
+      tails_link_full += int'($countones(link_valid[tails_hog_bank]) == LINK_ENTRIES);
     end
 
     // requests for the ordering interface, and the copy's interface stage
@@ -877,6 +936,10 @@ module hessle_mre_probes
     link_trials = 0;
     link_reached = 0;
     hog_bank = -1;
+    tails_bank = -1;
+    tails_hog_bank = -1;
+    tails_window_cycles = 0;
+    tails_run_peak = 0;
     hog_window_cycles = 0;
     hog_bank_reads = '{default: 0};
     hog_busy_cycles = '{default: 0};

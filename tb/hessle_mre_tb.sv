@@ -400,6 +400,8 @@ module hessle_mre_tb;
   int hog_credit;
   int hog_sent_on[INTERFACES];
   int hog_packets;
+  bit hog_drain;
+  bit hog_idle_share;
   bit group_hog[PORT_GROUPS];
   int hog_interfaces[$];
   int hog_window_state;
@@ -2894,7 +2896,8 @@ module hessle_mre_tb;
   // Held-link trials on every record bank, then traffic concentrated on one bank
   // by every mapping a designer might pick: groups of one residue and of one
   // block, interfaces of one word and of one column (review R3: the bank rule for
-  // records). The phases of a link into a busy bank and of one hogged bank follow.
+  // records). The phases of a link into a busy bank, of one hogged bank and of
+  // arrivals linking into the hogged bank follow.
   task automatic run_bank();
     bit [255:0] near;
     bit [255:0] column;
@@ -2954,6 +2957,7 @@ module hessle_mre_tb;
     link_busy_bank_phase();
     two_bank_phase();
     bank_hog_phase();
+    arrival_tails_phase();
   endtask
 
   // Drops among normal traffic: disabled groups, groups never configured, groups
@@ -3509,6 +3513,16 @@ module hessle_mre_tb;
   localparam int HOG_WARMUP = 64;
   localparam int HOG_WINDOW_EVENTS = 2000;
   localparam int HOG_WINDOW_LIMIT = 40000;
+  // arrival_tails: 32 hog packets give 4,096 hog reads, enough for a window
+  // that runs at 2,000 cycles per 1,000 arrivals
+  localparam int TAIL_HOG_PACKETS = 32;
+  localparam int TAIL_RESERVE_PACKETS = 512;
+  localparam int TAIL_WIDE_GROUPS = 8;
+  localparam int TAIL_RESERVE_EARLY = 100;
+  localparam int TAIL_RESERVE_SPARE = 16;
+  localparam int TAIL_SPACING = 6;
+  localparam int TAIL_WARMUP = 64;
+  localparam int TAIL_WINDOW_SPARE = 400;
   localparam int HOG_WINDOW_IDLE = 0;
   localparam int HOG_WINDOW_ARMED = 1;
   localparam int HOG_WINDOW_OPEN = 2;
@@ -4318,6 +4332,260 @@ module hessle_mre_tb;
     end
   endtask
 
+  // Handle banks as the arrival deals them while no bank is busy and no packet
+  // has a session packet to avoid: the first bank with a free handle from a
+  // start that moves past each bank taken.
+  int model_bank_free[RECORD_BANKS];
+  int model_bank_start;
+
+  function automatic int model_take();
+    int bank;
+    for (int k = 0; k < RECORD_BANKS; k++) begin
+      bank = (model_bank_start + k) % RECORD_BANKS;
+      if (model_bank_free[bank] > 0) begin
+        model_bank_free[bank]--;
+        model_bank_start = (bank + 1) % RECORD_BANKS;
+        return bank;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int take_interface(ref bit [255:0] allowed);
+    int iface;
+    iface = random_below(INTERFACES);
+    while (!allowed[iface]) begin
+      iface = random_below(INTERFACES);
+    end
+    allowed[iface] = 1'b0;
+    return iface;
+  endfunction
+
+  // every group is configured anew after a core reset
+  function automatic void release_groups();
+    for (int g = 0; g < PORT_GROUPS; g++) begin
+      group_used[g] = 1'b0;
+      group_hog[g] = 1'b0;
+    end
+  endfunction
+
+  task automatic read_copy_count(output int copies);
+    logic [31:0] value;
+    logic [1:0] response;
+    read_register(REG_COPY_COUNT, value, response);
+    if (response !== OKAY) begin
+      report_error($sformatf("COPY_COUNT read answered %0d", response));
+    end
+    copies = int'(value);
+  endtask
+
+  task automatic wait_requests_done(int iface, int limit, string what);
+    int start;
+    start = cycle;
+    while ((directed_requests.size() > 0 || inflight[iface] > 0) && cycle - start < limit) begin
+      @(posedge clk);
+    end
+    if (directed_requests.size() > 0 || inflight[iface] > 0) begin
+      report_error($sformatf("%s: requests for interface %0d not answered within %0d cycles", what, iface, limit));
+    end
+  endtask
+
+  // Review R8-8: a run of arrivals whose session tails lie in record bank 0
+  // while the transmit reads that bank in three cycles of four. Each such
+  // arrival links into the bank, and a link needs two of its free cycles.
+  //
+  // A tail stays in bank 0 only while its session waits for a visit, so the
+  // copy is stopped first: spaced reserve packets take every free descriptor
+  // one batch each, and the wide groups then wait for descriptors in the
+  // interface picker and the visit queue, which stops the picks. A freed
+  // descriptor goes to the waiting wide row, so a pick gets through only when
+  // a whole row has been linked. The reserve packets dealt to bank 0 have an
+  // interface of their own and are sent before the tails, so that bank 0 has
+  // room. The tails are then dealt in turn with holders in banks 1 to 3 until
+  // those banks are full, and the rest go to bank 0 as its only free handles.
+  // The reserve in banks 1 to 3 takes the request slots that the hog drain
+  // leaves, or the slot stays empty, and its handles take the new records of
+  // the window. The window opens on the first tail arrival. After the run
+  // every notification goes to a disabled group, because no handle comes back
+  // while the visits are stopped.
+  task automatic arrival_tails_phase();
+    bit [255:0] allowed;
+    bit [255:0] hog_row;
+    int bank_reserve_interface;
+    int reserve_interface;
+    int tail_interface;
+    int bank_reserve_group;
+    int reserve_group;
+    int drop_group;
+    int wide_groups[TAIL_WIDE_GROUPS];
+    int tail_groups[$];
+    int holder_groups[$];
+    int holders_in_bank[RECORD_BANKS];
+    int bank_reserve_count;
+    int reserve_count;
+    int bank;
+    int tails;
+    int start;
+    int copies;
+    int value;
+    bit linked;
+    int first_hog;
+    int run_first;
+    int run_end;
+
+    restart_core();
+    release_groups();
+    case_name = "arrival_tails";
+    allowed = '1;
+    hog_park_interface = take_interface(allowed);
+    bank_reserve_interface = take_interface(allowed);
+    reserve_interface = take_interface(allowed);
+    tail_interface = take_interface(allowed);
+    hog_single_interface = reserve_interface;
+    hog_row = random_row_within(allowed, HOG_ROW);
+    hog_interfaces.delete();
+    for (int i = 0; i < INTERFACES; i++) begin
+      if (hog_row[i]) begin
+        hog_interfaces.push_back(i);
+      end
+      hog_sent_on[i] = 0;
+    end
+
+    hog_group = pick_unused_group();
+    group_hog[hog_group] = 1'b1;
+    configure_group(hog_group, hog_row, 1, 1'b1);
+    hog_park_group = pick_unused_group();
+    configure_group(hog_park_group, one_interface(hog_park_interface), 1, 1'b1);
+    bank_reserve_group = pick_unused_group();
+    configure_group(bank_reserve_group, one_interface(bank_reserve_interface), 1, 1'b1);
+    reserve_group = pick_unused_group();
+    configure_group(reserve_group, one_interface(reserve_interface), 1, 1'b1);
+    for (int k = 0; k < TAIL_WIDE_GROUPS; k++) begin
+      wide_groups[k] = pick_unused_group();
+      configure_group(wide_groups[k], allowed | hog_row, 1, 1'b1);
+    end
+    drop_group = pick_unused_group();
+    configure_group(drop_group, one_interface(tail_interface), 1, 1'b0);
+    tail_groups.delete();
+    for (int k = 0; k < HANDLES / RECORD_BANKS; k++) begin
+      tail_groups.push_back(pick_unused_group());
+      configure_group(tail_groups[k], one_interface(tail_interface), 1, 1'b1);
+    end
+    set_engine(1'b1);
+    release_mode = RELEASE_READY;
+
+    place_hog_packets(TAIL_HOG_PACKETS);
+    first_hog = case_serials[0];
+
+    // Bank 0 keeps the hog packets, and the last placement took bank 3.
+    model_bank_start = 0;
+    model_bank_free = '{HANDLES / RECORD_BANKS - TAIL_HOG_PACKETS, HANDLES / RECORD_BANKS,
+                        HANDLES / RECORD_BANKS, HANDLES / RECORD_BANKS};
+
+    // Reserve, one batch each, until one is not linked: the hog batches took
+    // an unknown share of the descriptors.
+    bank_reserve_count = 0;
+    reserve_count = 0;
+    linked = 1'b1;
+    read_copy_count(copies);
+    for (int k = 0; k < TAIL_RESERVE_PACKETS && linked; k++) begin
+      bank = model_take();
+      directed_groups.push_back(bank == 0 ? bank_reserve_group : reserve_group);
+      wait_directed();
+      start = cycle;
+      linked = 1'b0;
+      while (!linked && cycle - start < 40) begin
+        read_copy_count(value);
+        linked = value != copies;
+      end
+      copies = value;
+      if (linked) begin
+        bank_reserve_count += int'(bank == 0);
+        reserve_count += int'(bank != 0);
+      end
+    end
+    if (linked) begin
+      report_error($sformatf("arrival_tails: %0d reserve packets linked, and descriptors are left", TAIL_RESERVE_PACKETS));
+    end
+    for (int k = 0; k < TAIL_WIDE_GROUPS; k++) begin
+      void'(model_take());
+      send_directed(wide_groups[k]);
+      wait_cycles(TAIL_SPACING);
+    end
+
+    // Room in bank 0 for as many tails as the reserve in the other banks can
+    // give new records to.
+    value = reserve_count - TAIL_RESERVE_EARLY - TAIL_RESERVE_SPARE - model_bank_free[0];
+    if (value < bank_reserve_count) begin
+      bank_reserve_count = value < 0 ? 0 : value;
+    end
+    schedule_mode = SCHEDULE_DIRECTED;
+    directed_held_only = 1'b0;
+    push_requests(bank_reserve_interface, bank_reserve_count);
+    wait_requests_done(bank_reserve_interface, 4000, "arrival_tails bank 0 reserve");
+    model_bank_free[0] += bank_reserve_count;
+
+    // tails in bank 0, holders in the others
+    case_step = "placement";
+    case_first = first_hog;
+    case_serials.delete();
+    holder_groups.delete();
+    holders_in_bank = '{default: 0};
+    tails = 0;
+    while (model_bank_free[0] > 0) begin
+      bank = model_take();
+      if (bank == 0) begin
+        case_serials.push_back(next_serial);
+        directed_groups.push_back(tail_groups[tails]);
+        tails++;
+      end else begin
+        if (holders_in_bank[bank] == holder_groups.size()) begin
+          holder_groups.push_back(pick_unused_group());
+          configure_group(holder_groups[holders_in_bank[bank]], one_interface(tail_interface), 1, 1'b1);
+        end
+        directed_groups.push_back(holder_groups[holders_in_bank[bank]]);
+        holders_in_bank[bank]++;
+      end
+      wait_directed();
+      wait_cycles(TAIL_SPACING);
+    end
+    wait_cycles(40);
+    case_step = "";
+    if (unresolved_packets != HANDLES) begin
+      report_error($sformatf("arrival_tails: %0d packets queued after the tails, expected %0d", unresolved_packets,
+                             HANDLES));
+    end
+    $display("INFO arrival_tails: %0d tails placed, %0d, %0d, %0d holders dealt to banks 1 to 3", tails,
+             holders_in_bank[1], holders_in_bank[2], holders_in_bank[3]);
+
+    // some reserve back for the meter's handle margin
+    push_requests(reserve_interface, TAIL_RESERVE_EARLY);
+    wait_requests_done(reserve_interface, 4000, "arrival_tails reserve");
+
+    // hog drain, then the tails and disabled-group notifications
+    hog_credit = 0;
+    hog_pointer = 0;
+    hog_idle_share = 1'b1;
+    hog_drain = 1'b1;
+    use_held(HOG_DEPTH, 1'b1, 1'b0, 0);
+    schedule_mode = SCHEDULE_HOG;
+    wait_cycles(TAIL_WARMUP);
+    run_first = next_serial;
+    for (int k = 0; k < HOG_WINDOW_EVENTS + TAIL_WINDOW_SPARE; k++) begin
+      directed_groups.push_back(k < tails ? tail_groups[k] : drop_group);
+    end
+    measure_hog_window();
+    directed_groups.delete();
+    run_end = packet_accept_cycle[run_first + tails - 1];
+    $display("INFO arrival_tails run: %0d tail arrivals accepted in %0d cycles from the window's start, %0.1f cycles per 1,000",
+             tails, run_end - hog_window_start, real'(run_end - hog_window_start) * 1000.0 / real'(tails));
+    wait_directed();
+    hog_drain = 1'b0;
+    hog_idle_share = 1'b0;
+    case_name = "";
+    finish_held_run();
+  endtask
+
   // Drops take no handle. They keep the queued packets of the window at the
   // required one per 1.5 cycles and let the handles last the window.
   function automatic int hog_stream_group();
@@ -4354,12 +4622,16 @@ module hessle_mre_tb;
       end
       return;
     end
-    if (!hog_stream) begin
+    if (!hog_stream && !hog_drain) begin
       return;
     end
     hog_credit += HOG_SINGLE_SHARE;
     if (hog_credit >= 100 && held_eligible(hog_single_interface)) begin
       offer_request(hog_single_interface);
+      hog_credit -= 100;
+      return;
+    end
+    if (hog_credit >= 100 && hog_idle_share) begin
       hog_credit -= 100;
       return;
     end
@@ -4755,6 +5027,8 @@ module hessle_mre_tb;
     hog_stream = 1'b0;
     hog_park_drain = 1'b0;
     hog_window_state = HOG_WINDOW_IDLE;
+    hog_drain = 1'b0;
+    hog_idle_share = 1'b0;
     for (int g = 0; g < PORT_GROUPS; g++) begin
       group_hog[g] = 1'b0;
     end
