@@ -4577,8 +4577,8 @@ module hessle_mre_tb;
     measure_hog_window();
     directed_groups.delete();
     run_end = packet_accept_cycle[run_first + tails - 1];
-    $display("INFO arrival_tails run: %0d tail arrivals accepted in %0d cycles from the window's start, %0.1f cycles per 1,000",
-             tails, run_end - hog_window_start, real'(run_end - hog_window_start) * 1000.0 / real'(tails));
+    $display("INFO arrival_tails run: the last of %0d tail arrivals accepted %0d cycles after the first, %0.1f cycles per 1,000",
+             tails, run_end - hog_window_start, real'(run_end - hog_window_start) * 1000.0 / real'(tails - 1));
     wait_directed();
     hog_drain = 1'b0;
     hog_idle_share = 1'b0;
