@@ -288,8 +288,8 @@ other than the live record's, when a descriptor queue writes an entry that was
 dropped or drops one enqueued after its descriptor's last free, and when two
 record banks are busy at once. It clears the shadow at each core reset, so a
 write left over from before the reset fails too. The directed phases are run
-by ``+test=bank`` (link_busy_bank reuse trials, two_bank) and
-``+test=fanout256`` (old_heads, empty_polls, dead_links).
+by ``+test=bank`` (link_busy_bank reuse trials, two_bank, arrival_tails)
+and ``+test=fanout256`` (old_heads, empty_polls, dead_links).
 
 .. list-table::
    :header-rows: 1
@@ -396,12 +396,24 @@ by ``+test=bank`` (link_busy_bank reuse trials, two_bank) and
      - During the S4 load many sessions whose tails lie in the busy bank
        link into it, one link in eight cycles.
      - high
-     - Applies. The plan admits that a run of more than three such links makes
-       the arrival wait, and the specification claims the arrival figure for
-       a drain of one interface after another.
-     - Not tested. The bank_hog window loads one bank (see S4), but its
-       single-copy sessions keep their tails elsewhere, and the probe run
-       counts only 3 links behind a tail in the loaded bank
+     - Applies, a miss. The plan admits that a run of more than three such
+       links makes the arrival wait, and the specification claims the
+       arrival figure for a drain of one interface after another. Each link
+       is a read and a write-back in cycles without a transmit read, so a
+       long run goes at one arrival in about eight cycles, and the
+       specification bounds neither how many sessions have their tails in the
+       loaded bank nor the order of their notifications
+       (``runs/arrival_tails.rst``).
+     - The arrival_tails phase of ``+test=bank`` fails: 1,670.0 cycles per
+       1,000 arrivals. With the visits stopped, 172 sessions have one packet
+       each in record bank 0, which the hog drain reads in 2,605 of the
+       window's 3,340 cycles, and the window opens with one notification for
+       each of them, then only drops. The run takes 1,487 cycles. The probe
+       confirms the tails in bank 0 and 171 links behind them in runs of 92
+       and 79, and fails with the tails dealt to bank 1 (scratch). The
+       bank_hog window alone puts only 3 links behind a tail in the loaded
+       bank. Listed as a miss on the bench, gate-level, coverage and mutant
+       rows
    * - R8-9
      - A scheduler reads old heads in descriptor bank X during a run of links
        into X, and the link queue fills.
@@ -489,10 +501,9 @@ by ``+test=bank`` (link_busy_bank reuse trials, two_bank) and
        change.
      - The bank_hog window of ``+test=bank`` under one loaded bank (see S4)
 
-Two cases have no test of their own. R8-6 cannot fill a window of the
-specification's length, because a bank has 256 handles. R8-8 needs runs of
-links into the bank that the bank_hog window loads, and that window directs
-none. The probe's checks run only under ``make -f mk/sim.mk probes``, since
-the sign-off testbench does not reach inside the design. Link entries kept
-past the free (R8-1) are caught there and not by the testbench alone, which
-passes the bank run with that fault.
+One case has no test of its own. R8-6 cannot fill a window of the
+specification's length, because a bank has 256 handles. The probe's checks
+run only under ``make -f mk/sim.mk probes``, since the sign-off testbench
+does not reach inside the design. Link entries kept past the free (R8-1) are
+caught there and not by the testbench alone, which passed the bank run with
+that fault before the arrival_tails phase was added.

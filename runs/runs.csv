@@ -39,3 +39,4 @@ closure_b3_trial,worktree of 7160a74 (RTL 0027907; revision B placed by legalizi
 closure_b3,main at 30e33e9 (the same placement; ECO with drive buffers; last pass with SLVT swaps),last pass,-0.0016,,0.0099,0,,,setup -27.3 ps after the ECO and -1.6 ps after 291 SLVT swaps on the clock-gate enable path of interface_state; dropped for setup worse than closure_b2; patch in runs/closure_b3; see closure_b.rst
 closure_b4,a365837 (RTL 0027907; closure_b2's layout with the last pass: SLVT swaps under 15 ps of setup margin and hold repair on parasitics extracted after the ECO),signoff,0.0171,0.000,0.0091,0,0,22017,whole signoff OPEN 26 passed (open bench coverage mutants gatesim); 39 SLVT swaps and 28 hold buffers; setup +8.5 to +17.1 ps and hold +1.6 to +9.1 ps against closure_b2; wire 560819 um; 53.22% routed; see closure_b.rst
 closure_signoff3,a365837 (revision A of closure_a and revision B of closure_b4),make signoff,,,,,,,SIGNOFF OPEN on both (A 25 passed; B 26 passed); every own check including the lane trial passes on both revisions and each damaged case is reported; see README
+arrival_tails,bench of 2a7240a with the arrival_tails phase (RTL 0027907),RTL simulation,,,,,,,+test=bank +seed=6: arrivals 1670.0 in the new arrival_tails window (review R8-8; limit 1500); a run of 172 notifications to sessions with tails in record bank 0 at 8.7 cycles each while the transmit reads that bank in 2605 of 3340 cycles; probes confirm 171 links in runs of 92 and 79 and fail with the tails in bank 1; see arrival_tails.rst

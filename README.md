@@ -43,7 +43,7 @@ SIGNOFF_FLAGS=--record` at a365837);
 | frozen logic, ports and pin order against revision A | unchanged | (base) | no change in logic, ports or pin order | sign-off `frozen` |
 | copy rate | at most 1,000 cycles per 1,000 copies | 1000.0, but 1039.5 in the empty_polls window and 1011.0 in the old_heads window (open after three trials) | same netlist | bench |
 | transmit rate | at most 1,000 cycles per 1,000 packets | 1000.0 in its windows; not measured in the old_heads and empty_polls windows, where 39 and none of 2,383 requests are refused | same netlist | bench |
-| arrival rate | at most 1,500 cycles per 1,000 notifications | 1175.5 at worst, in the bank_hog window with one record bank loaded; 1000.0 to 1002.5 elsewhere | same netlist | bench |
+| arrival rate | at most 1,500 cycles per 1,000 notifications | 1670.0 in the arrival_tails window, where 172 arrivals link into the loaded record bank (review R8-8, open); 1175.5 in the bank_hog window with one record bank loaded; 1000.0 to 1002.5 elsewhere | same netlist | bench |
 | arrival and transmit latency, idle engine | at most 13 and 9 cycles | 11 and 5 | same netlist | bench `+test=latency` |
 | size | about 48,000 cells at the chosen GROUPS | 48,064 logic cells at GROUPS = 512 at the first synthesis; 65,593 cells now, 10,464 registers | same netlist | `groups_sizing`, sign-off `size` |
 | utilization | 48% (A), 53% (B) | 47.92% | 53.22% | `make target-check` |
@@ -69,6 +69,8 @@ R8-10), which three trials did not close (`runs/old_heads.rst`).
 ends `SIGNOFF FAIL` on both (A 26 passed, B 27 passed), failed only on those
 four checks. Every own check passes on both revisions in the same run, the
 lane trial among them, and each is seen to fail on its damaged case. The
+arrival_tails phase of `+test=bank`, added after that run, fails the arrival
+limit (review R8-8), and sign-off has not been run with it. The
 release note is `doc/release-1.1.rst`, and
 `doc/release-1.0.rst` is the one before.
 
@@ -103,7 +105,8 @@ Closed:
   places all its hog packets in one bank, which the transmit reads in 1,834
   of 2,351 cycles, and gives 1175.5 cycles per 1,000 (review S4). `make -f
   mk/sim.mk probes` confirms that all 24 hog packets lie there, and the
-  sign-off run at 37a558f ran it on the RTL and both netlists.
+  sign-off run at 37a558f ran it on the RTL and both netlists. Arrivals that
+  link into the loaded bank are still open (below).
 
 * Revision B's hold margin: +1.6 ps at FF in run `closure_b2`, whose ECO
   repaired hold on parasitics extracted before its clock-leaf split. A last
@@ -136,6 +139,15 @@ Open, each with its row in `signoff/pending`:
   specification does not give, so the miss stays listed. The same run fails
   on both netlists (`gatesim`), and coverage and mutants cannot run while it
   fails.
+* `+test=bank +seed=6` fails in the arrival_tails window at 1670.0 cycles per
+  1,000 arrivals (review R8-8). The window opens with one notification for
+  each of 172 sessions whose tails lie in the record bank that the transmit
+  is loading. Each of them links into that bank, a read and a write-back in
+  cycles that the transmit leaves free, so the run goes at about 8.7 cycles
+  an arrival (`runs/arrival_tails.rst`). The RTL is frozen, and the
+  specification bounds neither how many sessions have their tails in the
+  loaded bank nor the order of their notifications. The gate-level rows of
+  this run are listed without a gate-level run.
 
 Open without a pending row, since no check of the project fails on them:
 
