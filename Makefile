@@ -344,3 +344,4 @@ fixed-edge-check-bad:
 include flow/checks.mk
 include flow/views.mk
 include flow/lanes.mk
+include mk/eco1.mk
