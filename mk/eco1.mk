@@ -33,11 +33,12 @@ $(ECO1_DIR)/.applied: $(ECO1_STAMP)
 $(ECO1_DIR)/hessle_mre_eco1.json: $(ECO1_DIR)/.applied scripts/eco_design.py
 	python3 scripts/eco_design.py $(ECO1_DIR) $@
 
+# The simulator build keeps sim.mk's own thread count, not the flow's THREADS.
 eco1-regress: $(ECO1_DIR)/.applied
-	$(MAKE) -f $(ECO1_DIR)/mk/sim.mk regress
+	$(MAKE) -f $(ECO1_DIR)/mk/sim.mk regress THREADS=4
 
 eco1-probes: $(ECO1_DIR)/.applied
-	$(MAKE) -f $(ECO1_DIR)/mk/sim.mk probes
+	$(MAKE) -f $(ECO1_DIR)/mk/sim.mk probes THREADS=4
 
 eco1-model: $(ECO1_DIR)/.applied
 	$(MAKE) -C $(ECO1_DIR) -f mk/model.mk model
