@@ -337,6 +337,76 @@ What the models leave out
   ports keep that order.
 * The drain property of the interface model runs with 2 handles only.
 
+Functional ECO 1
+----------------
+
+The ECO (``doc/plan.rst``, Functional ECO 1) reads a descriptor bank for an
+exhausted head only while the non-empty flag of the request's interface is
+set. The patch changes ``model/mre_interface_pipe.m`` in the patched copy
+only, and ``make eco1-model`` runs the models there.
+
+In the model the head stage is folded into the request stage, so the bank read
+is decided there, from the flag as it stands at the start of that cycle. The
+interface stage then takes the word in place of the bank only from a link that
+a copy made in the request stage's cycle, which stands for the RTL's queue
+forward. When it advances past an exhausted head without a bank read, it
+asserts that the successor it follows is that link. The new constant
+``FLAG_AT_READ`` gives one more counterexample.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - case
+     - what goes wrong
+   * - ``flag_early``
+     - The flag is taken one cycle before the read, as a registered lookup
+       would give it. A transmit sends the last packet of interface 0 and
+       clears its flag. In the next cycle a copy links a new batch behind the
+       head, and a request for interface 0 is registered with the flag clear.
+       Its read is skipped one cycle later, and its interface stage follows
+       the link, which was made before the read.
+
+The model forwards only a link of the read's own cycle. The RTL's queue still
+holds a link made one cycle earlier, so the rule checked here is stricter than
+the RTL needs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 14 12 10
+
+   * - run (patched copy)
+     - size
+     - states
+     - time
+     - result
+   * - ``messages``
+     - unchanged
+     - 666,912
+     - 51 s
+     - pass
+   * - ``interface``
+     - 2 interfaces, 3 handles, 4 descriptors, without the drain property
+     - 3,989,688
+     - 163 s
+     - pass
+   * - ``interface_drain``
+     - as above with 2 handles, drain property included
+     - 461,056
+     - 27 s
+     - pass
+   * - ``session``
+     - unchanged
+     - 6,624
+     - 0.4 s
+     - pass
+
+The figures are from ``make eco1-model`` with the patch of commit 9f02be1.
+The fourteen edited models, ``flag_early`` among them, each failed with the
+error that the make file names, and the whole run took 306 s on a shared
+machine. The interface model has 2% more states than in release 1.1, from the
+read decision that the interface stage now carries.
+
 Reference model
 ---------------
 

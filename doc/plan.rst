@@ -1108,3 +1108,184 @@ The macro clock-to-output and setup (typical-only view) and the macro power
 are estimates, and so is every timing and power figure that rests on them.
 The standard-cell area, the cell counts and the outline are measured (runs
 ``groups_sizing`` and ``first_pass``).
+
+Functional ECO 1
+----------------
+
+Release 1.1 is signed off on everything but the copy rate of
+``+test=fanout256 +seed=4``. In its empty_polls window the scheduler asks for
+32 empty interfaces whose sentinel words lie in descriptor bank 0 while a run
+of copies links into that bank. The transmit read the sentinel word for every
+one of those requests, so the bank's link queue filled and the copy waited,
+at 1,039.5 cycles per 1,000 copies (review R8-10). The ECO stops those reads.
+The old_heads window of the same run, in which the transmit reads linked words
+of bank 0 that were written before the run (review R8-9, 1,011.0), is not
+changed by it and stays listed.
+
+The frozen RTL, testbench and flow stay as they are and still build release
+1.1. Every RTL, testbench and model change is in one patch,
+``eco/eco1_empty_interface.patch``, which make applies to a copy of the
+sources (``mk/eco1.mk``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - target
+     - does
+   * - ``make eco1``
+     - copies ``rtl/``, ``tb/``, ``model/``, ``mk/sim.mk``, ``mk/model.mk``,
+       ``design.json``, the limits and ``doc/interface.rst`` to
+       ``build/eco1/``, applies the patch without fuzz, and writes
+       ``build/eco1/hessle_mre_eco1.json``, the design file for sign-off with
+       every path relative to the project root. The copy is made again when
+       the patch or a copied file changes in content.
+   * - ``make eco1-regress``, ``make eco1-probes``
+     - ``make -f mk/sim.mk regress`` and ``probes`` of the copy
+   * - ``make eco1-model``
+     - ``make -f mk/model.mk model`` in the copy
+
+``ECO1_RTL_FILES`` in ``mk/eco1.mk`` lists the patched RTL for synthesis.
+The copy's own ``design.json`` serves ``make -f build/eco1/mk/sim.mk``.
+
+Logic
+~~~~~
+
+In release 1.1 the head stage reads the descriptor word of every exhausted
+head, and the interface stage uses the word only if the successor bit is
+set. For an empty interface the word is never used, but the read takes the
+bank for a cycle and a queued link waits.
+
+The ECO lets the head stage read the bank only while the non-empty flag of
+the request's interface is set. These are the 256 flags that the interface
+state already keeps for ``eg_act`` (``g_nonempty`` in
+``mre_interface_state``). The copy sets the flag of an interface in the cycle
+in which it sets the successor bit of that interface's tail, and only a
+transmit that sends the last packet of the queue with no successor clears
+it, a set in the same cycle winning. A flag that is clear at the head stage
+therefore means that no copy has linked behind the head before this cycle. A
+copy that links behind it in the same cycle leaves its word in the bank's
+link queue, where the interface stage finds it through the existing forward,
+so that word is never wanted from the macro. While the last packet of an
+interface is still in the two stages ahead, its flag is still set and the
+bank is read once for nothing. That costs one bank cycle and nothing else.
+
+The flag is selected by the head stage's interface register, so the lookup is
+256 to 1 from flip-flops and runs beside the head read. It meets the path
+from the head macro only in the AND in front of each bank's grant. The
+old_heads trials looked up the successor bit of the head descriptor instead,
+which puts a 1,024-bit selection behind the head macro (review ECO1-1).
+
+A read that the flag stops leaves the bank to its queue and pool. Each bank
+therefore keeps two terms apart. ``read_here`` is a request for a word of the
+bank, and it loads the address register of the forward compare as before.
+``transmit_here`` is the macro read, and it now needs the flag as well. In a
+cycle with ``read_here`` alone the queue may write its oldest link, and that
+entry leaves the queue one cycle after the write, so the forward compare of
+the next cycle still sees it. A bank that read at the transmit address while
+the queue popped a waiting link would lose the link (review ECO1-2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - module
+     - change
+   * - ``mre_interface_state``
+     - a second lookup of the flags, ``nonempty_head`` selected by
+       ``nonempty_head_interface``
+   * - ``mre_transmit``
+     - drives ``nonempty_head_interface`` from ``head_interface`` and the new
+       ``descriptor_read_memory`` from ``nonempty_head``
+   * - ``mre_descriptor_store``
+     - takes ``read_memory``, splits ``read_here`` from ``transmit_here`` in
+       each bank and loads ``read_address_q`` on ``read_here``
+   * - ``mre_queues``
+     - connects the new signals
+
+The ports give the same responses in the same order and with the same timing,
+the transmit latency stays at 5 cycles, and every other memory access is as
+in release 1.1. The change adds no flip-flop, clock gate or scan cell.
+
+Testbench
+~~~~~~~~~
+
+Sign-off allows twelve runs, and the bench has twelve. The patched design file
+runs latency and reset_axi as one run (``+test=latency,reset_axi
++seed=2,12``), as drops and backpressure already were, and gives the old_heads
+window a run of its own (``+test=old_heads +seed=4``). Each test of a run
+starts from a fresh bench and both resets, and latency still gives 11 and 5
+cycles. Config, reset_core and reset_axi read back group settings, and they
+fail after another test of the same run has configured groups, so none of
+them can go second. ``+test=fanout256 +seed=4`` keeps its windows and the
+empty_polls and dead_links phases, and passes. ``+test=old_heads +seed=4``
+fails at 1,011.0 and is the only run that does.
+
+The dead_links phase (review R8-4) needs descriptor bank 0 held while a freed
+descriptor is taken again and linked behind, with its dead link still queued.
+It used requests for empty interfaces, which no longer read the bank. The
+phase now gives 59 of the 64 interfaces with sentinels in bank 0 a batch while
+the bank is idle, so that requests for them read old words of bank 0. One
+visit then links into the sentinels of the other five. The first link waits
+at the head of the bank's queue, and each of the four others is asked for in
+the cycle after its link, which frees its sentinel with the link dead in the
+queue. The old words keep the bank busy, and copies to one interface
+elsewhere take the four sentinels again and link behind them. The frees of
+the old words reach the bank's recycle FIFO too, and only one of them may come
+ahead of the four, so the requests are timed to the copies of the visit. The
+phase runs three trials at neighbouring offsets, which keeps the case in
+reach if the copy latency moves by a cycle.
+
+The probes changed with it. The empty_polls case is confirmed when at least
+48 of the window's 96 requests for empty interfaces ask bank 0 for a word
+while links to the bank are queued, and the probe prints how many of them
+read the macro. A new check, ``same_cycle_link``, follows every read that
+leaves the macro alone. When its interface stage finds a successor, the word
+must come from a queued link, and the probe reports an error otherwise. A
+scratch copy that loads the forward's address register on macro reads only
+fails it in the dead_links phase (``descriptor 4 followed without a read of
+its bank or a queued link``).
+
+Results
+~~~~~~~
+
+The patched copy was run with ``make eco1-regress`` and ``make eco1-probes``
+(patch of commit 9f02be1), and the frozen sources with ``make -f mk/sim.mk
+regress`` and ``probes`` at a3851ec.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - frozen sources
+     - patched copy
+   * - empty_polls window (copies, cycles per 1,000)
+     - 1,039.5
+     - 1,000.0
+   * - old_heads window
+     - 1,011.0, in ``+test=fanout256 +seed=4``
+     - 1,011.0, in ``+test=old_heads +seed=4``
+   * - failing runs
+     - fanout256 (R8-9, R8-10), bank (R8-8, arrival_tails at 1,670.0)
+     - old_heads (R8-9), bank (R8-8, arrival_tails at 1,670.0)
+   * - 32 workload seeds, worst copy, transmit and arrival figures
+     - 1,000.0, 1,000.0, 1,004.6
+     - 1,000.0, 1,000.0, 1,004.6
+   * - arrival and transmit latency
+     - 11 and 5 cycles
+     - 11 and 5 cycles
+   * - probe cases
+     - every case confirmed
+     - every case confirmed, ``same_cycle_link`` in 4 of 548 reads without
+       the macro, probe shadow without errors
+
+Coverage and mutants were measured as for release 1.1, on a scratch copy of
+the patched sources without the old_heads run and with the arrival_tails
+window kept out of the arrival figure (``signoff run --only
+bench,coverage,mutants -j 3``). The bench passed every run, the runs reached
+99.56% of the lines (1,370 of 1,376) and 99.16% of the branches (588 of 593),
+and 30 of 30 and 20 of 20 mutants were caught. A patch that forces the bank
+read on again, ``eco/faults/bank_read_on.patch``, is the ECO's own fault.
+Applied to the patched copy it brings the empty_polls window back to 1,039.5,
+so ``+test=fanout256 +seed=4`` fails.
