@@ -184,6 +184,9 @@ $(B)/4_cts.odb: $(STAMPS)/cts_repair
 	$(call run,4_2_cts_repair,$(OPENROAD) flow/cts_repair.tcl)
 
 # global and detailed routing
+# An ECO level's routed database is its base's final one with the patched logic added
+# (flow/eco1_stages.mk).
+ifndef ECO
 $(STAMPS)/grt: FORCE $(B)/4_cts.odb flow/global_route.tcl $(BACKEND_TCL)
 	$(call stamp,$(SETUP_REPAIR_GRT) $(ROUTING_ADJUSTMENTS) $(REPAIR_SETTINGS))
 
@@ -195,6 +198,9 @@ $(STAMPS)/route: FORCE $(B)/5_1_grt.odb flow/route.tcl
 
 $(B)/5_route.odb: $(STAMPS)/route
 	$(call run,5_2_route,$(OPENROAD) flow/route.tcl)
+else
+include flow/$(ECO)_stages.mk
+endif
 
 # repair on extracted parasitics, rerouting only what it touches
 $(STAMPS)/extract: FORCE $(B)/5_route.odb flow/extract.tcl
@@ -292,17 +298,26 @@ SIGNOFF_JOBS ?= 7
 SIGNOFF_FLAGS ?=
 OWN_CHECKS = flow-check flow-check-bad scan-check scan-check-bad target-check target-check-bad \
 	clock-check clock-check-bad four-state four-state-bad views-check lane-trial
+ifdef ECO
+OWN_CHECKS = scan-check target-check clock-check four-state views-check lane-trial eco-check eco-frozen-check
+endif
 
-.PHONY: revision-a revision-b signoff-a signoff-b own-checks outline-b fixed-edge-check fixed-edge-check-bad b-placement-report
+.PHONY: revision-a revision-b revision-a-eco1 revision-b-eco1 signoff-a signoff-b signoff-a-eco1 signoff-b-eco1 own-checks outline-b fixed-edge-check fixed-edge-check-bad b-placement-report
 
 signoff:
 	$(MAKE) REVISION=a $(A_BUILD)/3_5_scan_stitch.odb
 	$(MAKE) -j2 revision-a revision-b
+	$(MAKE) REVISION=a ECO=eco1 build/$(DESIGN)_eco1/1_synth.v
+	$(MAKE) -j2 revision-a-eco1 revision-b-eco1
 	status=0; \
 	$(MAKE) -j2 -k signoff-a signoff-b || status=1; \
+	$(MAKE) -j2 -k signoff-a-eco1 signoff-b-eco1 || status=1; \
 	$(MAKE) -k REVISION=a own-checks views-check-bad lane-trial-bad || status=1; \
 	$(MAKE) -k REVISION=b own-checks || status=1; \
+	$(MAKE) -k REVISION=a ECO=eco1 own-checks eco-check-bad || status=1; \
+	$(MAKE) -k REVISION=b ECO=eco1 own-checks || status=1; \
 	$(MAKE) -k fixed-edge-check fixed-edge-check-bad || status=1; \
+	$(MAKE) -k fixed-edge-check EDGES_B_DB=$(B_BUILD)_eco1/6_final.odb || status=1; \
 	exit $$status
 
 # Each revision to GDS and its hand-off views, which sign-off compares with the committed ones.
@@ -311,6 +326,19 @@ revision-a:
 
 revision-b:
 	$(MAKE) REVISION=b gds views
+
+# Functional ECO 1 on each revision's final database, with its views
+revision-a-eco1:
+	$(MAKE) REVISION=a ECO=eco1 gds views eco-report
+
+revision-b-eco1:
+	$(MAKE) REVISION=b ECO=eco1 gds views eco-report
+
+signoff-a-eco1:
+	signoff run signoff/$(DESIGN)_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-b-eco1:
+	signoff run signoff/$(DESIGN)_b_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-a:
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
@@ -333,7 +361,8 @@ b-placement-report:
 	  A_DB=$(A_BUILD)/6_final.odb $(OPENROAD_PYTHON) scripts/report_b_placement.py
 
 # revision B's west, east and south edges, north pin order and M7 tracks against revision A
-EDGES_ENV = EDGES_A_DB=$(A_BUILD)/6_final.odb EDGES_B_DB=$(B_BUILD)/6_final.odb
+EDGES_B_DB ?= $(B_BUILD)/6_final.odb
+EDGES_ENV = EDGES_A_DB=$(A_BUILD)/6_final.odb EDGES_B_DB=$(EDGES_B_DB)
 fixed-edge-check:
 	$(EDGES_ENV) $(OPENROAD_PYTHON) scripts/check_fixed_edges.py
 

@@ -1,6 +1,6 @@
 # Chip-level trial of the reserved M7 lanes over a committed abstract (runs/lane_trial.rst)
 
-LANE_LEF      ?= views/$(REVISION)/$(DESIGN).lef
+LANE_LEF      ?= $(VIEWS_COMMITTED)/$(DESIGN).lef
 LANE_DIR      ?= $(B)/lanes
 LANE_NETS      = 64
 LANE_FIRST     = 592

@@ -56,3 +56,7 @@ export MIN_CLOCK_LAYER SUPPLY_LAYERS CHANNEL_DENSITY UTILISATION_TARGET UTILISAT
 ifeq ($(REVISION),b)
 include flow/revision_b.mk
 endif
+
+ifdef ECO
+include flow/$(ECO).mk
+endif

@@ -5,7 +5,7 @@ VIEWS          = $(B)/views
 VIEWS_DB       = $(B)/6_final.odb
 VIEW_CORNERS   = slow typical fast
 VIEW_MODES     = func shift
-VIEWS_COMMITTED = views/$(REVISION)
+VIEWS_COMMITTED ?= views/$(REVISION)
 
 VIEW_LEF       = $(VIEWS)/$(DESIGN).lef
 VIEW_PINS      = $(VIEWS)/$(DESIGN)_pins.csv

@@ -1,0 +1,62 @@
+# Functional ECO 1: the patched netlist's difference applied to the base's final database
+
+ECO_WORK       = $(B)/eco
+ECO_LIBERTY    = $(KIT_DIR)/asap7sc7p5t_*_SS_*.lib $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+ECO_ROUNDS     = 8
+ECO_DIFF       = python3 flow/eco_diff.py --liberty $(ECO_LIBERTY) --rounds $(ECO_ROUNDS) --prefix $(ECO_CELL_PREFIX)
+
+$(filter $(ECO_COPY)/%,$(RTL_FILES)): $(ECO_COPY)/.applied
+
+# difference by function, with registers, macros and ports as cut points
+$(STAMPS)/eco_diff: FORCE $(B)/1_synth.v $(ECO_BASE_NETLIST) flow/eco_diff.py | $(KIT_UNPACKED)
+	$(call stamp,$(ECO_ROUNDS) $(ECO_CELL_PREFIX))
+
+$(ECO_WORK)/change.json: $(STAMPS)/eco_diff
+	@mkdir -p $(ECO_WORK)
+	$(call run,7_1_eco_diff,$(ECO_DIFF) --database $(ECO_BASE_NETLIST) --patched $(B)/1_synth.v --out $(ECO_WORK))
+
+# new cells at the centroid of their pins
+$(STAMPS)/eco_apply: FORCE $(ECO_WORK)/change.json $(ECO_BASE_DB) flow/eco_apply.py
+	$(call stamp,apply)
+
+$(ECO_WORK)/apply.odb: $(STAMPS)/eco_apply
+	$(call run,7_2_eco_apply,$(OPENROAD_PYTHON) flow/eco_apply.py --db $(ECO_BASE_DB) --change $(ECO_WORK)/change.json \
+	  --out $@ --report $(ECO_WORK)/apply_report.txt --touched $(ECO_WORK)/nets_touched.txt)
+
+# legalized beside their loads with every base cell locked, touched nets rerouted
+$(STAMPS)/eco_route: FORCE $(ECO_WORK)/apply.odb flow/eco1_route.py
+	$(call stamp,$(ROUTING_ADJUSTMENTS) $(ROUTING_ITERATIONS) $(REPAIR_SETTINGS))
+
+$(B)/5_route.odb: $(STAMPS)/eco_route
+	$(call run,7_3_eco_route,ECO_APPLY_DB=$(ECO_WORK)/apply.odb ECO_TOUCHED=$(ECO_WORK)/nets_touched.txt \
+	  $(OPENROAD_PYTHON) flow/eco1_route.py)
+
+# cells added, removed, resized and moved, and nets rerouted, against the base
+.PHONY: eco-report eco-check eco-check-bad
+eco-report: $(B)/7_eco_report.txt
+$(B)/7_eco_report.txt: $(B)/6_final.odb $(ECO_BASE_DB) scripts/eco_report.py
+	ECO_BASE_DB=$(ECO_BASE_DB) ECO_FINAL_DB=$(B)/6_final.odb ECO_REPORT=$@ $(OPENROAD_PYTHON) scripts/eco_report.py
+
+# The final netlist must match the patched synthesis at every endpoint, on other patterns than
+# the difference drew, and the base's netlist must not.
+eco-check: $(B)/6_final.v $(B)/1_synth.v | $(KIT_UNPACKED)
+	$(ECO_DIFF) --database $(B)/6_final.v --patched $(B)/1_synth.v --seed 2 --out $(ECO_WORK)/check --expect-same
+
+eco-check-bad: $(ECO_BASE_NETLIST) $(B)/1_synth.v | $(KIT_UNPACKED)
+	@if $(ECO_DIFF) --database $(ECO_BASE_NETLIST) --patched $(B)/1_synth.v --seed 2 --out $(ECO_WORK)/check_bad \
+	    --expect-same > $(ECO_WORK)/check_bad.log 2>&1; then \
+	  echo "eco-check-bad: the base netlist passed"; exit 1; \
+	fi
+	@grep -m1 "changed" $(ECO_WORK)/check_bad.log
+	@echo "eco-check-bad: the base netlist was rejected"
+
+# The [frozen] table of the level's configuration lists the removed cells. It is committed, so that
+# the configuration reads without a build, and the check compares it with the change list.
+ECO_FROZEN = signoff/$(DESIGN)$(if $(filter b,$(REVISION)),_b)_$(ECO).frozen.toml
+.PHONY: eco-frozen eco-frozen-check
+eco-frozen: $(ECO_WORK)/change.json
+	python3 scripts/eco_frozen.py $< $(ECO_BASE_DB) $(ECO_FROZEN)
+
+eco-frozen-check: $(ECO_WORK)/change.json
+	python3 scripts/eco_frozen.py $< $(ECO_BASE_DB) $(ECO_WORK)/frozen.toml
+	diff -u $(ECO_FROZEN) $(ECO_WORK)/frozen.toml
