@@ -345,3 +345,4 @@ include flow/checks.mk
 include flow/views.mk
 include flow/lanes.mk
 include mk/eco1.mk
+include flow/functional_eco.mk
