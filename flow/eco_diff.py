@@ -878,6 +878,8 @@ class Frontier:
             self.by_signature[value].append(net)
         self.memo = {}
         self.tried = {}
+        self.serial = {}
+        self.database_nets = set(database.driver) | set(database.loads)
         self.forced = set()
         self.inverter_nets = set()
         self.new_cells = {}
@@ -960,13 +962,21 @@ class Frontier:
 
         return min(candidates, key=rank)
 
+    # Numbers already taken in the database (by an earlier round of the same ECO) are skipped.
+    def free_name(self, kind, taken):
+        while True:
+            self.serial[kind] = self.serial.get(kind, 0) + 1
+            name = f"{self.prefix}{kind}_{self.serial[kind]}"
+            if name not in taken:
+                return name
+
     def new_net(self):
-        name = f"{self.prefix}net_{len(self.new_nets) + 1}"
+        name = self.free_name("net", self.database_nets)
         self.new_nets.append(name)
         return name
 
     def new_cell(self, master, pins, origin):
-        name = f"{self.prefix}cell_{len(self.new_cells) + 1}"
+        name = self.free_name("cell", self.database.instances)
         self.new_cells[name] = {"master": master, "pins": pins, "from": origin}
         return name
 

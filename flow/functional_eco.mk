@@ -9,12 +9,14 @@ ECO_ROUNDS    ?= 8
 # The self-check draws other patterns than the difference did.
 ECO_CHECK_SEED ?= 2
 ECO_DIFF = python3 flow/eco_diff.py --liberty $(ECO_LIBERTY) --rounds $(ECO_ROUNDS)
+# The ECO's own steps are light and run on two threads beside the flow.
+ECO_OPENROAD = openroad -no_splash -exit -threads 2
 
 .PHONY: eco-diff eco-apply eco-diff-check eco-diff-check-bad
 
 $(ECO_DIR)/start.v: $(ECO_START_DB) flow/eco_netlist.tcl
 	@mkdir -p $(ECO_DIR)
-	ECO_NETLIST_DB=$(ECO_START_DB) ECO_NETLIST=$@ $(OPENROAD) flow/eco_netlist.tcl > $(ECO_DIR)/start_netlist.log 2>&1
+	ECO_NETLIST_DB=$(ECO_START_DB) ECO_NETLIST=$@ $(ECO_OPENROAD) flow/eco_netlist.tcl > $(ECO_DIR)/start_netlist.log 2>&1
 
 $(ECO_DIR)/change.json: $(ECO_DIR)/start.v $(ECO_PATCHED) flow/eco_diff.py | $(KIT_UNPACKED)
 	$(ECO_DIFF) --database $(ECO_DIR)/start.v --patched $(ECO_PATCHED) --out $(ECO_DIR)
