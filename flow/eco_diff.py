@@ -37,6 +37,7 @@ class LibertyCell:
         self.kind = None
         self.compiled = {}
         self.truth = None
+        self.area = 0.0
 
     def inputs(self):
         return [pin for pin, direction in self.pins.items() if direction == "input"]
@@ -120,6 +121,9 @@ def apply_attribute(cell, stack, key, value, types):
     top_kind, top_name = stack[-1]
     if top_kind == "cell" and key == "clock_gating_integrated_cell":
         cell.kind = "gate"
+        return
+    if top_kind == "cell" and key == "area":
+        cell.area = float(value)
         return
     if top_kind in ("ff", "latch"):
         if key in ("next_state", "data_in"):
@@ -1278,6 +1282,8 @@ def main():
         f"nets kept from matching: {len(forced)}; passes: {iteration + 1}")
 
     removed = removals(database, reconnections, frontier.new_cells)
+    area_added = sum(cells[cell["master"]].area for cell in frontier.new_cells.values())
+    area_removed = sum(database.instances[name][0].area for name in removed)
 
     touched = set()
     for item in reconnections:
@@ -1303,6 +1309,8 @@ def main():
         "cells_added": [dict(name=name, **cell) for name, cell in frontier.new_cells.items()],
         "reconnect": reconnections,
         "cells_removed": removed,
+        "area_added_um2": round(area_added, 3),
+        "area_removed_um2": round(area_removed, 3),
         "nets_touched": sorted(touched),
         "registers_paired_by_function": renamed,
         "ambiguous_matches": len(frontier.ambiguous),
@@ -1318,6 +1326,7 @@ def main():
     removed_by_master = Counter(database.instances[name][0].name for name in removed)
     log(f"cells added: {len(frontier.new_cells)} ({', '.join(f'{count} {master}' for master, count in added_by_master.most_common())})")
     log(f"cells removed: {len(removed)} ({', '.join(f'{count} {master}' for master, count in removed_by_master.most_common())})")
+    log(f"cell area: {area_added:.2f} um2 added, {area_removed:.2f} um2 removed")
     log(f"pins reconnected: {len(reconnections)}, nets added: {len(frontier.new_nets)}, nets touched: {len(touched)}")
     log(f"frontier: {len(frontier.memo)} patched nets mapped; where the database had candidates of different roots, "
         f"{frontier.resolved_by_structure} were decided by structure, {frontier.resolved_by_name} by name and "

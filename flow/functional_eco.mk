@@ -2,7 +2,8 @@
 # application to that database. Legalization, routing and repair of the result are later stages.
 
 ECO_START_DB  ?= $(B)/6_final.odb
-ECO_PATCHED   ?= $(B)/eco1_synth/1_synth.v
+# synthesized netlist of the patched RTL, from flow/synth.tcl
+ECO_PATCHED   ?=
 ECO_DIR       ?= $(B)/eco_diff
 ECO_LIBERTY    = $(KIT_DIR)/asap7sc7p5t_*_SS_*.lib $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 ECO_ROUNDS    ?= 8
@@ -19,6 +20,7 @@ $(ECO_DIR)/start.v: $(ECO_START_DB) flow/eco_netlist.tcl
 	ECO_NETLIST_DB=$(ECO_START_DB) ECO_NETLIST=$@ $(ECO_OPENROAD) flow/eco_netlist.tcl > $(ECO_DIR)/start_netlist.log 2>&1
 
 $(ECO_DIR)/change.json: $(ECO_DIR)/start.v $(ECO_PATCHED) flow/eco_diff.py | $(KIT_UNPACKED)
+	@test -n "$(ECO_PATCHED)" || { echo "ECO_PATCHED must name the patched synthesis netlist"; exit 1; }
 	$(ECO_DIFF) --database $(ECO_DIR)/start.v --patched $(ECO_PATCHED) --out $(ECO_DIR)
 
 $(ECO_DIR)/eco.odb $(ECO_DIR)/eco.v &: $(ECO_DIR)/change.json flow/eco_apply.py
@@ -30,6 +32,7 @@ eco-apply: $(ECO_DIR)/eco.odb
 
 # The database after the change must match the patched netlist at every endpoint.
 eco-diff-check: $(ECO_DIR)/eco.v | $(KIT_UNPACKED)
+	@test -n "$(ECO_PATCHED)" || { echo "ECO_PATCHED must name the patched synthesis netlist"; exit 1; }
 	$(ECO_DIFF) --database $(ECO_DIR)/eco.v --patched $(ECO_PATCHED) --seed $(ECO_CHECK_SEED) \
 	  --out $(ECO_DIR)/check --expect-same
 

@@ -1,0 +1,122 @@
+Netlist difference of the functional ECO
+========================================
+
+A functional ECO is applied to a routed database whose netlist names only
+registers, macros and ports. ``flow/eco_diff.py`` finds what the patched
+synthesis adds by function, and ``flow/eco_apply.py`` writes it into the
+database. Both were run on the old_heads trial's attempt 3 and on the ECO 1
+patch as of commit 68d34e5, each synthesized with
+``flow/synth.tcl``, against three databases built from the release 1.1
+netlist.
+
+How the difference works
+------------------------
+
+Both netlists are simulated on the same random values of their cut points:
+register states, macro outputs and input ports, with ``scan_en`` held at 0.
+Registers pair by instance name without yosys's cell suffix (``$_DFF_P_``),
+which the scan swap keeps. The 67 registers that synthesis leaves unnamed
+(recoded state machines among them) are renumbered by any change to the RTL,
+so they are paired by the function of their data input, with the unpaired
+registers of one colour sharing a state until each colour holds one register
+on each side. Every endpoint (register next state, macro input pin, clock
+gate enable, output port) is then compared.
+
+From each changed endpoint we walk back through the patched netlist and stop
+at the first net whose signature is that of a database net, or its
+complement (then an inverter is added). Only the gates beyond that frontier
+are copied. Where several database nets share a signature, the one whose
+driver has the same function and matched inputs is taken, then the one of
+the same name, then one not behind a buffer. A signature with fewer than 8
+ones or zeros matches only with such a structural confirmation.
+
+A round has 32,768 patterns in eight equal regions: uniform values; four
+regions that follow a per-pattern base value with rare flips (one in 4, 8,
+32, 128), so that wide ANDs and compares of two registers come out true; and
+three in which each word (register, port or macro bus) takes zero, all ones,
+a value below 4 or a uniform value, so that counters meet the small
+constants they are compared with. The default is 8 rounds (262,144 patterns).
+
+Rare differences
+----------------
+
+The first version used 8,192 uniform and biased patterns and found 48
+changed endpoints on attempt 3. With 32,768 it found 50, and with the word
+regions and 8 rounds 52, then 50 again after a change of the random
+generator. The ones that come and go are the pools' ``refill_pending``
+registers, whose grant needs an empty fresh count, a non-empty list, a low
+recycle count and an empty overflow at once. They differ in 1 to 6 of
+262,144 patterns, and the self-check of the first ECO database (seed 2)
+found two of them still changed.
+
+More patterns only move that limit. The difference therefore never matches
+a patched net that lies downstream of newly added logic. Such nets are
+rebuilt from the patched gates, and so is every endpoint whose patched cone
+runs through new logic, even where it compares equal on every pattern. The
+rule is applied until no such match is left (three or four passes). It
+costs 99 cells on attempt 3, and with it every self-check below passed.
+
+Running it
+----------
+
+The make targets take the start database, the patched netlist and a folder::
+
+    make eco-diff-check ECO_START_DB=build/hessle_mre/6_final.odb \
+        ECO_PATCHED=<patched 1_synth.v> ECO_DIR=build/hessle_mre/eco_diff
+
+This writes ``start.v`` from the database, ``change.json`` and
+``report.txt`` (``eco-diff``), ``eco.odb``, ``eco.v`` and
+``apply_report.txt`` (``eco-apply``), and the self-check under ``check/``.
+The change list holds the new cells with their connections, the pins to
+reconnect, the cells left without a load and the nets touched.
+
+Results
+-------
+
+Databases: revision A's and revision B's ``6_final.odb`` of release 1.1, and
+``3_5_scan_stitch.odb`` of a rebuild of revision A from the same netlist
+(sha256 ``aaf929be`` of ``1_synth.v``), each copied before the change. Every
+run is 8 rounds of 32,768 patterns, seed 1, and the self-check (``make
+eco-diff-check``) seed 2. No match was ambiguous (two database nets of
+different roots with one signature) in any run.
+
+==========  ==========  =======  =======  =====  =======  ============  ==========
+patch       database    changed  rebuilt  added  removed  pins rewired  self-check
+==========  ==========  =======  =======  =====  =======  ============  ==========
+attempt 3   A final     50       45       1,876  359      95            0 changed
+attempt 3   B final     50       45       1,876  354      95            0 changed
+attempt 3   A scan      50       45       1,876  338      95            0 changed
+ECO 1       A final     50       5        523    154      55            0 changed
+ECO 1       B final     50       5        523    129      55            0 changed
+ECO 1       A scan      50       5        523    131      55            0 changed
+==========  ==========  =======  =======  =====  =======  ============  ==========
+
+The cells added are the same on every database: 177.1 um2 for attempt 3 and
+45.1 um2 for ECO 1 (SS Liberty). The cells removed take 22.3 to 22.5 um2 and
+8.5 um2. The changed endpoints of ECO 1 are those that the plan names: each
+descriptor macro's ``ce_in``, ``we_in`` and ``addr_in[7:0]``, each bank's
+``queue_pop`` and ``spill_pending``, and two ``refill_pending`` registers by
+difference (the other two are among the rebuilt, with three ``wd_in`` bits).
+The new cells are copies of the patched synthesis's cells, mostly x1 LVT,
+and are placed at the centroid of the pins that they connect to, inside the
+core, status PLACED.
+
+Runtimes: the difference 53 to 67 s, ``eco_apply.py`` 12 to 16 s, the netlist
+of a final database 5 s. A self-check of 32 rounds (1,048,576 patterns, seed
+3) on the attempt 3 and ECO 1 results of revision A took 178 s and 156 s and
+found no changed endpoint.
+
+The base netlist against itself, against the scan-stitched database and
+against both final databases gave 0 changed endpoints of 12,778.
+
+The check fails as it should: the unchanged database of revision A against
+the ECO 1 netlist reports 50 endpoints and exits 1, and ``make
+eco-diff-check-bad`` (the base netlist with one gate changed to another
+function and one input of bank 2's ``ce_in`` gate moved,
+``tests/cases/eco_diff_bad.json``) reports 11 endpoints, among them the two
+that the case expects.
+
+Not run here: legalization, routing and repair of the new cells, and
+sign-off's ``equiv`` of the result, which is the proof. Register clock pins
+are not compared, so a change of clock gating would pass the difference
+unseen (ECO 1 changes none).
