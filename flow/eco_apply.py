@@ -15,6 +15,7 @@ parser.add_argument("--change", required=True)
 parser.add_argument("--out", required=True, help="database written after the change")
 parser.add_argument("--report", required=True)
 parser.add_argument("--verilog", help="netlist written after the change")
+parser.add_argument("--touched", help="list of the nets whose connections changed, one a line, for the reroute")
 arguments = parser.parse_args(sys.argv[1:])
 
 tech = Tech()
@@ -91,6 +92,7 @@ for name in change["nets_added"]:
         continue
     new_nets[name] = odb.dbNet_create(block, name)
 
+touched = set()
 new_cells = []
 for cell in change["cells_added"]:
     master = db.findMaster(cell["master"])
@@ -108,10 +110,10 @@ for cell in change["cells_added"]:
             problems.append(f"{cell['name']}/{pin}: cannot connect {net_name}")
             continue
         iterm.connect(net)
+        touched.add(net.getName())
     new_cells.append(inst)
 
 # endpoints
-touched = set()
 for item in change["reconnect"]:
     net = net_for(item["net"])
     if net is None:
@@ -165,6 +167,7 @@ for name in sorted(touched):
         odb.dbNet_destroy(net)
         emptied += 1
 touched.update(new_nets)
+touched = {name for name in touched if block.findNet(name) is not None}
 
 
 # placement
@@ -227,7 +230,7 @@ lines = [
     f"cells added {sum(added.values())}: " + ", ".join(f"{count} {master}" for master, count in added.most_common()),
     f"cells removed {sum(removed.values())}: " + ", ".join(f"{count} {master}" for master, count in removed.most_common()),
     f"pins reconnected {len(change['reconnect'])}",
-    f"nets added {len(new_nets)}, nets removed {emptied}, nets touched {len(touched)}",
+    f"nets added {len(new_nets)}, nets removed {emptied}, nets left with changed connections {len(touched)}",
     f"cells placed {len(placed)} (PLACED, not legalized)",
 ]
 lines += [f"FAIL {problem}" for problem in problems]
@@ -235,6 +238,9 @@ with open(arguments.report, "w") as report:
     report.write("\n".join(lines) + "\n\nNets touched\n")
     for name in sorted(touched):
         report.write(f"  {name}\n")
+if arguments.touched:
+    with open(arguments.touched, "w") as listing:
+        listing.write("".join(f"{name}\n" for name in sorted(touched)))
 for line in lines:
     print(f"[eco_apply] {line}")
 sys.exit(1 if problems else 0)

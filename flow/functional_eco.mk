@@ -25,7 +25,7 @@ $(ECO_DIR)/change.json: $(ECO_DIR)/start.v $(ECO_PATCHED) flow/eco_diff.py | $(K
 
 $(ECO_DIR)/eco.odb $(ECO_DIR)/eco.v &: $(ECO_DIR)/change.json flow/eco_apply.py
 	$(OPENROAD_PYTHON) -threads 2 flow/eco_apply.py --db $(ECO_START_DB) --change $< --out $(ECO_DIR)/eco.odb \
-	  --verilog $(ECO_DIR)/eco.v --report $(ECO_DIR)/apply_report.txt
+	  --verilog $(ECO_DIR)/eco.v --report $(ECO_DIR)/apply_report.txt --touched $(ECO_DIR)/nets_touched.txt
 
 eco-diff: $(ECO_DIR)/change.json
 eco-apply: $(ECO_DIR)/eco.odb
