@@ -577,6 +577,39 @@ class Circuit:
             self.programs[width] = steps
         return self.programs[width]
 
+    def clock_source(self, net, limit=256):
+        """Port or clock gate that a clock net comes from through buffers and inverters, and its sense"""
+        inverted = False
+        for _ in range(limit):
+            source = self.driver.get(net)
+            if source is None:
+                return ("undriven", inverted)
+            if source[0] in ("port", "const"):
+                return (f"{source[0]} {source[1]}", inverted)
+            cell, pins = self.instances[source[0]]
+            if cell.kind != "logic" or len(cell.inputs()) != 1:
+                return (f"{cell.kind} {source[0]}", inverted)
+            if not is_buffer(cell):
+                inverted = not inverted
+            net = pins.get(cell.inputs()[0])
+        return ("loop", inverted)
+
+    def clock_sources(self):
+        """Clock pin of each register, clock gate and macro -> its source"""
+        result = {}
+        for name, (cell, pins) in self.instances.items():
+            if cell.kind in ("flop", "latch"):
+                key = f"register {self.register_key[name]}"
+                clock_pins = [cell.clocked_on] if cell.clocked_on in pins else []
+            elif cell.kind in ("gate", "macro"):
+                key = f"{'clock gate' if cell.kind == 'gate' else 'macro'} {name}"
+                clock_pins = sorted(pin for pin in cell.clock_pins if pin in pins)
+            else:
+                continue
+            for pin in clock_pins:
+                result[f"{key}/{pin}"] = self.clock_source(pins[pin])
+        return result
+
     def root(self, net, limit=64):
         """The net ahead of any chain of buffers that drives this one"""
         for _ in range(limit):
@@ -1167,7 +1200,7 @@ def main():
                         help="fewest ones or zeros for a signature to match without a structural check")
     parser.add_argument("--hold", nargs="*", default=["scan_en=0"], help="input ports held, as name=value")
     parser.add_argument("--skip-outputs", nargs="*", default=["scan_out*"])
-    parser.add_argument("--register-suffix", default=r"\$_[A-Z0-9]+_$",
+    parser.add_argument("--register-suffix", default=r"\$_[A-Z0-9_]+_$",
                         help="pattern removed from register names before pairing")
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--inverter", nargs=3, default=["INVx1_ASAP7_75t_L", "A", "Y"])
@@ -1244,6 +1277,15 @@ def main():
                 differing[key] += difference.bit_count()
         del database_values, patched_values
     changed = sorted(differing)
+
+    # clocks
+    # Registers keep their clocks in a functional ECO, so a register, clock gate or macro whose
+    # clock comes from another port or gate, or in the other sense, is reported and not handled.
+    database_clocks = database.clock_sources()
+    patched_clocks = patched.clock_sources()
+    clock_changes = sorted(key for key in set(database_clocks) & set(patched_clocks)
+                           if database_clocks[key] != patched_clocks[key])
+    log(f"clock pins: {len(database_clocks)} compared, {len(clock_changes)} with another source")
     total = arguments.rounds * arguments.patterns
     log(f"simulated {arguments.rounds} rounds of {arguments.patterns} patterns ({total}), seed {arguments.seed}")
     log(f"endpoints: {len(database_ends)} in the database, {len(patched_ends)} in the patched netlist, "
@@ -1305,6 +1347,7 @@ def main():
         "endpoints_rebuilt": suspects,
         "endpoints_only_in_database": only_database,
         "endpoints_only_in_patched": only_patched,
+        "clock_changes": clock_changes,
         "nets_added": frontier.new_nets,
         "cells_added": [dict(name=name, **cell) for name, cell in frontier.new_cells.items()],
         "reconnect": reconnections,
@@ -1364,7 +1407,10 @@ def main():
     # The ECO adds and removes no register, macro or port, so an endpoint on one side only is an error.
     for key in only_database + only_patched:
         print(f"FAIL endpoint {key} has no partner")
-    failed = bool(frontier.errors or only_database or only_patched)
+    for key in clock_changes:
+        sides = [f"{source}{' inverted' if inverted else ''}" for source, inverted in (database_clocks[key], patched_clocks[key])]
+        print(f"FAIL clock {key}: {sides[0]} in the database, {sides[1]} in the patched netlist")
+    failed = bool(frontier.errors or only_database or only_patched or clock_changes)
     if arguments.expect_same:
         differences = len(changed) + len(only_database) + len(only_patched)
         if differences:
