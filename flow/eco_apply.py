@@ -1,8 +1,7 @@
-# Applies the change list of flow/eco_diff.py to a database: new cells at the centroid of their pins, unplaced legally
+# Applies the change list of flow/eco_diff.py to a database, new cells placed beside their pins but not legalized
 
 import argparse
 import json
-import os
 import sys
 from collections import Counter
 
@@ -171,11 +170,14 @@ touched = {name for name in touched if block.findNet(name) is not None}
 
 
 # placement
-# Each new cell goes to the centroid of the pins it connects to. Cells that connect only to other
-# new cells are placed in later passes from the places of those.
-def pin_center(iterm):
-    inst = iterm.getInst()
-    box = inst.getBBox()
+# Each new cell goes to the mean of the centroids of its nets' other pins, so that a net with
+# many loads counts once. Cells that connect only to other new cells are placed in later passes
+# from the places of those.
+def pin_point(iterm):
+    found, x, y = iterm.getAvgXY()
+    if found:
+        return x, y
+    box = iterm.getInst().getBBox()
     return (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
 
 
@@ -185,27 +187,28 @@ pending = list(new_cells + created)
 for _ in range(50):
     left = []
     for inst in pending:
-        points = []
+        centroids = []
         for iterm in inst.getITerms():
             net = iterm.getNet()
             if net is None or net.getSigType() in ("POWER", "GROUND"):
                 continue
+            points = []
             for other in net.getITerms():
-                other_inst = other.getInst()
-                if other_inst.getName() == inst.getName():
+                name = other.getInst().getName()
+                if name == inst.getName() or (name in new_names and name not in placed):
                     continue
-                if other_inst.getName() in new_names and other_inst.getName() not in placed:
-                    continue
-                points.append(pin_center(other))
+                points.append(pin_point(other))
             for bterm in net.getBTerms():
                 for pin in bterm.getBPins():
                     box = pin.getBBox()
                     points.append(((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2))
-        if not points:
+            if points:
+                centroids.append((sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points)))
+        if not centroids:
             left.append(inst)
             continue
-        x = sum(point[0] for point in points) // len(points)
-        y = sum(point[1] for point in points) // len(points)
+        x = int(sum(x for x, _ in centroids) / len(centroids))
+        y = int(sum(y for _, y in centroids) / len(centroids))
         master = inst.getMaster()
         inst.setLocation(x - master.getWidth() // 2, y - master.getHeight() // 2)
         inst.setPlacementStatus("PLACED")

@@ -5,9 +5,8 @@ A functional ECO is applied to a routed database whose netlist names only
 registers, macros and ports. ``flow/eco_diff.py`` finds what the patched
 synthesis adds by function, and ``flow/eco_apply.py`` writes it into the
 database. Both were run on the old_heads trial's attempt 3 and on the ECO 1
-patch as of commit 68d34e5, each synthesized with
-``flow/synth.tcl``, against three databases built from the release 1.1
-netlist.
+patch as of commit 68d34e5, each synthesized with ``flow/synth.tcl``,
+against three databases built from the release 1.1 netlist.
 
 How the difference works
 ------------------------
@@ -41,20 +40,23 @@ Rare differences
 ----------------
 
 The first version used 8,192 uniform and biased patterns and found 48
-changed endpoints on attempt 3. With 32,768 it found 50, and with the word
-regions and 8 rounds 52, then 50 again after a change of the random
-generator. The ones that come and go are the pools' ``refill_pending``
-registers, whose grant needs an empty fresh count, a non-empty list, a low
-recycle count and an empty overflow at once. They differ in 1 to 6 of
-262,144 patterns, and the self-check of the first ECO database (seed 2)
-found two of them still changed.
+changed endpoints on attempt 3. With 32,768 it found 50. The missing ones
+are the pools' ``refill_pending`` registers, whose grant needs an empty fresh
+count, a non-empty list, a low recycle count and an empty overflow at once.
+While the register names still carried the cell suffix, which hid their bit
+index, registers did not form words. The refill registers then differed in
+1 to 6 of 262,144 patterns, and the self-check of the first ECO database
+(seed 2) found two of them still changed. With the words they differ in 9 to
+14, and all 52 endpoints are found.
 
 More patterns only move that limit. The difference therefore never matches
 a patched net that lies downstream of newly added logic. Such nets are
 rebuilt from the patched gates, and so is every endpoint whose patched cone
 runs through new logic, even where it compares equal on every pattern. The
-rule is applied until no such match is left (three or four passes). It
-costs 99 cells on attempt 3, and with it every self-check below passed.
+rule is applied until no such match is left (three or four passes). Before
+the words it caught the two refill registers that the patterns missed. On
+attempt 3 it rebuilds 43 endpoints (mostly the banks' ``read_address_q``)
+for 99 more cells, and on ECO 1 three ``wd_in`` bits.
 
 Running it
 ----------
@@ -76,47 +78,53 @@ Results
 Databases: revision A's and revision B's ``6_final.odb`` of release 1.1, and
 ``3_5_scan_stitch.odb`` of a rebuild of revision A from the same netlist
 (sha256 ``aaf929be`` of ``1_synth.v``), each copied before the change. Every
-run is 8 rounds of 32,768 patterns, seed 1, and the self-check (``make
-eco-diff-check``) seed 2. No match was ambiguous (two database nets of
-different roots with one signature) in any run.
+run is ``make eco-diff-check`` at commit fb8e5a4: 8 rounds of
+32,768 patterns, seed 1, and the self-check seed 2. No match was ambiguous
+(two database nets of different roots with one signature) in any run.
 
-==========  ==========  =======  =======  =====  =======  ============  ==========
-patch       database    changed  rebuilt  added  removed  pins rewired  self-check
-==========  ==========  =======  =======  =====  =======  ============  ==========
-attempt 3   A final     50       45       1,876  359      95            0 changed
-attempt 3   B final     50       45       1,876  354      95            0 changed
-attempt 3   A scan      50       45       1,876  338      95            0 changed
-ECO 1       A final     50       5        523    154      55            0 changed
-ECO 1       B final     50       5        523    129      55            0 changed
-ECO 1       A scan      50       5        523    131      55            0 changed
-==========  ==========  =======  =======  =====  =======  ============  ==========
+==========  ==========  =======  =======  =====  =======  ============  ============
+patch       database    changed  rebuilt  added  removed  pins rewired  nets touched
+==========  ==========  =======  =======  =====  =======  ============  ============
+attempt 3   A final     52       43       1,876  359      95            3,191
+attempt 3   B final     52       43       1,876  354      95            3,188
+attempt 3   A scan      52       43       1,876  338      95            3,191
+ECO 1       A final     52       3        523    154      55            962
+ECO 1       B final     52       3        523    129      55            967
+ECO 1       A scan      52       3        523    131      55            962
+==========  ==========  =======  =======  =====  =======  ============  ============
 
-The cells added are the same on every database: 177.1 um2 for attempt 3 and
-45.1 um2 for ECO 1 (SS Liberty). The cells removed take 22.3 to 22.5 um2 and
-8.5 um2. The changed endpoints of ECO 1 are those that the plan names: each
-descriptor macro's ``ce_in``, ``we_in`` and ``addr_in[7:0]``, each bank's
-``queue_pop`` and ``spill_pending``, and two ``refill_pending`` registers by
-difference (the other two are among the rebuilt, with three ``wd_in`` bits).
-The new cells are copies of the patched synthesis's cells, mostly x1 LVT,
-and are placed at the centroid of the pins that they connect to, inside the
-core, status PLACED.
+Every self-check found 0 changed endpoints. The nets touched are those that
+``eco_apply.py`` lists in ``nets_touched.txt``: new nets, and existing nets
+that gained or lost a pin. The cells added are the same on every database:
+177.1 um2 for attempt 3 and 45.1 um2 for ECO 1 (SS Liberty). The cells
+removed take 22.3 to 22.5 um2 and 8.5 um2.
 
-Runtimes: the difference 53 to 67 s, ``eco_apply.py`` 12 to 16 s, the netlist
-of a final database 5 s. A self-check of 32 rounds (1,048,576 patterns, seed
-3) on the attempt 3 and ECO 1 results of revision A took 178 s and 156 s and
-found no changed endpoint.
+The 52 changed endpoints of ECO 1 are those that the plan names: each
+descriptor macro's ``ce_in``, ``we_in`` and ``addr_in[7:0]``, and each
+bank's ``queue_pop``, ``spill_pending`` and ``refill_pending``. Three
+``wd_in`` bits are rebuilt as well. The new cells are copies of the patched
+synthesis's cells, mostly x1 LVT, and are placed at the centroid of the pins
+that they connect to (the mean of the centroids of each net's other pins),
+inside the core, status PLACED. Every clock pin of a
+register, clock gate and macro (10,529) keeps its source.
+
+Runtimes: the difference 51 to 64 s, ``eco_apply.py`` 12 to 16 s, the netlist
+of a final database 5 s, a whole ``make eco-diff-check`` about 2.5 minutes.
+A self-check of 32 rounds (1,048,576 patterns, seed 3) on the ECO 1 result
+of revision A took 143 s and found no changed endpoint, as did one on the
+attempt 3 result with the version before the words (178 s).
 
 The base netlist against itself, against the scan-stitched database and
-against both final databases gave 0 changed endpoints of 12,778.
+against both final databases gave 0 changed endpoints of 12,778 (39 to
+47 s).
 
 The check fails as it should: the unchanged database of revision A against
-the ECO 1 netlist reports 50 endpoints and exits 1, and ``make
+the ECO 1 netlist reports 52 endpoints and exits 1, and ``make
 eco-diff-check-bad`` (the base netlist with one gate changed to another
-function and one input of bank 2's ``ce_in`` gate moved,
-``tests/cases/eco_diff_bad.json``) reports 11 endpoints, among them the two
-that the case expects.
+function, one input of bank 2's ``ce_in`` gate moved and one register
+clocked from a clock gate, ``tests/cases/eco_diff_bad.json``) reports 11
+endpoints and the clock, among them the three failures that the case
+expects.
 
 Not run here: legalization, routing and repair of the new cells, and
-sign-off's ``equiv`` of the result, which is the proof. Register clock pins
-are not compared, so a change of clock gating would pass the difference
-unseen (ECO 1 changes none).
+sign-off's ``equiv`` of the result, which is the proof.
