@@ -39,6 +39,7 @@ step place make place THREADS="$threads"
 step early signoff run signoff/hessle_mre.toml --early build/hessle_mre/3_place.odb --out build/signoff/ci-early
 step flow-check make flow-check THREADS="$threads"
 step flow-check-bad make flow-check-bad THREADS="$threads"
+step eco-diff-check-bad make eco-diff-check-bad
 
 start=$SECONDS
 if wait "$function_job"; then

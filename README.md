@@ -174,7 +174,8 @@ The test command, which CI runs through `.ci/run`, is
 It runs the sign-off command's lock, design, bench, mutants and coverage
 checks, the Python reference model's tests, the flow through placement, `signoff run
 --early` on the placed database, and the project's floorplan check together
-with the damaged case that it must reject. Other targets:
+with the damaged case that it must reject, and the damaged case of the
+functional ECO's difference. Other targets:
 
 | target | does |
 |---|---|
@@ -192,6 +193,7 @@ with the damaged case that it must reject. Other targets:
 | `make fixed-edge-check`, `make fixed-edge-check-bad` | revision B's west, east and south pins, north pin order and M7 tracks against revision A's final database, and a copy with one pin moved by one track that it must reject |
 | `make b-placement-report` | revision B's cells against their scaled places in revision A's placement, and the scan hop wire of both revisions (`B_REPORT_DB` picks B's database, the final one by default) |
 | `make lane-trial`, `make lane-trial-bad` | 64 M7 nets routed across the committed abstract (`REVISION=b` for revision B) in a chip database as wide as the block, with guides along the reserved tracks, since OpenROAD's global router gives the lanes no capacity (`runs/lane_trial.rst`); the 1.0 abstract, which it must reject |
+| `make eco-diff-check ECO_PATCHED=... [ECO_START_DB=...] [ECO_DIR=...]`, `make eco-diff-check-bad` | functional ECO: the patched synthesis matched by function to a routed database (`flow/eco_diff.py`, change list and report), the change written into a copy of the database with the new cells placed but not legalized (`flow/eco_apply.py`), and the changed database matched again on other patterns, which must show no changed endpoint (`runs/eco_diff.rst`); the base netlist with three damages that the check must report |
 | `make -f mk/sim.mk regress` | the twelve testbench runs under Verilator, outside sign-off, then `+test=workload` for seeds 1 to 32 with the worst copy, transmit and arrival figures held to the goals (about 20 s) |
 | `make -f mk/sim.mk probes` | eight of the runs with `tb/hessle_mre_probes.sv` bound in, which checks the bank queues against a shadow of every handle and descriptor and confirms that the directed phases reach their cases |
 | `make -f mk/model.mk model` | the Murphi models (needs Debian's `rumur`; about six minutes, outside CI) |
