@@ -1036,8 +1036,13 @@ class Frontier:
                 self.memo[current] = CONST0
                 stack.pop()
                 continue
-            if source[0] in ("port", "const"):
-                self.errors.append(f"patched net {current} from {source} has no database match")
+            if source[0] == "const":
+                # eco_apply.py ties a constant to the database's own tie cell
+                self.memo[current] = current
+                stack.pop()
+                continue
+            if source[0] == "port":
+                self.errors.append(f"patched net {current} from port {source[1]} has no database match")
                 self.memo[current] = CONST0
                 stack.pop()
                 continue
