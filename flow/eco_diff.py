@@ -1429,5 +1429,4 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.setrecursionlimit(10000)
     main()
