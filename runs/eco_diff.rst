@@ -116,7 +116,9 @@ attempt 3 result with the version before the words (178 s).
 
 The base netlist against itself, against the scan-stitched database and
 against both final databases gave 0 changed endpoints of 12,778 (39 to
-47 s).
+47 s). The rebuild of revision A went on to a ``6_final.odb`` that is
+byte for byte the one of release 1.1, and ECO 1 on it gave the figures of
+the first ECO 1 row.
 
 The check fails as it should: the unchanged database of revision A against
 the ECO 1 netlist reports 52 endpoints and exits 1, and ``make
