@@ -5,7 +5,8 @@ A functional ECO is applied to a routed database whose netlist names only
 registers, macros and ports. ``flow/eco_diff.py`` finds what the patched
 synthesis adds by function, and ``flow/eco_apply.py`` writes it into the
 database. Both were run on the old_heads trial's attempt 3 and on the ECO 1
-patch as of commit 68d34e5, each synthesized with ``flow/synth.tcl``,
+patch (``eco/eco1_empty_interface.patch``, whose RTL part is the same at
+commits 68d34e5 and 9f02be1), each synthesized with ``flow/synth.tcl``,
 against three databases built from the release 1.1 netlist.
 
 How the difference works
@@ -78,7 +79,7 @@ Results
 Databases: revision A's and revision B's ``6_final.odb`` of release 1.1, and
 ``3_5_scan_stitch.odb`` of a rebuild of revision A from the same netlist
 (sha256 ``aaf929be`` of ``1_synth.v``), each copied before the change. Every
-run is ``make eco-diff-check`` at commit fb8e5a4: 8 rounds of
+run is ``make eco-diff-check`` at commit cef127e: 8 rounds of
 32,768 patterns, seed 1, and the self-check seed 2. No match was ambiguous
 (two database nets of different roots with one signature) in any run.
 
