@@ -329,10 +329,10 @@ revision-b:
 
 # Functional ECO 1 on each revision's final database, with its views
 revision-a-eco1:
-	$(MAKE) REVISION=a ECO=eco1 gds views eco-report
+	$(MAKE) REVISION=a ECO=eco1 gds views eco-report eco-picture
 
 revision-b-eco1:
-	$(MAKE) REVISION=b ECO=eco1 gds views eco-report
+	$(MAKE) REVISION=b ECO=eco1 gds views eco-report eco-picture
 
 signoff-a-eco1:
 	signoff run signoff/$(DESIGN)_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

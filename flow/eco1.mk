@@ -23,8 +23,10 @@ ROUTE_FIX      = 1
 undefine HOLD_PASS
 ECO_SCRIPT     = flow/eco1_repair.tcl
 
+# Setup margin of the new logic's repair on placement estimates, before its nets are routed
+ECO_SETUP_MARGIN_PS = 20
 # The last swap to SLVT works on paths under this setup margin, as in revision B's last pass.
 FINAL_SETUP_MARGIN_PS = 15
 ECO_CELL_PREFIX = $(ECO)_
 
-export BUILD_DIR ECO_BASE_DIR ECO_CELL_PREFIX FINAL_SETUP_MARGIN_PS
+export BUILD_DIR ECO_BASE_DIR ECO_CELL_PREFIX ECO_SETUP_MARGIN_PS FINAL_SETUP_MARGIN_PS

@@ -1,9 +1,6 @@
 # Functional ECO 1: the patched netlist's difference applied to the base's final database
 
 ECO_WORK       = $(B)/eco
-ECO_LIBERTY    = $(KIT_DIR)/asap7sc7p5t_*_SS_*.lib $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
-ECO_ROUNDS     = 8
-ECO_DIFF       = python3 flow/eco_diff.py --liberty $(ECO_LIBERTY) --rounds $(ECO_ROUNDS) --prefix $(ECO_CELL_PREFIX)
 
 $(filter $(ECO_COPY)/%,$(RTL_FILES)): $(ECO_COPY)/.applied
 
@@ -13,7 +10,7 @@ $(STAMPS)/eco_diff: FORCE $(B)/1_synth.v $(ECO_BASE_NETLIST) flow/eco_diff.py | 
 
 $(ECO_WORK)/change.json: $(STAMPS)/eco_diff
 	@mkdir -p $(ECO_WORK)
-	$(call run,7_1_eco_diff,$(ECO_DIFF) --database $(ECO_BASE_NETLIST) --patched $(B)/1_synth.v --out $(ECO_WORK))
+	$(call run,7_1_eco_diff,$(ECO_DIFF) --prefix $(ECO_CELL_PREFIX) --database $(ECO_BASE_NETLIST) --patched $(B)/1_synth.v --out $(ECO_WORK))
 
 # new cells at the centroid of their pins
 $(STAMPS)/eco_apply: FORCE $(ECO_WORK)/change.json $(ECO_BASE_DB) flow/eco_apply.py
@@ -24,8 +21,8 @@ $(ECO_WORK)/apply.odb: $(STAMPS)/eco_apply
 	  --out $@ --report $(ECO_WORK)/apply_report.txt --touched $(ECO_WORK)/nets_touched.txt)
 
 # legalized beside their loads with every base cell locked, touched nets rerouted
-$(STAMPS)/eco_route: FORCE $(ECO_WORK)/apply.odb flow/eco1_route.py
-	$(call stamp,$(ROUTING_ADJUSTMENTS) $(ROUTING_ITERATIONS) $(REPAIR_SETTINGS))
+$(STAMPS)/eco_route: FORCE $(ECO_WORK)/apply.odb flow/eco1_route.py $(BACKEND_TCL)
+	$(call stamp,$(ECO_SETUP_MARGIN_PS) $(ROUTING_ADJUSTMENTS) $(ROUTING_ITERATIONS) $(REPAIR_SETTINGS))
 
 $(B)/5_route.odb: $(STAMPS)/eco_route
 	$(call run,7_3_eco_route,ECO_APPLY_DB=$(ECO_WORK)/apply.odb ECO_TOUCHED=$(ECO_WORK)/nets_touched.txt \
@@ -35,28 +32,35 @@ $(B)/5_route.odb: $(STAMPS)/eco_route
 .PHONY: eco-report eco-check eco-check-bad
 eco-report: $(B)/7_eco_report.txt
 $(B)/7_eco_report.txt: $(B)/6_final.odb $(ECO_BASE_DB) scripts/eco_report.py
-	ECO_BASE_DB=$(ECO_BASE_DB) ECO_FINAL_DB=$(B)/6_final.odb ECO_REPORT=$@ $(OPENROAD_PYTHON) scripts/eco_report.py
+	ECO_BASE_DB=$(ECO_BASE_DB) ECO_FINAL_DB=$(B)/6_final.odb ECO_REPORT=$@ ECO_BOXES=$(B)/7_eco_cells.json \
+	  $(OPENROAD_PYTHON) scripts/eco_report.py
+
+# routed layout with the new cells marked
+.PHONY: eco-picture
+eco-picture: $(B)/7_eco_routed.png
+$(B)/7_eco_routed.png: $(B)/6_final.gds $(B)/7_eco_report.txt flow/eco_picture.py
+	$${PYTHON_EXE:-python3} flow/eco_picture.py $(B)/6_final.gds $(B)/7_eco_cells.json $@
 
 # The final netlist must match the patched synthesis at every endpoint, on other patterns than
 # the difference drew, and the base's netlist must not.
 eco-check: $(B)/6_final.v $(B)/1_synth.v | $(KIT_UNPACKED)
-	$(ECO_DIFF) --database $(B)/6_final.v --patched $(B)/1_synth.v --seed 2 --out $(ECO_WORK)/check --expect-same
+	$(ECO_DIFF) --prefix $(ECO_CELL_PREFIX) --database $(B)/6_final.v --patched $(B)/1_synth.v --seed 2 --out $(ECO_WORK)/check --expect-same
 
 eco-check-bad: $(ECO_BASE_NETLIST) $(B)/1_synth.v | $(KIT_UNPACKED)
-	@if $(ECO_DIFF) --database $(ECO_BASE_NETLIST) --patched $(B)/1_synth.v --seed 2 --out $(ECO_WORK)/check_bad \
+	@if $(ECO_DIFF) --prefix $(ECO_CELL_PREFIX) --database $(ECO_BASE_NETLIST) --patched $(B)/1_synth.v --seed 2 --out $(ECO_WORK)/check_bad \
 	    --expect-same > $(ECO_WORK)/check_bad.log 2>&1; then \
 	  echo "eco-check-bad: the base netlist passed"; exit 1; \
 	fi
 	@grep -m1 "changed" $(ECO_WORK)/check_bad.log
 	@echo "eco-check-bad: the base netlist was rejected"
 
-# The [frozen] table of the level's configuration lists the removed cells. It is committed, so that
+# The [frozen] table of the level's configuration lists the removed and moved cells. It is committed, so that
 # the configuration reads without a build, and the check compares it with the change list.
 ECO_FROZEN = signoff/$(DESIGN)$(if $(filter b,$(REVISION)),_b)_$(ECO).frozen.toml
 .PHONY: eco-frozen eco-frozen-check
-eco-frozen: $(ECO_WORK)/change.json
-	python3 scripts/eco_frozen.py $< $(ECO_BASE_DB) $(ECO_FROZEN)
+eco-frozen: $(ECO_WORK)/change.json $(B)/7_eco_report.txt
+	python3 scripts/eco_frozen.py $^ $(ECO_BASE_DB) $(ECO_FROZEN)
 
-eco-frozen-check: $(ECO_WORK)/change.json
-	python3 scripts/eco_frozen.py $< $(ECO_BASE_DB) $(ECO_WORK)/frozen.toml
+eco-frozen-check: $(ECO_WORK)/change.json $(B)/7_eco_report.txt
+	python3 scripts/eco_frozen.py $^ $(ECO_BASE_DB) $(ECO_WORK)/frozen.toml
 	diff -u $(ECO_FROZEN) $(ECO_WORK)/frozen.toml

@@ -1,6 +1,7 @@
 # Cells added, removed, resized and moved, and nets rerouted, between a base database and its
 # ECO level's final database (fillers left out)
 
+import json
 import os
 import re
 import sys
@@ -33,9 +34,8 @@ def wires(block):
         if wire is None:
             found[net.getName()] = None
             continue
-        box = wire.getBBox()
-        shape = (wire.count(), wire.length(), box.xMin(), box.yMin(), box.xMax(), box.yMax()) if box else None
-        found[net.getName()] = shape
+        found[net.getName()] = hash(tuple((wire.getOpcode(index), wire.getData(index))
+                                          for index in range(wire.length())))
     return found
 
 
@@ -77,6 +77,14 @@ with open(os.environ["ECO_REPORT"], "w") as out:
         for name in names:
             detail = after.get(name, before.get(name, ("net",)))[0] if title != "rerouted" else ""
             out.write(f"{name} {detail}\n".rstrip() + "\n")
+# outlines of the added cells in microns, for the layout picture
+units = final.getDbUnitsPerMicron()
+boxes = []
+for name in added:
+    box = final.findInst(name).getBBox()
+    boxes.append([box.xMin() / units, box.yMin() / units, box.xMax() / units, box.yMax() / units])
+with open(os.environ["ECO_BOXES"], "w") as out:
+    json.dump({"cells": added, "boxes": boxes}, out)
 for key, value in figures.items():
     print(f"[eco_report] {key} {value}")
 sys.exit(0)
