@@ -164,4 +164,17 @@ for {set attempt 1} {1} {incr attempt} {
     odb::dbWire_destroy [$net getWire]
     puts "\[eco\] detailed route stopped at $inst_name/$pin_name; wires of [$net getName] removed"
 }
+# Nets that the router left without wires get guides of their own and are routed again
+# (flow/eco_guides.tcl).
+source flow/eco_guides.tcl
+set left [eco_unrouted_nets $block]
+if {[llength $left] > 0} {
+    puts "\[eco\] [llength $left] nets without wires after the route, [lrange $left 0 4] among them"
+    eco_guides $block $left
+    detailed_route -output_drc $report -droute_end_iter $::env(ROUTING_ITERATIONS) -verbose 1
+    set left [eco_unrouted_nets $block]
+    if {[llength $left] > 0} {
+        error "\[eco\] [llength $left] nets without wires: [lrange $left 0 9]"
+    }
+}
 write_db $build/5_3_eco.odb

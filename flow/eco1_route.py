@@ -106,9 +106,9 @@ for inst_name in sorted(added | resized_shape):
             touched.add(net.getName())
 
 
-# A net whose pins all lie on new cells was routed, if at all, with those cells stacked at one
-# point, and the router is not told when legalization moves them: 81 such nets kept no wires.
-# Each rerouted net is therefore touched, a pin taken off and put back, after its wires go.
+# The router keeps the wires of a net whose pins changed or moved unless they are removed, and a
+# net is routed again only if the incremental global router hears of it, so each rerouted net is
+# touched, a pin taken off and put back, after its wires go.
 def reroute(names):
     for name in names:
         net = block.findNet(name)
@@ -155,15 +155,16 @@ print(f"[eco] {len(touched)} nets rerouted")
 tcl("global_route -end_incremental")
 detailed_route()
 
-for round in range(1, 3):
-    left = unrouted()
-    if not left:
-        break
-    print(f"[eco] round {round}: {len(left)} nets without wires, {left[:5]} among them, routed again")
-    tcl("global_route -start_incremental")
-    reroute(left)
+# The nets that the difference created, in the process before this one, are unknown to the
+# incremental global router: touching them does not give them guides, and the detailed router
+# leaves them open (88 on revision A, all between new cells). They get guides of their own over the
+# gcells that their pins span (flow/eco_guides.tcl), and the detailed router runs again.
+tcl("source flow/eco_guides.tcl")
+left = unrouted()
+if left:
+    print(f"[eco] {len(left)} nets without wires after the route, {left[:5]} among them")
+    tcl(f"eco_guides [ord::get_db_block] {{{' '.join(left)}}}")
     touched.update(left)
-    tcl("global_route -end_incremental")
     detailed_route()
 left = unrouted()
 if left:

@@ -21,12 +21,15 @@ $(ECO_WORK)/apply.odb: $(STAMPS)/eco_apply
 	  --out $@ --report $(ECO_WORK)/apply_report.txt --touched $(ECO_WORK)/nets_touched.txt)
 
 # legalized beside their loads with every base cell locked, touched nets rerouted
-$(STAMPS)/eco_route: FORCE $(ECO_WORK)/apply.odb flow/eco1_route.py $(BACKEND_TCL)
+$(STAMPS)/eco_route: FORCE $(ECO_WORK)/apply.odb flow/eco1_route.py flow/eco_guides.tcl $(BACKEND_TCL)
 	$(call stamp,$(ECO_SETUP_MARGIN_PS) $(ROUTING_ADJUSTMENTS) $(ROUTING_ITERATIONS) $(REPAIR_SETTINGS))
 
 $(B)/5_route.odb: $(STAMPS)/eco_route
 	$(call run,7_3_eco_route,ECO_APPLY_DB=$(ECO_WORK)/apply.odb ECO_TOUCHED=$(ECO_WORK)/nets_touched.txt \
 	  $(OPENROAD_PYTHON) flow/eco1_route.py)
+
+# The repair stage routes any net left without wires on guides of its own.
+$(STAMPS)/eco: flow/eco_guides.tcl
 
 # cells added, removed, resized and moved, and nets rerouted, against the base
 .PHONY: eco-report eco-check eco-check-bad
