@@ -507,3 +507,84 @@ run only under ``make -f mk/sim.mk probes``, since the sign-off testbench
 does not reach inside the design. Link entries kept past the free (R8-1) are
 caught there and not by the testbench alone, which passed the bank run with
 that fault before the arrival_tails phase was added.
+
+Functional ECO 1
+----------------
+
+The plan of functional ECO 1 (``doc/plan.rst``, Functional ECO 1) was
+reviewed before the change was built, and three findings were given, each
+with its failing case. Each is answered below with the run that covers it.
+The ECO levels' own runs are recorded in ``runs/eco1.rst``. Where a covering
+run has not been made yet, the row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 27 8 32 27
+
+   * -
+     - case
+     - severity
+     - design
+     - covered by
+   * - ECO1-1
+     - The successor-map lookup behind the interface-head read puts about 21
+       stages between the head macro and each descriptor bank's enable, about
+       1,050 ps against about 820 ps.
+     - high
+     - Changed before it was built. The read is decided by the non-empty flag
+       of the request's interface, selected by the head stage's interface
+       register, 256 to 1 beside the head read, with no new flip-flop. The
+       new select's first problem was load, not depth: 123 loads on each bit
+       of ``head_interface``. The ECO stage buffers and sizes the new logic
+       before legalizing it.
+     - The synthesis and static timing of part 2 (``runs/eco1_timing.rst``):
+       -1.1789 ns copied without buffers, +0.0211 ns after buffering and
+       sizing, on placement estimates of revision A. Sign-off ``slack`` of
+       both ECO levels at every corner and mode: revision A's trial level
+       passed 36 of 36 (+0.015 ns setup, +0.012 ns hold); neither level of
+       the committed flow has been signed off yet (``runs/eco1.rst``)
+   * - ECO1-2
+     - Fan-in cones copied by register name duplicate the descriptor read
+       loop, about 3,000 cells, and load revision B's worst path; the enable
+       cone alone loses a queued link in a skipped read cycle.
+     - high
+     - Holds as built. ``flow/eco_diff.py`` matches the patched netlist's
+       nets to the routed netlist's by simulation signatures with registers,
+       macros and ports as cut points, and adds only the logic beyond the
+       matched frontier: 523 gates for 52 changed endpoints, among them every
+       descriptor macro's ``ce_in``, ``we_in`` and ``addr_in`` and each
+       bank's queue pop, spill and refill registers. Gates left without a
+       load are removed (154 on A, 129 on B).
+     - ``runs/eco_diff.rst``. Per level: the ECO report against the goals on
+       cells added, removed and moved and nets rerouted (sign-off ``goals``),
+       ``frozen`` with its listed exceptions, ``equiv`` against the patched
+       synthesis, ``rtl`` against the patched RTL, ``make eco-check`` (the
+       final netlist matched again on other patterns, no changed endpoint;
+       the base netlist rejected by ``eco-check-bad``), and gate-level
+       simulation of the synthesized and final netlists. Revision A's trial
+       level passed ``equiv`` and ``make eco-check`` (0 of 12,778 endpoints
+       changed), its bench failed only the listed old_heads and bank runs,
+       and it failed ``lvs`` on 81 new nets left
+       without wires, which the route stage now routes on guides of their
+       own; the committed flow's levels have not been signed off yet
+       (``runs/eco1.rst``)
+   * - ECO1-3
+     - Sign-off could not show the fix: the empty_polls and old_heads windows
+       share a run, and a configuration that changes only the netlist runs
+       the bench and ``rtl`` on the frozen sources.
+     - medium
+     - Changed. The patched bench runs latency and reset_axi as one run and
+       gives the old_heads window a run of its own. Each ECO configuration
+       reads ``build/eco1/hessle_mre_eco1.json``, which make writes for the
+       patched copy, and adds ``eco/faults/bank_read_on.patch``, which forces
+       the bank read back on.
+     - The ECO levels' bench: ``+test=fanout256 +seed=4`` passes with the
+       empty_polls window at 1000.0, and only ``+test=old_heads +seed=4``
+       (1011.0) and ``+test=bank +seed=6`` (review R8-8) are listed
+       (``signoff run --only lock,design,bench`` of both ECO configurations
+       in CI at 69ab080). The fault brings the empty_polls window back to
+       1,039.5 on the patched copy; sign-off's ``faults`` check of it has not
+       run on a level of the committed flow yet. Coverage and
+       mutants on a scratch copy without the old_heads run and with the
+       arrival_tails window (R8-8) out of the arrival figure: 99.56% and 99.16%,
+       30 of 30 and 20 of 20 (``doc/plan.rst``, Functional ECO 1, Results)

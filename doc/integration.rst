@@ -599,6 +599,42 @@ below the revision-B north edge, which is why they need not move. A chip
 floorplan can be drawn for revision A and take revision B by moving only the
 north neighbour and the north port's wiring.
 
+ECO levels
+~~~~~~~~~~
+
+Release 1.2 adds functional ECO 1 to each revision (``doc/plan.rst``,
+Functional ECO 1). The ECO levels are built from the routed databases of
+revisions A and B into ``build/hessle_mre_eco1/`` and
+``build/hessle_mre_b_eco1/`` by ``make REVISION=a|b ECO=eco1 gds views``, and
+their text views are kept in ``views/a_eco1/`` and ``views/b_eco1/`` by
+``make REVISION=a|b ECO=eco1 views-commit``, beside release 1.1's. Each view
+is made by the same script as for its base and is listed above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - view
+     - against the base of the same revision
+   * - abstract and pin file
+     - the same outline, pins, pin order and layers; sign-off ``frozen``
+       keeps ports, pin shapes, pin order and outline against the base
+       database, and revision B's ECO level passes ``make fixed-edge-check``
+       against revision A
+   * - timing models
+     - new, since the change adds logic in front of the descriptor macros and
+       repair resized cells; the port arcs are measured again on the ECO
+       level's database
+   * - constraints
+     - the same modes and the same budgets
+   * - netlist
+     - the ECO level's final netlist, with the new cells named ``eco1_*``
+
+The ECO does not change the ports, their protocol or their timing budgets.
+Requests for an interface whose queue is empty no longer read a descriptor
+bank, which the scheduler cannot see at the ports except as a higher copy
+rate while it keeps asking for empty interfaces (review R8-10).
+
 IR drop
 ~~~~~~~
 

@@ -1289,3 +1289,110 @@ and 30 of 30 and 20 of 20 mutants were caught. A patch that forces the bank
 read on again, ``eco/faults/bank_read_on.patch``, is the ECO's own fault.
 Applied to the patched copy it brings the empty_polls window back to 1,039.5,
 so ``+test=fanout256 +seed=4`` fails.
+
+Timing before layout
+~~~~~~~~~~~~~~~~~~~~
+
+The patched copy is synthesized with the frozen synthesis settings
+(``make REVISION=a ECO=eco1 build/hessle_mre_eco1/1_synth.v``), and both ECO
+levels take that one netlist. Before the committed run its difference was
+applied to a copy of revision A's final database and the changed paths were
+timed on extracted parasitics (``runs/eco1_timing.rst``, trial
+``eco1_trial``). The read decision's form is the one the plan gives: the
+non-empty flag of the request's interface, 256 to 1 from the head stage's
+interface register, with no new flip-flop (review ECO1-1). The successor-map
+form of the old_heads trials was not synthesized again.
+
+Copied as synthesized, without buffers, every changed endpoint missed by 0.87
+to 1.18 ns at SS. The cause was load, not depth: the select hangs 123 loads on
+each bit of ``head_interface`` (1,052 ps slew), and the ten gates of the
+select take 30 to 45 ps each. Buffering and sizing the new logic on placement
+estimates before it is legalized took the worst changed path from -1,334.5 ps
+to +21.1 ps. The worst path is then revision A's own bank grant loop, from
+``read_bank_q`` through the bank select to the descriptor macros' address and
+enable, with the ECO's AND of the flag at its end. The flag arrives early and
+is not on it. No form with a register was needed, so the scan chains and the
+clock tree stay as they are.
+
+Physical change
+~~~~~~~~~~~~~~~
+
+``make REVISION=a ECO=eco1 gds`` and ``make REVISION=b ECO=eco1 gds`` run the
+ECO stage on each revision's final database (``flow/eco1.mk``,
+``flow/eco1_stages.mk``). Revision B's base is its database after the hold
+pass. Each level has its own build folder, ``build/hessle_mre_eco1/`` and
+``build/hessle_mre_b_eco1/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - stage
+     - does
+   * - difference (``flow/eco_diff.py``)
+     - matches the patched netlist's nets to the routed netlist's by
+       simulation signatures, with registers, macros and ports as cut points,
+       checks each candidate pair structurally to eight levels, and lists the
+       changed endpoints, the gates beyond the matched frontier that it adds,
+       and the gates that the change leaves without a load, which it removes
+       (``runs/eco_diff.rst``, review ECO1-2)
+   * - apply (``flow/eco_apply.py``)
+     - removes and adds those gates in the database, new gates at the centroid
+       of their pins, names prefixed ``eco1_``
+   * - route (``flow/eco1_route.py``)
+     - buffers and sizes the new logic on placement estimates with every net
+       that the change left alone held; legalizes with every base cell locked
+       except those that sizing made wider; stops if any other base cell
+       moved; destroys the wires of the touched nets and reroutes them
+       incrementally; routes again any net left without wires, and stops if
+       one stays so
+   * - extract, repair (``flow/eco1_repair.tcl``)
+     - parasitics extracted after the change; SLVT swaps on paths under 15 ps
+       of setup margin, sizing if setup is negative, buffers for slew and for
+       hold with a 12 ps margin; new and resized cells legalized with the
+       rest locked, their nets rerouted
+   * - route fix, final, GDS
+     - the nets of any router marker are routed again, fill and power
+       connections redone, the final database, netlist and GDS written as for
+       the base
+   * - ``eco-report``, ``eco-picture``
+     - cells added, removed, resized, threshold-swapped and moved and nets
+       rerouted against the base (``scripts/eco_report.py``), and the routed
+       layout with the new cells marked (``flow/eco_picture.py``)
+   * - ``eco-frozen``
+     - writes the ``[frozen]`` table of the level's configuration
+       (``signoff/hessle_mre[_b]_eco1.frozen.toml``) from the change list and
+       the report: ports, pins, pin order, outline and placement kept against
+       the base, with each removed gate and each moved cell listed.
+       ``make eco-frozen-check`` fails when the committed table differs from
+       the one the build gives.
+
+Each level's configuration holds the locked limits, ``files.synth`` at the
+patched synthesis, the patched copy's design file, and four goals on the size
+of the change. They were set from revision A's trial before the committed run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - figure
+     - goal
+     - derivation
+   * - ``cells_added``
+     - at most 900
+     - the difference adds 523 gates on revision A; the trial added 630
+       cells in all with buffers and hold repair. Revision B's paths are
+       tighter, so more room is left than A needs
+   * - ``cells_removed``
+     - at most 160
+     - the difference removes 154 gates on revision A and 129 on B, and
+       nothing else may be removed (repair runs without buffer removal)
+   * - ``cells_moved``
+     - at most 40
+     - only base cells that sizing made wider may move, and the trial moved 17
+   * - ``nets_rerouted``
+     - at most 2,500
+     - the trial rerouted 1,776 nets: those of the new and resized cells, and
+       the nets that repair changed
+
+The figures of the committed runs are in ``runs/eco1.rst``.

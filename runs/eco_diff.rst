@@ -62,16 +62,18 @@ for 99 more cells, and on ECO 1 three ``wd_in`` bits.
 Running it
 ----------
 
-The make targets take the start database, the patched netlist and a folder::
-
-    make eco-diff-check ECO_START_DB=build/hessle_mre/6_final.odb \
-        ECO_PATCHED=<patched 1_synth.v> ECO_DIR=build/hessle_mre/eco_diff
-
-This writes ``start.v`` from the database, ``change.json`` and
-``report.txt`` (``eco-diff``), ``eco.odb``, ``eco.v`` and
-``apply_report.txt`` (``eco-apply``), and the self-check under ``check/``.
-The change list holds the new cells with their connections, the pins to
-reconnect, the cells left without a load and the nets touched.
+The runs below used a make target of commit cef127e that took the start
+database, the patched netlist and a folder (``make eco-diff-check
+ECO_START_DB=... ECO_PATCHED=... ECO_DIR=...``). It wrote ``start.v`` from
+the database, ``change.json`` and ``report.txt``, ``eco.odb``, ``eco.v`` and
+``apply_report.txt``, and the self-check under ``check/``. That target has
+since been replaced by the ECO stage of each level (``make REVISION=a|b
+ECO=eco1 gds``, ``flow/eco1_stages.mk``), which runs the same two scripts on
+the level's base database into ``build/hessle_mre[_b]_eco1/eco/``, and by
+``make REVISION=a|b ECO=eco1 eco-check``, the self-check on the level's
+final netlist. ``make eco-diff-check-bad`` is unchanged. The change list
+holds the new cells with their connections, the pins to reconnect, the cells
+left without a load and the nets touched.
 
 Results
 -------
@@ -129,5 +131,6 @@ clocked from a clock gate, ``tests/cases/eco_diff_bad.json``) reports 11
 endpoints and the clock, among them the three failures that the case
 expects.
 
-Not run here: legalization, routing and repair of the new cells, and
-sign-off's ``equiv`` of the result, which is the proof.
+Not run in these runs: legalization, routing and repair of the new cells, and
+sign-off's ``equiv`` of the result, which is the proof. Those are in the ECO
+runs (``runs/eco1.rst``).

@@ -40,3 +40,8 @@ closure_b3,main at 30e33e9 (the same placement; ECO with drive buffers; last pas
 closure_b4,a365837 (RTL 0027907; closure_b2's layout with the last pass: SLVT swaps under 15 ps of setup margin and hold repair on parasitics extracted after the ECO),signoff,0.0171,0.000,0.0091,0,0,22017,whole signoff OPEN 26 passed (open bench coverage mutants gatesim); 39 SLVT swaps and 28 hold buffers; setup +8.5 to +17.1 ps and hold +1.6 to +9.1 ps against closure_b2; wire 560819 um; 53.22% routed; see closure_b.rst
 closure_signoff3,a365837 (revision A of closure_a and revision B of closure_b4),make signoff,,,,,,,SIGNOFF OPEN on both (A 25 passed; B 26 passed); every own check including the lane trial passes on both revisions and each damaged case is reported; see README
 arrival_tails,bench of 2a7240a with the arrival_tails phase (RTL 0027907),RTL simulation,,,,,,,+test=bank +seed=6: arrivals 1670.0 in the new arrival_tails window (review R8-8; limit 1500); a run of 172 notifications to sessions with tails in record bank 0 at 8.7 cycles each while the transmit reads that bank in 2605 of 3340 cycles; probes confirm 171 links in runs of 92 and 79 and fail with the tails in bank 1; see arrival_tails.rst
+eco_diff,cef127e (patch 9f02be1),ECO difference,,,,,,,ECO 1 against release 1.1's final databases: 52 changed endpoints; 523 cells added; 154 removed on revision A and 129 on B; self-check 0 changed endpoints; see eco_diff.rst
+eco1_trial,worktree of 5d2d538 (patch 9f02be1),ECO route (placement estimates),0.0211,,,,,,changed paths of revision A's ECO: -1.1789 ns at SS copied without buffers (123 loads on each head_interface bit); -1.3345 to +0.0211 ns with buffering and sizing before legalization; see eco1_timing.rst
+eco1_a_trial,worktree after 5d2d538 (route stage without the second route of nets left without wires),signoff,0.0150,0.000,0.0120,0,0,,whole signoff FAIL: lvs and parasitics (81 new nets left without wires) and frozen (fillers listed); 630 cells added; 154 removed; 17 moved; 1776 nets rerouted; bench fails only old_heads (1011.0) and bank (1670.0); see eco1.rst
+release12_base,69ab080 (make signoff SIGNOFF_FLAGS=--record from an empty build folder; stopped before its ECO steps),6_final,0.0125,0.000,0.0106,0,0,22013,both revisions rebuilt from committed files: revision A's 6_final.v is release 1.1's byte for byte (sha256 78d67139); revision B 0.017 setup and 0.009 hold (6_final_summary.txt); see eco1.rst
+release12_a_signoff,69ab080 (build of release12_base; signoff run -j 3 by hand),signoff,0.0125,0.000,0.0106,0,0,,whole signoff OPEN 25 passed; open bench coverage mutants gatesim (+test=fanout256 +seed=4 at 1039.5 and +test=bank +seed=6 at 1670.0 on RTL and both netlists); same figures as release 1.1; see eco1.rst

@@ -74,6 +74,33 @@ limit (review R8-8), and sign-off has not been run with it. The
 release note is `doc/release-1.1.rst`, and
 `doc/release-1.0.rst` is the one before.
 
+Release 1.2, functional ECO 1, is **in progress** (`doc/plan.rst`,
+Functional ECO 1). What stands:
+
+* The patch `eco/eco1_empty_interface.patch` passes the empty_polls window
+  on the patched RTL (1,039.5 to 1,000.0 copy cycles per 1,000). The patched
+  bench fails only `+test=old_heads +seed=4` (1011.0, review R8-9) and
+  `+test=bank +seed=6` (1670.0, review R8-8), in CI's bench of both ECO
+  configurations at 69ab080. Coverage and mutants on a scratch copy of the
+  patched sources: 99.56% and 99.16%, 30 of 30 and 20 of 20.
+* The ECO stage (`make REVISION=a|b ECO=eco1 gds`) and both ECO
+  configurations with their goals. Revision A's trial level (run
+  `eco1_a_trial`) timed at +0.015 ns setup and +0.012 ns hold and passed
+  `slack`, `equiv` and `placement`, but failed `lvs` and `parasitics` on 81
+  new nets left without wires (`runs/eco1.rst`).
+* `make signoff SIGNOFF_FLAGS=--record` at 69ab080, started from an empty
+  build folder, rebuilt both revisions from committed files (run
+  `release12_base`): revision A's final netlist is release 1.1's byte for
+  byte, and `signoff run` on it ends `SIGNOFF OPEN` with 25 checks passed as
+  in release 1.1 (run `release12_a_signoff`). The run was stopped before its
+  ECO steps, since the ECO route stage left 88 new nets open again; the
+  stage now gives such nets guides of their own (8407757).
+
+Open for release 1.2: the ECO levels of the committed flow were still being built when this state was committed (`runs/eco1.rst`). Neither ECO level has been signed off,
+their `[frozen]` tables and views are not committed from a build of the
+committed flow, and `make signoff` has not run through from an empty build
+folder at one commit. Release 1.1's databases stay the hand-off.
+
 RTL freeze: the RTL under `rtl/` is frozen at commit 0027907, after the two
 throughput fixes that the closure allowed (records kept out of a bank that the
 transmit is loading, and a freed descriptor's queued link dropped); their
@@ -186,14 +213,17 @@ functional ECO's difference. Other targets:
 | `make scan-check`, `make clock-check` | chain shift check; insertion delay and skew by clock and corner |
 | `make target-check`, `make four-state` | utilization, SLVT share, aspect ratio and pin edges; four-state simulation of the final netlist (Icarus) |
 | `make views`, `make views-check`, `make views-check-bad` | hand-off views of a routed revision into `build/hessle_mre/views/` (`REVISION=b` for `build/hessle_mre_b/views/`): abstract, pin file, Liberty and SPEF by corner, SDC by mode, netlist, manifest with the GDS; the check of abstract, pin file and models against the database, and its damaged case |
-| `make views-commit` | copies the text views to `views/a/` (`views/b/` with `REVISION=b`) |
-| `make signoff` | both revisions to GDS and their views, then `signoff run` on each and the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make views-commit` | copies the text views to `views/a/` (`views/b/` with `REVISION=b`, `views/a_eco1/` and `views/b_eco1/` with `ECO=eco1`) |
+| `make signoff` | both revisions and both ECO levels to GDS and their views, then `signoff run` on each of the four and the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make REVISION=b ...` | any target for revision B, in `build/hessle_mre_b/`, from revision A's netlist, pins, placement and chains (`flow/revision_b.mk`) |
 | `make outline-b` | revision B's core height for 53% from revision A's final database |
 | `make fixed-edge-check`, `make fixed-edge-check-bad` | revision B's west, east and south pins, north pin order and M7 tracks against revision A's final database, and a copy with one pin moved by one track that it must reject |
 | `make b-placement-report` | revision B's cells against their scaled places in revision A's placement, and the scan hop wire of both revisions (`B_REPORT_DB` picks B's database, the final one by default) |
 | `make lane-trial`, `make lane-trial-bad` | 64 M7 nets routed across the committed abstract (`REVISION=b` for revision B) in a chip database as wide as the block, with guides along the reserved tracks, since OpenROAD's global router gives the lanes no capacity (`runs/lane_trial.rst`); the 1.0 abstract, which it must reject |
-| `make eco-diff-check ECO_PATCHED=... [ECO_START_DB=...] [ECO_DIR=...]`, `make eco-diff-check-bad` | functional ECO: the patched synthesis matched by function to a routed database (`flow/eco_diff.py`, change list and report), the change written into a copy of the database with the new cells placed but not legalized (`flow/eco_apply.py`), and the changed database matched again on other patterns, which must show no changed endpoint (`runs/eco_diff.rst`); the base netlist with three damages that the check must report |
+| `make eco1`, `make eco1-regress`, `make eco1-probes`, `make eco1-model` | functional ECO 1: the patch `eco/eco1_empty_interface.patch` applied to a copy of the RTL, testbench and models in `build/eco1/` with its design file `build/eco1/hessle_mre_eco1.json`, and the copy's regression, probes and Murphi models (`mk/eco1.mk`) |
+| `make REVISION=a\|b ECO=eco1 gds views eco-report eco-picture` | the ECO level of a revision in `build/hessle_mre[_b]_eco1/`: the patched copy synthesized with the frozen settings, its difference by function against the revision's final database (`flow/eco_diff.py`), applied (`flow/eco_apply.py`), new cells buffered, legalized with the base cells locked and their nets rerouted (`flow/eco1_route.py`), repair on extracted parasitics (`flow/eco1_repair.tcl`), final database, GDS, views, the report of cells added, removed, resized and moved and nets rerouted, and the layout picture with the new cells marked (`doc/plan.rst`, Functional ECO 1) |
+| `make REVISION=a\|b ECO=eco1 eco-check`, `eco-check-bad`, `eco-frozen`, `eco-frozen-check` | the ECO level's final netlist matched to the patched synthesis on other patterns, which must show no changed endpoint, and the base netlist, which it must reject; the `[frozen]` table of the level's configuration written from the change list and report, and compared with the committed one |
+| `make eco-diff-check-bad` | the difference run on the base netlist with three damages that it must report (`tests/cases/eco_diff_bad.json`) |
 | `make -f mk/sim.mk regress` | the twelve testbench runs under Verilator, outside sign-off, then `+test=workload` for seeds 1 to 32 with the worst copy, transmit and arrival figures held to the goals (about 20 s) |
 | `make -f mk/sim.mk probes` | eight of the runs with `tb/hessle_mre_probes.sv` bound in, which checks the bank queues against a shadow of every handle and descriptor and confirms that the directed phases reach their cases |
 | `make -f mk/model.mk model` | the Murphi models (needs Debian's `rumur`; about six minutes, outside CI) |
