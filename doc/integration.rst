@@ -606,9 +606,11 @@ Release 1.2 adds functional ECO 1 to each revision (``doc/plan.rst``,
 Functional ECO 1). The ECO levels are built from the routed databases of
 revisions A and B into ``build/hessle_mre_eco1/`` and
 ``build/hessle_mre_b_eco1/`` by ``make REVISION=a|b ECO=eco1 gds views``, and
-their text views are kept in ``views/a_eco1/`` and ``views/b_eco1/`` by
-``make REVISION=a|b ECO=eco1 views-commit``, beside release 1.1's. Each view
-is made by the same script as for its base and is listed above.
+``make REVISION=a|b ECO=eco1 views-commit`` keeps their text views in
+``views/a_eco1/`` and ``views/b_eco1/``, beside release 1.1's. Neither
+folder is committed yet, since neither ECO level of the committed flow has
+been signed off. Each view is made by the same script as for its base and is
+listed above.
 
 .. list-table::
    :header-rows: 1
