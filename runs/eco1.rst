@@ -69,3 +69,28 @@ guide per layer on M2, M3 and M4 over the gcells that its pins span
 (``flow/eco_guides.tcl``), and the detailed router runs again. The repair
 stage does the same after its own route, and either stage stops if a net
 stays open.
+
+Revision A with guides (8407757)
+--------------------------------
+
+Run ``eco1_a_guides``: ``make REVISION=a ECO=eco1 gds`` at 8407757 on the
+base of run ``release12_base``, seven threads, beside other runs. The route
+stage gave the same 561 cells added, 171 resized (43 wider) and 17 moved,
+and buffering and sizing took the changed paths from -1,334.5 ps to
++21.1 ps on placement estimates. The detailed route went from 2,774 to 0
+violations and left the same 88 nets open. With their own guides the second
+detailed route went 423, 63, 46 and 0, and no net was left without wires.
+The stage took 4,601 s.
+
+Revision B's route stage at the same commit (run ``eco1_b_guides``, started
+later at lower priority) added 564 cells, resized 184 base cells (58 wider)
+and moved 17, and rerouted 1,155 nets.
+
+Revision A's repair stage on parasitics extracted after the route read setup
+-10.8 ps and hold -10.1 ps before it. 117 swaps to SLVT took setup to
++15.1 ps, ``repair_design`` mended 56 slew and capacitance violations, hold
+repair reached +12.0 ps (estimates before the route), with 30 cells added
+and 365 nets rerouted. Its detailed route was at its first iterations (1,174
+violations) when this record was committed, and the run was not finished in
+this session: no final database, views, report or sign-off of either ECO
+level of 8407757 exists yet.

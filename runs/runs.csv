@@ -45,3 +45,5 @@ eco1_trial,worktree of 5d2d538 (patch 9f02be1),ECO route (placement estimates),0
 eco1_a_trial,worktree after 5d2d538 (route stage without the second route of nets left without wires),signoff,0.0150,0.000,0.0120,0,0,,whole signoff FAIL: lvs and parasitics (81 new nets left without wires) and frozen (fillers listed); 630 cells added; 154 removed; 17 moved; 1776 nets rerouted; bench fails only old_heads (1011.0) and bank (1670.0); see eco1.rst
 release12_base,69ab080 (make signoff SIGNOFF_FLAGS=--record from an empty build folder; stopped before its ECO steps),6_final,0.0125,0.000,0.0106,0,0,22013,both revisions rebuilt from committed files: revision A's 6_final.v is release 1.1's byte for byte (sha256 78d67139); revision B 0.017 setup and 0.009 hold (6_final_summary.txt); see eco1.rst
 release12_a_signoff,69ab080 (build of release12_base; signoff run -j 3 by hand),signoff,0.0125,0.000,0.0106,0,0,,whole signoff OPEN 25 passed; open bench coverage mutants gatesim (+test=fanout256 +seed=4 at 1039.5 and +test=bank +seed=6 at 1670.0 on RTL and both netlists); same figures as release 1.1; see eco1.rst
+eco1_a_guides,8407757 (base of release12_base),5_3_eco (unfinished),0.0151,,0.0120,,,,route stage: 561 cells added; 171 resized (43 wider); 17 moved; 88 new nets without guides routed on guides of their own (423 to 0 violations); repair estimates after SLVT swaps and hold repair; run not finished; see eco1.rst
+eco1_b_guides,8407757 (base of release12_base),7_3_eco_route (unfinished),,,,,,,route stage: 564 cells added; 184 base cells resized (58 wider); 17 moved; 1155 nets rerouted; run not finished; see eco1.rst

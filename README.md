@@ -96,7 +96,7 @@ Functional ECO 1). What stands:
   ECO steps, since the ECO route stage left 88 new nets open again; the
   stage now gives such nets guides of their own (8407757).
 
-Open for release 1.2: the ECO levels of the committed flow were still being built when this state was committed (`runs/eco1.rst`). Neither ECO level has been signed off,
+Open for release 1.2: at 8407757 revision A's ECO route stage routes every net (the 88 on guides of their own) and its repair estimates +15.1 ps setup and +12.0 ps hold, but neither ECO level was built to its final database in this session (runs `eco1_a_guides` and `eco1_b_guides`, `runs/eco1.rst`). Neither ECO level has been signed off,
 their `[frozen]` tables and views are not committed from a build of the
 committed flow, and `make signoff` has not run through from an empty build
 folder at one commit. Release 1.1's databases stay the hand-off.
