@@ -1344,13 +1344,14 @@ pass. Each level has its own build folder, ``build/hessle_mre_eco1/`` and
        that the change left alone held; legalizes with every base cell locked
        except those that sizing made wider; stops if any other base cell
        moved; destroys the wires of the touched nets and reroutes them
-       incrementally; routes again any net left without wires, and stops if
-       one stays so
+       incrementally; gives any net left without wires guides of its own over
+       the gcells of its pins and routes again (``flow/eco_guides.tcl``), and
+       stops if one stays open
    * - extract, repair (``flow/eco1_repair.tcl``)
      - parasitics extracted after the change; SLVT swaps on paths under 15 ps
        of setup margin, sizing if setup is negative, buffers for slew and for
        hold with a 12 ps margin; new and resized cells legalized with the
-       rest locked, their nets rerouted
+       rest locked, their nets rerouted, open nets given guides as above
    * - route fix, final, GDS
      - the nets of any router marker are routed again, fill and power
        connections redone, the final database, netlist and GDS written as for
