@@ -334,10 +334,11 @@ revision-a-eco1:
 revision-b-eco1:
 	$(MAKE) REVISION=b ECO=eco1 gds views eco-report eco-picture
 
-signoff-a-eco1:
+# Each ECO configuration's design file is written for the patched copy (mk/eco1.mk).
+signoff-a-eco1: eco1
 	signoff run signoff/$(DESIGN)_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-signoff-b-eco1:
+signoff-b-eco1: eco1
 	signoff run signoff/$(DESIGN)_b_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-a:
