@@ -28,5 +28,11 @@ ECO_SETUP_MARGIN_PS = 20
 # The last swap to SLVT works on paths under this setup margin, as in revision B's last pass.
 FINAL_SETUP_MARGIN_PS = 15
 ECO_CELL_PREFIX = $(ECO)_
+# Sites kept free on each side of each new cell when it is legalized: revision B's block is
+# denser, and its new cells packed against base cells left pins that the router could not reach.
+ECO_PADDING_SITES = 0
+ifeq ($(REVISION),b)
+ECO_PADDING_SITES = 2
+endif
 
-export BUILD_DIR ECO_BASE_DIR ECO_CELL_PREFIX ECO_SETUP_MARGIN_PS FINAL_SETUP_MARGIN_PS
+export BUILD_DIR ECO_BASE_DIR ECO_CELL_PREFIX ECO_SETUP_MARGIN_PS FINAL_SETUP_MARGIN_PS ECO_PADDING_SITES
