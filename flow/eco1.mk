@@ -2,7 +2,8 @@
 #   make REVISION=a ECO=eco1 gds     build/hessle_mre_eco1 from build/hessle_mre
 #   make REVISION=b ECO=eco1 gds     build/hessle_mre_b_eco1 from build/hessle_mre_b
 
-ECO_BASE_DIR  := $(BUILD_DIR)
+# A make called from this one inherits BUILD_DIR with the suffix already on it.
+ECO_BASE_DIR  := $(patsubst %_$(ECO),%,$(BUILD_DIR))
 BUILD_DIR     := $(ECO_BASE_DIR)_$(ECO)
 ECO_BASE_DB    = $(ECO_BASE_DIR)/6_final.odb
 ECO_BASE_NETLIST = $(ECO_BASE_DIR)/6_final.v
