@@ -1342,7 +1342,11 @@ pass. Each level has its own build folder, ``build/hessle_mre_eco1/`` and
    * - route (``flow/eco1_route.py``)
      - buffers and sizes the new logic on placement estimates with every net
        that the change left alone held; legalizes with every base cell locked
-       except those that sizing made wider; stops if any other base cell
+       except those that sizing made wider, on revision B with two free sites
+       kept on each side of each new cell (``ECO_PADDING_SITES``), since its
+       first route stopped on a base pin without an access point and then
+       kept 394 violations, mostly on M2, where the new cells stood packed
+       (run ``eco1_b_route``); stops if any other base cell
        moved; destroys the wires of the touched nets and reroutes them
        incrementally; gives any net left without wires guides of its own over
        the gcells of its pins and routes again (``flow/eco_guides.tcl``), and

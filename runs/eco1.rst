@@ -86,11 +86,69 @@ Revision B's route stage at the same commit (run ``eco1_b_guides``, started
 later at lower priority) added 564 cells, resized 184 base cells (58 wider)
 and moved 17, and rerouted 1,155 nets.
 
-Revision A's repair stage on parasitics extracted after the route read setup
--10.8 ps and hold -10.1 ps before it. 117 swaps to SLVT took setup to
-+15.1 ps, ``repair_design`` mended 56 slew and capacitance violations, hold
-repair reached +12.0 ps (estimates before the route), with 30 cells added
-and 365 nets rerouted. Its detailed route was at its first iterations (1,174
-violations) when this record was committed, and the run was not finished in
-this session: no final database, views, report or sign-off of either ECO
-level of 8407757 exists yet.
+Revision A's level (run ``eco1_a``)
+-----------------------------------
+
+``make REVISION=a ECO=eco1 gds views eco-report eco-picture`` at 961884a,
+in the build folder of run ``release12_base`` (built from empty at 69ab080;
+no stage input of the bases changed after it), seven threads, beside other
+runs. The route stage is the one of run ``eco1_a_guides``: its inputs did
+not change from 8407757 to 961884a, so make kept it. Stage times: route
+4,601 s, extraction 49 s, repair 1,855 s, route fix 18 s, final 214 s, GDS
+33 s, views about 1,300 s.
+
+- Repair on parasitics extracted after the route: setup -10.8 ps and hold
+  -10.1 ps before it; 117 swaps to SLVT took setup to +15.1 ps;
+  ``repair_design`` mended 56 slew and capacitance violations; 30 cells
+  were added, 27 of them hold buffers, and 365 nets rerouted.
+  The detailed route went 1,174, 44, 34, 3, 3 and 0 violations, no net was
+  left open, and the route fix found no marker.
+- Final (``6_final_summary.txt``): setup +0.020 ns, hold +0.012 ns, 48%.
+- Report (``make eco-report``): 591 cells added, 154 removed, 43 resized,
+  232 swapped in threshold, 17 moved, 1,781 nets rerouted. The picture
+  marks the 591 new cells (``doc/images/hessle_mre_eco1_routed.png``).
+- ``make eco-frozen`` wrote the committed table again unchanged (154
+  removed and 17 moved cells), and ``make views-commit`` wrote
+  ``views/a_eco1/`` (1a05443).
+
+Sign-off, run ``eco1_a_signoff``: ``signoff run
+signoff/hessle_mre_eco1.toml -j 7 --record`` at 6d63623 on that build.
+``SIGNOFF OPEN hessle_mre_eco1 (not signed off): 27 passed; open: bench,
+coverage, mutants, gatesim; not applicable: antenna, levels, record``.
+
+- Bench: 13 of 15 items pass, ``+test=fanout256 +seed=4`` among them with
+  the empty_polls window; the two listed runs fail, ``+test=old_heads
+  +seed=4`` at 1011.0 copy cycles per 1,000 (review R8-9) and ``+test=bank
+  +seed=6`` at 1670.0 arrival cycles per 1,000 (review R8-8). Gate-level
+  simulation fails only those two runs, on the patched synthesis and on the
+  final netlist, from every start; coverage and mutants stay open behind
+  them.
+- ``faults``: the mutant that reads the bank for every exhausted head again
+  fails ``+test=fanout256 +seed=4``.
+- ``slack``: setup +0.019763 ns (func, SS) and hold +0.012014 ns (func,
+  FF), 36 of 36 items. ``electrical``: worst slew 0.2901 ns (0.32), load
+  18.15 fF (23.04). ``clocks``: port skew 32.6 ps at SS (55.55), clock slew
+  41.06 ps (60). ``ir``: VDD 1.445%, VSS 1.194% (2.5%).
+- ``frozen``: ports, pins, pin order, outline and placement without change
+  beyond the 171 listed cells, and no listed name unmatched. ``goals``:
+  cells_added 591 (900), cells_removed 154 (160), cells_moved 17 (40),
+  nets_rerouted 1,895 (2,500). Sign-off counts 275 resized cells, which
+  fits the report's 43 resized and 232 swapped in threshold, and 1,895
+  rerouted nets against the report's 1,781; that difference was not traced.
+- ``equiv`` against the patched synthesis, ``rtl`` against the patched RTL,
+  ``lvs``, ``drc`` (0 violations beyond the stock classes), ``routing``,
+  ``parasitics``, ``placement`` and ``rebuilt`` (10 committed views equal to
+  the built ones) pass.
+
+Own checks on the same build (worktree at 6d63623, since the route script
+changed after it for revision B only; each named target run by itself):
+``make scan-check`` (8 chains of 1,308 shift), ``target-check`` (48.01%,
+SLVT 0.74%, 0 violations), ``clock-check``, ``four-state`` (21 control
+outputs known), ``views-check``, ``lane-trial``, ``eco-check``,
+``eco-frozen-check`` and ``eco-check-bad`` all pass (``make -k`` exit 0).
+``views-check`` reads the committed ``views/a_eco1/`` against the database
+(1,247 reserved M7 tracks, antenna areas, early and late arcs at three
+corners, 280 signal ports); the lane trial routes 64 of 64 buses on the
+reserved tracks over its abstract; ``eco-check`` finds 0 of 12,778
+endpoints changed against the patched synthesis, and ``eco-check-bad``
+finds 52 changed on the base netlist and rejects it.

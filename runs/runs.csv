@@ -47,3 +47,6 @@ release12_base,69ab080 (make signoff SIGNOFF_FLAGS=--record from an empty build 
 release12_a_signoff,69ab080 (build of release12_base; signoff run -j 3 by hand),signoff,0.0125,0.000,0.0106,0,0,,whole signoff OPEN 25 passed; open bench coverage mutants gatesim (+test=fanout256 +seed=4 at 1039.5 and +test=bank +seed=6 at 1670.0 on RTL and both netlists); same figures as release 1.1; see eco1.rst
 eco1_a_guides,8407757 (base of release12_base),5_3_eco (unfinished),0.0151,,0.0120,,,,route stage: 561 cells added; 171 resized (43 wider); 17 moved; 88 new nets without guides routed on guides of their own (423 to 0 violations); repair estimates after SLVT swaps and hold repair; run not finished; see eco1.rst
 eco1_b_guides,8407757 (base of release12_base),7_3_eco_route (unfinished),,,,,,,route stage: 564 cells added; 184 base cells resized (58 wider); 17 moved; 1155 nets rerouted; run not finished; see eco1.rst
+eco1_a,961884a (build of release12_base; make REVISION=a ECO=eco1 gds views eco-report eco-picture),6_final,0.020,0.000,0.012,0,0,22055,route stage kept from eco1_a_guides; repair: 117 SLVT swaps; 56 slew violations mended; 30 cells added (27 hold buffers); 365 nets rerouted; detailed route 1174 to 0; report: 591 added; 154 removed; 43 resized; 232 threshold swaps; 17 moved; 1781 nets rerouted; views/a_eco1 committed (1a05443); see eco1.rst
+eco1_a_signoff,6d63623 (build of eco1_a; signoff run -j 7 --record),signoff,0.0198,0.000,0.0120,0,0,,whole signoff OPEN 27 passed; open bench coverage mutants gatesim on +test=old_heads +seed=4 (1011.0) and +test=bank +seed=6 (1670.0) only; fanout256 passes; frozen passes with 171 listed cells; goals 591 added 154 removed 17 moved 1895 nets rerouted; own checks all pass; see eco1.rst
+eco1_b_route,961884a (base of release12_base; make REVISION=b ECO=eco1 gds),7_3_eco_route (stopped),,,,,394,,route stage: the detailed route stopped on a base flip-flop D pin without an access point (DRT-1231); after that net lost its wires the detailed route kept 394 violations over 64 iterations (189 end-of-line keep-out and 107 shorts; 329 on M2; 316 in the 20 um square at x 210 to 230 um and y 140 to 160 um, where 372 new cells stand before legalization); 41 new nets then routed on their own guides until the run was killed for memory; see eco1.rst
