@@ -31,13 +31,9 @@ FINAL_SETUP_MARGIN_PS = 15
 ECO_CELL_PREFIX = $(ECO)_
 # Sites kept free on each side of each new cell when it is legalized: revision B's block is
 # denser, and its new cells packed against base cells left pins that the router could not reach.
-# Revision B's new cells are also kept out of macros and of gaps narrower than ECO_CHANNEL_UM
-# between the north macros (flow/eco1_route.py).
 ECO_PADDING_SITES = 0
-ECO_CHANNEL_UM = 0
 ifeq ($(REVISION),b)
 ECO_PADDING_SITES = 2
-ECO_CHANNEL_UM = 20
 endif
 
-export BUILD_DIR ECO_BASE_DIR ECO_CELL_PREFIX ECO_SETUP_MARGIN_PS FINAL_SETUP_MARGIN_PS ECO_PADDING_SITES ECO_CHANNEL_UM
+export BUILD_DIR ECO_BASE_DIR ECO_CELL_PREFIX ECO_SETUP_MARGIN_PS FINAL_SETUP_MARGIN_PS ECO_PADDING_SITES

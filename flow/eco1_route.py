@@ -77,56 +77,10 @@ for inst in block.getInsts():
     if name in base and name not in grown and inst.getPlacementStatus() == "PLACED":
         inst.setPlacementStatus("LOCKED")
         locked.append(inst)
-# Revision B's new cells stand where their pins' centroid falls, and many of those lie in the
-# narrow channels between the north macros, whose base cells and wires from the macros' pins
-# already fill them. There the detailed router kept 394 violations over 64 iterations (run
-# eco1_b_route, runs/eco1.rst), and 310 with two free sites beside each new cell (run
-# eco1_b_padding). A new cell inside a macro, or in a gap narrower than ECO_CHANNEL_UM that a macro
-# bounds at its height, is moved row by row towards the nearer open end until it is out, and is
-# legalized there. ECO_PADDING_SITES keeps that many sites free on each side of each new cell.
-dbu = block.getDbUnitsPerMicron()
-core = block.getCoreArea()
-macros = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()]
-row_height = block.getRows()[0].getSite().getHeight()
-channel = round(float(env.get("ECO_CHANNEL_UM", "0")) * dbu)
-
-
-def shut_in(x, y):
-    """True if (x, y) lies inside a macro, or in a gap narrower than the channel width between
-    obstacles at height y (macros, or the core's edges), at least one of them a macro"""
-    left, right, by_macro = core.xMin(), core.xMax(), False
-    for box in macros:
-        if not box.yMin() <= y <= box.yMax():
-            continue
-        if box.xMin() <= x <= box.xMax():
-            return True
-        if box.xMax() < x and box.xMax() > left:
-            left, by_macro = box.xMax(), True
-        if box.xMin() > x and box.xMin() < right:
-            right, by_macro = box.xMin(), True
-    return by_macro and right - left < channel
-
-
-def channel_exit(x, y):
-    for step in range(1, (core.yMax() - core.yMin()) // row_height + 1):
-        for candidate in (y - step * row_height, y + step * row_height):
-            if core.yMin() <= candidate <= core.yMax() - row_height and not shut_in(x, candidate):
-                return candidate
-    return y
-
-
-if channel:
-    moved_out = 0
-    for name in sorted(added):
-        inst = block.findInst(name)
-        x, y = inst.getLocation()
-        box = inst.getBBox()
-        cx, cy = (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
-        if shut_in(cx, cy):
-            inst.setLocation(x, channel_exit(cx, cy) - (cy - y))
-            moved_out += 1
-    print(f"[eco] {moved_out} of {len(added)} new cells moved out of macros and channels narrower "
-          f"than {channel / dbu:g} um")
+# Revision B's first ECO route (run eco1_b_route, runs/eco1.rst) stopped on a base flip-flop's
+# pin that a new cell abutting it had left without an access point (DRT-1231), and kept 394
+# violations, mostly end-of-line keep-out and shorts on M2, where the new cells stood packed
+# against base cells. ECO_PADDING_SITES keeps that many sites free on each side of each new cell.
 padding = int(env.get("ECO_PADDING_SITES", "0"))
 if padding:
     tcl(f"set_placement_padding -instances [get_cells {{{' '.join(sorted(added))}}}] "

@@ -22,7 +22,7 @@ $(ECO_WORK)/apply.odb: $(STAMPS)/eco_apply
 
 # legalized beside their loads with every base cell locked, touched nets rerouted
 $(STAMPS)/eco_route: FORCE $(ECO_WORK)/apply.odb flow/eco1_route.py flow/eco_guides.tcl $(BACKEND_TCL)
-	$(call stamp,$(ECO_SETUP_MARGIN_PS) $(ECO_PADDING_SITES) $(ECO_CHANNEL_UM) $(ROUTING_ADJUSTMENTS) $(ROUTING_ITERATIONS) $(REPAIR_SETTINGS))
+	$(call stamp,$(ECO_SETUP_MARGIN_PS) $(ECO_PADDING_SITES) $(ROUTING_ADJUSTMENTS) $(ROUTING_ITERATIONS) $(REPAIR_SETTINGS))
 
 $(B)/5_route.odb: $(STAMPS)/eco_route
 	$(call run,7_3_eco_route,ECO_APPLY_DB=$(ECO_WORK)/apply.odb ECO_TOUCHED=$(ECO_WORK)/nets_touched.txt \
