@@ -1343,10 +1343,11 @@ pass. Each level has its own build folder, ``build/hessle_mre_eco1/`` and
      - buffers and sizes the new logic on placement estimates with every net
        that the change left alone held; legalizes with every base cell locked
        except those that sizing made wider, on revision B with two free sites
-       kept on each side of each new cell (``ECO_PADDING_SITES``), since its
-       first route stopped on a base pin without an access point and then
-       kept 394 violations, mostly on M2, where the new cells stood packed
-       (run ``eco1_b_route``); stops if any other base cell
+       kept on each side of each new cell (``ECO_PADDING_SITES``): without
+       them its route kept 394 violations, mostly on M2, in the channels
+       between the north macros where the new cells stood packed (run
+       ``eco1_b_route``), and with them 310, which the repair stage's route
+       cleared (run ``eco1_b_padding``); stops if any other base cell
        moved; destroys the wires of the touched nets and reroutes them
        incrementally; gives any net left without wires guides of its own over
        the gcells of its pins and routes again (``flow/eco_guides.tcl``), and

@@ -77,10 +77,11 @@ for inst in block.getInsts():
     if name in base and name not in grown and inst.getPlacementStatus() == "PLACED":
         inst.setPlacementStatus("LOCKED")
         locked.append(inst)
-# Revision B's first ECO route (run eco1_b_route, runs/eco1.rst) stopped on a base flip-flop's
-# pin that a new cell abutting it had left without an access point (DRT-1231), and kept 394
-# violations, mostly end-of-line keep-out and shorts on M2, where the new cells stood packed
-# against base cells. ECO_PADDING_SITES keeps that many sites free on each side of each new cell.
+# Revision B's first ECO route (run eco1_b_route, runs/eco1.rst) kept 394 violations over 64
+# iterations, mostly end-of-line keep-out and shorts on M2, in the channels between the north
+# macros where the new cells stood packed. ECO_PADDING_SITES keeps that many sites free on each
+# side of each new cell; with two, 310 stayed after this stage's route, and the repair stage's
+# route cleared them (run eco1_b_padding).
 padding = int(env.get("ECO_PADDING_SITES", "0"))
 if padding:
     tcl(f"set_placement_padding -instances [get_cells {{{' '.join(sorted(added))}}}] "
