@@ -540,9 +540,11 @@ run has not been made yet, the row says so.
      - The synthesis and static timing of part 2 (``runs/eco1_timing.rst``):
        -1.1789 ns copied without buffers, +0.0211 ns after buffering and
        sizing, on placement estimates of revision A. Sign-off ``slack`` of
-       both ECO levels at every corner and mode: revision A's trial level
-       passed 36 of 36 (+0.015 ns setup, +0.012 ns hold); neither level of
-       the committed flow has been signed off yet (``runs/eco1.rst``)
+       both ECO levels at every corner and mode: revision A's level passes
+       36 of 36 at +0.0198 ns setup and +0.0120 ns hold (run
+       ``eco1_a_signoff``); revision B's level: passes 36 of 36 at +0.0206 ns setup and +0.0113 ns hold (run
+       ``eco1_b_signoff``)
+       (``runs/eco1.rst``)
    * - ECO1-2
      - Fan-in cones copied by register name duplicate the descriptor read
        loop, about 3,000 cells, and load revision B's worst path; the enable
@@ -561,13 +563,17 @@ run has not been made yet, the row says so.
        synthesis, ``rtl`` against the patched RTL, ``make eco-check`` (the
        final netlist matched again on other patterns, no changed endpoint;
        the base netlist rejected by ``eco-check-bad``), and gate-level
-       simulation of the synthesized and final netlists. Revision A's trial
-       level passed ``equiv`` and ``make eco-check`` (0 of 12,778 endpoints
-       changed), its bench failed only the listed old_heads and bank runs,
-       and it failed ``lvs`` on 81 new nets left
-       without wires, which the route stage now routes on guides of their
-       own; the committed flow's levels have not been signed off yet
-       (``runs/eco1.rst``)
+       simulation of the synthesized and final netlists. Revision A's level
+       (run ``eco1_a_signoff``): goals pass (591 added, 154 removed, 17
+       moved, 1,895 nets rerouted), ``frozen`` passes with its 171 listed
+       cells, ``equiv``, ``rtl`` and ``lvs`` pass, ``make eco-check`` finds 0
+       of 12,778 endpoints changed and ``eco-check-bad`` rejects the base,
+       and gate-level simulation fails only the two listed runs. Revision
+       B's level: goals pass (600 added, 129 removed, 17 moved, 1,812
+       nets rerouted), ``frozen`` passes with its 146 listed cells,
+       ``equiv``, ``rtl`` and ``lvs`` pass, ``make eco-check`` finds 0 of
+       12,778 endpoints changed, and gate-level simulation fails only the
+       two listed runs (run ``eco1_b_signoff``) (``runs/eco1.rst``)
    * - ECO1-3
      - Sign-off could not show the fix: the empty_polls and old_heads windows
        share a run, and a configuration that changes only the netlist runs
@@ -583,8 +589,10 @@ run has not been made yet, the row says so.
        (1011.0) and ``+test=bank +seed=6`` (review R8-8) are listed
        (``signoff run --only lock,design,bench`` of both ECO configurations
        in CI at 69ab080). The fault brings the empty_polls window back to
-       1,039.5 on the patched copy; sign-off's ``faults`` check of it has not
-       run on a level of the committed flow yet. Coverage and
+       1,039.5 on the patched copy, and sign-off's ``faults`` check sees it
+       fail ``+test=fanout256 +seed=4`` on revision A's level (run
+       ``eco1_a_signoff``), whose bench fails only the two listed runs.
+       Revision B's level: the same, with ``faults`` passing (run ``eco1_b_signoff``). Coverage and
        mutants on a scratch copy without the old_heads run and with the
        arrival_tails window (R8-8) out of the arrival figure: 99.56% and 99.16%,
        30 of 30 and 20 of 20 (``doc/plan.rst``, Functional ECO 1, Results)

@@ -607,9 +607,13 @@ Functional ECO 1). The ECO levels are built from the routed databases of
 revisions A and B into ``build/hessle_mre_eco1/`` and
 ``build/hessle_mre_b_eco1/`` by ``make REVISION=a|b ECO=eco1 gds views``, and
 ``make REVISION=a|b ECO=eco1 views-commit`` keeps their text views in
-``views/a_eco1/`` and ``views/b_eco1/``, beside release 1.1's. Neither
-folder is committed yet, since neither ECO level of the committed flow has
-been signed off. Each view is made by the same script as for its base and is
+``views/a_eco1/`` and ``views/b_eco1/``, beside release 1.1's.
+``views/a_eco1/`` is committed from revision A's level (run ``eco1_a``), which
+ends ``SIGNOFF OPEN`` with only the listed bench runs open (run
+``eco1_a_signoff``); its ``make views-check`` and lane trial pass.
+``views/b_eco1/`` is committed from revision B's level (run ``eco1_b``,
+sign-off run ``eco1_b_signoff``); its ``make views-check``, lane trial and
+``make fixed-edge-check`` pass. Each view is made by the same script as for its base and is
 listed above.
 
 .. list-table::

@@ -50,3 +50,7 @@ eco1_b_guides,8407757 (base of release12_base),7_3_eco_route (unfinished),,,,,,,
 eco1_a,961884a (build of release12_base; make REVISION=a ECO=eco1 gds views eco-report eco-picture),6_final,0.020,0.000,0.012,0,0,22055,route stage kept from eco1_a_guides; repair: 117 SLVT swaps; 56 slew violations mended; 30 cells added (27 hold buffers); 365 nets rerouted; detailed route 1174 to 0; report: 591 added; 154 removed; 43 resized; 232 threshold swaps; 17 moved; 1781 nets rerouted; views/a_eco1 committed (1a05443); see eco1.rst
 eco1_a_signoff,6d63623 (build of eco1_a; signoff run -j 7 --record),signoff,0.0198,0.000,0.0120,0,0,,whole signoff OPEN 27 passed; open bench coverage mutants gatesim on +test=old_heads +seed=4 (1011.0) and +test=bank +seed=6 (1670.0) only; fanout256 passes; frozen passes with 171 listed cells; goals 591 added 154 removed 17 moved 1895 nets rerouted; own checks all pass; see eco1.rst
 eco1_b_route,961884a (base of release12_base; make REVISION=b ECO=eco1 gds),7_3_eco_route (stopped),,,,,394,,route stage: the detailed route stopped on a base flip-flop D pin without an access point (DRT-1231); after that net lost its wires the detailed route kept 394 violations over 64 iterations (189 end-of-line keep-out and 107 shorts; 329 on M2; 316 in the 20 um square at x 210 to 230 um and y 140 to 160 um, where 372 new cells stand before legalization); 41 new nets then routed on their own guides until the run was killed for memory; see eco1.rst
+eco1_b_padding,7a134f4 (base of release12_base; worktree moved to 16d68b3 during the run; two free sites beside each new cell),6_final,0.021,0.000,0.012,0,0,22063,route stage: DRT-1231 on the same base flip-flop pin again (its neighbours are base cells); 310 violations kept from iteration 5 to 64 (246 on M2); 36 new nets routed on their own guides; repair: setup +8.0 and hold -18.9 ps before; 30 SLVT swaps; 36 cells added; 155 nets rerouted; its detailed route went 530 28 12 0; route fix found no marker; this is revision B's ECO level (eco1_b); see eco1.rst
+eco1_b_channel,5c08e8e (copy of the build of eco1_b_padding; new cells moved out of macros and of gaps under 20 um),7_3_eco_route (stopped),,,,,428,,448 of 564 new cells moved out of channels; detailed route 3936 then 428 violations (346 with the padding alone) and DRT-1231 on the same pin; stopped once eco1_b_padding routed clean; the rule was taken out (9c8f231); see eco1.rst
+eco1_b,7a134f4 (the build of eco1_b_padding; views and report after it),6_final,0.021,0.000,0.012,0,0,22063,revision B's ECO level: report 600 added; 129 removed; 58 resized; 153 threshold swaps; 17 moved; 1704 nets rerouted; views/b_eco1 and its frozen table committed (0955cd3); own checks all pass including fixed-edge-check and the lane trial; see eco1.rst
+eco1_b_signoff,0955cd3 (build of eco1_b; signoff run -j 8 --record),signoff,0.0206,0.000,0.0113,0,0,,whole signoff OPEN 27 passed; open bench coverage mutants gatesim on +test=old_heads +seed=4 (1011.0) and +test=bank +seed=6 (1670.0) only; fanout256 passes; frozen passes with 146 listed cells; goals 600 added 129 removed 17 moved 1812 nets rerouted; see eco1.rst

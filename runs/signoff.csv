@@ -35,6 +35,24 @@ hessle_mre_b,setup_slack_ns,0.017143
 hessle_mre_b,synth_cells,65593
 hessle_mre_b,timed_endpoints,46136
 hessle_mre_b,wire_length_um,560819
+hessle_mre_b_eco1,bench_arrival_cycles_per_k,1002.5
+hessle_mre_b_eco1,bench_arrival_latency_cycles,11
+hessle_mre_b_eco1,bench_copy_cycles_per_k,1000
+hessle_mre_b_eco1,bench_transmit_cycles_per_k,1000
+hessle_mre_b_eco1,bench_transmit_latency_cycles,5
+hessle_mre_b_eco1,cell_area_um2,9791.45
+hessle_mre_b_eco1,core_area_um2,41370.8
+hessle_mre_b_eco1,die_area_um2,43165.2
+hessle_mre_b_eco1,excepted_endpoints,8
+hessle_mre_b_eco1,exceptions,6
+hessle_mre_b_eco1,hold_slack_ns,0.011328
+hessle_mre_b_eco1,max_delays_ns,1.111
+hessle_mre_b_eco1,period_ns,1.111
+hessle_mre_b_eco1,power_mw,127.051
+hessle_mre_b_eco1,setup_slack_ns,0.020562
+hessle_mre_b_eco1,synth_cells,66057
+hessle_mre_b_eco1,timed_endpoints,46136
+hessle_mre_b_eco1,wire_length_um,569135
 hessle_mre_eco1,bench_arrival_cycles_per_k,1002.5
 hessle_mre_eco1,bench_arrival_latency_cycles,11
 hessle_mre_eco1,bench_copy_cycles_per_k,1000

@@ -18,44 +18,59 @@ clocking), the integration notes `doc/integration.rst`, the design review
 table `doc/design_review.rst` and the protocol models `doc/models.rst`.
 Pictures of the routed layouts are `doc/images/hessle_mre_routed.png`
 (revision A, run `closure_a`) and `doc/images/hessle_mre_b_routed.png`
-(revision B, run `closure_b4`).
+(revision B, run `closure_b4`); `doc/images/hessle_mre_eco1_routed.png` (run
+`eco1_a`) and `doc/images/hessle_mre_b_eco1_routed.png` (run `eco1_b`) show
+the ECO levels with their new cells in red, drawn by `make eco-picture`
+(`flow/eco_picture.py`).
 
 ## Targets and results
 
 Two outlines are built from one netlist. Revision A is the base outline;
 revision B lowers the north edge for a larger north neighbour and keeps the
-west, east and south edges. Figures come from the runs `closure_a` and
-`closure_b4` (RTL frozen at 0027907, revision A laid out at 94a571f,
-revision B at e76fc0e with its last pass at a365837, `make signoff
-SIGNOFF_FLAGS=--record` at a365837);
-`runs/closure_a.rst` and `runs/closure_b.rst` give the stages,
-`runs/signoff.csv` the sign-off figures and `runs/runs.csv` every run.
+west, east and south edges. Release 1.2 adds functional ECO 1 to each
+revision's routed database, which gives two more levels, A ECO 1
+(`hessle_mre_eco1`) and B ECO 1 (`hessle_mre_b_eco1`).
 
-| target | specification | revision A | revision B | checked by |
-|---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 33 ps uncertainty, every mode | 1.111 ns (900 MHz), no negative slack | +0.0125 ns | +0.0171 ns | sign-off `slack` |
-| hold at FF and SS, 8 ps uncertainty, every mode | no negative slack | +0.0106 ns | +0.0091 ns (+0.0016 ns in run `closure_b2`, before the last pass) | sign-off `slack` |
-| slew and capacitance | Liberty's and the SDC's limits | worst slew 0.296 ns (0.32), load 16.9 fF (23.0) | worst slew 0.318 ns (0.32), load 13.4 fF (23.0) | sign-off `electrical` |
-| clock skew at port registers, clock slew | 56 ps, 60 ps | 32 ps at SS, 41 ps at TT | 28 ps at SS, 37 ps at TT (70.2 ps in run `closure_b`, before the clock-leaf split) | sign-off `clocks` |
-| IR drop, static, typical corner | 2.5% per rail | VDD 1.445%, VSS 1.194% | VDD 1.434%, VSS 1.304% | sign-off `ir` |
-| routing, DRC, LVS | no violation | none; DRC beyond the stock classes none; LVS clean | none; DRC beyond the stock classes none; LVS clean | sign-off |
-| equivalence with synthesis, with the RTL | proved | pass, pass | pass against revision A's synthesis, pass | sign-off `equiv`, `rtl` |
-| frozen logic, ports and pin order against revision A | unchanged | (base) | no change in logic, ports or pin order | sign-off `frozen` |
-| copy rate | at most 1,000 cycles per 1,000 copies | 1000.0, but 1039.5 in the empty_polls window and 1011.0 in the old_heads window (open after three trials) | same netlist | bench |
-| transmit rate | at most 1,000 cycles per 1,000 packets | 1000.0 in its windows; not measured in the old_heads and empty_polls windows, where 39 and none of 2,383 requests are refused | same netlist | bench |
-| arrival rate | at most 1,500 cycles per 1,000 notifications | 1670.0 in the arrival_tails window, where 172 arrivals link into the loaded record bank (review R8-8, open); 1175.5 in the bank_hog window with one record bank loaded; 1000.0 to 1002.5 elsewhere | same netlist | bench |
-| arrival and transmit latency, idle engine | at most 13 and 9 cycles | 11 and 5 | same netlist | bench `+test=latency` |
-| size | about 48,000 cells at the chosen GROUPS | 48,064 logic cells at GROUPS = 512 at the first synthesis; 65,593 cells now, 10,464 registers | same netlist | `groups_sizing`, sign-off `size` |
-| utilization | 48% (A), 53% (B) | 47.92% | 53.22% | `make target-check` |
-| outline | A 1.2:1; B the same width, south edge and origin | core 235.01 x 195.48 um, die 239.33 x 199.80 um (47,818 um2) | core 235.01 x 176.04 um, die 239.33 x 180.36 um (43,165 um2) | sign-off `goals`, `make target-check` |
-| fixed edges of B | west, east and south pins, north pin order and M7 tracks as A's | | 166 pins equal, 114 north pins in order, 1,247 reserved tracks equal; a copy with one pin moved one track is rejected | `make fixed-edge-check` |
-| SLVT share | at most 32% of cells | 0.31% | 0.71% | `make target-check` |
-| scan | eight chains by strip, equal within one flip-flop | 8 chains of 1,308; every chain shifts | revision A's 8 chains of 1,308; every chain shifts | `make scan-check` |
-| no unknown control output after reset | four-state simulation | 21 outputs known | 21 outputs known | `make four-state` |
-| hand-off views | abstract with the M7 lanes and antenna areas, models per corner with early and late arcs and design rules, pin file | built and checked | built and checked | `make views-check` |
-| M7 lanes usable by a chip router | 64 buses over the block on reserved tracks, no violation | OpenROAD's global router gives the lanes no capacity; with guides along the tracks, 0 violations and 64 of 64 on reserved tracks (committed abstract, `make signoff` at a365837) | same, 0 violations, 64 of 64 | `make lane-trial` |
-| testbench coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | stopped by the failing run (open); 99.56% and 99.16%, 30 of 30 and 20 of 20 with the old_heads and empty_polls windows left out of the copy figure (scratch copy of afb8990) | same netlist | sign-off `coverage`, `mutants` |
-| power (estimate, typical-only SRAM views) | none | 126.8 mW at TT on the workload run | 126.9 mW | sign-off `power` |
+The base figures come from the runs `closure_a` and `closure_b4` (RTL frozen
+at 0027907, revision A laid out at 94a571f, revision B at e76fc0e with its
+last pass at a365837, `make signoff SIGNOFF_FLAGS=--record` at a365837).
+Run `release12_base` rebuilt both bases from an empty build folder at
+69ab080, revision A's final netlist byte for byte and revision B's with
+the same slacks, and `signoff run` on
+revision A gave the same figures (run `release12_a_signoff`). The A ECO 1
+figures come from run `eco1_a` (built at 961884a on the bases of
+`release12_base`) and its sign-off `eco1_a_signoff` at 6d63623, and the
+B ECO 1 figures from run `eco1_b` (built at 7a134f4 on the bases of `release12_base`) and its sign-off `eco1_b_signoff` at 0955cd3. `runs/closure_a.rst`, `runs/closure_b.rst`
+and `runs/eco1.rst` give the stages, `runs/signoff.csv` the sign-off figures
+and `runs/runs.csv` every run.
+
+| target | specification | revision A | revision B | A ECO 1 | B ECO 1 | checked by |
+|---|---|---|---|---|---|---|
+| setup at SS, 0.63 V, 100 C, 5% OCV, 33 ps uncertainty, every mode | 1.111 ns (900 MHz), no negative slack | +0.0125 ns | +0.0171 ns | +0.0198 ns | +0.0206 ns | sign-off `slack` |
+| hold at FF and SS, 8 ps uncertainty, every mode | no negative slack | +0.0106 ns | +0.0091 ns (+0.0016 ns in run `closure_b2`, before the last pass) | +0.0120 ns | +0.0113 ns | sign-off `slack` |
+| slew and capacitance | Liberty's and the SDC's limits | worst slew 0.296 ns (0.32), load 16.9 fF (23.0) | worst slew 0.318 ns (0.32), load 13.4 fF (23.0) | worst slew 0.299 ns, load 18.2 fF | worst slew 0.315 ns, load 15.0 fF | sign-off `electrical` |
+| clock skew at port registers, clock slew | 56 ps, 60 ps | 32 ps at SS, 41 ps at TT | 28 ps at SS, 37 ps at TT (70.2 ps in run `closure_b`, before the clock-leaf split) | 33 ps at SS, 41 ps at TT | 28 ps at SS, 37 ps at TT | sign-off `clocks` |
+| IR drop, static, typical corner | 2.5% per rail | VDD 1.445%, VSS 1.194% | VDD 1.434%, VSS 1.304% | VDD 1.445%, VSS 1.194% | VDD 1.434%, VSS 1.305% | sign-off `ir` |
+| routing, DRC, LVS | no violation | none; DRC beyond the stock classes none; LVS clean | none; DRC beyond the stock classes none; LVS clean | the same | the same | sign-off |
+| equivalence with synthesis, with the RTL | proved | pass, pass | pass against revision A's synthesis, pass | pass against the patched synthesis, pass against the patched RTL | pass against the patched synthesis, pass against the patched RTL | sign-off `equiv`, `rtl` |
+| frozen logic, ports and pin order against revision A | unchanged | (base) | no change in logic, ports or pin order | | | sign-off `frozen` |
+| frozen ports, pins, pin order, outline and placement against the level's base | unchanged but for the listed cells | | | no change but the 154 removed and 17 moved cells listed | no change but the 129 removed and 17 moved cells listed | sign-off `frozen` |
+| size of the change: cells added, removed, moved; nets rerouted | at most 900, 160, 40; 2,500 (`doc/plan.rst`, Functional ECO 1) | | | 591, 154, 17; 1,895 | 600, 129, 17; 1,812 | sign-off `goals` |
+| copy rate | at most 1,000 cycles per 1,000 copies | 1000.0, but 1039.5 in the empty_polls window and 1011.0 in the old_heads window (open after three trials) | same netlist | 1000.0 with the empty_polls window; 1011.0 in the old_heads window, a run of its own (review R8-9, open) | as A ECO 1 | bench |
+| transmit rate | at most 1,000 cycles per 1,000 packets | 1000.0 in its windows; not measured in the old_heads and empty_polls windows, where 39 and none of 2,383 requests are refused | same netlist | 1000.0 in its windows | 1000.0 in its windows | bench |
+| arrival rate | at most 1,500 cycles per 1,000 notifications | 1670.0 in the arrival_tails window, where 172 arrivals link into the loaded record bank (review R8-8, open); 1175.5 in the bank_hog window with one record bank loaded; 1000.0 to 1002.5 elsewhere | same netlist | as revision A: 1670.0 in the arrival_tails window (open) | as revision A: 1670.0 in the arrival_tails window (open) | bench |
+| arrival and transmit latency, idle engine | at most 13 and 9 cycles | 11 and 5 | same netlist | 11 and 5 | 11 and 5 | bench `+test=latency` |
+| size | about 48,000 cells at the chosen GROUPS | 48,064 logic cells at GROUPS = 512 at the first synthesis; 65,593 cells now, 10,464 registers | same netlist | 66,057 cells in the patched synthesis, 10,464 registers | 66,057 cells in the patched synthesis, 10,464 registers | `groups_sizing`, sign-off `size` |
+| utilization | 48% (A), 53% (B) | 47.92% | 53.22% | 48.01% | 53.33% | `make target-check` |
+| outline | A 1.2:1; B the same width, south edge and origin | core 235.01 x 195.48 um, die 239.33 x 199.80 um (47,818 um2) | core 235.01 x 176.04 um, die 239.33 x 180.36 um (43,165 um2) | as revision A | as revision B | sign-off `goals`, `make target-check` |
+| fixed edges of B | west, east and south pins, north pin order and M7 tracks as A's | | 166 pins equal, 114 north pins in order, 1,247 reserved tracks equal; a copy with one pin moved one track is rejected | | the same: 166 pins equal, 114 north pins in order, 1,247 reserved tracks equal | `make fixed-edge-check` |
+| SLVT share | at most 32% of cells | 0.31% | 0.71% | 0.74% | 0.99% | `make target-check` |
+| scan | eight chains by strip, equal within one flip-flop | 8 chains of 1,308; every chain shifts | revision A's 8 chains of 1,308; every chain shifts | the same; every chain shifts | the same; every chain shifts | `make scan-check` |
+| no unknown control output after reset | four-state simulation | 21 outputs known | 21 outputs known | 21 outputs known | 21 outputs known | `make four-state` |
+| hand-off views | abstract with the M7 lanes and antenna areas, models per corner with early and late arcs and design rules, pin file | built and checked | built and checked | built, checked and committed (`views/a_eco1/`) | built, checked and committed (`views/b_eco1/`) | `make views-check`, sign-off `rebuilt` |
+| M7 lanes usable by a chip router | 64 buses over the block on reserved tracks, no violation | OpenROAD's global router gives the lanes no capacity; with guides along the tracks, 0 violations and 64 of 64 on reserved tracks (committed abstract, `make signoff` at a365837) | same, 0 violations, 64 of 64 | 64 of 64 | 64 of 64 | `make lane-trial` |
+| testbench coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | stopped by the failing run (open); 99.56% and 99.16%, 30 of 30 and 20 of 20 with the old_heads and empty_polls windows left out of the copy figure (scratch copy of afb8990) | same netlist | stopped by the listed runs (open); 99.56% and 99.16%, 30 of 30 and 20 of 20 on a scratch copy of the patched sources without the old_heads run; the mutant that reads the bank again is caught (`faults`) | as A ECO 1; the mutant that reads the bank again is caught (`faults`) | sign-off `coverage`, `mutants`, `faults` |
+| power (estimate, typical-only SRAM views) | none | 126.8 mW at TT on the workload run | 126.9 mW | 127.0 mW | 127.1 mW | sign-off `power` |
 
 ## Status
 
@@ -75,31 +90,41 @@ release note is `doc/release-1.1.rst`, and
 `doc/release-1.0.rst` is the one before.
 
 Release 1.2, functional ECO 1, is **in progress** (`doc/plan.rst`,
-Functional ECO 1). What stands:
+Functional ECO 1; `doc/release-1.2.rst`). What stands:
 
 * The patch `eco/eco1_empty_interface.patch` passes the empty_polls window
   on the patched RTL (1,039.5 to 1,000.0 copy cycles per 1,000). The patched
   bench fails only `+test=old_heads +seed=4` (1011.0, review R8-9) and
-  `+test=bank +seed=6` (1670.0, review R8-8), in CI's bench of both ECO
-  configurations at 69ab080. Coverage and mutants on a scratch copy of the
-  patched sources: 99.56% and 99.16%, 30 of 30 and 20 of 20.
-* The ECO stage (`make REVISION=a|b ECO=eco1 gds`) and both ECO
-  configurations with their goals. Revision A's trial level (run
-  `eco1_a_trial`) timed at +0.015 ns setup and +0.012 ns hold and passed
-  `slack`, `equiv` and `placement`, but failed `lvs` and `parasitics` on 81
-  new nets left without wires (`runs/eco1.rst`).
-* `make signoff SIGNOFF_FLAGS=--record` at 69ab080, started from an empty
-  build folder, rebuilt both revisions from committed files (run
-  `release12_base`): revision A's final netlist is release 1.1's byte for
-  byte, and `signoff run` on it ends `SIGNOFF OPEN` with 25 checks passed as
-  in release 1.1 (run `release12_a_signoff`). The run was stopped before its
-  ECO steps, since the ECO route stage left 88 new nets open again; the
-  stage now gives such nets guides of their own (8407757).
+  `+test=bank +seed=6` (1670.0, review R8-8). Coverage and mutants on a
+  scratch copy of the patched sources: 99.56% and 99.16%, 30 of 30 and 20 of
+  20.
+* Revision A's ECO level (run `eco1_a`, built at 961884a on the bases that
+  run `release12_base` rebuilt from an empty build folder at 69ab080) ends
+  `SIGNOFF OPEN` with 27 checks passed (run `eco1_a_signoff` at 6d63623):
+  open are only bench, coverage, mutants and gatesim, on the two listed
+  runs. Setup +0.0198 ns, hold +0.0120 ns; `frozen` passes with its 171
+  listed cells; the goals on the change's size are met; every own check of
+  the level passes. Its views are in `views/a_eco1/`.
+* Revision B's ECO level (run `eco1_b`, built at 7a134f4 on the same
+  bases, with two free sites beside each new cell) ends `SIGNOFF OPEN` with 27 checks passed and only bench, coverage, mutants and gatesim open, on the two listed runs; setup +0.0206 ns, hold +0.0113 ns; `frozen` passes with its 146 listed cells and the goals on the change's size are met (run
+  `eco1_b_signoff` at 0955cd3). Every own check of the level passes, `make
+  fixed-edge-check` against revision A among them. Its views are in
+  `views/b_eco1/`.
+* A second `make signoff SIGNOFF_FLAGS=--record` from an empty build folder
+  started at 961884a rebuilt revision A's base byte for byte again
+  (`6_final.v` sha256 78d67139); it was still building revision B's base
+  when this state was committed.
 
-Open for release 1.2: at 8407757 revision A's ECO route stage routes every net (the 88 on guides of their own) and its repair estimates +15.1 ps setup and +12.0 ps hold, but neither ECO level was built to its final database in this session (runs `eco1_a_guides` and `eco1_b_guides`, `runs/eco1.rst`). Neither ECO level has been signed off,
-their `[frozen]` tables and views are not committed from a build of the
-committed flow, and `make signoff` has not run through from an empty build
-folder at one commit. Release 1.1's databases stay the hand-off.
+Open for release 1.2:
+
+* `make signoff` has not run through all four levels from an empty build
+  folder at one commit. On this machine it takes about 7.5 hours (bases
+  about 4, ECO levels about 2, four sign-off runs about 1.5), and no run of
+  that length has finished yet.
+* `signoff run --release` has not been run on any level of release 1.2.
+  With the listed runs open it cannot pass.
+
+Release 1.1's databases and views stay the hand-off until these are closed.
 
 RTL freeze: the RTL under `rtl/` is frozen at commit 0027907, after the two
 throughput fixes that the closure allowed (records kept out of a bank that the
