@@ -36,7 +36,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=latency +seed=2",
+      "+test=latency,reset_axi +seed=2,12",
       "+test=fanout1 +seed=3",
       "+test=fanout256 +seed=4",
       "+test=same_interface +seed=5",
@@ -45,8 +45,8 @@
       "+test=exhaust +seed=8",
       "+test=config +seed=10",
       "+test=reset_core +seed=11",
-      "+test=reset_axi +seed=12",
-      "+test=workload +seed=8"
+      "+test=workload +seed=8",
+      "+test=old_heads +seed=4"
     ]
   },
   "spec": "doc/interface.rst",

@@ -40,6 +40,10 @@ descriptor_forward.model := mre_interface_pipe.m
 descriptor_forward.edit := s/^  DESC_FORWARD: true;/  DESC_FORWARD: false;/
 descriptor_forward.expect := read of undefined value in word.next
 
+flag_early.model := mre_interface_pipe.m
+flag_early.edit := s/^  FLAG_AT_READ: true;/  FLAG_AT_READ: false;/
+flag_early.expect := descriptor word of a linked successor left unread
+
 last_without_successor.model := mre_messages.m
 last_without_successor.edit := s/^  LAST_CHECKS_SUCCESSOR: true;/  LAST_CHECKS_SUCCESSOR: false;/
 last_without_successor.expect := the scheduler tracks exactly the interfaces that hold a packet" failed
@@ -65,7 +69,7 @@ commit_visit.edit := s/^  BUSY_ON_VISIT: true;/  BUSY_ON_VISIT: false;/
 commit_visit.expect := packet fan-out differs from the row it is copied to
 
 MODEL_MUTANTS := act_early act_late flag_bypass tail_forward head_forward count_forward \
-  descriptor_forward last_without_successor head_same_cycle head_late session_tail_forward \
+  descriptor_forward flag_early last_without_successor head_same_cycle head_late session_tail_forward \
   commit_arrivals commit_visit
 
 .PHONY: model model-checks model-mutants model-cases model-clean FORCE

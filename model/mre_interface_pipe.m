@@ -13,6 +13,8 @@ const
   COUNT_FORWARD: true;
   TRANSMIT_FIRST: true;
   DESC_FORWARD: true;
+  -- the non-empty flag for the bank read is taken in the cycle of the read
+  FLAG_AT_READ: true;
 
 type
   iface_t: 0..INTERFACES - 1;
@@ -65,12 +67,18 @@ type
   request_stage_t: record
     valid: boolean;
     iface: iface_t;
+    flag: boolean;
   end;
 
+  -- bank_read: the request stage read the descriptor bank; otherwise linked
+  -- and link name the descriptor that a copy linked behind in that cycle
   iface_stage_t: record
     valid: boolean;
     iface: iface_t;
     head: iface_head_t;
+    bank_read: boolean;
+    linked: boolean;
+    link: desc_t;
   end;
 
   finish_stage_t: record
@@ -407,6 +415,10 @@ begin
     end;
 
     if head.exhausted & successor[head.cur] then
+      if !iface_stage.bank_read then
+        assert iface_stage.linked "descriptor word of a linked successor left unread";
+        assert iface_stage.link = head.cur "descriptor word of a linked successor left unread";
+      end;
       assert !desc_free[head.cur] "descriptor read after free";
       word := desc_word[head.cur];
       freed_desc := head.cur;
@@ -439,11 +451,22 @@ begin
     next_finish_stage.head := head;
   end;
 
-  -- request stage: head read
+  -- request stage: head read and the bank read decision
+  -- The bank is read only while the interface's flag is set. A word that a copy
+  -- links in this cycle is not in the bank yet and comes through the queue's
+  -- forward, which the interface stage takes in place of the bank.
   if request_stage.valid then
     next_iface_stage.valid := true;
     next_iface_stage.iface := request_stage.iface;
     next_iface_stage.head := head_at_start[request_stage.iface];
+    if FLAG_AT_READ then
+      next_iface_stage.bank_read := flag_at_start[request_stage.iface];
+    else
+      next_iface_stage.bank_read := request_stage.flag;
+    end;
+    if !next_iface_stage.bank_read then
+      next_iface_stage.linked := false;
+    end;
   end;
 
   -- descriptor write queue drains one cycle after the link
@@ -501,6 +524,12 @@ begin
     end;
     successor[tail] := true;
     successor[copy2.fresh] := false;
+    if next_iface_stage.valid then
+      if !next_iface_stage.bank_read then
+        next_iface_stage.linked := true;
+        next_iface_stage.link := tail;
+      end;
+    end;
     iface_tail[i] := copy2.fresh;
     -- transmit first: the flag already carries this cycle's eg_rsp_last clear
     if TRANSMIT_FIRST then
@@ -601,6 +630,9 @@ begin
   if req != INTERFACES then
     request_stage.valid := true;
     request_stage.iface := req;
+    if !FLAG_AT_READ then
+      request_stage.flag := flag_at_start[req];
+    end;
   else
     undefine request_stage;
     request_stage.valid := false;

@@ -4,9 +4,12 @@
 // descriptor and the first and last handle of the batch behind d. The transmit
 // read owns its bank in the cycle it is issued, so link writes from the copy wait
 // in a small queue per bank and are forwarded to transmit reads until they reach
-// the macro, or are dropped when the transmit frees their descriptor. Each bank keeps its free descriptors in its own pool (recycle FIFO,
-// never-used counter, free list threaded through the next fields), so a bank
-// that the transmit keeps busy holds up only its own list traffic.
+// the macro, or are dropped when the transmit frees their descriptor. A read that
+// the transmit marks as not needing the macro leaves the bank to the queue and
+// the pool and takes only the forward. Each bank keeps its free descriptors in
+// its own pool (recycle FIFO, never-used counter, free list threaded through the
+// next fields), so a bank that the transmit keeps busy holds up only its own
+// list traffic.
 module mre_descriptor_store
   import hessle_mre_pkg::*;
 (
@@ -15,6 +18,7 @@ module mre_descriptor_store
   input  logic                   scan_en,
 
   input  logic                   read_valid,
+  input  logic                   read_memory,
   input  logic [DESC_BITS-1:0]   read_descriptor,
   output logic [DESC_BITS-1:0]   read_next,
   output logic [HANDLE_BITS-1:0] read_first,
@@ -162,6 +166,7 @@ module mre_descriptor_store
     logic [ADDRESS_BITS-1:0] queue_head_address;
     logic [WORD_BITS-1:0]    queue_head_word;
 
+    logic                    read_here;
     logic                    transmit_here;
     logic                    queue_request;
     logic                    queue_issue;
@@ -209,7 +214,8 @@ module mre_descriptor_store
     // mux level in front of the macro pins. The grants it decides are only
     // registered (queue_pop here, spill and refill in the pool), and the queue
     // and pool state moves one cycle later.
-    assign transmit_here = read_valid && read_bank == BANK_BITS'(b);
+    assign read_here = read_valid && read_bank == BANK_BITS'(b);
+    assign transmit_here = read_here && read_memory;
     assign queue_waiting = queue_count != LINK_COUNT_BITS'(queue_pop);
     assign queue_head_live = queue_pop ? queue_live[1] : queue_live[0];
     assign queue_request = queue_waiting && queue_head_live;
@@ -307,14 +313,16 @@ module mre_descriptor_store
     // Each bank keeps its own copy of the read address, which cuts the fan-out
     // of the compare below.
     always_ff @(posedge clk) begin
-      if (transmit_here) begin
+      if (read_here) begin
         read_address_q <= read_descriptor[DESC_BITS-1:BANK_BITS];
       end
     end
 
     // live queued link to the address read in the cycle before
-    // The read owned the bank, so nothing left the queue since, and the link
-    // enqueued in the read cycle is in it now. The compare then runs from
+    // A read that owned the bank let nothing leave the queue since, and the link
+    // enqueued in the read cycle is in it now. A read without the macro leaves
+    // the bank to the queue, but an entry written in that cycle leaves the queue
+    // one cycle later, so it is still compared here. The compare then runs from
     // registers alongside the macro access instead of behind the read address.
     always_comb begin
       forward_word[b] = '0;

@@ -46,6 +46,8 @@ module mre_interface_state
 
   input  logic [INTERFACE_BITS-1:0] nonempty_query_interface,
   output logic                      nonempty_query,
+  input  logic [INTERFACE_BITS-1:0] nonempty_head_interface,
+  output logic                      nonempty_head,
   input  logic                      nonempty_set_valid,
   input  logic [INTERFACE_BITS-1:0] nonempty_set_interface,
   input  logic                      nonempty_clear_valid,
@@ -272,6 +274,7 @@ module mre_interface_state
   end
 
   assign nonempty_query = nonempty[nonempty_query_interface];
+  assign nonempty_head = nonempty[nonempty_head_interface];
 
   always @(posedge clk) begin
     if (reset_n) begin

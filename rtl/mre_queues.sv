@@ -89,6 +89,8 @@ module mre_queues
   logic [DESC_BITS-1:0]      successor_clear_descriptor;
   logic [INTERFACE_BITS-1:0] nonempty_query_interface;
   logic                      nonempty_query;
+  logic [INTERFACE_BITS-1:0] nonempty_head_interface;
+  logic                      nonempty_head;
   logic                      nonempty_set_valid;
   logic [INTERFACE_BITS-1:0] nonempty_set_interface;
   logic                      clear_valid;
@@ -96,6 +98,7 @@ module mre_queues
 
   // descriptors
   logic                      descriptor_read_valid;
+  logic                      descriptor_read_memory;
   logic [DESC_BITS-1:0]      descriptor_read_descriptor;
   logic [DESC_BITS-1:0]      descriptor_next;
   logic [HANDLE_BITS-1:0]    descriptor_first;
@@ -179,6 +182,8 @@ module mre_queues
     .successor_clear_descriptor (successor_clear_descriptor),
     .nonempty_query_interface   (nonempty_query_interface),
     .nonempty_query             (nonempty_query),
+    .nonempty_head_interface    (nonempty_head_interface),
+    .nonempty_head              (nonempty_head),
     .nonempty_set_valid         (nonempty_set_valid),
     .nonempty_set_interface     (nonempty_set_interface),
     .nonempty_clear_valid       (clear_valid),
@@ -190,6 +195,7 @@ module mre_queues
     .reset_n             (reset_n),
     .scan_en             (scan_en),
     .read_valid          (descriptor_read_valid),
+    .read_memory         (descriptor_read_memory),
     .read_descriptor     (descriptor_read_descriptor),
     .read_next           (descriptor_next),
     .read_first          (descriptor_first),
@@ -289,7 +295,10 @@ module mre_queues
     .successor_finish           (successor_finish),
     .clear_valid                (clear_valid),
     .clear_interface            (clear_interface),
+    .nonempty_head_interface    (nonempty_head_interface),
+    .nonempty_head              (nonempty_head),
     .descriptor_read_valid      (descriptor_read_valid),
+    .descriptor_read_memory     (descriptor_read_memory),
     .descriptor_read_descriptor (descriptor_read_descriptor),
     .descriptor_next            (descriptor_next),
     .descriptor_first           (descriptor_first),

@@ -3,8 +3,9 @@
 // Every request takes the same five cycles: request register, head read, head
 // stage, interface stage, finish stage, then the response register. The head stage
 // merges the head word with the transmits still ahead on the same interface and
-// reads the descriptor word whenever the head is exhausted, so the word is there
-// for the interface stage even at a batch boundary. The interface stage samples
+// asks for the descriptor word whenever the head is exhausted, so the word is there
+// for the interface stage even at a batch boundary. The bank itself is read only
+// while the interface's non-empty flag is set. The interface stage samples
 // the successor bit to move to the next batch or answer empty, picks the handle
 // (head, record of the transmit just ahead, or descriptor word) and reads the
 // record and count; the finish stage decides eg_rsp_last, writes the new head and
@@ -51,7 +52,11 @@ module mre_transmit
   output logic                      clear_valid,
   output logic [INTERFACE_BITS-1:0] clear_interface,
 
+  output logic [INTERFACE_BITS-1:0] nonempty_head_interface,
+  input  logic                      nonempty_head,
+
   output logic                      descriptor_read_valid,
+  output logic                      descriptor_read_memory,
   output logic [DESC_BITS-1:0]      descriptor_read_descriptor,
   input  logic [DESC_BITS-1:0]      descriptor_next,
   input  logic [HANDLE_BITS-1:0]    descriptor_first,
@@ -203,9 +208,16 @@ module mre_transmit
   assign entry_last = head_ahead1 ? send_last : base_last;
   assign entry_exhausted = head_ahead1 ? post_exhausted : base_exhausted;
 
-  // An exhausted head reads its descriptor word now whether or not the successor
+  // An exhausted head asks for its descriptor word now whether or not the successor
   // bit is set yet; the word is used only if the bit is set in the interface stage.
+  // The bank is read only while the flag of the interface is set. A clear flag
+  // means that no copy has linked behind the head before this cycle, and a link
+  // made in this cycle is still queued when the interface stage takes the word,
+  // so it comes through the queue's forward. The flag is selected by the head
+  // stage's interface register, so the lookup runs beside the head read.
+  assign nonempty_head_interface = head_interface;
   assign descriptor_read_valid = head_valid && entry_exhausted;
+  assign descriptor_read_memory = nonempty_head;
   assign descriptor_read_descriptor = entry_descriptor;
 
   always_ff @(posedge clk) begin

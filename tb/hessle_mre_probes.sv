@@ -119,6 +119,10 @@ module hessle_mre_probes
   int heads_empty_reads;
   int heads_linked_reads;
   bit heads_read_q;
+  int heads_empty_asks;
+  int heads_empty_asks_read;
+  bit heads_ask_q;
+  bit heads_ask_read_q;
 
   function automatic int serial_of(logic [PTR_BITS-1:0] pointer);
     logic [PTR_BITS-1:0] offset;
@@ -229,6 +233,11 @@ module hessle_mre_probes
                      heads_full_cycles, heads_empty_reads, heads_linked_reads);
   endfunction
 
+  function automatic string polls_facts();
+    return $sformatf("requests for empty interfaces asked descriptor bank 0 for a word %0d times while links to the bank were queued, and the bank was read for %0d of them; its link queue at most %0d of %0d",
+                     heads_empty_asks, heads_empty_asks_read, heads_fill_peak, DESCRIPTOR_LINK_DEPTH);
+  endfunction
+
   function automatic bit is_heads(string name);
     return name == "old_heads" || name == "empty_polls";
   endfunction
@@ -271,6 +280,10 @@ module hessle_mre_probes
       heads_empty_reads = 0;
       heads_linked_reads = 0;
       heads_read_q = 1'b0;
+      heads_empty_asks = 0;
+      heads_empty_asks_read = 0;
+      heads_ask_q = 1'b0;
+      heads_ask_read_q = 1'b0;
     end
   endfunction
 
@@ -390,7 +403,8 @@ module hessle_mre_probes
         report(name, heads_fill_peak == DESCRIPTOR_LINK_DEPTH && heads_linked_reads > heads_empty_reads, heads_facts());
       end
       "empty_polls": begin
-        report(name, heads_fill_peak == DESCRIPTOR_LINK_DEPTH && heads_empty_reads > heads_linked_reads, heads_facts());
+        // at least half of the window's 96 requests for empty interfaces
+        report(name, heads_empty_asks >= 48, polls_facts());
       end
       "dead_links": begin
         report(name, descriptor_dead_relinked > 0,
@@ -578,12 +592,15 @@ module hessle_mre_probes
   assign take_busy = hessle_mre_tb.dut.u_sessions.u_arrival.record_busy;
 
   // descriptor bank 0 in the old_heads and empty_polls windows
-  // A bank read is sorted one cycle later, when the interface stage finds a
+  // A bank read, or a request for a word of the bank that leaves the macro
+  // alone, is sorted one cycle later, when the interface stage finds a
   // successor for the descriptor or finds the interface empty.
   logic heads_read;
+  logic heads_ask;
   logic heads_empty;
 
   assign heads_read = `MRE_DESCRIPTORS.g_bank[0].transmit_here;
+  assign heads_ask = `MRE_DESCRIPTORS.g_bank[0].read_here;
   assign heads_empty = `MRE_QUEUES.u_transmit.decide_valid && `MRE_QUEUES.u_transmit.empty;
 
   always @(posedge clk) begin : heads_window
@@ -599,8 +616,38 @@ module hessle_mre_probes
       heads_full_cycles += int'(descriptor_fill[0] == DESCRIPTOR_LINK_DEPTH);
       heads_limit_cycles += int'(descriptor_fill[0] >= DESCRIPTOR_LINK_DEPTH - 1);
       heads_read_q = descriptor_fill[0] >= DESCRIPTOR_LINK_DEPTH - 1 && heads_read === 1'b1;
+      if (heads_ask_q && heads_empty === 1'b1) begin
+        heads_empty_asks++;
+        heads_empty_asks_read += int'(heads_ask_read_q);
+      end
+      heads_ask_q = descriptor_fill[0] > 0 && heads_ask === 1'b1;
+      heads_ask_read_q = heads_read === 1'b1;
     end else begin
       heads_read_q = 1'b0;
+      heads_ask_q = 1'b0;
+    end
+  end
+
+  // reads that leave the bank to its queue
+  // A read without the macro whose interface stage finds a successor was linked
+  // in the read's own cycle, so its word must come from a queued link.
+  bit skip_q;
+  int skip_reads;
+  int skip_forwards;
+
+  always @(posedge clk) begin : skipped_reads
+    if (`MRE_QUEUES.reset_n === 1'b1) begin
+      if (skip_q && `MRE_QUEUES.u_transmit.decide_valid === 1'b1 && `MRE_QUEUES.u_transmit.advance === 1'b1) begin
+        skip_forwards++;
+        if (`MRE_DESCRIPTORS.forward_hit[`MRE_DESCRIPTORS.read_bank_q] !== 1'b1) begin
+          shadow_error($sformatf("descriptor %0d followed without a read of its bank or a queued link",
+                                 `MRE_QUEUES.u_transmit.decide_descriptor));
+        end
+      end
+      skip_q = `MRE_DESCRIPTORS.read_valid === 1'b1 && `MRE_DESCRIPTORS.read_memory !== 1'b1;
+      skip_reads += int'(skip_q);
+    end else begin
+      skip_q = 1'b0;
     end
   end
 
@@ -949,6 +996,9 @@ module hessle_mre_probes
     hog_busy_alone = 0;
     watch(-1, -1, -1);
     shadow_errors = 0;
+    skip_q = 1'b0;
+    skip_reads = 0;
+    skip_forwards = 0;
     record_link_drops = 0;
     record_drops_read_done = 0;
     record_drop_spills = 0;
@@ -982,6 +1032,10 @@ module hessle_mre_probes
     $display("PROBE shadow: %0d errors", shadow_errors);
     if (failures > 0) begin
       $error("%0d preconditions not reached", failures);
+    end
+    if (skip_forwards > 0) begin
+      $display("PRECONDITION same_cycle_link: confirmed, %0d of %0d descriptor reads without the macro found a successor linked in their cycle and took its word from the queue",
+               skip_forwards, skip_reads);
     end
     if (reset_record_entries + reset_link_entries + reset_descriptor_links > 0) begin
       $display("PRECONDITION reset_queues: confirmed, %0d core resets met %0d record entries, %0d link entries (%0d read) and %0d descriptor links",

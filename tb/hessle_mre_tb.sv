@@ -174,8 +174,8 @@ module hessle_mre_tb;
 
   // run control
   string test_name;
-  string run_names[12] = '{"workload", "latency", "fanout1", "fanout256", "same_interface", "bank", "drops", "exhaust",
-                            "backpressure", "config", "reset_core", "reset_axi"};
+  string run_names[13] = '{"workload", "latency", "fanout1", "fanout256", "same_interface", "bank", "drops", "exhaust",
+                            "backpressure", "config", "reset_core", "reset_axi", "old_heads"};
   int run_index;
   bit run_started;
   bit run_finished;
@@ -2541,9 +2541,16 @@ module hessle_mre_tb;
 
     copy_window(0, 1, 40);
     drain(20000);
-    old_heads_phase(1'b0);
     old_heads_phase(1'b1);
     dead_links_phase();
+    finish_run(-1);
+  endtask
+
+  // The old_heads window alone, so that its known miss (review R8-9) fails a run
+  // of its own and leaves fanout256 to pass or fail on the rest.
+  task automatic run_old_heads();
+    set_engine(1'b1);
+    old_heads_phase(1'b0);
     finish_run(-1);
   endtask
 
@@ -2562,9 +2569,9 @@ module hessle_mre_tb;
   // unit backlogged, and requests over the 192 interfaces in turn free their
   // descriptors.
   // With empty set the 32 interfaces take no batch and are asked for three times
-  // each instead (empty_polls, review R8-10). Each request then reads the
-  // sentinel word of an empty interface in bank 0, which keeps the bank from
-  // the queued links as the old words do.
+  // each instead (empty_polls, review R8-10). Each request then asks for the
+  // sentinel word of an empty interface in bank 0. A transmit that read those
+  // words kept the bank from the queued links as the old words do.
   task automatic old_heads_phase(bit empty);
     string window;
     int start;
@@ -2660,78 +2667,101 @@ module hessle_mre_tb;
   endtask
 
   // Review R8-4: a descriptor freed while its link is queued, then allocated and
-  // linked again while that dead entry is still queued. After a core reset,
-  // requests for empty interfaces whose sentinels lie in descriptor bank 0 read
-  // that bank in every cycle, so its queue does not drain. A link into one such
-  // sentinel waits at the head, links into four more queue behind it, and the
-  // four interfaces are asked for, which frees their sentinels with the links
-  // dead in the queue. Copies to one interface elsewhere, by turns from two
-  // groups, then allocate from bank 0 among others and link behind what they
-  // allocated.
+  // linked again while that dead entry is still queued. After a core reset the
+  // interfaces whose sentinels lie in descriptor bank 0 give the case its
+  // descriptors. All but five take a batch first, written while the bank is idle,
+  // and requests for them then read an old word of bank 0 in every cycle. One
+  // visit links into the sentinel of the first of the five, whose link waits at
+  // the head of the bank's queue, and into the other four, whose links queue
+  // behind it. Each of the four is asked for in the cycle after its link, which
+  // frees its sentinel with the link dead in the queue, and copies to one
+  // interface elsewhere, by turns from two groups, take those sentinels again from
+  // bank 0 and link behind them. The frees of the old words go to the bank's pool
+  // as well, so only one of them may come before the four.
   task automatic dead_links_phase();
-    int head_group;
     int run_group;
+    int hold_group;
     int turn_groups[2];
     int turn_interface;
     int head_interface;
     int run_interfaces[$];
-    int poll_interfaces[$];
+    int hold_interfaces[$];
     bit [255:0] run_row;
+    bit [255:0] hold_row;
 
-    restart_core();
-    case_name = "dead_links";
     run_row = '0;
+    hold_row = '0;
     head_interface = -1;
     turn_interface = -1;
     for (int i = 0; i < INTERFACES; i++) begin
       if (sentinel_bank(i) == 0) begin
         if (head_interface < 0) begin
           head_interface = i;
+          run_row[i] = 1'b1;
         end else if (run_interfaces.size() < 4) begin
           run_interfaces.push_back(i);
           run_row[i] = 1'b1;
         end else begin
-          poll_interfaces.push_back(i);
+          hold_interfaces.push_back(i);
+          hold_row[i] = 1'b1;
         end
       end else if (turn_interface < 0) begin
         turn_interface = i;
       end
     end
-    head_group = pick_unused_group();
-    configure_group(head_group, one_interface(head_interface), 1, 1'b1);
     run_group = pick_unused_group();
     configure_group(run_group, run_row, 1, 1'b1);
+    hold_group = pick_unused_group();
+    configure_group(hold_group, hold_row, 1, 1'b1);
     foreach (turn_groups[k]) begin
       turn_groups[k] = pick_unused_group();
       configure_group(turn_groups[k], one_interface(turn_interface), 1, 1'b1);
     end
-    set_engine(1'b1);
-    release_mode = RELEASE_READY;
-    schedule_mode = SCHEDULE_DIRECTED;
-    notify_percent = 0;
 
-    // bank 0 read in every cycle, the head link, then the four behind it
-    for (int k = 0; k < 400; k++) begin
-      directed_requests.push_back(poll_interfaces[k % poll_interfaces.size()]);
+    // The requests are timed to the copies of the visit, which take a fixed
+    // number of cycles from the notification. Three trials at neighbouring
+    // offsets keep the case in reach if that number moves by a cycle.
+    for (int lead = 5; lead <= 7; lead++) begin
+      restart_core();
+      case_name = "dead_links";
+      set_group(run_group, 1'b1, 1);
+      set_group(hold_group, 1'b1, 1);
+      foreach (turn_groups[k]) begin
+        set_group(turn_groups[k], 1'b1, 1);
+      end
+      set_engine(1'b1);
+      release_mode = RELEASE_READY;
+      schedule_mode = SCHEDULE_DIRECTED;
+      notify_percent = 0;
+
+      // old words in bank 0
+      send_directed(hold_group);
+      wait_held(hold_interfaces[hold_interfaces.size() - 1], 200, "dead_links");
+      wait_cycles(100);
+
+      // the head link, the four behind it and the copies by turns
+      case_step = $sformatf("dead links %0d", lead);
+      send_directed(run_group);
+      for (int k = 0; k < lead; k++) begin
+        directed_requests.push_back(-1);
+      end
+      directed_requests.push_back(hold_interfaces[0]);
+      foreach (run_interfaces[k]) begin
+        directed_requests.push_back(run_interfaces[k]);
+      end
+      for (int k = 1; k < hold_interfaces.size(); k++) begin
+        directed_requests.push_back(hold_interfaces[k]);
+      end
+      for (int k = 0; k < 24; k++) begin
+        directed_groups.push_back(turn_groups[k % 2]);
+      end
+      wait_directed();
+      while (directed_requests.size() > 0) begin
+        @(posedge clk);
+      end
+      case_step = "";
+      drain(20000);
     end
-    wait_cycles(8);
-    case_step = "dead links";
-    send_directed(head_group);
-    send_directed(run_group);
-    foreach (run_interfaces[k]) begin
-      wait_held(run_interfaces[k], 200, "dead_links");
-    end
-    for (int k = run_interfaces.size() - 1; k >= 0; k--) begin
-      directed_requests.push_front(run_interfaces[k]);
-    end
-    wait_cycles(8);
-    for (int k = 0; k < 24; k++) begin
-      send_directed(turn_groups[k % 2]);
-    end
-    while (directed_requests.size() > 0) begin
-      @(posedge clk);
-    end
-    case_step = "";
     case_name = "";
   endtask
 
@@ -4878,6 +4908,12 @@ module hessle_mre_tb;
   initial begin : reset_axi_run
     wait (run_started && run_index == 11);
     run_reset_axi();
+    run_finished = 1'b1;
+  end
+
+  initial begin : old_heads_run
+    wait (run_started && run_index == 12);
+    run_old_heads();
     run_finished = 1'b1;
   end
 
