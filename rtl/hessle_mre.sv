@@ -142,8 +142,9 @@ module hessle_mre
 
   // eg_reset rises with the core reset, on the edge that clears the transmit and
   // copy pipelines, and falls one cycle after both initializations are done.
-  // The readies and STATUS.READY all follow it, so the scheduler never sees a
-  // ready or a response under it.
+  // The readies, group accesses and STATUS.READY also drop with the
+  // synchronized reset itself, one edge before eg_reset rises, so that no
+  // transfer is taken on the edge that clears the logic behind it.
   assign init_done = sessions_init_done & queues_init_done;
 
   always_ff @(posedge clk) begin
@@ -154,7 +155,7 @@ module hessle_mre
     end
   end
 
-  assign core_ready = !eg_reset;
+  assign core_ready = reset_n & !eg_reset;
   assign arrival_hold = !core_ready | !engine_enable | release_hold;
   assign transmit_hold = !core_ready | release_hold;
 

@@ -4,8 +4,8 @@
 // a second row waits behind it, so a new batch starts right after the last
 // interface of the previous one. We find that last interface from a count of
 // the group's fan-out rather than from the row bits, which keeps the row room
-// seen by the visit on registers. Copy commands leave through an output
-// register with one skid entry.
+// and the backlog seen by the visit on registers. Copy commands leave through
+// an output register with one skid entry.
 module mre_interface_picker
   import hessle_mre_pkg::*;
 (
@@ -20,6 +20,7 @@ module mre_interface_picker
   input  logic [FANOUT_BITS-1:0]     landing_fanout,
   input  logic [INTERFACES-1:0]      landing_row,
   output logic                       row_room,
+  output logic [3:0]                 row_backlog,
 
   output logic                       copy_valid,
   input  logic                       copy_ready,
@@ -47,6 +48,10 @@ module mre_interface_picker
   logic [FANOUT_BITS-1:0]     next_left;
   logic                       next_one;
 
+  // Copies left in each row, counted up to four
+  logic [2:0]                 current_few;
+  logic [2:0]                 next_few;
+
   // Output register and skid entry
   logic                       output_valid;
   logic [INTERFACE_BITS-1:0]  output_interface;
@@ -72,6 +77,10 @@ module mre_interface_picker
     .onehot   (current_onehot),
     .index    (current_index)
   );
+
+  function automatic logic [2:0] few(input logic [FANOUT_BITS-1:0] count);
+    return (count > FANOUT_BITS'(4)) ? 3'd4 : count[2:0];
+  endfunction
 
   // Row movement. The last interface of a row is known from its count alone,
   // so the row room seen by the visit comes from registers. A row whose bits
@@ -114,15 +123,18 @@ module mre_interface_picker
       current_last <= next_last;
       current_left <= next_left;
       current_one <= next_one;
+      current_few <= next_few;
     end else if (to_current) begin
       current_group <= landing_group;
       current_first <= landing_first;
       current_last <= landing_last;
       current_left <= landing_fanout;
       current_one <= landing_fanout == FANOUT_BITS'(1);
+      current_few <= few(landing_fanout);
     end else if (issue) begin
       current_left <= current_left - FANOUT_BITS'(1);
       current_one <= current_left == FANOUT_BITS'(2);
+      current_few <= few(current_left - FANOUT_BITS'(1));
     end
     if (to_next) begin
       next_group <= landing_group;
@@ -130,8 +142,12 @@ module mre_interface_picker
       next_last <= landing_last;
       next_left <= landing_fanout;
       next_one <= landing_fanout == FANOUT_BITS'(1);
+      next_few <= few(landing_fanout);
     end
   end
+
+  // Backlog for the visit's pick
+  assign row_backlog = (current_valid ? 4'(current_few) : 4'd0) + (next_valid ? 4'(next_few) : 4'd0);
 
   // Row registers on gated clocks
   logic                  current_row_enable;

@@ -108,6 +108,7 @@ module mre_sessions
   logic                       visit_bitmap_read_enable;
   logic [PORT_GROUP_BITS-1:0] visit_bitmap_read_group;
   logic                       row_room;
+  logic [3:0]                 row_backlog;
   logic                       landing_valid;
   logic [PORT_GROUP_BITS-1:0] landing_group;
   logic [HANDLE_BITS-1:0]     landing_first;
@@ -221,6 +222,7 @@ module mre_sessions
     .bitmap_read_enable (visit_bitmap_read_enable),
     .bitmap_read_group  (visit_bitmap_read_group),
     .row_room           (row_room),
+    .row_backlog        (row_backlog),
     .landing_valid      (landing_valid),
     .landing_group      (landing_group),
     .landing_first      (landing_first),
@@ -244,6 +246,7 @@ module mre_sessions
     .landing_fanout (landing_fanout),
     .landing_row    (bitmap_read_row),
     .row_room       (row_room),
+    .row_backlog    (row_backlog),
     .copy_valid     (copy_valid),
     .copy_ready     (copy_ready),
     .copy_interface (copy_interface),

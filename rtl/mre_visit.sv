@@ -1,11 +1,16 @@
-// Visit: session head read after each pick and fan-out row fetch
+// Visit: just-in-time pick, session head read and fan-out row fetch
 //
-// The cycle after a pick we read the session head word, whose first handle and
-// tail copy become the batch. This read must be in exactly that cycle, because
-// arrivals from then on see the group inactive and start a new batch. The
-// fan-out row is read in the same cycle if the interface picker will have room
-// for it, otherwise the batch waits in a four-entry queue, and rows always
-// reach the interface picker in pick order.
+// A pick is allowed only while at most three copies lie ahead of it, which
+// the interface picker's rows and the two visits in flight here (counted as
+// one copy each) tell. The new visit's row then lands as the last of those
+// copies issues, so a group is picked and taken four cycles before its first
+// copy command, among the groups active at that time. The cycle after a pick
+// we read the session head word, whose first handle and tail copy become the
+// batch. This read must be in exactly that cycle, because arrivals from then
+// on see the group inactive and start a new batch. The fan-out row is read in
+// the same cycle if the interface picker will have room for it, else in the
+// head stage, else the batch waits in a four-entry queue. Rows always reach
+// the interface picker in pick order.
 module mre_visit
   import hessle_mre_pkg::*;
 (
@@ -30,6 +35,7 @@ module mre_visit
   output logic                       bitmap_read_enable,
   output logic [PORT_GROUP_BITS-1:0] bitmap_read_group,
   input  logic                       row_room,
+  input  logic [3:0]                 row_backlog,
 
   output logic                       landing_valid,
   output logic [PORT_GROUP_BITS-1:0] landing_group,
@@ -60,8 +66,9 @@ module mre_visit
   logic [HANDLE_BITS-1:0]     queue_first [QUEUE_DEPTH];
   logic [HANDLE_BITS-1:0]     queue_last [QUEUE_DEPTH];
   logic [FANOUT_BITS-1:0]     queue_fanout [QUEUE_DEPTH];
+  logic [2:0]                 queue_few [QUEUE_DEPTH];
 
-  // Row read from the queue, landing
+  // Row read from the queue or late from the head stage, landing
   logic                       queue_landing_valid;
   logic [PORT_GROUP_BITS-1:0] queue_landing_group;
   logic [HANDLE_BITS-1:0]     queue_landing_first;
@@ -70,9 +77,10 @@ module mre_visit
 
   logic queue_has;
   logic queue_push;
-  logic direct_allowed;
+  logic head_late;
   logic row_read;
   logic row_read_queued;
+  logic row_read_late;
   logic row_read_direct;
 
   // Pick stage
@@ -88,23 +96,47 @@ module mre_visit
     pick_stage_group <= pick_group;
   end
 
-  // Picks stop while a batch might find no queue entry.
-  assign pick_enable = ~config_inhibit
-                     & ((queue_count + 3'(pick_stage_valid) + 3'(queue_push)) < 3'(QUEUE_DEPTH));
+  // Copies ahead of a pick. A visit in the pick or head stage counts as one
+  // copy, since its fan-out is not known yet, so a long row can let one or two
+  // later picks through early, and those then wait behind it.
+  logic [4:0] queue_backlog;
+  logic [4:0] copies_ahead;
+
+  always_comb begin
+    queue_backlog = '0;
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      if (2'(2'(e) - queue_read) < queue_count[1:0] || queue_count[2]) begin
+        queue_backlog = queue_backlog + 5'(queue_few[e]);
+      end
+    end
+  end
+
+  assign copies_ahead = 5'(row_backlog) + queue_backlog + 5'(pick_stage_valid) + 5'(head_stage_valid);
+  assign pick_enable = ~config_inhibit & (copies_ahead <= 5'd3);
 
   assign head_read_enable = pick_stage_valid;
   assign head_read_group = pick_stage_group;
 
-  // Row reads, queued batches first
+  // Row reads in visit order: queued batches, then a head-stage batch that
+  // missed its read, then the pick stage
   assign queue_has = queue_count != 3'd0;
-  assign queue_push = head_stage_valid & ~head_stage_row_read;
-  assign direct_allowed = pick_stage_valid & ~queue_has & ~queue_push;
-  assign row_read = (queue_has | direct_allowed) & row_room & ~config_slot;
+  assign head_late = head_stage_valid & ~head_stage_row_read;
+  assign row_read = (queue_has | head_late | pick_stage_valid) & row_room & ~config_slot;
   assign row_read_queued = row_read & queue_has;
-  assign row_read_direct = row_read & ~queue_has;
+  assign row_read_late = row_read & ~queue_has & head_late;
+  assign row_read_direct = row_read & ~queue_has & ~head_late;
+  assign queue_push = head_late & ~row_read_late;
 
   assign bitmap_read_enable = row_read;
-  assign bitmap_read_group = queue_has ? queue_group[queue_read] : pick_stage_group;
+  always_comb begin
+    if (queue_has) begin
+      bitmap_read_group = queue_group[queue_read];
+    end else if (head_late) begin
+      bitmap_read_group = head_stage_group;
+    end else begin
+      bitmap_read_group = pick_stage_group;
+    end
+  end
 
   // Head stage
   always_ff @(posedge clk) begin
@@ -144,6 +176,7 @@ module mre_visit
       queue_first[queue_write] <= head_read_first;
       queue_last[queue_write] <= head_read_last;
       queue_fanout[queue_write] <= head_read_fanout;
+      queue_few[queue_write] <= (head_read_fanout > FANOUT_BITS'(4)) ? 3'd4 : head_read_fanout[2:0];
     end
   end
 
@@ -151,15 +184,22 @@ module mre_visit
     if (!reset_n) begin
       queue_landing_valid <= 1'b0;
     end else begin
-      queue_landing_valid <= row_read_queued;
+      queue_landing_valid <= row_read_queued | row_read_late;
     end
   end
 
   always_ff @(posedge clk) begin
-    queue_landing_group <= queue_group[queue_read];
-    queue_landing_first <= queue_first[queue_read];
-    queue_landing_last <= queue_last[queue_read];
-    queue_landing_fanout <= queue_fanout[queue_read];
+    if (queue_has) begin
+      queue_landing_group <= queue_group[queue_read];
+      queue_landing_first <= queue_first[queue_read];
+      queue_landing_last <= queue_last[queue_read];
+      queue_landing_fanout <= queue_fanout[queue_read];
+    end else begin
+      queue_landing_group <= head_stage_group;
+      queue_landing_first <= head_read_first;
+      queue_landing_last <= head_read_last;
+      queue_landing_fanout <= head_read_fanout;
+    end
   end
 
   // Row landing

@@ -5,11 +5,14 @@ set_clock_uncertainty -setup 33 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # on-chip variation
+# Setup times take the late derate too. OpenSTA derates a timing check only under -cell_check.
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
+set_timing_derate -cell_check -late 1.05
 set sram_cells [get_lib_cells {*/fakeram7_256x256 */fakeram_256x64 */fakeram7_256x32 */fakeregfile_128x64}]
 set_timing_derate -cell_delay -early 0.90 $sram_cells
 set_timing_derate -cell_delay -late 1.10 $sram_cells
+set_timing_derate -cell_check -late 1.10 $sram_cells
 
 # drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
