@@ -149,19 +149,22 @@ notification takes one of 1,024 packet handles, is counted in
 group's fan-out count at that moment as its reference count.
 
 ``pb_ntf_ready`` is low while ``CONTROL.ENGINE_ENABLE`` is 0 and while the
-release queue is nearly full (see `Release`_). The arrival pipeline holds up
-to ``HELD_NOTIFICATIONS`` accepted notifications that wait for a handle, so
-once all 1,024 handles are in use, ``pb_ntf_ready`` falls after that many
-more acceptances at the most, and rises again as handles are freed.
+release queue is nearly full (see `Release`_). Once all 1,024 handles are in
+use, the next notification to be queued waits for a handle, and the
+notifications accepted behind it wait with it in order, dropped ones included.
+The arrival pipeline holds up to ``HELD_NOTIFICATIONS`` waiting notifications,
+so ``pb_ntf_ready`` falls after that many more queued notifications at the
+most, and rises again as handles are freed. Dropped notifications do not
+wait while none waits ahead of them.
 
 The engine accepts one notification per 1.5 cycles sustained, and may accept
 notifications in consecutive cycles.
 
-=========================  =====  ===================================================
+=========================  =====  ==========================================================
 figure                     value  meaning
-=========================  =====  ===================================================
-``HELD_NOTIFICATIONS``     3      notifications accepted beyond the last free handle
-=========================  =====  ===================================================
+=========================  =====  ==========================================================
+``HELD_NOTIFICATIONS``     3      queued notifications accepted beyond the last free handle
+=========================  =====  ==========================================================
 
 Replication
 ~~~~~~~~~~~
