@@ -238,24 +238,24 @@ Registers
 The slave serves one access at a time. Write address and write data may
 arrive in either order, and a write whose address and data are both present
 goes ahead of a read presented in the same cycle. Every register is 32 bits
-wide, and the two low address bits (the byte offset) are ignored. A write must have all four strobes set; any other write changes
-nothing and completes with SLVERR. Responses:
+wide, and the two low address bits (the byte offset) are ignored. A write must
+have all four strobes set, and any other write changes nothing. Responses:
 
 ==========  =====  ==========================================================
 response    code   when
 ==========  =====  ==========================================================
 OKAY        0      the access was done
-SLVERR      2      refused: see the register, partial strobes, write to a
-                   read-only register, group access while ``GROUP_SELECT``
-                   is not below ``GROUPS``, or core domain in reset
-DECERR      3      no register at this address; writes change nothing, reads
-                   return 0
+SLVERR      2      refused: see the register, partial strobes at any address,
+                   write to a read-only register, group access while
+                   ``GROUP_SELECT`` is not below ``GROUPS``, or core domain
+                   in reset
+DECERR      3      no register at this address, and a write changes nothing
 ==========  =====  ==========================================================
 
-While the core domain is in reset, every access other than a read of ``ID``
-completes with SLVERR. While the core initializes (``STATUS.READY`` = 0), the
-group registers (``GROUP_CONFIG``, ``ROW_COMMIT``, ``ROW_READ``) complete with
-SLVERR and the others work.
+Refused and undecoded reads return 0. While the core domain is in reset, every
+access other than a read of ``ID`` completes with SLVERR. While the core
+initializes (``STATUS.READY`` = 0), the group registers (``GROUP_CONFIG``,
+``ROW_COMMIT``, ``ROW_READ``) complete with SLVERR and the others work.
 
 =======  ==================  ======  ==========  ==========================================
 offset   name                access  reset       contents
