@@ -277,11 +277,13 @@ offset   name                access  reset       contents
 0x094    ``RELEASE_COUNT``   RO      0           pointers released on ``pb_rel``
 =======  ==================  ======  ==========  ==========================================
 
-Word k of a row holds interfaces 32k to 32k + 31, interface 32k in bit 0.
-Reads of ``ROW_COMMIT`` return 0 with OKAY. The counters are 32 bits, wrap
-round and are cleared by a core reset only. A write completes (``s_axi_bvalid``)
-only after it has taken effect, so a later read or a later notification sees
-it.
+The reset column gives the value after a core reset, and an AXI reset alone
+changes no register. Bits that a register does not list read 0, and writes to
+them are ignored. Word k of a row holds interfaces 32k to 32k + 31, interface
+32k in bit 0. Reads of ``ROW_COMMIT`` return 0, with the response of any group
+access. The counters are 32 bits, wrap round and are not cleared by reading. A
+write completes (``s_axi_bvalid``) only after it has taken effect, so a later
+read or a later notification sees it.
 
 ``GROUP_CONFIG``
 ~~~~~~~~~~~~~~~~
@@ -296,11 +298,10 @@ bits     field         access  meaning
                                in the arrival pipeline
 =======  ============  ======  =========================================================
 
-A write sets ``ENABLE`` and ``WEIGHT`` together and is always accepted. The
-other bits read 0. After power-up the weight, row and fan-out count of a group
-are unknown until they are written, so software must commit the row and write
-the weight before it enables the group. The group enable is 0 after every core
-reset.
+A write sets ``ENABLE`` and ``WEIGHT`` together and is always accepted. After
+power-up the weight, row and fan-out count of a group are unknown until they
+are written, so software must commit the row and write the weight before it
+enables the group. The group enable is 0 after every core reset.
 
 Committing a row
 ~~~~~~~~~~~~~~~~
