@@ -262,7 +262,9 @@ offset   name                access  reset       contents
 =======  ==================  ======  ==========  ==========================================
 0x000    ``ID``              RO      0x4D524501  block identifier
 0x004    ``GROUPS``          RO      GROUPS      number of groups built (256 to 1,024)
-0x008    ``CONTROL``         RW      0           bit 0 ``ENGINE_ENABLE``
+0x008    ``CONTROL``         RW      0           bit 0 ``ENGINE_ENABLE``: notifications
+                                                 are accepted. At 0, queued packets are
+                                                 still replicated and sent.
 0x00C    ``STATUS``          RO      0           bit 0 ``READY``: initialization done
 0x010    ``GROUP_SELECT``    RW      0           bits 9:0, the group that the group registers use
 0x014    ``GROUP_CONFIG``    RW      kept        the selected group (below)
