@@ -285,7 +285,10 @@ them are ignored. Word k of a row holds interfaces 32k to 32k + 31, interface
 32k in bit 0. Reads of ``ROW_COMMIT`` return 0, with the response of any group
 access. The counters are 32 bits, wrap round and are not cleared by reading. A
 write completes (``s_axi_bvalid``) only after it has taken effect, so a later
-read or a later notification sees it.
+read or a later notification sees it. A write that a core reset meets completes
+with OKAY or SLVERR. OKAY means that it took effect before the reset. After
+SLVERR, a weight or row that the reset keeps may hold the old value or the new
+one, and the other registers take their reset values as usual.
 
 ``GROUP_CONFIG``
 ~~~~~~~~~~~~~~~~
