@@ -122,9 +122,13 @@ registers, and it falls once the initialization has finished, within the same
 before. A request accepted before ``eg_reset`` rises is answered before it
 rises or never. When the scheduler sees ``eg_reset`` high, it must drop every
 request still outstanding and clear every interface it tracks as set (see
-`Transmit`_), because the core reset has emptied every interface queue. Once
-``eg_reset`` falls, traffic resumes as after power-up, and no request is
-answered with ``eg_rsp_empty`` because of the reset. For example, a scheduler
+`Transmit`_), because the core reset has emptied every interface queue. A
+request presented but not accepted when ``eg_reset`` rises may be withdrawn,
+although the valid/ready rule would otherwise hold it. One held through the
+reset is accepted when ``eg_req_ready`` rises again and is answered like any
+request for an empty interface, with ``eg_rsp_empty``. Once ``eg_reset``
+falls, traffic resumes as after power-up, and a scheduler that withdraws its
+requests gets no ``eg_rsp_empty`` because of the reset. For example, a scheduler
 that has requests for interfaces 4 and 7 outstanding and tracks interfaces 4,
 7 and 9 as set when ``eg_reset`` rises forgets both requests and all three
 interfaces, and requests none of them until an ``eg_act`` names it again.
