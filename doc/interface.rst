@@ -206,7 +206,8 @@ when no packet is left in that queue after it. Otherwise ``eg_rsp_empty`` is 1,
 Packets of one group leave every interface in the order in which they were
 accepted. Packets of different groups leave an interface in the order of
 their copies. When the last copy of a packet has been sent, its handle is
-freed and its pointer released on ``pb_rel``.
+freed and its pointer released on ``pb_rel`` in a cycle after the response
+that carries that copy.
 
 The scheduler tracks each interface by set and clear: ``eg_act`` sets it,
 ``eg_rsp_last`` and ``eg_rsp_empty`` clear it, and ``eg_reset`` clears every
