@@ -156,14 +156,24 @@ the chip's bus trunk.
 Scan
 ----
 
-The block has full scan in eight chains. ``scan_in[k]`` and ``scan_out[k]``
-sit side by side on the south edge below strip k of eight vertical strips, so
-the chip's test wiring can run straight down. To shift, hold ``scan_en`` high
-and clock ``clk`` at up to 100 MHz. ``scan_en`` opens the clock gates,
-including the ``clk_axi`` gate, and ``clk_axi_en`` does not matter during
-shift. The scan ports have 2 ns outside on each side of the 10 ns shift cycle.
-In functional operation ``scan_en`` must be held at 0. The chain lengths come
-from the stitching of the chains by position, which is not done yet.
+The block has full scan in eight chains of 1,308 flip-flops each. The
+flip-flops are cut into eight strips of equal count from west to east, and
+chain k takes strip k, with the flip-flops of one clock branch (the clock root
+or one clock gate) following each other. ``scan_in[k]`` and ``scan_out[k]``
+sit side by side on the south edge near the middle of the k-th eighth of the
+core width, so the chip's test wiring can run straight down. Both revisions
+have the same chains, flip-flop for flip-flop.
+
+The scan flip-flops (``SDFH``) have only an inverted output, and each one
+drives the next scan input from it, so a bit is inverted at every flip-flop.
+The chains are of even length, so a bit shifted in at ``scan_in[k]`` arrives
+at ``scan_out[k]`` 1,308 shifts later, not inverted.
+
+To shift, hold ``scan_en`` high and clock ``clk`` at up to 100 MHz.
+``scan_en`` opens the clock gates, including the ``clk_axi`` gate, and
+``clk_axi_en`` does not matter during shift. The scan ports have 2 ns outside
+on each side of the 10 ns shift cycle. In functional operation ``scan_en``
+must be held at 0.
 
 Hand-off views
 --------------
