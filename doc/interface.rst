@@ -122,9 +122,13 @@ registers, and it falls once the initialization has finished, within the same
 before. A request accepted before ``eg_reset`` rises is answered before it
 rises or never. When the scheduler sees ``eg_reset`` high, it must drop every
 request still outstanding and clear every interface it tracks as set (see
-`Transmit`_), because the core reset has emptied every interface queue. Once
-``eg_reset`` falls, traffic resumes as after power-up, and no request is
-answered with ``eg_rsp_empty`` because of the reset. For example, a scheduler
+`Transmit`_), because the core reset has emptied every interface queue. A
+request presented but not accepted when ``eg_reset`` rises may be withdrawn,
+although the valid/ready rule would otherwise hold it. One held through the
+reset is accepted when ``eg_req_ready`` rises again and is answered like any
+request for an empty interface, with ``eg_rsp_empty``. Once ``eg_reset``
+falls, traffic resumes as after power-up, and a scheduler that withdraws its
+requests gets no ``eg_rsp_empty`` because of the reset. For example, a scheduler
 that has requests for interfaces 4 and 7 outstanding and tracks interfaces 4,
 7 and 9 as set when ``eg_reset`` rises forgets both requests and all three
 interfaces, and requests none of them until an ``eg_act`` names it again.
@@ -149,19 +153,22 @@ notification takes one of 1,024 packet handles, is counted in
 group's fan-out count at that moment as its reference count.
 
 ``pb_ntf_ready`` is low while ``CONTROL.ENGINE_ENABLE`` is 0 and while the
-release queue is nearly full (see `Release`_). The arrival pipeline holds up
-to ``HELD_NOTIFICATIONS`` accepted notifications that wait for a handle, so
-once all 1,024 handles are in use, ``pb_ntf_ready`` falls after that many
-more acceptances at the most, and rises again as handles are freed.
+release queue is nearly full (see `Release`_). Once all 1,024 handles are in
+use, the next notification to be queued waits for a handle, and the
+notifications accepted behind it wait with it in order, dropped ones included.
+The arrival pipeline holds up to ``HELD_NOTIFICATIONS`` waiting notifications,
+so ``pb_ntf_ready`` falls after that many more queued notifications at the
+most, and rises again as handles are freed. Dropped notifications do not
+wait while none waits ahead of them.
 
 The engine accepts one notification per 1.5 cycles sustained, and may accept
 notifications in consecutive cycles.
 
-=========================  =====  ===================================================
+=========================  =====  ==========================================================
 figure                     value  meaning
-=========================  =====  ===================================================
-``HELD_NOTIFICATIONS``     3      notifications accepted beyond the last free handle
-=========================  =====  ===================================================
+=========================  =====  ==========================================================
+``HELD_NOTIFICATIONS``     3      queued notifications accepted beyond the last free handle
+=========================  =====  ==========================================================
 
 Replication
 ~~~~~~~~~~~
@@ -199,7 +206,8 @@ when no packet is left in that queue after it. Otherwise ``eg_rsp_empty`` is 1,
 Packets of one group leave every interface in the order in which they were
 accepted. Packets of different groups leave an interface in the order of
 their copies. When the last copy of a packet has been sent, its handle is
-freed and its pointer released on ``pb_rel``.
+freed and its pointer released on ``pb_rel`` in a cycle after the response
+that carries that copy.
 
 The scheduler tracks each interface by set and clear: ``eg_act`` sets it,
 ``eg_rsp_last`` and ``eg_rsp_empty`` clear it, and ``eg_reset`` clears every
@@ -235,31 +243,33 @@ Registers
 The slave serves one access at a time. Write address and write data may
 arrive in either order, and a write whose address and data are both present
 goes ahead of a read presented in the same cycle. Every register is 32 bits
-wide, and the two low address bits (the byte offset) are ignored. A write must have all four strobes set; any other write changes
-nothing and completes with SLVERR. Responses:
+wide, and the two low address bits (the byte offset) are ignored. A write must
+have all four strobes set, and any other write changes nothing. Responses:
 
 ==========  =====  ==========================================================
 response    code   when
 ==========  =====  ==========================================================
 OKAY        0      the access was done
-SLVERR      2      refused: see the register, partial strobes, write to a
-                   read-only register, group access while ``GROUP_SELECT``
-                   is not below ``GROUPS``, or core domain in reset
-DECERR      3      no register at this address; writes change nothing, reads
-                   return 0
+SLVERR      2      refused: see the register, partial strobes at any address,
+                   write to a read-only register, group access while
+                   ``GROUP_SELECT`` is not below ``GROUPS``, or core domain
+                   in reset
+DECERR      3      no register at this address, and a write changes nothing
 ==========  =====  ==========================================================
 
-While the core domain is in reset, every access other than a read of ``ID``
-completes with SLVERR. While the core initializes (``STATUS.READY`` = 0), the
-group registers (``GROUP_CONFIG``, ``ROW_COMMIT``, ``ROW_READ``) complete with
-SLVERR and the others work.
+Refused and undecoded reads return 0. While the core domain is in reset, every
+access other than a read of ``ID`` completes with SLVERR. While the core
+initializes (``STATUS.READY`` = 0), the group registers (``GROUP_CONFIG``,
+``ROW_COMMIT``, ``ROW_READ``) complete with SLVERR and the others work.
 
 =======  ==================  ======  ==========  ==========================================
 offset   name                access  reset       contents
 =======  ==================  ======  ==========  ==========================================
 0x000    ``ID``              RO      0x4D524501  block identifier
 0x004    ``GROUPS``          RO      GROUPS      number of groups built (256 to 1,024)
-0x008    ``CONTROL``         RW      0           bit 0 ``ENGINE_ENABLE``
+0x008    ``CONTROL``         RW      0           bit 0 ``ENGINE_ENABLE``: notifications
+                                                 are accepted. At 0, queued packets are
+                                                 still replicated and sent.
 0x00C    ``STATUS``          RO      0           bit 0 ``READY``: initialization done
 0x010    ``GROUP_SELECT``    RW      0           bits 9:0, the group that the group registers use
 0x014    ``GROUP_CONFIG``    RW      kept        the selected group (below)
@@ -274,11 +284,16 @@ offset   name                access  reset       contents
 0x094    ``RELEASE_COUNT``   RO      0           pointers released on ``pb_rel``
 =======  ==================  ======  ==========  ==========================================
 
-Word k of a row holds interfaces 32k to 32k + 31, interface 32k in bit 0.
-Reads of ``ROW_COMMIT`` return 0 with OKAY. The counters are 32 bits, wrap
-round and are cleared by a core reset only. A write completes (``s_axi_bvalid``)
-only after it has taken effect, so a later read or a later notification sees
-it.
+The reset column gives the value after a core reset, and an AXI reset alone
+changes no register. Bits that a register does not list read 0, and writes to
+them are ignored. Word k of a row holds interfaces 32k to 32k + 31, interface
+32k in bit 0. Reads of ``ROW_COMMIT`` return 0, with the response of any group
+access. The counters are 32 bits, wrap round and are not cleared by reading. A
+write completes (``s_axi_bvalid``) only after it has taken effect, so a later
+read or a later notification sees it. A write that a core reset meets completes
+with OKAY or SLVERR. OKAY means that it took effect before the reset. After
+SLVERR, a weight or row that the reset keeps may hold the old value or the new
+one, and the other registers take their reset values as usual.
 
 ``GROUP_CONFIG``
 ~~~~~~~~~~~~~~~~
@@ -293,11 +308,10 @@ bits     field         access  meaning
                                in the arrival pipeline
 =======  ============  ======  =========================================================
 
-A write sets ``ENABLE`` and ``WEIGHT`` together and is always accepted. The
-other bits read 0. After power-up the weight, row and fan-out count of a group
-are unknown until they are written, so software must commit the row and write
-the weight before it enables the group. The group enable is 0 after every core
-reset.
+A write sets ``ENABLE`` and ``WEIGHT`` together and is always accepted. After
+power-up the weight, row and fan-out count of a group are unknown until they
+are written, so software must commit the row and write the weight before it
+enables the group. The group enable is 0 after every core reset.
 
 Committing a row
 ~~~~~~~~~~~~~~~~
