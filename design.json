@@ -37,13 +37,11 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=latency,reset_axi +seed=2,12",
-      "+test=fanout1 +seed=3",
       "+test=fanout256 +seed=4",
       "+test=same_interface +seed=5",
       "+test=bank +seed=6",
-      "+test=drops,backpressure +seed=7,9",
-      "+test=exhaust +seed=8",
-      "+test=config +seed=10",
+      "+test=drops,backpressure,exhaust +seed=7,9,8",
+      "+test=config,fanout1 +seed=10,3",
       "+test=reset_core +seed=11",
       "+test=workload +seed=8",
       "+test=old_heads +seed=4"

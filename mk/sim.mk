@@ -20,7 +20,7 @@ SOURCES := $(addprefix $(DESIGN_ROOT)/,$(DESIGN_FILES)) $(MODEL_FILES) $(addpref
 PROBE_FILE := $(ROOT)/tb/hessle_mre_probes.sv
 
 # runs holding directed cases, and the cases whose preconditions the probes confirm
-PROBE_CASES := workload: fanout256:empty_polls,dead_links,same_cycle_link same_interface:act_order bank:link_busy_bank,reuse_dropped_link,spill_dropped_link,two_bank,bank_hog,arrival_tails drops,backpressure: exhaust: config: reset_core:reset_outstanding,reset_queues old_heads:old_heads
+PROBE_CASES := workload: fanout256:empty_polls,dead_links,same_cycle_link same_interface:act_order bank:link_busy_bank,reuse_dropped_link,spill_dropped_link,two_bank,bank_hog,arrival_tails drops,backpressure,exhaust: config,fanout1: reset_core:reset_outstanding,reset_queues old_heads:old_heads
 
 VERILATE = verilator --binary --timing -j $(THREADS) -Wno-fatal --timescale 1ns/1ps --top-module hessle_mre_tb \
   --x-initial unique --x-assign unique --output-split-cfuncs 1000
