@@ -44,7 +44,9 @@
       "+test=config,fanout1 +seed=10,3",
       "+test=reset_core +seed=11",
       "+test=workload +seed=8",
-      "+test=old_heads +seed=4"
+      "+test=old_heads +seed=4",
+      "+test=visits +seed=13",
+      "+test=reset_edge +seed=14"
     ]
   },
   "spec": "doc/interface.rst",

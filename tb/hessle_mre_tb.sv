@@ -174,8 +174,8 @@ module hessle_mre_tb;
 
   // run control
   string test_name;
-  string run_names[13] = '{"workload", "latency", "fanout1", "fanout256", "same_interface", "bank", "drops", "exhaust",
-                            "backpressure", "config", "reset_core", "reset_axi", "old_heads"};
+  string run_names[15] = '{"workload", "latency", "fanout1", "fanout256", "same_interface", "bank", "drops", "exhaust",
+                            "backpressure", "config", "reset_core", "reset_axi", "old_heads", "visits", "reset_edge"};
   int run_index;
   bit run_started;
   bit run_finished;
@@ -210,6 +210,7 @@ module hessle_mre_tb;
   int effect_weight;
   bit [255:0] effect_row;
   bit effect_engine;
+  int effect_closed_cycle;
 
   // packets by serial number, whose pointer is the serial plus a random base
   logic [23:0] pointer_base;
@@ -266,6 +267,10 @@ module hessle_mre_tb;
   int directed_launched;
   int directed_accepted;
   int last_directed_cycle;
+  // notifications at a fixed spacing, one entry per group
+  int spaced_groups[$];
+  int spaced_every[$];
+  int spaced_next[$];
 
   // egress scheduler
   int schedule_mode;
@@ -383,6 +388,20 @@ module hessle_mre_tb;
   int order_act_cycles[$];
   int order_misses;
   string order_hits;
+
+  // eg_act and packet responses seen during a visits case
+  bit visit_recording;
+  int visit_act_cycles[$];
+  int visit_act_interfaces[$];
+  int visit_packet_cycles[$];
+  int visit_packet_interfaces[$];
+
+  // transfers taken while the core was in reset, and the readies at the first edges
+  int reset_taken_notifications;
+  int reset_taken_requests;
+  int reset_edge_misses;
+  string reset_notification_readies;
+  string reset_request_readies;
 
   // bank_hog placement, stream, drain and measuring window
   bit hog_stream;
@@ -951,17 +970,50 @@ module hessle_mre_tb;
     end
   endfunction
 
+  // Both readies must be low at the edge at which the core reset acts, because
+  // whatever that edge transfers is cleared by the same edge. Only the first
+  // core reset of a test reports it, and the others are counted.
+  function automatic void check_reset_edge();
+    string taken;
+    if (pb_ntf_ready === 1'b0 && eg_req_ready === 1'b0) begin
+      return;
+    end
+    reset_edge_misses++;
+    if (reset_edge_misses > 1) begin
+      return;
+    end
+    taken = "";
+    if (pb_ntf_valid === 1'b1 && pb_ntf_ready === 1'b1) begin
+      taken = ", and a notification was taken there";
+    end
+    if (eg_req_valid === 1'b1 && eg_req_ready === 1'b1) begin
+      taken = taken == "" ? ", and a request was taken there" : ", and a notification and a request were taken there";
+    end
+    report_error($sformatf("pb_ntf_ready is %b and eg_req_ready %b at the third edge after rst_n fell, at which the core reset acts%s",
+                           pb_ntf_ready, eg_req_ready, taken));
+  endfunction
+
   // rst_n acts two edges after it changes, so events at those two edges are still
-  // judged, the third edge is left alone and the outputs are quiet from the fourth
+  // judged. The third edge, at which the reset acts, is judged only for the
+  // readies, and the outputs are quiet from the fourth.
   function automatic void track_core_reset();
     if (!rst_n) begin
       if (core_phase != 1) begin
         core_phase = 1;
         core_low_edges = 0;
         core_quiet_reported = 1'b0;
+        reset_notification_readies = "";
+        reset_request_readies = "";
       end
       core_low_edges++;
+      if (core_low_edges <= 4) begin
+        reset_notification_readies = {reset_notification_readies, $sformatf("%b", pb_ntf_ready)};
+        reset_request_readies = {reset_request_readies, $sformatf("%b", eg_req_ready)};
+      end
       if (core_low_edges == 3) begin
+        if (core_ever_released) begin
+          check_reset_edge();
+        end
         forget_core_state();
       end
       if (core_low_edges >= 4) begin
@@ -1005,6 +1057,7 @@ module hessle_mre_tb;
       endcase
     end
     effect_open = 1'b0;
+    effect_closed_cycle = cycle;
   endfunction
 
   function automatic void track_axi_edge();
@@ -1161,6 +1214,17 @@ module hessle_mre_tb;
     end
   endfunction
 
+  function automatic void record_visit_events(bit packet_response);
+    if (eg_act_valid === 1'b1) begin
+      visit_act_cycles.push_back(cycle);
+      visit_act_interfaces.push_back(int'(eg_act_interface));
+    end
+    if (packet_response) begin
+      visit_packet_cycles.push_back(cycle);
+      visit_packet_interfaces.push_back(int'(eg_rsp_interface));
+    end
+  endfunction
+
   function automatic void record_order_events(bit request_transfer);
     if (request_transfer && int'(eg_req_interface) == order_interface) begin
       order_request_cycles.push_back(cycle);
@@ -1185,6 +1249,10 @@ module hessle_mre_tb;
     packet_response = 1'b0;
 
     track_core_reset();
+    if (core_ever_released && !core_judging) begin
+      reset_taken_notifications += int'(notification_transfer);
+      reset_taken_requests += int'(request_transfer);
+    end
     if (ledger_on) begin
       track_ledger(request_transfer);
     end
@@ -1214,6 +1282,9 @@ module hessle_mre_tb;
           report_error("eg_act_valid is unknown");
         end
         take_activation();
+      end
+      if (visit_recording) begin
+        record_visit_events(packet_response);
       end
       if (pb_rel_valid === 1'bx || pb_ntf_ready === 1'bx || eg_req_ready === 1'bx) begin
         report_error("a valid or ready of the core ports is unknown");
@@ -1265,6 +1336,16 @@ module hessle_mre_tb;
     return -1;
   endfunction
 
+  function automatic int spaced_group();
+    for (int k = 0; k < spaced_groups.size(); k++) begin
+      if (cycle >= spaced_next[k]) begin
+        spaced_next[k] = cycle + spaced_every[k];
+        return spaced_groups[k];
+      end
+    end
+    return -1;
+  endfunction
+
   function automatic void drive_notification();
     int group;
     bit directed;
@@ -1279,6 +1360,8 @@ module hessle_mre_tb;
         group = directed_groups.pop_front();
         directed = 1'b1;
       end
+    end else if (spaced_groups.size() > 0) begin
+      group = spaced_group();
     end else if (hog_stream) begin
       group = hog_stream_group();
     end else if (notify_percent > 0 && random_percent(notify_percent)) begin
@@ -4837,6 +4920,503 @@ module hessle_mre_tb;
     finish_held_run();
   endtask
 
+  // ------------------------------------------------------------------
+  // visits of the replication server
+
+  localparam int VISIT_BURST = 20;
+  localparam int VISIT_FANOUT = 32;
+  localparam int WAITING_SPACING = 5;
+  localparam int WAITING_TRIALS = 3;
+  // a visit of the busy group in progress, one more of it, and the arrival latency
+  localparam int WAITING_LIMIT = 2 * VISIT_FANOUT + ARRIVAL_LATENCY_LIMIT;
+  localparam int WEIGHT_WRITES = 4;
+  localparam int WEIGHT_FIRST_FANOUT = 32;
+  localparam int WEIGHT_SECOND_FANOUT = 16;
+  localparam int ORDER_VISITED_FANOUT = 200;
+
+  function automatic void visit_record_start();
+    visit_act_cycles.delete();
+    visit_act_interfaces.delete();
+    visit_packet_cycles.delete();
+    visit_packet_interfaces.delete();
+    visit_recording = 1'b1;
+  endfunction
+
+  function automatic void spaced_start(int group, int every);
+    spaced_groups.push_back(group);
+    spaced_every.push_back(every);
+    spaced_next.push_back(cycle);
+  endfunction
+
+  function automatic void spaced_stop();
+    spaced_groups.delete();
+    spaced_every.delete();
+    spaced_next.delete();
+  endfunction
+
+  // groups of the pointer-order case, halved when only 256 are built
+  function automatic int order_group(int group);
+    return groups_built >= 512 ? group : group / 2;
+  endfunction
+
+  function automatic bit interface_quiet(int iface);
+    return !tracked[iface] && pending[iface] == 0 && inflight[iface] == 0;
+  endfunction
+
+  task automatic wait_group_idle(int group, string what);
+    bit idle;
+    int start;
+    idle = 1'b0;
+    start = cycle;
+    while (!idle) begin
+      read_group_idle(group, idle);
+      if (cycle - start > 4000) begin
+        fail_now($sformatf("%s: group %0d never reads idle", what, group));
+      end
+    end
+  endtask
+
+  // packets sent on one interface after each of its eg_act, while the scheduler
+  // empties it between batches
+  function automatic string batch_sizes(int iface);
+    string text;
+    int count;
+    int next_act;
+    text = "";
+    for (int k = 0; k < visit_act_cycles.size(); k++) begin
+      if (visit_act_interfaces[k] != iface) begin
+        continue;
+      end
+      next_act = cycle;
+      for (int j = k + 1; j < visit_act_cycles.size(); j++) begin
+        if (visit_act_interfaces[j] == iface) begin
+          next_act = visit_act_cycles[j];
+          break;
+        end
+      end
+      // a response in the cycle of the next eg_act still belongs to this batch
+      count = 0;
+      for (int j = 0; j < visit_packet_cycles.size(); j++) begin
+        count += int'(visit_packet_interfaces[j] == iface && visit_packet_cycles[j] > visit_act_cycles[k] &&
+                      visit_packet_cycles[j] <= next_act);
+      end
+      text = {text, text == "" ? "" : ", ", $sformatf("%0d", count)};
+    end
+    return text;
+  endfunction
+
+  // Case 1: twenty notifications to one group at an idle engine, one every
+  // spacing cycles. The scheduler empties interface 0 first, so each batch
+  // shows there as an eg_act followed by its packets.
+  task automatic visit_burst(int group, int spacing);
+    int copies_before;
+    int copies_after;
+    int first_serial;
+    int span;
+    int copies;
+    int visits;
+    int bound;
+    string batches;
+    string pace;
+    read_copy_count(copies_before);
+    first_serial = next_serial;
+    visit_record_start();
+    use_held(4, 1'b1, 1'b0, 0);
+    priority_interfaces.delete();
+    priority_interfaces.push_back(0);
+    priority_threshold = 0;
+    release_mode = RELEASE_READY;
+    for (int k = 0; k < VISIT_BURST; k++) begin
+      directed_groups.push_back(group);
+      if (spacing > 1) begin
+        wait_cycles(spacing);
+      end
+    end
+    wait_directed();
+    span = packet_accept_cycle[next_serial - 1] - packet_accept_cycle[first_serial];
+    wait_group_idle(group, "burst");
+    wait_cycles(16);
+    read_copy_count(copies_after);
+    wait_cycles(40);
+    visit_recording = 1'b0;
+    copies = copies_after - copies_before;
+    visits = copies / VISIT_FANOUT;
+    batches = batch_sizes(0);
+    pace = spacing == 1 ? "in consecutive cycles" : $sformatf("one every %0d cycles", spacing);
+    $display("INFO visits: %0d notifications to group %0d, %s, accepted over %0d cycles: %0d copies, %0d visits, batches of %s packets on interface 0",
+             VISIT_BURST, group, pace, span + 1, copies, visits, batches);
+
+    // The first visit takes the group within the arrival latency, before the last
+    // of a burst shorter than a visit, and the second one only when the first
+    // visit's copies are about to end, after the last arrival.
+    if (span < VISIT_FANOUT) begin
+      if (copies != 2 * VISIT_FANOUT) begin
+        report_error($sformatf("%0d notifications to group %0d (fan-out %0d) accepted over %0d cycles made %0d copies, %0d visits with batches of %s packets; expected %0d copies, two visits",
+                               VISIT_BURST, group, VISIT_FANOUT, span + 1, copies, visits, batches, 2 * VISIT_FANOUT));
+      end
+    end else begin
+      // The scheme allows one visit copying and one more waiting with its batch
+      // taken, so every take after the first two needs another visit of 32
+      // copies finished since the first arrival. Packets that come after the
+      // last take before the last arrival make one more visit.
+      bound = span / VISIT_FANOUT + 3;
+      if (visits > bound) begin
+        report_error($sformatf("%0d notifications to group %0d (fan-out %0d), one every %0d cycles over %0d cycles, made %0d visits with batches of %s packets; at most %0d expected",
+                               VISIT_BURST, group, VISIT_FANOUT, spacing, span + 1, visits, batches, bound));
+      end
+    end
+    priority_interfaces.delete();
+    drain(20000);
+  endtask
+
+  // Case 2: a single-copy group notified once while a group of fan-out 32 is
+  // notified every five cycles. It may wait for the busy group's visit in
+  // progress and for one more visit that was picked before it turned active.
+  task automatic waiting_group_case(int busy_group, int waiting_group, int waiting_interface);
+    int worst;
+    int latency;
+    int last_before;
+    int accepted;
+    int start;
+    string latencies;
+    schedule_mode = SCHEDULE_TRACKED;
+    schedule_random_start = 1'b0;
+    request_percent = 100;
+    release_mode = RELEASE_READY;
+    spaced_start(busy_group, WAITING_SPACING);
+    wait_cycles(3 * VISIT_FANOUT);
+    worst = 0;
+    latencies = "";
+    for (int trial = 0; trial < WAITING_TRIALS; trial++) begin
+      wait_cycles(1 + random_below(VISIT_FANOUT));
+      start = cycle;
+      while (!interface_quiet(waiting_interface)) begin
+        @(posedge clk);
+        if (cycle - start > 1000) begin
+          fail_now($sformatf("waiting group: interface %0d never emptied", waiting_interface));
+        end
+      end
+      last_before = group_last[waiting_group];
+      last_act_cycle[waiting_interface] = -1;
+      directed_groups.push_back(waiting_group);
+      start = cycle;
+      while (group_last[waiting_group] == last_before) begin
+        @(posedge clk);
+        if (cycle - start > 1000) begin
+          fail_now($sformatf("waiting group: notification for group %0d never accepted", waiting_group));
+        end
+      end
+      accepted = packet_accept_cycle[group_last[waiting_group]];
+      while (last_act_cycle[waiting_interface] < 0 && cycle - accepted < 1000) begin
+        @(posedge clk);
+      end
+      latency = last_act_cycle[waiting_interface] < 0 ? cycle - accepted : last_act_cycle[waiting_interface] - accepted;
+      latencies = {latencies, latencies == "" ? "" : ", ", $sformatf("%0d", latency)};
+      if (latency > worst) begin
+        worst = latency;
+      end
+    end
+    spaced_stop();
+    $display("INFO visits: group %0d (fan-out 1) notified while group %0d (fan-out %0d) is notified every %0d cycles: eg_act %s cycles after acceptance",
+             waiting_group, busy_group, VISIT_FANOUT, WAITING_SPACING, latencies);
+    if (worst > WAITING_LIMIT) begin
+      report_error($sformatf("group %0d (fan-out 1) got its eg_act %0d cycles after its notification was accepted, with group %0d (weight 1, fan-out %0d) notified every %0d cycles; at most %0d expected (a visit in progress, one more, and the arrival latency)",
+                             waiting_group, worst, busy_group, VISIT_FANOUT, WAITING_SPACING, WAITING_LIMIT));
+    end
+    drain(20000);
+  endtask
+
+  // Case 3: groups 0 and 1 kept active, group 1 of weight 4. At the start of each
+  // run of group 1 the weight of group 0 is written, 1 and 4 in turn, and the
+  // next run of group 0 must follow it. Each visit of either group shows as an
+  // eg_act on the first interface of its row, which the scheduler empties first.
+  // Group 0 has the wider row, so that its first interface is empty again well
+  // before its next visit even after group 1's run of four visits.
+  task automatic weight_write_case();
+    bit [255:0] first_row;
+    bit [255:0] second_row;
+    int first_interface;
+    int second_interface;
+    int write_cycles[$];
+    int write_weights[$];
+    int run_starts[$];
+    int run_counts[$];
+    int seen;
+    int owner;
+    int iface;
+    int start;
+    int run;
+    int gap;
+    int judged;
+    first_interface = 64;
+    second_interface = 128;
+    first_row = '0;
+    second_row = '0;
+    for (int k = 0; k < WEIGHT_FIRST_FANOUT; k++) begin
+      first_row[first_interface + k] = 1'b1;
+    end
+    for (int k = 0; k < WEIGHT_SECOND_FANOUT; k++) begin
+      second_row[second_interface + k] = 1'b1;
+    end
+    configure_group(0, first_row, 4, 1'b1);
+    configure_group(1, second_row, 4, 1'b1);
+    select_group(0);
+
+    use_held(8, 1'b1, 1'b0, 0);
+    priority_interfaces.delete();
+    priority_interfaces.push_back(first_interface);
+    priority_interfaces.push_back(second_interface);
+    priority_threshold = 0;
+    release_mode = RELEASE_READY;
+    visit_record_start();
+    spaced_start(0, 16);
+    spaced_start(1, 8);
+
+    // a weight write at the start of each run of group 1, until the run of group
+    // 0 after the last write has ended
+    seen = 0;
+    owner = -1;
+    start = cycle;
+    while (1) begin
+      if (seen == visit_act_interfaces.size()) begin
+        @(posedge clk);
+        if (cycle - start > 6000) begin
+          fail_now("weight write: runs of groups 0 and 1 did not alternate");
+        end
+        continue;
+      end
+      iface = visit_act_interfaces[seen];
+      seen++;
+      if (iface == first_interface) begin
+        owner = 0;
+      end else if (iface == second_interface) begin
+        if (owner == 0) begin
+          if (write_cycles.size() == WEIGHT_WRITES) begin
+            break;
+          end
+          write_weights.push_back(write_cycles.size() % 2 == 0 ? 1 : 4);
+          set_group(0, 1'b1, write_weights[write_weights.size() - 1]);
+          write_cycles.push_back(effect_closed_cycle);
+        end
+        owner = 1;
+      end
+    end
+    spaced_stop();
+    visit_recording = 1'b0;
+
+    if (debug_level > 0) begin
+      for (int k = 0; k < visit_act_interfaces.size(); k++) begin
+        if (visit_act_interfaces[k] == first_interface || visit_act_interfaces[k] == second_interface) begin
+          $display("DEBUG weight write: eg_act for interface %0d at cycle %0d", visit_act_interfaces[k], visit_act_cycles[k]);
+        end
+      end
+    end
+
+    // runs of group 0, each counted by the eg_act of its first interface
+    owner = -1;
+    for (int k = 0; k < visit_act_interfaces.size(); k++) begin
+      if (visit_act_interfaces[k] == first_interface) begin
+        if (owner != 0) begin
+          run_starts.push_back(visit_act_cycles[k]);
+          run_counts.push_back(0);
+        end
+        run_counts[run_counts.size() - 1]++;
+        owner = 0;
+      end else if (visit_act_interfaces[k] == second_interface) begin
+        owner = 1;
+      end
+    end
+
+    // The run after each write; one that starts within the arrival latency of the
+    // response may have been picked before the write, and is not judged.
+    judged = 0;
+    for (int w = 0; w < write_cycles.size(); w++) begin
+      run = 0;
+      while (run < run_starts.size() && run_starts[run] <= write_cycles[w]) begin
+        run++;
+      end
+      if (run >= run_starts.size()) begin
+        report_error($sformatf("weight write: no run of group 0 after the write of weight %0d", write_weights[w]));
+        continue;
+      end
+      gap = run_starts[run] - write_cycles[w];
+      $display("INFO visits: WEIGHT of group 0 written to %0d, response at cycle %0d; the next run of group 0 starts %0d cycles later with %0d visits",
+               write_weights[w], write_cycles[w], gap, run_counts[run]);
+      if (gap < ARRIVAL_LATENCY_LIMIT) begin
+        continue;
+      end
+      judged++;
+      if (run_counts[run] != write_weights[w]) begin
+        report_error($sformatf("group 0's run starting %0d cycles after the response of its WEIGHT write to %0d made %0d visits; expected %0d",
+                               gap, write_weights[w], run_counts[run], write_weights[w]));
+      end
+    end
+    if (judged < WEIGHT_WRITES / 2) begin
+      report_error($sformatf("precondition not reached: only %0d of %0d runs of group 0 began after their WEIGHT write had completed",
+                             judged, WEIGHT_WRITES));
+    end
+    priority_interfaces.delete();
+    drain(20000);
+  endtask
+
+  // Case 4: three groups turn active, in the order 238, 0, 511, twelve cycles
+  // into the visit of group 462. The pick pointer stands at 462, so the next
+  // visits go up from there and wrap: 511, 0, 238. At 256 groups the numbers
+  // are halved.
+  task automatic pointer_order_case();
+    int visited;
+    int groups[3];
+    int interfaces[3];
+    int order[3];
+    int start;
+    bit [255:0] row;
+    string seen;
+    visited = order_group(462);
+    groups[0] = order_group(238);
+    groups[1] = 0;
+    groups[2] = order_group(511);
+    row = '0;
+    for (int k = 0; k < ORDER_VISITED_FANOUT; k++) begin
+      row[k] = 1'b1;
+    end
+    configure_group(visited, row, 1, 1'b1);
+    for (int k = 0; k < 3; k++) begin
+      interfaces[k] = ORDER_VISITED_FANOUT + k;
+      configure_group(groups[k], one_interface(interfaces[k]), 1, 1'b1);
+      last_act_cycle[interfaces[k]] = -1;
+    end
+    schedule_mode = SCHEDULE_OFF;
+    last_act_cycle[0] = -1;
+    send_directed(visited);
+    start = cycle;
+    while (last_act_cycle[0] < 0 && cycle - start < 200) begin
+      @(posedge clk);
+    end
+    wait_cycles(12);
+    for (int k = 0; k < 3; k++) begin
+      directed_groups.push_back(groups[k]);
+    end
+    wait_directed();
+    start = cycle;
+    while ((last_act_cycle[interfaces[0]] < 0 || last_act_cycle[interfaces[1]] < 0 || last_act_cycle[interfaces[2]] < 0) &&
+           cycle - start < 4 * ORDER_VISITED_FANOUT) begin
+      @(posedge clk);
+    end
+
+    // groups in the order of their eg_act
+    for (int k = 0; k < 3; k++) begin
+      order[k] = k;
+    end
+    for (int k = 0; k < 3; k++) begin
+      for (int j = k + 1; j < 3; j++) begin
+        if (last_act_cycle[interfaces[order[j]]] < last_act_cycle[interfaces[order[k]]]) begin
+          {order[k], order[j]} = {order[j], order[k]};
+        end
+      end
+    end
+    seen = $sformatf("%0d, %0d, %0d (eg_act at cycles %0d, %0d, %0d)", groups[order[0]], groups[order[1]], groups[order[2]],
+                     last_act_cycle[interfaces[order[0]]], last_act_cycle[interfaces[order[1]]],
+                     last_act_cycle[interfaces[order[2]]]);
+    $display("INFO visits: after group %0d, groups visited in the order %s", visited, seen);
+    if (last_act_cycle[interfaces[0]] < 0 || last_act_cycle[interfaces[1]] < 0 || last_act_cycle[interfaces[2]] < 0) begin
+      report_error($sformatf("pointer order: not every group was visited after group %0d", visited));
+    end else if (order[0] != 2 || order[1] != 1 || order[2] != 0) begin
+      report_error($sformatf("after group %0d the groups were visited in the order %s; expected %0d, %0d, %0d, up from the pick pointer and wrapping",
+                             visited, seen, groups[2], groups[1], groups[0]));
+    end
+    drain(20000);
+  endtask
+
+  // Visits against the batch scheme of "On Large Fan-Out Multicasting", section
+  // III: a visit takes its group when its copies are about to start, so a group
+  // has at most one visit waiting and every pick sees the groups active then.
+  task automatic run_visits();
+    bit [255:0] row;
+    int busy_group;
+    int waiting_group;
+    group_used[0] = 1'b1;
+    group_used[1] = 1'b1;
+    group_used[order_group(238)] = 1'b1;
+    group_used[order_group(462)] = 1'b1;
+    group_used[order_group(511)] = 1'b1;
+    row = '0;
+    row[0] = 1'b1;
+    for (int k = 200; k <= 230; k++) begin
+      row[k] = 1'b1;
+    end
+    busy_group = pick_unused_group();
+    configure_group(busy_group, row, 1, 1'b1);
+    waiting_group = pick_unused_group();
+    configure_group(waiting_group, one_interface(1), 1, 1'b1);
+    set_engine(1'b1);
+
+    visit_burst(busy_group, 1);
+    visit_burst(busy_group, 2);
+    visit_burst(busy_group, 12);
+    waiting_group_case(busy_group, waiting_group, 1);
+    weight_write_case();
+    pointer_order_case();
+    finish_run(-1);
+  endtask
+
+  // ------------------------------------------------------------------
+  // core resets against full traffic
+
+  localparam int RESET_EDGE_ROUNDS = 8;
+
+  // A group of one interface gets a notification in every cycle and its
+  // interface a request in every cycle. rst_n falls at a different point of the
+  // clock period each round. Nothing may be taken from the edge at which the
+  // reset acts until the initialization has finished, so every transfer is one
+  // that the scoreboard judged.
+  task automatic run_reset_edge();
+    int group;
+    int iface;
+    real fraction;
+    int fall_cycle;
+    configure_class(0, 1, 1, 1, 1);
+    group = class_groups[0][0];
+    iface = 0;
+    while (!group_row[group][iface]) begin
+      iface++;
+    end
+    set_engine(1'b1);
+    use_traffic(0, 0);
+    notify_percent = 100;
+    release_mode = RELEASE_READY;
+    schedule_mode = SCHEDULE_DIRECTED;
+
+    for (int round = 0; round < RESET_EDGE_ROUNDS; round++) begin
+      directed_requests.delete();
+      for (int k = 0; k < 400; k++) begin
+        directed_requests.push_back(iface);
+      end
+      wait_cycles(60 + random_below(60));
+      fraction = real'(2 * round + 1) / real'(2 * RESET_EDGE_ROUNDS);
+      @(posedge clk);
+      #(period_ns * fraction);
+      // the cycle that the monitor gives the first edge after the fall
+      fall_cycle = fraction < 0.5 ? cycle + 1 : cycle;
+      rst_n = 1'b0;
+      wait_cycles(8);
+      directed_requests.delete();
+      release_core_reset();
+      wait_ready_against_eg_reset();
+      $display("INFO reset_edge %0d: rst_n fell %0.3f of a period after an edge; at edges 1 to 4 pb_ntf_ready %s, eg_req_ready %s; eg_reset first seen high at edge %0d",
+               round, fraction, reset_notification_readies, reset_request_readies, eg_reset_rise_cycle - fall_cycle + 1);
+      set_group(group, 1'b1, group_weight[group]);
+      set_engine(1'b1);
+    end
+    $display("INFO reset_edge: a ready high at the edge at which the reset acts in %0d of %0d resets; %0d notifications and %0d requests taken while the core was in reset",
+             reset_edge_misses, RESET_EDGE_ROUNDS, reset_taken_notifications, reset_taken_requests);
+    if (reset_taken_notifications != 0 || reset_taken_requests != 0) begin
+      report_error($sformatf("%0d notifications and %0d requests were taken in %0d core resets at the edge at which the reset acts or later, neither queued, dropped nor answered",
+                             reset_taken_notifications, reset_taken_requests, RESET_EDGE_ROUNDS));
+    end
+    wait_cycles(100);
+    finish_run(-1);
+  endtask
+
   // Each run is a process of its own, so that the simulator build keeps each
   // run's inlined code apart.
   initial begin : workload_run
@@ -4917,6 +5497,18 @@ module hessle_mre_tb;
     run_finished = 1'b1;
   end
 
+  initial begin : visits_run
+    wait (run_started && run_index == 13);
+    run_visits();
+    run_finished = 1'b1;
+  end
+
+  initial begin : reset_edge_run
+    wait (run_started && run_index == 14);
+    run_reset_edge();
+    run_finished = 1'b1;
+  end
+
   // ------------------------------------------------------------------
   // main
 
@@ -4990,6 +5582,9 @@ module hessle_mre_tb;
     directed_launched = 0;
     directed_accepted = 0;
     last_directed_cycle = -1;
+    spaced_groups.delete();
+    spaced_every.delete();
+    spaced_next.delete();
     schedule_mode = SCHEDULE_OFF;
     schedule_pointer = 0;
     schedule_random_start = 1'b0;
@@ -5060,6 +5655,13 @@ module hessle_mre_tb;
     order_recording = 1'b0;
     order_misses = 0;
     order_hits = "";
+    visit_recording = 1'b0;
+    reset_taken_notifications = 0;
+    reset_taken_requests = 0;
+    reset_edge_misses = 0;
+    reset_notification_readies = "";
+    reset_request_readies = "";
+    effect_closed_cycle = -1;
     hog_stream = 1'b0;
     hog_park_drain = 1'b0;
     hog_window_state = HOG_WINDOW_IDLE;
@@ -5175,6 +5777,9 @@ module hessle_mre_tb;
 
       $display("INFO %0d notifications, %0d packets sent, %0d pointers released, worst response latency %0d cycles",
                total_notifications, total_transmits, total_releases, response_latency_worst);
+      if (reset_edge_misses > 0) begin
+        $display("INFO a ready was high at the edge at which the core reset acts in %0d core resets", reset_edge_misses);
+      end
       if (arrival_windows > 0) begin
         arrival_seen = 1'b1;
         arrival_run_worst = arrival_worst > arrival_run_worst ? arrival_worst : arrival_run_worst;
