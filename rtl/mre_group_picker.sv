@@ -6,7 +6,9 @@
 // are searched while the pointer block itself is searched from the pointer on.
 // A group of weight w keeps the pointer for up to w picks in a row, and since
 // its weight comes back from the visit three cycles after a pick, a repeat
-// pick waits for it.
+// pick waits for it. Each visit also tells whether the group's row holds more
+// than three copies, and a pick passes that on, so that the visit can pace
+// the next pick before the row is read.
 module mre_group_picker
   import hessle_mre_pkg::*;
 #(
@@ -22,10 +24,12 @@ module mre_group_picker
   input  logic                       pick_enable,
   output logic                       pick_valid,
   output logic [PORT_GROUP_BITS-1:0] pick_group,
+  output logic                       pick_long,
 
   input  logic                       feedback_valid,
   input  logic [PORT_GROUP_BITS-1:0] feedback_group,
   input  logic [WEIGHT_BITS-1:0]     feedback_weight,
+  input  logic                       feedback_long,
 
   input  logic [PORT_GROUP_BITS-1:0] lookup_group,
   output logic                       lookup_active
@@ -160,6 +164,31 @@ module mre_group_picker
 
   assign pick_valid = fire;
   assign pick_group = PORT_GROUP_BITS'({pick_block, pick_index});
+
+  // Long rows, as the last visit of each group found them. The bits start
+  // short after a reset, and a group's first visit corrects its bit.
+  logic [GROUPS-1:0] long_row;
+  logic [63:0]       pointer_long_bits;
+  logic [63:0]       chosen_long_bits;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      long_row <= '0;
+    end else if (feedback_valid) begin
+      long_row[feedback_group[GROUP_BITS-1:0]] <= feedback_long;
+    end
+  end
+
+  always_comb begin
+    pointer_long_bits = '0;
+    chosen_long_bits = '0;
+    for (int k = 0; k < BLOCKS; k++) begin
+      pointer_long_bits = pointer_long_bits | (long_row[64*k +: 64] & {64{pointer_onehot[k]}});
+      chosen_long_bits = chosen_long_bits | (long_row[64*k +: 64] & {64{chosen_onehot[k]}});
+    end
+  end
+
+  assign pick_long = masked_any ? |(pointer_long_bits & masked_onehot) : |(chosen_long_bits & chosen_onehot_bits);
 
   // Active set and summaries
   logic [GROUPS-1:0] set_onehot;

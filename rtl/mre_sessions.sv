@@ -98,6 +98,8 @@ module mre_sessions
   logic                       pick_enable;
   logic                       pick_valid;
   logic [PORT_GROUP_BITS-1:0] pick_group;
+  logic                       pick_long;
+  logic                       feedback_long;
   logic                       pick_stage_valid;
   logic [PORT_GROUP_BITS-1:0] pick_stage_group;
   logic                       feedback_valid;
@@ -194,9 +196,11 @@ module mre_sessions
     .pick_enable     (pick_enable),
     .pick_valid      (pick_valid),
     .pick_group      (pick_group),
+    .pick_long       (pick_long),
     .feedback_valid  (feedback_valid),
     .feedback_group  (feedback_group),
     .feedback_weight (feedback_weight),
+    .feedback_long   (feedback_long),
     .lookup_group    (lookup_group),
     .lookup_active   (lookup_active)
   );
@@ -210,6 +214,7 @@ module mre_sessions
     .config_slot        (config_slot),
     .pick_valid         (pick_valid),
     .pick_group         (pick_group),
+    .pick_long          (pick_long),
     .pick_enable        (pick_enable),
     .pick_stage_valid   (pick_stage_valid),
     .pick_stage_group   (pick_stage_group),
@@ -231,6 +236,7 @@ module mre_sessions
     .feedback_valid     (feedback_valid),
     .feedback_group     (feedback_group),
     .feedback_weight    (feedback_weight),
+    .feedback_long      (feedback_long),
     .query_group        (config_group),
     .query_busy         (visit_busy)
   );

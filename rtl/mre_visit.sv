@@ -1,10 +1,10 @@
 // Visit: just-in-time pick, session head read and fan-out row fetch
 //
 // A pick is allowed only while at most three copies lie ahead of it, which
-// the interface picker's rows and the two visits in flight here (counted as
-// one copy each) tell. The new visit's row then lands as the last of those
-// copies issues, so a group is picked and taken four cycles before its first
-// copy command, among the groups active at that time. The cycle after a pick
+// the interface picker's rows, the queue and the two visits in flight here
+// tell. The new visit's row then lands as the last of those copies issues, so
+// a group is picked and taken four cycles before its first copy command, among
+// the groups active at that time. The cycle after a pick
 // we read the session head word, whose first handle and tail copy become the
 // batch. This read must be in exactly that cycle, because arrivals from then
 // on see the group inactive and start a new batch. The fan-out row is read in
@@ -21,6 +21,7 @@ module mre_visit
 
   input  logic                       pick_valid,
   input  logic [PORT_GROUP_BITS-1:0] pick_group,
+  input  logic                       pick_long,
   output logic                       pick_enable,
   output logic                       pick_stage_valid,
   output logic [PORT_GROUP_BITS-1:0] pick_stage_group,
@@ -46,13 +47,16 @@ module mre_visit
   output logic                       feedback_valid,
   output logic [PORT_GROUP_BITS-1:0] feedback_group,
   output logic [WEIGHT_BITS-1:0]     feedback_weight,
+  output logic                       feedback_long,
 
   input  logic [PORT_GROUP_BITS-1:0] query_group,
   output logic                       query_busy
 );
 
   // Head read stage
+  logic                       pick_stage_long;
   logic                       head_stage_valid;
+  logic                       head_stage_long;
   logic [PORT_GROUP_BITS-1:0] head_stage_group;
   logic                       head_stage_row_read;
 
@@ -94,13 +98,15 @@ module mre_visit
 
   always_ff @(posedge clk) begin
     pick_stage_group <= pick_group;
+    pick_stage_long <= pick_long;
   end
 
   // Copies ahead of a pick. A visit in the pick or head stage counts as one
-  // copy, since its fan-out is not known yet, so a long row can let one or two
-  // later picks through early, and those then wait behind it.
+  // copy, or as four if its group's last visit found a longer row.
   logic [4:0] queue_backlog;
   logic [4:0] copies_ahead;
+  logic [2:0] pick_stage_copies;
+  logic [2:0] head_stage_copies;
 
   always_comb begin
     queue_backlog = '0;
@@ -111,7 +117,9 @@ module mre_visit
     end
   end
 
-  assign copies_ahead = 5'(row_backlog) + queue_backlog + 5'(pick_stage_valid) + 5'(head_stage_valid);
+  assign pick_stage_copies = pick_stage_valid ? (pick_stage_long ? 3'd4 : 3'd1) : 3'd0;
+  assign head_stage_copies = head_stage_valid ? (head_stage_long ? 3'd4 : 3'd1) : 3'd0;
+  assign copies_ahead = 5'(row_backlog) + queue_backlog + 5'(pick_stage_copies) + 5'(head_stage_copies);
   assign pick_enable = ~config_inhibit & (copies_ahead <= 5'd3);
 
   assign head_read_enable = pick_stage_valid;
@@ -151,6 +159,7 @@ module mre_visit
 
   always_ff @(posedge clk) begin
     head_stage_group <= pick_stage_group;
+    head_stage_long <= pick_stage_long;
   end
 
   // Batch queue
@@ -221,6 +230,7 @@ module mre_visit
   always_ff @(posedge clk) begin
     feedback_group <= head_stage_group;
     feedback_weight <= head_read_weight;
+    feedback_long <= head_read_fanout > FANOUT_BITS'(3);
   end
 
   // Busy check for row commits
