@@ -127,3 +127,96 @@ Gate-level simulation, coverage and mutants were not run with the new phase,
 and neither was ``make signoff``. The netlists are proved equivalent to the
 RTL, so the same miss is expected there, and ``signoff/pending`` lists it for
 both levels. Only seed 6, the bank run's seed in ``design.json``, was run.
+
+Preconditions on the RTL of b1144a8
+-----------------------------------
+
+Commit b1144a8 lets the visit pick a group only while at most three copies
+lie ahead of it. Before, picks ran up to six visits ahead. On that RTL the
+bench of b1144a8 no longer reached the arrival_tails case, and the old_heads
+phase of ``+test=old_heads +seed=4`` no longer reached its own::
+
+    ERROR cycle 117423: arrival_tails: 512 reserve packets linked, and descriptors are left
+    INFO arrival_tails window 129156 to 132113: 2000 arrivals, 1478.5 cycles per 1,000
+    PROBE arrival_tails window: 134 links behind a tail in record bank 0, longest run 21, 8 runs of more than three; ...
+    PRECONDITION old_heads: not reached, descriptor bank 0's link queue full in 0 cycles of the window; ...
+
+We counted descriptors and visits in a scratch copy of the bench. Two things
+had changed in the setup of arrival_tails.
+
+* The hog packets were linked in two batches of 128 copies instead of three,
+  because the hog group is picked fewer times while its rows wait for
+  descriptors. That left 512 free descriptors, which the 512 reserve packets took
+  exactly, so the reserve loop never met the packet that is not linked. The
+  descriptors were exhausted, but the bench could not tell.
+* The wide groups no longer stopped the picks. Before, all of them were picked
+  ahead and waited in the visit queue, so every freed descriptor went to a
+  wide row. Now one wide row waits at a time and the other seven stay in the
+  active set. Once that row was linked, the round robin went on from its group
+  number and took the tail and holder sessions that followed it (160 in the
+  window) before their arrivals. Only 134 of the 222 tail arrivals linked into
+  bank 0, so 1,478.5 was not a figure of the case.
+
+In old_heads the run group is now picked only as the first wide row ends, when
+the twelve other wide groups are active too. The round robin took the wide
+groups numbered between the first one and the run group ahead of it, so the
+32 requests for the old interfaces, which wait at most 1,000 cycles for the
+run, were sent before any of its links.
+
+The fix is in the bench alone. The reserve loop now allows every free
+descriptor and one more (641 packets, since at least one hog batch is linked).
+The eight wide groups take consecutive group numbers, so the round robin takes
+them in turn, and their rows hold about 2,000 copies while the phase can free
+no more than the 768 descriptors above the sentinels. The phase now reports
+an error if the tail interface sees an ``eg_act`` before the window closes,
+which a scratch copy with randomly numbered wide groups triggers (window
+1,732.0). The old_heads phase numbers its groups in increasing order as first
+wide group, run group, then the other twelve. This also restores the timing of
+the empty_polls phase, which shares the code.
+
+Results on the RTL of b1144a8, from ``make -f mk/sim.mk probes`` and
+``+test=bank +seed=6``::
+
+    INFO arrival_tails: 221 tails placed, 126, 126, 126 holders dealt to banks 1 to 3
+    INFO arrival_tails window 129166 to 132912: 2000 arrivals, 1873.0 cycles per 1,000
+    INFO arrival_tails window: hog packets sent in 2922 of 3746 cycles (78.0%), at most 918 packets unresolved
+    INFO arrival_tails run: the last of 221 tail arrivals accepted 1941 cycles after the first, 8822.7 cycles per 1,000
+    ERROR cycle 141215: arrivals took 1873.0 cycles per 1,000, above the limit of 1500
+    PROBE arrival_tails window: 221 links behind a tail in record bank 0, longest run 221, 1 runs of more than three; the bank read by the transmit in 2922 and busy in 3746 of 3746 cycles, its link entries all held in 1770
+    PRECONDITION arrival_tails: confirmed, the 221 tails share record bank 0 and the hog packets bank 0; ...
+    PRECONDITION old_heads: confirmed, descriptor bank 0's link queue full in 24 cycles of the window; while it held the copy, the bank was read for 0 empty interfaces and 23 linked words
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - RTL 7117706, bench of b1144a8
+     - RTL b1144a8, bench of b1144a8
+     - RTL b1144a8, this bench
+   * - arrival_tails (limit 1,500)
+     - 1,670.0, 171 of 172 linked
+     - 1,478.5, 134 of 222 linked, case not reached
+     - 1,873.0, 221 of 221 linked
+   * - bank_hog
+     - 1,175.5
+     - 1,177.0
+     - 1,177.0
+   * - old_heads (limit 1,000)
+     - 1,011.0, queue full in 24 cycles
+     - 1,001.7, queue at most 9 of 10
+     - 1,011.0, queue full in 24 cycles
+   * - empty_polls (limit 1,000)
+     - 1,000.0, 67 asks
+     - 1,000.0, 53 asks
+     - 1,000.0, 67 asks
+
+All 14 preconditions of the probes are confirmed, and the probes still count
+two failures, the ``BENCH FAIL`` of the bank and old_heads runs. The
+arrival_tails window misses the limit by more than before, since its run is
+now 221 links long and unbroken. It stays a miss of review R8-8, and the RTL
+was not changed. Seeds 1 to 12 of ``+test=bank`` give 1,873.0 in
+arrival_tails with no setup error, and 1,175.5 to 1,188.0 in bank_hog. Seeds
+1 to 8 of ``+test=old_heads`` give 1,011.0. ``make -f mk/sim.mk regress``
+fails only the bank and old_heads runs. Gate-level simulation, coverage,
+mutants and ``make signoff`` were not run, and the figures of 1,670.0 in the
+review table, the README and ``signoff/pending`` were not updated.

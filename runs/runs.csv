@@ -54,3 +54,4 @@ eco1_b_padding,7a134f4 (base of release12_base; worktree moved to 16d68b3 during
 eco1_b_channel,5c08e8e (copy of the build of eco1_b_padding; new cells moved out of macros and of gaps under 20 um),7_3_eco_route (stopped),,,,,428,,448 of 564 new cells moved out of channels; detailed route 3936 then 428 violations (346 with the padding alone) and DRT-1231 on the same pin; stopped once eco1_b_padding routed clean; the rule was taken out (9c8f231); see eco1.rst
 eco1_b,7a134f4 (the build of eco1_b_padding; views and report after it),6_final,0.021,0.000,0.012,0,0,22063,revision B's ECO level: report 600 added; 129 removed; 58 resized; 153 threshold swaps; 17 moved; 1704 nets rerouted; views/b_eco1 and its frozen table committed (0955cd3); own checks all pass including fixed-edge-check and the lane trial; see eco1.rst
 eco1_b_signoff,0955cd3 (build of eco1_b; signoff run -j 8 --record),signoff,0.0206,0.000,0.0113,0,0,,whole signoff OPEN 27 passed; open bench coverage mutants gatesim on +test=old_heads +seed=4 (1011.0) and +test=bank +seed=6 (1670.0) only; fanout256 passes; frozen passes with 146 listed cells; goals 600 added 129 removed 17 moved 1812 nets rerouted; see eco1.rst
+arrival_tails_b1144a8,bank23 branch after b1144a8 (RTL b1144a8),RTL simulation,,,,,,,+test=bank +seed=6: arrival_tails setup reached again (reserve of 641; wide groups numbered one after another); arrivals 1873.0 with 221 links behind tails in record bank 0 in one run; old_heads phase groups ordered so the run follows the first wide visit: 1011.0 with bank 0's queue full in 24 cycles; all 14 probe preconditions confirmed; see arrival_tails.rst

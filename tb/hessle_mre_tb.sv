@@ -1886,6 +1886,27 @@ module hessle_mre_tb;
     return 0;
   endfunction
 
+  // count unused groups numbered one after another, the first returned
+  function automatic int pick_unused_run(int count);
+    int first;
+    bit unused;
+    for (int attempt = 0; attempt < 100000; attempt++) begin
+      first = random_below(groups_built - count + 1);
+      unused = 1'b1;
+      for (int k = 0; k < count; k++) begin
+        unused &= !group_used[first + k];
+      end
+      if (unused) begin
+        for (int k = 0; k < count; k++) begin
+          group_used[first + k] = 1'b1;
+        end
+        return first;
+      end
+    end
+    fail_now("bench ran out of unused groups");
+    return 0;
+  endfunction
+
   // groups_per_row groups share one row, so the staging row is written once for them
   task automatic configure_class(int class_index, int count, int fanout_low, int fanout_high, int groups_per_row);
     bit [255:0] row;
@@ -2567,7 +2588,9 @@ module hessle_mre_tb;
   // interfaces, the run follows it, and the first 32 interfaces are asked for
   // once each while the run is linked. Twelve more such visits keep the copy
   // unit backlogged, and requests over the 192 interfaces in turn free their
-  // descriptors.
+  // descriptors. The run group is picked only as the first visit's row ends,
+  // when the twelve are active too, and the round robin goes up from the
+  // first wide group, so the run group is numbered between it and the rest.
   // With empty set the 32 interfaces take no batch and are asked for three times
   // each instead (empty_polls, review R8-10). Each request then asks for the
   // sentinel word of an empty interface in bank 0. A transmit that read those
@@ -2578,6 +2601,7 @@ module hessle_mre_tb;
     int run_group;
     int old_group;
     int wide_groups[13];
+    int window_groups[$];
     int run_interfaces[$];
     int old_interfaces[$];
     bit [255:0] run_row;
@@ -2601,10 +2625,16 @@ module hessle_mre_tb;
     end
     old_group = pick_unused_group();
     configure_group(old_group, old_row, 1, 1'b1);
-    run_group = pick_unused_group();
+
+    // first wide group, run group, other wide groups in increasing order
+    for (int k = 0; k < 14; k++) begin
+      window_groups.push_back(pick_unused_group());
+    end
+    window_groups.sort();
+    run_group = window_groups[1];
     configure_group(run_group, run_row, 1, 1'b1);
     foreach (wide_groups[k]) begin
-      wide_groups[k] = pick_unused_group();
+      wide_groups[k] = window_groups[k == 0 ? 0 : k + 1];
       configure_group(wide_groups[k], ~(old_row | run_row), 1, 1'b1);
     end
     set_engine(1'b1);
@@ -3546,7 +3576,9 @@ module hessle_mre_tb;
   // arrival_tails: 32 hog packets give 4,096 hog reads, enough for a window
   // that runs at 2,000 cycles per 1,000 arrivals
   localparam int TAIL_HOG_PACKETS = 32;
-  localparam int TAIL_RESERVE_PACKETS = 512;
+  // Every free descriptor and one more. At least one hog batch is linked, so
+  // no more than 768 - 128 descriptors are free.
+  localparam int TAIL_RESERVE_PACKETS = HOG_SPACED_PACKETS - HOG_ROW + 1;
   localparam int TAIL_WIDE_GROUPS = 8;
   localparam int TAIL_RESERVE_EARLY = 100;
   localparam int TAIL_RESERVE_SPARE = 16;
@@ -4426,13 +4458,16 @@ module hessle_mre_tb;
   //
   // A tail stays in bank 0 only while its session waits for a visit, so the
   // copy is stopped first: spaced reserve packets take every free descriptor
-  // one batch each, and the wide groups then wait for descriptors in the
-  // interface picker and the visit queue, which stops the picks. A freed
-  // descriptor goes to the waiting wide row, so a pick gets through only when
-  // a whole row has been linked. The reserve packets dealt to bank 0 have an
-  // interface of their own and are sent before the tails, so that bank 0 has
-  // room. The tails are then dealt in turn with holders in banks 1 to 3 until
-  // those banks are full, and the rest go to bank 0 as its only free handles.
+  // one batch each, and the wide groups then wait for descriptors, which stops
+  // the picks. A pick is made only when the row ahead of it is nearly linked,
+  // so one wide row waits at a time and the other wide groups wait in the
+  // active set. They are numbered one after another, so the round robin takes
+  // them in turn. Their rows hold about 2,000 copies, and the phase frees at
+  // most the 768 descriptors above the sentinels, so no tail is taken before
+  // the window ends. The reserve packets dealt to bank 0 have an interface of
+  // their own and are sent before the tails, so that bank 0 has room. The tails
+  // are then dealt in turn with holders in banks 1 to 3 until those banks are
+  // full, and the rest go to bank 0 as its only free handles.
   // The reserve in banks 1 to 3 takes the request slots that the hog drain
   // leaves, or the slot stays empty, and its handles take the new records of
   // the window. The window opens on the first tail arrival. After the run
@@ -4448,6 +4483,7 @@ module hessle_mre_tb;
     int reserve_group;
     int drop_group;
     int wide_groups[TAIL_WIDE_GROUPS];
+    int first_wide;
     int tail_groups[$];
     int holder_groups[$];
     int holders_in_bank[RECORD_BANKS];
@@ -4490,8 +4526,9 @@ module hessle_mre_tb;
     configure_group(bank_reserve_group, one_interface(bank_reserve_interface), 1, 1'b1);
     reserve_group = pick_unused_group();
     configure_group(reserve_group, one_interface(reserve_interface), 1, 1'b1);
+    first_wide = pick_unused_run(TAIL_WIDE_GROUPS);
     for (int k = 0; k < TAIL_WIDE_GROUPS; k++) begin
-      wide_groups[k] = pick_unused_group();
+      wide_groups[k] = first_wide + k;
       configure_group(wide_groups[k], allowed | hog_row, 1, 1'b1);
     end
     drop_group = pick_unused_group();
@@ -4605,6 +4642,9 @@ module hessle_mre_tb;
       directed_groups.push_back(k < tails ? tail_groups[k] : drop_group);
     end
     measure_hog_window();
+    if (tracked[tail_interface]) begin
+      report_error("arrival_tails: a tail or holder session was visited before the window closed");
+    end
     directed_groups.delete();
     run_end = packet_accept_cycle[run_first + tails - 1];
     $display("INFO arrival_tails run: the last of %0d tail arrivals accepted %0d cycles after the first, %0.1f cycles per 1,000",
