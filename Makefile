@@ -302,22 +302,16 @@ ifdef ECO
 OWN_CHECKS = scan-check target-check clock-check four-state views-check lane-trial eco-check eco-frozen-check
 endif
 
-.PHONY: revision-a revision-b revision-a-eco1 revision-b-eco1 signoff-a signoff-b signoff-a-eco1 signoff-b-eco1 own-checks outline-b fixed-edge-check fixed-edge-check-bad b-placement-report
+.PHONY: revision-a revision-b signoff-a signoff-b own-checks outline-b fixed-edge-check fixed-edge-check-bad b-placement-report
 
 signoff:
 	$(MAKE) REVISION=a $(A_BUILD)/3_5_scan_stitch.odb
 	$(MAKE) -j2 revision-a revision-b
-	$(MAKE) REVISION=a ECO=eco1 build/$(DESIGN)_eco1/1_synth.v
-	$(MAKE) -j2 revision-a-eco1 revision-b-eco1
 	status=0; \
 	$(MAKE) -j2 -k signoff-a signoff-b || status=1; \
-	$(MAKE) -j2 -k signoff-a-eco1 signoff-b-eco1 || status=1; \
 	$(MAKE) -k REVISION=a own-checks views-check-bad lane-trial-bad || status=1; \
 	$(MAKE) -k REVISION=b own-checks || status=1; \
-	$(MAKE) -k REVISION=a ECO=eco1 own-checks eco-check-bad || status=1; \
-	$(MAKE) -k REVISION=b ECO=eco1 own-checks || status=1; \
 	$(MAKE) -k fixed-edge-check fixed-edge-check-bad || status=1; \
-	$(MAKE) -k fixed-edge-check EDGES_B_DB=$(B_BUILD)_eco1/6_final.odb || status=1; \
 	exit $$status
 
 # Each revision to GDS and its hand-off views, which sign-off compares with the committed ones.
@@ -326,20 +320,6 @@ revision-a:
 
 revision-b:
 	$(MAKE) REVISION=b gds views
-
-# Functional ECO 1 on each revision's final database, with its views
-revision-a-eco1:
-	$(MAKE) REVISION=a ECO=eco1 gds views eco-report eco-picture
-
-revision-b-eco1:
-	$(MAKE) REVISION=b ECO=eco1 gds views eco-report eco-picture
-
-# Each ECO configuration's design file is written for the patched copy (mk/eco1.mk).
-signoff-a-eco1: eco1
-	signoff run signoff/$(DESIGN)_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-
-signoff-b-eco1: eco1
-	signoff run signoff/$(DESIGN)_b_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-a:
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

@@ -97,12 +97,14 @@ edges. There are no asynchronous clock crossings in the block.
 
 ``rst_n`` and ``rst_axi_n`` are synchronized inside the block and act two
 edges of their own clock after they change, so each reset must be held low for
-at least four edges of its clock with the clocks running. While ``rst_n`` is
-low, and until the core initialization has finished, ``pb_ntf_ready`` and
-``eg_req_ready`` are low, ``pb_rel_valid``, ``eg_rsp_valid`` and
-``eg_act_valid`` are low, and ``eg_reset`` is high. While ``rst_axi_n`` is
-low, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid``
-and ``s_axi_rvalid`` are low.
+at least four edges of its clock with the clocks running. Count the ``clk``
+rising edges after ``rst_n`` falls as 1, 2, 3. From edge 2 until the core
+initialization has finished, ``pb_ntf_ready`` and ``eg_req_ready`` are low and
+``STATUS.READY`` reads 0. From edge 3, ``eg_reset`` is high and
+``pb_rel_valid``, ``eg_rsp_valid`` and ``eg_act_valid`` are low. From the
+second ``clk_axi`` edge after ``rst_axi_n`` falls until the second after it
+rises, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
+``s_axi_bvalid`` and ``s_axi_rvalid`` are low.
 
 A core reset alone discards every queued packet, every handle and descriptor,
 the release queue and the counters, and does not release the buffers that the
@@ -117,9 +119,8 @@ domain while the core is in reset completes with SLVERR (see `Registers`_).
 register output that rises on the ``clk`` edge at which the synchronized core
 reset clears the transmit pipeline and the ``eg_rsp`` and ``eg_act`` output
 registers, and it falls once the initialization has finished, within the same
-140 cycles. ``STATUS.READY`` is its inverse, and ``eg_req_ready`` and
-``pb_ntf_ready`` can rise in the cycle in which ``eg_reset`` falls, and not
-before. A request accepted before ``eg_reset`` rises is answered before it
+140 cycles. ``STATUS.READY``, ``eg_req_ready`` and ``pb_ntf_ready`` can rise
+in the cycle in which ``eg_reset`` falls, and not before. A request accepted before ``eg_reset`` rises is answered before it
 rises or never. When the scheduler sees ``eg_reset`` high, it must drop every
 request still outstanding and clear every interface it tracks as set (see
 `Transmit`_), because the core reset has emptied every interface queue. A
@@ -183,7 +184,12 @@ and links the batch to every interface whose bit is set in the group's
 fan-out row, in increasing interface order, one interface per cycle. Each
 such link is one copy, counted in ``COPY_COUNT``. When the link makes an
 empty interface queue non-empty, ``eg_act_valid`` is asserted for one cycle
-with that interface.
+with that interface. A visit picks and takes its group when at most three
+copies of earlier visits remain, three cycles before its own first copy, so a
+group has at most one visit waiting and the pick is made among the groups
+active at that time. A visit picked in one of the two cycles before counts as
+one copy, because its row has not been read yet, so a pick that follows a
+long row that closely waits for the rest of that row.
 
 For example, group 5 with row bits 3 and 9 set and weight 1 receives packets
 A and B. The first visit links the batch (A, B) to interface 3 and then to

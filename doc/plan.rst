@@ -62,11 +62,14 @@ the ``clk_axi`` clock gate, and no logic beyond the readiness terms and the
    * - group picker
      - ``mre_group_picker``
      - keeps the active set (one bit per group) and picks and clears one
-       active group a cycle in weighted round robin.
+       active group a cycle in weighted round robin, when the visit allows a
+       pick. It also keeps a bit per group that tells whether the group's last
+       visit found more than three interfaces in its row.
    * - visit
      - ``mre_visit``
-     - reads the session head word and the fan-out row and forms the batch
-       (first and last handle).
+     - allows a pick while at most three copies lie ahead of it, reads the
+       session head word and the fan-out row, and forms the batch (first and
+       last handle).
    * - interface picker
      - ``mre_interface_picker``
      - holds the current row and the next one, and issues one copy command a
@@ -1112,6 +1115,11 @@ The standard-cell area, the cell counts and the outline are measured (runs
 Functional ECO 1
 ----------------
 
+The change below is now part of the RTL, and both revisions are laid out from
+it. The ECO stage, its patch and its sign-off configurations built the two ECO
+levels of release 1.2 on the release 1.1 databases, and they run at commit
+ffffdf6. They are outside the build and CI.
+
 Release 1.1 is signed off on everything but the copy rate of
 ``+test=fanout256 +seed=4``. In its empty_polls window the scheduler asks for
 32 empty interfaces whose sentinel words lie in descriptor bank 0 while a run
@@ -1210,16 +1218,17 @@ in release 1.1. The change adds no flip-flop, clock gate or scan cell.
 Testbench
 ~~~~~~~~~
 
-Sign-off allows twelve runs, and the bench has twelve. The patched design file
-runs latency and reset_axi as one run (``+test=latency,reset_axi
-+seed=2,12``), as drops and backpressure already were, and gives the old_heads
-window a run of its own (``+test=old_heads +seed=4``). Each test of a run
-starts from a fresh bench and both resets, and latency still gives 11 and 5
-cycles. Config, reset_core and reset_axi read back group settings, and they
-fail after another test of the same run has configured groups, so none of
-them can go second. ``+test=fanout256 +seed=4`` keeps its windows and the
-empty_polls and dead_links phases, and passes. ``+test=old_heads +seed=4``
-fails at 1,011.0 and is the only run that does.
+Sign-off allows twelve runs, and the bench has twelve. Several tests share a
+run (``+test=latency,reset_axi +seed=2,12``, ``+test=drops,backpressure,exhaust
++seed=7,9,8`` and ``+test=config,fanout1 +seed=10,3``), the old_heads window
+has a run of its own (``+test=old_heads +seed=4``), and so have the visit
+cases (``+test=visits +seed=13``) and the readies at a core reset
+(``+test=reset_edge +seed=14``). Each test of a run starts from a fresh bench
+and both resets, and latency still gives 11 and 5 cycles. Config, reset_core
+and reset_axi read back group settings, and they fail after another test of
+the same run has configured groups, so none of them can go second.
+``+test=fanout256 +seed=4`` keeps its windows and the empty_polls and
+dead_links phases, and passes.
 
 The dead_links phase (review R8-4) needs descriptor bank 0 held while a freed
 descriptor is taken again and linked behind, with its dead link still queued.

@@ -29,17 +29,9 @@ step() {
   fi
 }
 
-# The function checks run beside the flow, which has its own threads. The ECO levels' checks
-# read the patched copy that make eco1 writes.
-step eco1-copy make eco1
-{
-  signoff run signoff/hessle_mre.toml --only lock,design,bench,mutants,coverage -j "$cores" \
-    --out build/signoff/ci-function || status=1
-  for level in hessle_mre_eco1 hessle_mre_b_eco1; do
-    signoff run signoff/$level.toml --only lock,design,bench -j "$cores" --out build/signoff/ci-$level || status=1
-  done
-  exit ${status:-0}
-} > "$logs/function.log" 2>&1 &
+# The function checks run beside the flow, which has its own threads.
+signoff run signoff/hessle_mre.toml --only lock,design,bench,mutants,coverage -j "$cores" \
+  --out build/signoff/ci-function > "$logs/function.log" 2>&1 &
 function_job=$!
 
 step model-tests python3 -m pytest -q model
@@ -47,16 +39,15 @@ step place make place THREADS="$threads"
 step early signoff run signoff/hessle_mre.toml --early build/hessle_mre/3_place.odb --out build/signoff/ci-early
 step flow-check make flow-check THREADS="$threads"
 step flow-check-bad make flow-check-bad THREADS="$threads"
-step eco-diff-check-bad make eco-diff-check-bad
 
 start=$SECONDS
 if wait "$function_job"; then
   passed=$((passed + 1))
-  echo "ci: function (lock, design, bench, mutants, coverage; lock, design, bench of both ECO levels) passed"
+  echo "ci: function (lock, design, bench, mutants, coverage) passed"
 else
   failed=$((failed + 1))
   failures+=("function")
-  echo "ci: function (lock, design, bench, mutants, coverage; lock, design, bench of both ECO levels) FAILED; last lines:"
+  echo "ci: function (lock, design, bench, mutants, coverage) FAILED; last lines:"
   tail -n 40 "$logs/function.log"
 fi
 grep -E '^(PASS|FAIL|OPEN) |^figures:|^SIGNOFF' "$logs/function.log" || true

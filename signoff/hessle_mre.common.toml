@@ -72,3 +72,16 @@ load_ff = 4
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
+
+# planted faults that the bench must catch
+[[fault]]
+patch = "tests/faults/bank_read_on.patch"
+fails = "bench:run/test=fanout256,seed=4"
+
+[[fault]]
+patch = "tests/faults/early_pick.patch"
+fails = "bench:run/test=visits,seed=13"
+
+[[fault]]
+patch = "tests/faults/late_ready.patch"
+fails = "bench:run/test=reset_edge,seed=14"
