@@ -404,16 +404,14 @@ and ``+test=fanout256`` (old_heads, empty_polls, dead_links).
        specification bounds neither how many sessions have their tails in the
        loaded bank nor the order of their notifications
        (``runs/arrival_tails.rst``).
-     - The arrival_tails phase of ``+test=bank`` fails: 1,670.0 cycles per
-       1,000 arrivals. With the visits stopped, 172 sessions have one packet
-       each in record bank 0, which the hog drain reads in 2,605 of the
-       window's 3,340 cycles, and the window opens with one notification for
-       each of them, then only drops. The run takes 1,487 cycles. The probe
-       confirms the tails in bank 0 and 171 links behind them in runs of 92
-       and 79, and fails with the tails dealt to bank 1 (scratch). The
-       bank_hog window alone puts only 3 links behind a tail in the loaded
-       bank. Listed as a miss on the bench, gate-level, coverage and mutant
-       rows
+     - The arrival_tails phase of ``+test=bank`` fails: 1,873.0 cycles per
+       1,000 arrivals. With the visits stopped, 221 sessions have one packet
+       each in record bank 0, which the hog drain reads in 2,922 of the
+       window's 3,746 cycles, and the window opens with one notification for
+       each of them, then only drops. The probe confirms the tails in bank 0
+       and 221 links behind them in one run. The bank_hog window alone puts
+       only 3 links behind a tail in the loaded bank. Listed as a miss on the
+       bench, gate-level, coverage and mutant rows
    * - R8-9
      - A scheduler reads old heads in descriptor bank X during a run of links
        into X, and the link queue fills.
@@ -421,8 +419,7 @@ and ``+test=fanout256`` (old_heads, empty_polls, dead_links).
      - Applies, a miss. The plan states that such a schedule can stop the
        copy. The specification gives the copy figure for a backlogged copy
        unit and does not exclude this order, so the two disagree.
-     - The old_heads phase of ``+test=fanout256`` fails: 1,011.0 cycles per
-       1,000 copies. After a core reset 32 interfaces whose sentinels lie in
+     - ``+test=old_heads`` fails: 1,011.0 cycles per 1,000 copies. After a core reset 32 interfaces whose sentinels lie in
        descriptor bank 0 take a batch while the engine is idle, and while a
        group over 32 other such interfaces is linked, those 32 are asked for
        once each. The probe finds bank 0's link queue at 10 of 10. Without

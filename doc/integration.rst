@@ -156,7 +156,8 @@ the chip's bus trunk.
 Scan
 ----
 
-The block has full scan in eight chains of 1,308 flip-flops each. The
+The block has full scan in eight chains, three of 1,374 flip-flops (chains 0
+to 2) and five of 1,375 (chains 3 to 7), 10,997 in all. The
 flip-flops are cut into eight strips of equal count from west to east, and
 chain k takes strip k, with the flip-flops of one clock branch (the clock root
 or one clock gate) following each other. ``scan_in[k]`` and ``scan_out[k]``
@@ -166,8 +167,9 @@ have the same chains, flip-flop for flip-flop.
 
 The scan flip-flops (``SDFH``) have only an inverted output, and each one
 drives the next scan input from it, so a bit is inverted at every flip-flop.
-The chains are of even length, so a bit shifted in at ``scan_in[k]`` arrives
-at ``scan_out[k]`` 1,308 shifts later, not inverted.
+A bit shifted in at ``scan_in[k]`` therefore arrives at ``scan_out[k]`` as it
+went in on chains 0 to 2 (even length) and inverted on chains 3 to 7 (odd
+length).
 
 To shift, hold ``scan_en`` high and clock ``clk`` at up to 100 MHz.
 ``scan_en`` opens the clock gates, including the ``clk_axi`` gate, and
@@ -612,44 +614,16 @@ north neighbour and the north port's wiring.
 ECO levels
 ~~~~~~~~~~
 
-Release 1.2 adds functional ECO 1 to each revision (``doc/plan.rst``,
-Functional ECO 1). The ECO levels are built from the routed databases of
-revisions A and B into ``build/hessle_mre_eco1/`` and
-``build/hessle_mre_b_eco1/`` by ``make REVISION=a|b ECO=eco1 gds views``, and
-``make REVISION=a|b ECO=eco1 views-commit`` keeps their text views in
-``views/a_eco1/`` and ``views/b_eco1/``, beside release 1.1's.
-``views/a_eco1/`` is committed from revision A's level (run ``eco1_a``), which
-ends ``SIGNOFF OPEN`` with only the listed bench runs open (run
-``eco1_a_signoff``); its ``make views-check`` and lane trial pass.
-``views/b_eco1/`` is committed from revision B's level (run ``eco1_b``,
-sign-off run ``eco1_b_signoff``); its ``make views-check``, lane trial and
-``make fixed-edge-check`` pass. Each view is made by the same script as for its base and is
-listed above.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 82
-
-   * - view
-     - against the base of the same revision
-   * - abstract and pin file
-     - the same outline, pins, pin order and layers; sign-off ``frozen``
-       keeps ports, pin shapes, pin order and outline against the base
-       database, and revision B's ECO level passes ``make fixed-edge-check``
-       against revision A
-   * - timing models
-     - new, since the change adds logic in front of the descriptor macros and
-       repair resized cells; the port arcs are measured again on the ECO
-       level's database
-   * - constraints
-     - the same modes and the same budgets
-   * - netlist
-     - the ECO level's final netlist, with the new cells named ``eco1_*``
-
-The ECO does not change the ports, their protocol or their timing budgets.
-Requests for an interface whose queue is empty no longer read a descriptor
-bank, which the scheduler cannot see at the ports except as a higher copy
-rate while it keeps asking for empty interfaces (review R8-10).
+``views/a_eco1/`` and ``views/b_eco1/`` hold the views of release 1.2's two
+ECO levels, which added functional ECO 1 to the routed databases of release
+1.1 (``doc/plan.rst``, Functional ECO 1). They are built by ``make
+REVISION=a|b ECO=eco1 gds views`` at commit ffffdf6 and are outside the build
+now. Both revisions are laid out from RTL that contains the change, so the
+views in ``views/a/`` and ``views/b/`` replace them. The change does not touch
+the ports, their protocol or their timing budgets. Requests for an interface
+whose queue is empty no longer read a descriptor bank, which the scheduler
+cannot see at the ports except as a higher copy rate while it keeps asking
+for empty interfaces (review R8-10).
 
 IR drop
 ~~~~~~~

@@ -780,11 +780,12 @@ scan insertion does not work on this kit. Both cells have only an inverted
 output, and a chain that joins each output to the next scan input inverts the
 data at each stage.
 
-There are eight chains of equal length within one flip-flop. The die is cut
-into eight vertical strips of equal width from west to east, and chain k
-covers strip k, from ``scan_in[k]`` to ``scan_out[k]``, both on the south edge
-near the middle of the strip. No chain ends on the first stage of a reset
-synchronizer. At a core width of 235 um a strip is about 29 um wide.
+There are eight chains of equal length within one flip-flop. The flip-flops
+are cut into eight vertical strips of equal count from west to east, and chain
+k covers strip k, from ``scan_in[k]`` to ``scan_out[k]``. Both ports lie on the
+south edge near the middle of the k-th eighth of the core width (about 29 um
+at a core width of 235 um), so a strip can sit a little off its ports. No
+chain ends on the first stage of a reset synchronizer.
 
 Inside a strip the flip-flops of one clock branch (the clock root or one clock
 gate) are stitched one after another, in a serpentine of eight columns, before

@@ -1,6 +1,12 @@
 Hessle-MRE 1.2
 ==============
 
+The change of this release is now part of the RTL, and revisions A and B are
+laid out from it (README). The two ECO levels below, their flow and their
+sign-off configurations run at commit ffffdf6, outside the build and CI, and
+were not released: their ``make signoff`` from an empty build folder and
+their ``signoff run --release`` were not run.
+
 Release 1.2 adds functional ECO 1 to both routed revisions: a request for an
 empty interface no longer reads a descriptor bank (review R8-10). The frozen
 RTL and testbench are unchanged, and the flow still builds release 1.1's

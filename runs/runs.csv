@@ -55,3 +55,7 @@ eco1_b_channel,5c08e8e (copy of the build of eco1_b_padding; new cells moved out
 eco1_b,7a134f4 (the build of eco1_b_padding; views and report after it),6_final,0.021,0.000,0.012,0,0,22063,revision B's ECO level: report 600 added; 129 removed; 58 resized; 153 threshold swaps; 17 moved; 1704 nets rerouted; views/b_eco1 and its frozen table committed (0955cd3); own checks all pass including fixed-edge-check and the lane trial; see eco1.rst
 eco1_b_signoff,0955cd3 (build of eco1_b; signoff run -j 8 --record),signoff,0.0206,0.000,0.0113,0,0,,whole signoff OPEN 27 passed; open bench coverage mutants gatesim on +test=old_heads +seed=4 (1011.0) and +test=bank +seed=6 (1670.0) only; fanout256 passes; frozen passes with 146 listed cells; goals 600 added 129 removed 17 moved 1812 nets rerouted; see eco1.rst
 arrival_tails_b1144a8,bank23 branch after b1144a8 (RTL b1144a8),RTL simulation,,,,,,,+test=bank +seed=6: arrival_tails setup reached again (reserve of 641; wide groups numbered one after another); arrivals 1873.0 with 221 links behind tails in record bank 0 in one run; old_heads phase groups ordered so the run follows the first wide visit: 1011.0 with bank 0's queue full in 24 cycles; all 14 probe preconditions confirmed; see arrival_tails.rst
+visits_rtl,7117706 then c08eb05,RTL simulation,,,,,,,+test=visits +seed=13: at 7117706 a burst of 20 to one group of fan-out 32 took 6 visits (192 copies); a fan-out-1 group waited 194 cycles; weight writes ignored for a run; order 238 0 511; at b1144a8 runs of weight 4 cut to 2 visits; at c08eb05 2 visits (64 copies); 36 31 22 cycles; runs of 1 4 1 4; order 511 0 238; see visits.rst
+reset_edge_rtl,7117706 then b1144a8,RTL simulation,,,,,,,+test=reset_edge +seed=14: at 7117706 both readies high at the edge at which the core reset acts in 8 of 8 resets; from b1144a8 low from edge 2; see visits.rst
+regress_c08eb05,c08eb05 with the bench of bank23,RTL simulation,,,,,,,make -f mk/sim.mk regress: every run passes but old_heads (1011.0) and bank (arrival_tails 1873.0); 32 workload seeds worst copy 1000.0 transmit 1000.0 arrival 1004.6; probes: all 14 preconditions confirmed; signoff --only faults: 3 of 3 planted faults caught
+coverage_scratch,scratch copy of 66a8b5c (old_heads window out of the copy figure; arrival_tails out of the arrival figure),signoff --only design bench coverage mutants,,,,,,,design bench coverage mutants pass: lines 99.58% (1411 of 1417) branches 99.19% (610 of 615); mutants 30 of 30 and control 20 of 20

@@ -226,8 +226,7 @@ The test command, which CI runs through `.ci/run`, is
 It runs the sign-off command's lock, design, bench, mutants and coverage
 checks, the Python reference model's tests, the flow through placement, `signoff run
 --early` on the placed database, and the project's floorplan check together
-with the damaged case that it must reject, and the damaged case of the
-functional ECO's difference. Other targets:
+with the damaged case that it must reject. Other targets:
 
 | target | does |
 |---|---|
@@ -238,17 +237,13 @@ functional ECO's difference. Other targets:
 | `make scan-check`, `make clock-check` | chain shift check; insertion delay and skew by clock and corner |
 | `make target-check`, `make four-state` | utilization, SLVT share, aspect ratio and pin edges; four-state simulation of the final netlist (Icarus) |
 | `make views`, `make views-check`, `make views-check-bad` | hand-off views of a routed revision into `build/hessle_mre/views/` (`REVISION=b` for `build/hessle_mre_b/views/`): abstract, pin file, Liberty and SPEF by corner, SDC by mode, netlist, manifest with the GDS; the check of abstract, pin file and models against the database, and its damaged case |
-| `make views-commit` | copies the text views to `views/a/` (`views/b/` with `REVISION=b`, `views/a_eco1/` and `views/b_eco1/` with `ECO=eco1`) |
-| `make signoff` | both revisions and both ECO levels to GDS and their views, then `signoff run` on each of the four and the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make views-commit` | copies the text views to `views/a/` (`views/b/` with `REVISION=b`) |
+| `make signoff` | both revisions to GDS and their views, then `signoff run` on each and the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make REVISION=b ...` | any target for revision B, in `build/hessle_mre_b/`, from revision A's netlist, pins, placement and chains (`flow/revision_b.mk`) |
 | `make outline-b` | revision B's core height for 53% from revision A's final database |
 | `make fixed-edge-check`, `make fixed-edge-check-bad` | revision B's west, east and south pins, north pin order and M7 tracks against revision A's final database, and a copy with one pin moved by one track that it must reject |
 | `make b-placement-report` | revision B's cells against their scaled places in revision A's placement, and the scan hop wire of both revisions (`B_REPORT_DB` picks B's database, the final one by default) |
 | `make lane-trial`, `make lane-trial-bad` | 64 M7 nets routed across the committed abstract (`REVISION=b` for revision B) in a chip database as wide as the block, with guides along the reserved tracks, since OpenROAD's global router gives the lanes no capacity (`runs/lane_trial.rst`); the 1.0 abstract, which it must reject |
-| `make eco1`, `make eco1-regress`, `make eco1-probes`, `make eco1-model` | functional ECO 1: the patch `eco/eco1_empty_interface.patch` applied to a copy of the RTL, testbench and models in `build/eco1/` with its design file `build/eco1/hessle_mre_eco1.json`, and the copy's regression, probes and Murphi models (`mk/eco1.mk`) |
-| `make REVISION=a\|b ECO=eco1 gds views eco-report eco-picture` | the ECO level of a revision in `build/hessle_mre[_b]_eco1/`: the patched copy synthesized with the frozen settings, its difference by function against the revision's final database (`flow/eco_diff.py`), applied (`flow/eco_apply.py`), new cells buffered, legalized with the base cells locked and their nets rerouted (`flow/eco1_route.py`), repair on extracted parasitics (`flow/eco1_repair.tcl`), final database, GDS, views, the report of cells added, removed, resized and moved and nets rerouted, and the layout picture with the new cells marked (`doc/plan.rst`, Functional ECO 1) |
-| `make REVISION=a\|b ECO=eco1 eco-check`, `eco-check-bad`, `eco-frozen`, `eco-frozen-check` | the ECO level's final netlist matched to the patched synthesis on other patterns, which must show no changed endpoint, and the base netlist, which it must reject; the `[frozen]` table of the level's configuration written from the change list and report, and compared with the committed one |
-| `make eco-diff-check-bad` | the difference run on the base netlist with three damages that it must report (`tests/cases/eco_diff_bad.json`) |
 | `make -f mk/sim.mk regress` | the twelve testbench runs under Verilator, outside sign-off, then `+test=workload` for seeds 1 to 32 with the worst copy, transmit and arrival figures held to the goals (about 20 s) |
 | `make -f mk/sim.mk probes` | eight of the runs with `tb/hessle_mre_probes.sv` bound in, which checks the bank queues against a shadow of every handle and descriptor and confirms that the directed phases reach their cases |
 | `make -f mk/model.mk model` | the Murphi models (needs Debian's `rumur`; about six minutes, outside CI) |
