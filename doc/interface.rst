@@ -184,12 +184,14 @@ and links the batch to every interface whose bit is set in the group's
 fan-out row, in increasing interface order, one interface per cycle. Each
 such link is one copy, counted in ``COPY_COUNT``. When the link makes an
 empty interface queue non-empty, ``eg_act_valid`` is asserted for one cycle
-with that interface. A visit picks and takes its group when at most three
-copies of earlier visits remain, three cycles before its own first copy, so a
-group has at most one visit waiting and the pick is made among the groups
-active at that time. A visit picked in one of the two cycles before counts as
-one copy, because its row has not been read yet, so a pick that follows a
-long row that closely waits for the rest of that row.
+with that interface. A visit is picked, and takes its group in the next
+cycle, when at most three copies of earlier visits remain to be made, so its
+copies follow theirs without a gap. The take comes four cycles before the
+visit's first copy is linked, a group has at most one visit waiting, and the
+pick is made among the groups active at that time. A visit picked in one of
+the two cycles before counts as four copies if its group's previous visit had
+more than three, and as one otherwise, so a pick can come early by a few
+cycles after a group whose row has changed.
 
 For example, group 5 with row bits 3 and 9 set and weight 1 receives packets
 A and B. The first visit links the batch (A, B) to interface 3 and then to

@@ -59,3 +59,6 @@ visits_rtl,7117706 then c08eb05,RTL simulation,,,,,,,+test=visits +seed=13: at 7
 reset_edge_rtl,7117706 then b1144a8,RTL simulation,,,,,,,+test=reset_edge +seed=14: at 7117706 both readies high at the edge at which the core reset acts in 8 of 8 resets; from b1144a8 low from edge 2; see visits.rst
 regress_c08eb05,c08eb05 with the bench of bank23,RTL simulation,,,,,,,make -f mk/sim.mk regress: every run passes but old_heads (1011.0) and bank (arrival_tails 1873.0); 32 workload seeds worst copy 1000.0 transmit 1000.0 arrival 1004.6; probes: all 14 preconditions confirmed; signoff --only faults: 3 of 3 planted faults caught
 coverage_scratch,scratch copy of 66a8b5c (old_heads window out of the copy figure; arrival_tails out of the arrival figure),signoff --only design bench coverage mutants,,,,,,,design bench coverage mutants pass: lines 99.58% (1411 of 1417) branches 99.19% (610 of 615); mutants 30 of 30 and control 20 of 20
+relayout_start,b1144a8 (stopped),4_cts,-0.0007,,0.0087,,,,revision A from an empty build folder on the RTL of b1144a8 with derated setup checks; stopped after the clock-tree repair when the weight case of +test=visits failed on that RTL; see relayout.rst
+relayout_a,c08eb05 (empty build folder; make REVISION=a build/hessle_mre/3_5_scan_stitch.odb then make -j2 revision-a revision-b),6_final,0.0027,0.000,0.0025,0,0,22559,revision A: CTS +3.6/+8.7 ps; GRT -3.7 ps TNS -32 ps no overflow; route 0 violations; extracted +2.7/+2.5 ps and nothing to repair; utilization 49.11%; SLVT 0.96%; own checks all pass incl. lane trial 64 of 64; see relayout.rst
+relayout_a_signoff,0be0034 (build of relayout_a; signoff run -j 7 --record),signoff,0.0027,0.000,0.0027,0,0,,SIGNOFF OPEN 26 passed; open bench coverage mutants gatesim on +test=old_heads +seed=4 (1011.0) and +test=bank +seed=6 (1873.0) only; visits and reset_edge pass on RTL and both netlists; faults 3 of 3; IR VDD 1.447%; power 128.0 mW

@@ -1,22 +1,22 @@
 name,figure,value
-hessle_mre,bench_arrival_cycles_per_k,1002.5
+hessle_mre,bench_arrival_cycles_per_k,1000.4
 hessle_mre,bench_arrival_latency_cycles,11
 hessle_mre,bench_copy_cycles_per_k,1000
 hessle_mre,bench_transmit_cycles_per_k,1000
 hessle_mre,bench_transmit_latency_cycles,5
-hessle_mre,cell_area_um2,9727.6
+hessle_mre,cell_area_um2,10273.3
 hessle_mre,core_area_um2,45939.4
 hessle_mre,die_area_um2,47817.7
 hessle_mre,excepted_endpoints,8
 hessle_mre,exceptions,6
-hessle_mre,hold_slack_ns,0.010621
+hessle_mre,hold_slack_ns,0.002736
 hessle_mre,max_delays_ns,1.111
 hessle_mre,period_ns,1.111
-hessle_mre,power_mw,126.804
-hessle_mre,setup_slack_ns,0.01251
-hessle_mre,synth_cells,65593
-hessle_mre,timed_endpoints,46136
-hessle_mre,wire_length_um,498068
+hessle_mre,power_mw,128.049
+hessle_mre,setup_slack_ns,0.002709
+hessle_mre,synth_cells,69714
+hessle_mre,timed_endpoints,48268
+hessle_mre,wire_length_um,531188
 hessle_mre_b,bench_arrival_cycles_per_k,1002.5
 hessle_mre_b,bench_arrival_latency_cycles,11
 hessle_mre_b,bench_copy_cycles_per_k,1000
