@@ -64,9 +64,10 @@ if {$setup_before < 0 || $hold_before < 0 || [dict size $slew_before]} {
 
     # slew
     # repair_design found none of these on the routed database and its buffering stopped at
-    # RSZ-0074. A far group of loads gets a buffer of its own halfway along, and its driver, if a
-    # buffer, a stronger size; a buffer beside the loads still saw 327 ps at its input. A near
-    # group gets only the stronger driver.
+    # RSZ-0074. A far group of loads, or one of more than four, gets a buffer of its own halfway
+    # along, and its driver, if a buffer, a stronger size; a buffer beside the loads still saw
+    # 327 ps at its input. A small near group gets only the stronger driver, which left 24 loads
+    # of a 65-load net in revision B at 327 ps at FF behind a BUFx12f.
     proc cell_xy {cell} {
         set dbu [[ord::get_db_block] getDbUnitsPerMicron]
         lassign [[sta::sta_to_db_inst $cell] getLocation] x y
@@ -91,7 +92,7 @@ if {$setup_before < 0 || $hold_before < 0 || [dict size $slew_before]} {
         }
         set x [expr {$x_sum / [llength $loads]}]
         set y [expr {$y_sum / [llength $loads]}]
-        if {abs($x - $driver_x) + abs($y - $driver_y) > 40.0} {
+        if {abs($x - $driver_x) + abs($y - $driver_y) > 40.0 || [llength $loads] > 4} {
             set x [expr {($x + $driver_x) / 2}]
             set y [expr {($y + $driver_y) / 2}]
             # Without -buffer_name the command crashed naming the new instance.
