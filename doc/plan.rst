@@ -894,7 +894,10 @@ therefore gives such flip-flops their strongest twin, splits every clock leaf
 with a register clock pin above 50 ps at the slow corner between its buffer
 and a twin on the same input net, each at the centre of its half of the
 loads, and starts the detailed route again after removing the wires of a pin
-without access (``flow/eco_b.tcl``). A route-fix stage then reroutes the nets
+without access (``flow/eco_b.tcl``). In both revisions a group of more than
+four loads over the slew limit gets a buffer of its own halfway from its
+driver, however near, because a stronger driver alone left one such net in
+revision B at 327 ps (``flow/eco.tcl``). A route-fix stage then reroutes the nets
 of any marker left (``flow/route_fix.tcl``). Because the ECO repairs hold on
 parasitics extracted before its clock split, a last pass extracts the routed
 database again, repairs hold up to the flow's margin of 12 ps, moving only
