@@ -94,3 +94,80 @@ One own-check run was started with ``THREADS=2`` on the command line. Since
 and the run was stopped before it wrote anything. The floorplan stamp was
 written back with the seven threads of the build, and the own checks ran
 again without the override.
+
+Revision B
+----------
+
+Revision B takes revision A's netlist, pins, scaled placement and chains in
+the same build, beside revision A from its scan stitch on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 28
+
+   * - stage
+     - time (s)
+     - setup (ps)
+     - hold (ps)
+     - note
+   * - placement from A's, scan stitch and copy
+     - 545
+     -
+     -
+     -
+   * - clock tree and repair
+     - 285
+     - +0.0
+     - +10.5
+     -
+   * - global route and repair
+     - 208
+     - -6.6
+     - +9.0
+     - no overflow, 54 ps of TNS
+   * - detailed route
+     - 1,256
+     -
+     -
+     - 0 violations
+   * - ECO on extracted parasitics
+     - 671
+     - +9.0 before
+     - +6.4 before
+     - 5 nets over the slew limit, 4 clock leaves split, 368 nets rerouted
+   * - hold pass
+     - 622
+     - +17.2
+     - +11.7
+     - 9 cells to SLVT, 2 hold buffers
+
+The first sign-off of this build failed one check:
+
+.. code-block:: text
+
+   fail slew/func/FF: 10 pins over; worst _091434_/C 0.3274 ns (at most 0.32), _091446_/C 0.3273 ns
+
+All ten loads hang on net14883, 65 loads over 24 x 37 um behind one buffer.
+Before the ECO, 24 of them read up to 355 ps in the flow's own extraction.
+Their centre lay 36 um from the driver, under the ECO's 40 um for a far
+group, so the ECO only sized the driver up from BUFx6f to BUFx12f, and the
+flow's extraction of the final database read the same 327 ps as sign-off.
+The ECO now gives any group of more than four loads a buffer of its own
+halfway from its driver (5685ae4). On the rerun from the ECO stage the 23
+loads that were over went behind a BUFx4f at (221.1, 154.6) um, and the
+worst slew in the flow's extraction fell to 307 ps. Revision A has no slew
+violation, and its ECO stage ran again with the new script and wrote the same
+database byte for byte, so its sign-off stands.
+
+.. code-block:: text
+
+   setup/func/SS pass 0.016861 ns, u_queues/u_transmit/finish_descriptor[0]$_DFF_P_/QN
+     to u_queues/u_interface_state/g_nonempty[3].u_nonempty_clock_gate/u_cell/ENA
+   hold/func/FF pass 0.012004 ns, u_config/access_read_data[21]$_DFFE_PP_/QN to u_config/access_read_data[23]$_DFFE_PP_/SI
+   slew/func/SS pass 0 pins over; worst u_queues/u_record_cache/g_entry[3].ptr[7]$_DFF_P_/SI 0.3074 ns (at most 0.32)
+   SIGNOFF OPEN hessle_mre_b (not signed off): 27 passed; open: bench, coverage, mutants, gatesim
+
+Every own check of revision B passes (``make -k REVISION=b own-checks``,
+``make -k fixed-edge-check fixed-edge-check-bad``). Its utilization is
+54.74%, within the band of 51 to 55%. Revision A's is 49.11%, since the RTL
+has 533 more registers than at the freeze that set the outline.

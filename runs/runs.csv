@@ -62,3 +62,7 @@ coverage_scratch,scratch copy of 66a8b5c (old_heads window out of the copy figur
 relayout_start,b1144a8 (stopped),4_cts,-0.0007,,0.0087,,,,revision A from an empty build folder on the RTL of b1144a8 with derated setup checks; stopped after the clock-tree repair when the weight case of +test=visits failed on that RTL; see relayout.rst
 relayout_a,c08eb05 (empty build folder; make REVISION=a build/hessle_mre/3_5_scan_stitch.odb then make -j2 revision-a revision-b),6_final,0.0027,0.000,0.0025,0,0,22559,revision A: CTS +3.6/+8.7 ps; GRT -3.7 ps TNS -32 ps no overflow; route 0 violations; extracted +2.7/+2.5 ps and nothing to repair; utilization 49.11%; SLVT 0.96%; own checks all pass incl. lane trial 64 of 64; see relayout.rst
 relayout_a_signoff,0be0034 (build of relayout_a; signoff run -j 7 --record),signoff,0.0027,0.000,0.0027,0,0,,SIGNOFF OPEN 26 passed; open bench coverage mutants gatesim on +test=old_heads +seed=4 (1011.0) and +test=bank +seed=6 (1873.0) only; visits and reset_edge pass on RTL and both netlists; faults 3 of 3; IR VDD 1.447%; power 128.0 mW
+relayout_b_first,c08eb05 (same build as relayout_a),6_final,0.017,0.000,0.012,0,0,22648,revision B: CTS +0.0/+10.5 ps; GRT -6.6 ps TNS -54 ps no overflow; route 0 violations; ECO before +9.0/+6.4 ps with 5 slew nets (net14883 with 24 loads only had its driver sized up); hold pass +17.2/+11.7 ps 9 SLVT swaps 2 hold buffers; see relayout.rst
+relayout_b_first_signoff,76f64ab (build of relayout_b_first; signoff run -j 7 --record; stopped after the failure was clear),signoff,,,,,,,electrical FAIL: slew at FF 10 pins over on net14883 (worst _091434_/C 0.3274 ns against 0.32); every other check that ran passed or was open on the listed runs; the flow's own extraction reads the same 327 ps; see relayout.rst
+relayout_b,5685ae4 (ECO stage and after; rest as relayout_b_first),6_final,0.017,0.000,0.012,0,0,,revision B with the ECO's slew rule: net14883's 23 far loads behind a buffer of their own at (221.1 154.6) um; worst slew 307 ps in the flow's extraction; revision A's ECO gave the same database byte for byte; utilization 54.74%; SLVT 1.34%; own checks all pass incl. fixed edges and lane trial 64 of 64; see relayout.rst
+relayout_b_signoff,9761956 (build of relayout_b; signoff run -j 7 --record),signoff,0.0169,0.000,0.0120,0,0,,SIGNOFF OPEN 27 passed; open bench coverage mutants gatesim on the listed old_heads and bank runs only; slew 0.307 ns; IR VDD 1.433%; port skew 35 ps; power 128.2 mW
