@@ -171,3 +171,14 @@ Every own check of revision B passes (``make -k REVISION=b own-checks``,
 ``make -k fixed-edge-check fixed-edge-check-bad``). Its utilization is
 54.74%, within the band of 51 to 55%. Revision A's is 49.11%, since the RTL
 has 533 more registers than at the freeze that set the outline.
+
+Rebuild from an empty build folder
+----------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` at 9761956 in an empty build folder
+(run ``final_9761956``, about two hours) gave ``6_final.v`` and
+``6_final.def`` of both revisions equal byte for byte to those above. Both
+sign-offs ended ``SIGNOFF OPEN`` with the same figures (``runs/signoff.csv``
+unchanged), every own check passed and make exited 0. ``signoff run
+--release`` on those builds ended ``SIGNOFF FAIL`` on both (A 27 passed, B 28
+passed), failed only on bench, coverage, mutants and gatesim.

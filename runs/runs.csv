@@ -66,3 +66,6 @@ relayout_b_first,c08eb05 (same build as relayout_a),6_final,0.017,0.000,0.012,0,
 relayout_b_first_signoff,76f64ab (build of relayout_b_first; signoff run -j 7 --record; stopped after the failure was clear),signoff,,,,,,,electrical FAIL: slew at FF 10 pins over on net14883 (worst _091434_/C 0.3274 ns against 0.32); every other check that ran passed or was open on the listed runs; the flow's own extraction reads the same 327 ps; see relayout.rst
 relayout_b,5685ae4 (ECO stage and after; rest as relayout_b_first),6_final,0.017,0.000,0.012,0,0,,revision B with the ECO's slew rule: net14883's 23 far loads behind a buffer of their own at (221.1 154.6) um; worst slew 307 ps in the flow's extraction; revision A's ECO gave the same database byte for byte; utilization 54.74%; SLVT 1.34%; own checks all pass incl. fixed edges and lane trial 64 of 64; see relayout.rst
 relayout_b_signoff,9761956 (build of relayout_b; signoff run -j 7 --record),signoff,0.0169,0.000,0.0120,0,0,,SIGNOFF OPEN 27 passed; open bench coverage mutants gatesim on the listed old_heads and bank runs only; slew 0.307 ns; IR VDD 1.433%; port skew 35 ps; power 128.2 mW
+final_9761956,9761956 (make signoff SIGNOFF_FLAGS=--record from an empty build folder),signoff,0.0027 (A) / 0.0169 (B),0.000,0.0027 (A) / 0.0120 (B),0,0,,both layouts rebuilt byte for byte (6_final.v and 6_final.def equal to relayout_a and relayout_b); SIGNOFF OPEN A 26 passed and B 27 passed with the same figures; every own check passed incl. fixed edges and lane trials; runs/signoff.csv unchanged; exit 0; about 2 h
+release_a,9761956 (build of final_9761956; signoff run --release -j 4),signoff,0.0027,0.000,0.0027,0,0,,SIGNOFF FAIL 27 passed; failed bench coverage mutants gatesim only (old_heads 1011.0 and arrival_tails 1873.0)
+release_b,9761956 (build of final_9761956; signoff run --release -j 4),signoff,0.0169,0.000,0.0120,0,0,,SIGNOFF FAIL 28 passed; failed bench coverage mutants gatesim only (old_heads 1011.0 and arrival_tails 1873.0)

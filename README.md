@@ -34,9 +34,10 @@ synchronized core reset (`runs/visits.rst`). Setup checks are derated by 5%
 on cells and 10% on the SRAM macros, as the timing budget plans
 (`doc/plan.rst`, One-cycle loops).
 
-The figures come from run `relayout_a` (revision A built from an empty build
-folder at c08eb05, `signoff run -j 7 --record` at 0be0034) and run
-`relayout_b` (revision B in the same build, its ECO stage and what follows again at 5685ae4, `signoff run -j 7 --record` at 9761956). `runs/relayout.rst`
+The figures come from `make signoff SIGNOFF_FLAGS=--record` from an empty
+build folder at 9761956 (run `final_9761956`), which rebuilt the layouts of
+runs `relayout_a` and `relayout_b` byte for byte and gave the same sign-off
+figures. `runs/relayout.rst`
 gives the stages, `runs/signoff.csv` the sign-off figures and `runs/runs.csv`
 every run. No setup or hold figure in the table has a worst path that starts
 or ends on a macro pin; the power figure rests on the macros' typical-only
@@ -100,14 +101,14 @@ four-state, views, the lane trial and, for revision B, the fixed edges, each
 also seen to fail on its damaged case. Revision B's utilization, 54.74%, is
 close to the top of its band (55%).
 
-The layouts were built from an empty build folder by the first two steps of
-`make signoff` at c08eb05. Revision B's ECO stage and the stages after it ran
-again at 5685ae4, whose slew rule it needed (`runs/relayout.rst`); revision
-A's ECO stage gave the same database byte for byte. Sign-off and the own
-checks ran on those builds at 0be0034 and 9761956, which change no RTL,
-constraint or flow file after 5685ae4. `signoff run --release`, which allows
-nothing open, has not been run on these layouts; with the listed runs open it
-cannot pass.
+`make signoff SIGNOFF_FLAGS=--record` from an empty build folder at 9761956
+(run `final_9761956`) rebuilt both layouts byte for byte (`6_final.v` and
+`6_final.def` of each equal to those of `relayout_a` and `relayout_b`), ended
+`SIGNOFF OPEN` on both with the same figures, and every own check passed.
+`signoff run --release` at 9761956 on the same builds, which allows nothing
+open, ends `SIGNOFF FAIL` on both (A 27 passed, B 28 passed, the `record`
+check among them), failed only on bench, coverage, mutants and gatesim, the
+checks that the two listed runs hold (runs `release_a`, `release_b`).
 
 Release 1.1 (`doc/release-1.1.rst`) ended `SIGNOFF OPEN` on the old_heads
 miss and the empty-interface miss that functional ECO 1 removed. Release
