@@ -6,9 +6,9 @@
 // are searched while the pointer block itself is searched from the pointer on.
 // A group of weight w keeps the pointer for up to w picks in a row, and since
 // its weight comes back from the visit three cycles after a pick, a repeat
-// pick waits for it. Each visit also tells whether the group's row holds more
-// than three copies, and a pick passes that on, so that the visit can pace
-// the next pick before the row is read.
+// pick waits for it. A pick also tells whether the group's row holds more
+// than three interfaces, from a bit per group that every row commit writes,
+// so that the visit can pace the next pick before the row is read.
 module mre_group_picker
   import hessle_mre_pkg::*;
 #(
@@ -29,7 +29,10 @@ module mre_group_picker
   input  logic                       feedback_valid,
   input  logic [PORT_GROUP_BITS-1:0] feedback_group,
   input  logic [WEIGHT_BITS-1:0]     feedback_weight,
-  input  logic                       feedback_long,
+
+  input  logic                       row_write_valid,
+  input  logic [PORT_GROUP_BITS-1:0] row_write_group,
+  input  logic                       row_write_long,
 
   input  logic [PORT_GROUP_BITS-1:0] lookup_group,
   output logic                       lookup_active
@@ -165,17 +168,27 @@ module mre_group_picker
   assign pick_valid = fire;
   assign pick_group = PORT_GROUP_BITS'({pick_block, pick_index});
 
-  // Long rows, as the last visit of each group found them. The bits start
-  // short after a reset, and a group's first visit corrects its bit.
-  logic [GROUPS-1:0] long_row;
-  logic [63:0]       pointer_long_bits;
-  logic [63:0]       chosen_long_bits;
+  // Long rows: a copy of whether each group's committed row holds more than
+  // three interfaces, written a cycle after the commit writes the fan-out
+  // count. A core reset keeps the rows and counts, so it keeps these bits too,
+  // and they have no reset. A group is idle at its commit and its next
+  // arrival comes after the write, so every pick sees its group's current row.
+  logic [GROUPS-1:0]          long_row;
+  logic                       long_write_valid;
+  logic [PORT_GROUP_BITS-1:0] long_write_group;
+  logic                       long_write_long;
+  logic [63:0]                pointer_long_bits;
+  logic [63:0]                chosen_long_bits;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      long_row <= '0;
-    end else if (feedback_valid) begin
-      long_row[feedback_group[GROUP_BITS-1:0]] <= feedback_long;
+    long_write_valid <= row_write_valid;
+    long_write_group <= row_write_group;
+    long_write_long <= row_write_long;
+  end
+
+  always_ff @(posedge clk) begin
+    if (long_write_valid) begin
+      long_row[long_write_group[GROUP_BITS-1:0]] <= long_write_long;
     end
   end
 
@@ -331,6 +344,8 @@ module mre_group_picker
         else $error("group picker: block search disagrees");
       assert (summary_multiple == |(summary & (summary - BLOCKS'(1))))
         else $error("group picker: block search disagrees");
+      assert (!(fire && long_write_valid && long_write_group == pick_group))
+        else $error("group picker: pick of a group whose row bit is being written");
     end
   end
 

@@ -99,7 +99,6 @@ module mre_sessions
   logic                       pick_valid;
   logic [PORT_GROUP_BITS-1:0] pick_group;
   logic                       pick_long;
-  logic                       feedback_long;
   logic                       pick_stage_valid;
   logic [PORT_GROUP_BITS-1:0] pick_stage_group;
   logic                       feedback_valid;
@@ -200,7 +199,9 @@ module mre_sessions
     .feedback_valid  (feedback_valid),
     .feedback_group  (feedback_group),
     .feedback_weight (feedback_weight),
-    .feedback_long   (feedback_long),
+    .row_write_valid (config_head_write_enable & config_set_head_fanout),
+    .row_write_group (config_group),
+    .row_write_long  (config_fanout > FANOUT_BITS'(3)),
     .lookup_group    (lookup_group),
     .lookup_active   (lookup_active)
   );
@@ -236,7 +237,6 @@ module mre_sessions
     .feedback_valid     (feedback_valid),
     .feedback_group     (feedback_group),
     .feedback_weight    (feedback_weight),
-    .feedback_long      (feedback_long),
     .query_group        (config_group),
     .query_busy         (visit_busy)
   );

@@ -47,7 +47,6 @@ module mre_visit
   output logic                       feedback_valid,
   output logic [PORT_GROUP_BITS-1:0] feedback_group,
   output logic [WEIGHT_BITS-1:0]     feedback_weight,
-  output logic                       feedback_long,
 
   input  logic [PORT_GROUP_BITS-1:0] query_group,
   output logic                       query_busy
@@ -78,7 +77,9 @@ module mre_visit
   logic [HANDLE_BITS-1:0]     queue_landing_first;
   logic [HANDLE_BITS-1:0]     queue_landing_last;
   logic [FANOUT_BITS-1:0]     queue_landing_fanout;
+  logic [2:0]                 queue_landing_few;
 
+  logic [2:0] head_read_few;
   logic queue_has;
   logic queue_push;
   logic head_late;
@@ -101,26 +102,30 @@ module mre_visit
     pick_stage_long <= pick_long;
   end
 
-  // Copies ahead of a pick. A visit in the pick or head stage counts as one
-  // copy, or as four if its group's last visit found a longer row.
-  logic [4:0] queue_backlog;
-  logic [4:0] copies_ahead;
+  // Copies ahead of a pick. A visit in the pick or head stage counts as four
+  // copies if its group's row holds more than three interfaces, else as one.
+  // Queued and landing batches count their rows' copies up to four.
+  logic [5:0] queue_backlog;
+  logic [5:0] copies_ahead;
   logic [2:0] pick_stage_copies;
   logic [2:0] head_stage_copies;
+  logic [2:0] landing_copies;
 
   always_comb begin
     queue_backlog = '0;
     for (int e = 0; e < QUEUE_DEPTH; e++) begin
       if (2'(2'(e) - queue_read) < queue_count[1:0] || queue_count[2]) begin
-        queue_backlog = queue_backlog + 5'(queue_few[e]);
+        queue_backlog = queue_backlog + 6'(queue_few[e]);
       end
     end
   end
 
   assign pick_stage_copies = pick_stage_valid ? (pick_stage_long ? 3'd4 : 3'd1) : 3'd0;
   assign head_stage_copies = head_stage_valid ? (head_stage_long ? 3'd4 : 3'd1) : 3'd0;
-  assign copies_ahead = 5'(row_backlog) + queue_backlog + 5'(pick_stage_copies) + 5'(head_stage_copies);
-  assign pick_enable = ~config_inhibit & (copies_ahead <= 5'd3);
+  assign landing_copies = queue_landing_valid ? queue_landing_few : 3'd0;
+  assign copies_ahead = 6'(row_backlog) + queue_backlog + 6'(pick_stage_copies) + 6'(head_stage_copies)
+                      + 6'(landing_copies);
+  assign pick_enable = ~config_inhibit & (copies_ahead <= 6'd3);
 
   assign head_read_enable = pick_stage_valid;
   assign head_read_group = pick_stage_group;
@@ -163,6 +168,8 @@ module mre_visit
   end
 
   // Batch queue
+  assign head_read_few = (head_read_fanout > FANOUT_BITS'(4)) ? 3'd4 : head_read_fanout[2:0];
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       queue_count <= 3'd0;
@@ -185,7 +192,7 @@ module mre_visit
       queue_first[queue_write] <= head_read_first;
       queue_last[queue_write] <= head_read_last;
       queue_fanout[queue_write] <= head_read_fanout;
-      queue_few[queue_write] <= (head_read_fanout > FANOUT_BITS'(4)) ? 3'd4 : head_read_fanout[2:0];
+      queue_few[queue_write] <= head_read_few;
     end
   end
 
@@ -203,11 +210,13 @@ module mre_visit
       queue_landing_first <= queue_first[queue_read];
       queue_landing_last <= queue_last[queue_read];
       queue_landing_fanout <= queue_fanout[queue_read];
+      queue_landing_few <= queue_few[queue_read];
     end else begin
       queue_landing_group <= head_stage_group;
       queue_landing_first <= head_read_first;
       queue_landing_last <= head_read_last;
       queue_landing_fanout <= head_read_fanout;
+      queue_landing_few <= head_read_few;
     end
   end
 
@@ -230,7 +239,6 @@ module mre_visit
   always_ff @(posedge clk) begin
     feedback_group <= head_stage_group;
     feedback_weight <= head_read_weight;
-    feedback_long <= head_read_fanout > FANOUT_BITS'(3);
   end
 
   // Busy check for row commits
