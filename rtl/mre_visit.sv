@@ -1,10 +1,12 @@
 // Visit: just-in-time pick, session head read and fan-out row fetch
 //
 // A pick is allowed only while at most three copies lie ahead of it, which
-// the interface picker's rows, the queue and the two visits in flight here
-// tell. The new visit's row then lands as the last of those copies issues, so
-// a group is picked and taken four cycles before its first copy command, among
-// the groups active at that time. The cycle after a pick
+// the interface picker's rows, the queue, a landing batch and the two visits
+// in flight here tell. The new visit's row then lands as the last of those
+// copies issues, so a group is picked and taken four cycles before its first
+// copy command, among the groups active at that time. A visit in flight whose
+// row has two or three interfaces counts as one copy, which lets a take come
+// up to four cycles earlier. The cycle after a pick
 // we read the session head word, whose first handle and tail copy become the
 // batch. This read must be in exactly that cycle, because arrivals from then
 // on see the group inactive and start a new batch. The fan-out row is read in
