@@ -68,7 +68,8 @@ regress: $(BUILD)/hessle_mre_tb
 	echo "regress: $$failed failure(s)"; [ $$failed -eq 0 ]; }
 
 # The runs of PROBE_CASES with their design.json plusargs, on the probe build.
-# Each must pass and print a confirmed PRECONDITION line for each of its cases.
+# Each must pass, print a confirmed PRECONDITION line for each of its cases and
+# its pick lead line.
 probes: $(BUILD)/probes/hessle_mre_tb
 	cd $(ROOT) && failed=0; \
 	for entry in $(PROBE_CASES); do \
@@ -80,6 +81,11 @@ probes: $(BUILD)/probes/hessle_mre_tb
 	  verdict=$$(grep '^BENCH' $$log | tail -1 | cut -c1-10); \
 	  if [ $$status -ne 0 ] || [ "$$verdict" != "BENCH PASS" ]; then \
 	    echo "probes: $$args failed (exit $$status, $${verdict:-no verdict}), see $$log"; failed=$$((failed + 1)); \
+	  fi; \
+	  if grep -q '^PROBE picks:.* 0 over the limit$$' $$log; then \
+	    grep '^PROBE picks:' $$log; \
+	  else \
+	    echo "probes: picks too early or no pick line in $$args, see $$log"; failed=$$((failed + 1)); \
 	  fi; \
 	  for name in $$(echo $${entry#*:} | tr ',' ' '); do \
 	    if grep -q "^PRECONDITION $$name: confirmed" $$log; then \

@@ -1080,3 +1080,80 @@ bind mre_queues hessle_mre_probes u_probes (
   .decide_valid         (u_transmit.decide_valid),
   .decide_interface     (u_transmit.decide_interface)
 );
+
+// Copies made between each pick and its visit's first copy, against the copies
+// that the visit counted ahead of the pick. A visit in flight whose row has two
+// or three interfaces counts as one, so two of them can hide four copies.
+module hessle_mre_pick_probe (
+  input logic       clk,
+  input logic       reset_n,
+  input logic       pick_valid,
+  input logic [5:0] copies_ahead,
+  input logic       issue,
+  input logic       row_arrives
+);
+
+  localparam int HIDDEN_LIMIT = 4;
+
+  int issued;
+  int pick_issued [$];
+  int pick_counted [$];
+  int row_issued;
+  int row_counted;
+  bit row_waiting;
+  int picks;
+  int most_issued;
+  int most_hidden;
+  int over_limit;
+
+  always @(negedge clk) begin
+    if (!reset_n) begin
+      pick_issued.delete();
+      pick_counted.delete();
+      row_waiting = 0;
+    end else begin
+      if (issue && row_waiting) begin
+        picks++;
+        most_issued = (issued - row_issued > most_issued) ? issued - row_issued : most_issued;
+        most_hidden = (issued - row_issued - row_counted > most_hidden) ? issued - row_issued - row_counted : most_hidden;
+        if (issued - row_issued - row_counted > HIDDEN_LIMIT) begin
+          over_limit++;
+        end
+        row_waiting = 0;
+      end
+
+      if (row_arrives && pick_issued.size() > 0) begin
+        row_issued = pick_issued.pop_front();
+        row_counted = pick_counted.pop_front();
+        row_waiting = 1;
+      end
+
+      if (pick_valid) begin
+        pick_issued.push_back(issued);
+        pick_counted.push_back(int'(copies_ahead));
+      end
+
+      if (issue) begin
+        issued++;
+      end
+    end
+  end
+
+  final begin
+    $display("PROBE picks: %0d visits, at most %0d copies between a pick and its first copy, at most %0d more than counted (limit %0d), %0d over the limit",
+             picks, most_issued, most_hidden, HIDDEN_LIMIT, over_limit);
+    if (over_limit > 0) begin
+      $error("%0d picks came more than %0d copies early", over_limit, HIDDEN_LIMIT);
+    end
+  end
+
+endmodule
+
+bind mre_sessions hessle_mre_pick_probe u_pick_probe (
+  .clk          (clk),
+  .reset_n      (u_visit.reset_n),
+  .pick_valid   (pick_valid),
+  .copies_ahead (u_visit.copies_ahead),
+  .issue        (u_interface_picker.issue),
+  .row_arrives  (u_interface_picker.next_moves | u_interface_picker.to_current)
+);
