@@ -188,10 +188,13 @@ with that interface. A visit is picked, and takes its group in the next
 cycle, when at most three copies of earlier visits remain to be made, so its
 copies follow theirs without a gap. The take comes four cycles before the
 visit's first copy is linked, a group has at most one visit waiting, and the
-pick is made among the groups active at that time. A visit picked in one of
-the two cycles before counts as four copies if its group's previous visit had
-more than three, and as one otherwise, so a pick can come early by a few
-cycles after a group whose row has changed.
+pick is made among the groups active at that time. For the two cycles after
+its pick, a visit counts as four copies if its group's row has more than
+three interfaces, and as one otherwise. Behind one or two visits whose rows
+have two or three interfaces, a take can therefore come up to four cycles
+earlier, so the largest lead of a take over its visit's first copy is eight
+cycles, longer only by the cycles in which a copy waits to be linked (see
+`Performance`_).
 
 For example, group 5 with row bits 3 and 9 set and weight 1 receives packets
 A and B. The first visit links the batch (A, B) to interface 3 and then to

@@ -63,8 +63,9 @@ the ``clk_axi`` clock gate, and no logic beyond the readiness terms and the
      - ``mre_group_picker``
      - keeps the active set (one bit per group) and picks and clears one
        active group a cycle in weighted round robin, when the visit allows a
-       pick. It also keeps a bit per group that tells whether the group's last
-       visit found more than three interfaces in its row.
+       pick. It also keeps a bit per group that tells whether the group's
+       committed row has more than three interfaces. A row commit writes
+       the bit, and a core reset keeps it, as it keeps the row.
    * - visit
      - ``mre_visit``
      - allows a pick while at most three copies lie ahead of it, reads the
