@@ -395,6 +395,11 @@ module hessle_mre_tb;
   int visit_act_interfaces[$];
   int visit_packet_cycles[$];
   int visit_packet_interfaces[$];
+  int visit_packet_serials[$];
+
+  // notifications offered at set cycles
+  int timed_groups[$];
+  int timed_cycles[$];
 
   // transfers taken while the core was in reset, and the readies at the first edges
   int reset_taken_notifications;
@@ -1222,6 +1227,7 @@ module hessle_mre_tb;
     if (packet_response) begin
       visit_packet_cycles.push_back(cycle);
       visit_packet_interfaces.push_back(int'(eg_rsp_interface));
+      visit_packet_serials.push_back(serial_of(eg_rsp_ptr));
     end
   endfunction
 
@@ -1358,6 +1364,12 @@ module hessle_mre_tb;
     if (directed_groups.size() > 0) begin
       if (!group_locked[directed_groups[0]]) begin
         group = directed_groups.pop_front();
+        directed = 1'b1;
+      end
+    end else if (timed_groups.size() > 0) begin
+      if (cycle >= timed_cycles[0]) begin
+        group = timed_groups.pop_front();
+        void'(timed_cycles.pop_front());
         directed = 1'b1;
       end
     end else if (spaced_groups.size() > 0) begin
@@ -4979,6 +4991,7 @@ module hessle_mre_tb;
     visit_act_interfaces.delete();
     visit_packet_cycles.delete();
     visit_packet_interfaces.delete();
+    visit_packet_serials.delete();
     visit_recording = 1'b1;
   endfunction
 
@@ -5367,6 +5380,363 @@ module hessle_mre_tb;
     drain(20000);
   endtask
 
+  // Cases 5 to 7 use groups of fan-out 32 whose rows are one interface of their
+  // own and the shared interfaces 200 to 230. The own interface is the first
+  // copy of every visit, and the scheduler empties it as soon as it is set, so
+  // each visit shows there as an eg_act followed by its batch.
+  localparam int SHARED_LOW = 200;
+  localparam int SHARED_HIGH = 230;
+  localparam int TAKE_LAST_OFFSET = 64;
+  localparam int TAKE_SECOND_OFFSETS[7] = '{1, 9, 19, 29, 39, 49, 59};
+  localparam int TAKE_THIRD_OFFSETS[7] = '{2, 14, 24, 34, 44, 54, 64};
+  // packets accepted this close to a batch's cut may go to either batch
+  localparam int TAKE_EITHER_SIDE = 2;
+  localparam int ROUND_SPACING = 16;
+  localparam int ROUNDS_JUDGED = 3;
+
+  function automatic bit [255:0] own_row(int iface);
+    bit [255:0] row;
+    row = one_interface(iface);
+    for (int k = SHARED_LOW; k <= SHARED_HIGH; k++) begin
+      row[k] = 1'b1;
+    end
+    return row;
+  endfunction
+
+  function automatic int first_act_after(int iface, int start);
+    for (int k = 0; k < visit_act_cycles.size(); k++) begin
+      if (visit_act_interfaces[k] == iface && visit_act_cycles[k] >= start) begin
+        return visit_act_cycles[k];
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic string offset_text(int value);
+    return value < 0 ? "none" : $sformatf("+%0d", value);
+  endfunction
+
+  // Batches of one group on its own interface, printed and judged. At the idle
+  // engine the first group's eg_act came `latency` cycles after its acceptance:
+  // the arrival's ordering, the pick, the take, four cycles to the first copy
+  // and the copy's eg_act. A busy visit takes its group four cycles plus that
+  // same eg_act delay before its eg_act, so an arrival accepted by the cut
+  // (eg_act - latency) is ordered before the take, and one accepted a cycle or
+  // two later may meet it, as the pick cycle falls. The ports do not show an
+  // arrival that waits for its record bank either, so a packet accepted within
+  // two cycles of the cut may go to that batch or the next one. Any other
+  // packet must be in the first batch whose cut it precedes.
+  function automatic void judge_batches(string label, int group, int iface, int base, int latency);
+    int acts[$];
+    int serials[$];
+    int batches[$];
+    int accepted;
+    int batch;
+    int earliest;
+    int latest;
+    string text;
+    string allowed;
+    for (int k = 0; k < visit_act_cycles.size(); k++) begin
+      if (visit_act_interfaces[k] == iface && visit_act_cycles[k] >= base) begin
+        acts.push_back(visit_act_cycles[k]);
+      end
+    end
+    for (int serial = 0; serial < next_serial; serial++) begin
+      if (packet_group[serial] == group && packet_state[serial] == PACKET_QUEUED && packet_accept_cycle[serial] >= base) begin
+        serials.push_back(serial);
+        batch = -1;
+        for (int j = 0; j < visit_packet_cycles.size(); j++) begin
+          if (visit_packet_serials[j] == serial && visit_packet_interfaces[j] == iface) begin
+            for (int k = 0; k < acts.size(); k++) begin
+              // a response in the cycle of the next eg_act still belongs to this batch
+              if (acts[k] < visit_packet_cycles[j]) begin
+                batch = k;
+              end
+            end
+          end
+        end
+        batches.push_back(batch);
+      end
+    end
+
+    text = "";
+    for (int k = 0; k < acts.size(); k++) begin
+      text = {text, k == 0 ? "" : "; ", $sformatf("+%0d:", acts[k] - base)};
+      for (int n = 0; n < serials.size(); n++) begin
+        if (batches[n] == k) begin
+          text = {text, $sformatf(" +%0d", packet_accept_cycle[serials[n]] - base)};
+        end
+      end
+    end
+    $display("INFO visits: %s, group %0d (interface %0d): first eg_act at %s, batches (eg_act: packets by acceptance) %s",
+             label, group, iface, offset_text(acts.size() > 0 ? acts[0] - base : -1), text);
+
+    for (int n = 0; n < serials.size(); n++) begin
+      accepted = packet_accept_cycle[serials[n]];
+      earliest = acts.size();
+      latest = acts.size();
+      for (int k = acts.size() - 1; k >= 0; k--) begin
+        if (accepted <= acts[k] - latency + TAKE_EITHER_SIDE) begin
+          earliest = k;
+        end
+        if (accepted < acts[k] - latency - TAKE_EITHER_SIDE) begin
+          latest = k;
+        end
+      end
+      if (batches[n] < 0 || batches[n] < earliest || batches[n] > latest) begin
+        allowed = earliest == latest || latest >= acts.size() ? offset_text(earliest < acts.size() ? acts[earliest] - base : -1) :
+                  $sformatf("+%0d or +%0d", acts[earliest] - base, acts[latest] - base);
+        report_error($sformatf("%s: group %0d's packet accepted at +%0d went to %s on interface %0d; its arrival and the takes put it in the batch of %s",
+                               label, group, accepted - base,
+                               batches[n] < 0 ? "no batch" : $sformatf("the batch of eg_act +%0d", acts[batches[n]] - base),
+                               iface, allowed));
+      end
+    end
+  endfunction
+
+  // Notifications to groups A < B < C (weight 1, fan-out 32) at an idle engine,
+  // counted from the edge that accepts A's: A at +0, B at +1 and every ten
+  // cycles from +9, C at +2 and every ten cycles from +14. A's visit is picked at
+  // once, B's as A's copies run out and C's as B's do, each taking every packet
+  // of its group queued by then. The copies of each visit follow the previous
+  // visit's without a gap, so the first eg_act of B and of C comes 32 cycles
+  // after the one before.
+  task automatic take_case(string label, int first, int second, int third);
+    int base;
+    int start;
+    int serial;
+    int latency;
+    int first_acts[3];
+    int interfaces[3];
+    int groups[3];
+    int offsets[$];
+    groups = '{first, second, third};
+    interfaces = '{0, 1, 2};
+    use_held(4, 1'b1, 1'b0, 0);
+    priority_interfaces.delete();
+    priority_interfaces.push_back(1);
+    priority_interfaces.push_back(2);
+    priority_threshold = 0;
+    release_mode = RELEASE_READY;
+    visit_record_start();
+
+    serial = next_serial;
+    base = cycle + 2;
+    for (int offset = 0; offset <= TAKE_LAST_OFFSET; offset++) begin
+      if (offset == 0) begin
+        timed_groups.push_back(first);
+        offsets.push_back(offset);
+      end
+      foreach (TAKE_SECOND_OFFSETS[k]) begin
+        if (TAKE_SECOND_OFFSETS[k] == offset) begin
+          timed_groups.push_back(second);
+          offsets.push_back(offset);
+        end
+      end
+      foreach (TAKE_THIRD_OFFSETS[k]) begin
+        if (TAKE_THIRD_OFFSETS[k] == offset) begin
+          timed_groups.push_back(third);
+          offsets.push_back(offset);
+        end
+      end
+    end
+    foreach (offsets[n]) begin
+      timed_cycles.push_back(base + offsets[n]);
+    end
+    start = cycle;
+    while (timed_groups.size() > 0 || directed_accepted != directed_launched) begin
+      @(posedge clk);
+      if (cycle - start > 2000) begin
+        fail_now($sformatf("%s: notifications never accepted", label));
+      end
+    end
+    while (unresolved_packets > 0) begin
+      @(posedge clk);
+      if (cycle - start > 8000) begin
+        fail_now($sformatf("%s: packets never all sent", label));
+      end
+    end
+    wait_cycles(8);
+    visit_recording = 1'b0;
+
+    base = packet_accept_cycle[serial];
+    for (int k = 0; k < 3; k++) begin
+      first_acts[k] = first_act_after(interfaces[k], base);
+    end
+    latency = first_acts[0] - base;
+    $display("INFO visits: %s, group %0d (interface 0) accepted at +0, first eg_act at %s; groups %0d and %0d first eg_act at %s and %s",
+             label, first, offset_text(latency), second, third, offset_text(first_acts[1] - base),
+             offset_text(first_acts[2] - base));
+    if (first_acts[0] < 0 || first_acts[1] < 0 || first_acts[2] < 0) begin
+      report_error($sformatf("%s: a group showed no eg_act on its own interface", label));
+    end else begin
+      for (int k = 1; k < 3; k++) begin
+        if (first_acts[k] - first_acts[k - 1] != VISIT_FANOUT) begin
+          report_error($sformatf("%s: group %0d's first eg_act came %0d cycles after group %0d's; its copies should follow the 32 before without a gap",
+                                 label, groups[k], first_acts[k] - first_acts[k - 1], groups[k - 1]));
+        end
+      end
+      judge_batches(label, second, 1, base, latency);
+      judge_batches(label, third, 2, base, latency);
+    end
+    priority_interfaces.delete();
+    drain(20000);
+  endtask
+
+  // Case 5: the groups configured after a core reset, whose visits have not yet
+  // shown the picker how long their rows are.
+  // Case 6: group A's row grows from one interface to 32 after a visit of the
+  // short row, with no reset, and the notifications of case 5 are sent again.
+  task automatic reset_and_growth_cases();
+    int groups[3];
+    int order[3];
+    for (int k = 0; k < 3; k++) begin
+      order[k] = pick_unused_group();
+    end
+    order.sort();
+    groups = order;
+    restart_core();
+    for (int k = 0; k < 3; k++) begin
+      configure_group(groups[k], own_row(k), 1, 1'b1);
+    end
+    set_engine(1'b1);
+    take_case("after a core reset", groups[0], groups[1], groups[2]);
+
+    set_group(groups[0], 1'b0, 1);
+    wait_group_idle(groups[0], "row growth");
+    configure_group(groups[0], one_interface(0), 1, 1'b1);
+    send_directed(groups[0]);
+    drain(20000);
+    set_group(groups[0], 1'b0, 1);
+    wait_group_idle(groups[0], "row growth");
+    configure_group(groups[0], own_row(0), 1, 1'b1);
+    take_case("after a row has grown", groups[0], groups[1], groups[2]);
+  endtask
+
+  // Case 7: three or four groups of fan-out 32, own interfaces 1 to 4, notified
+  // in turn from the moment the engine is enabled after a core reset, each one
+  // every 16 cycles, so that each stays active. Every round, the first one
+  // included, must give each group as many visits as its weight, in group
+  // order. Rows committed before the reset are kept and are not committed again.
+  task automatic weight_round_case(int groups[4], int count, int weights[4], bit [3:0] commit);
+    int visit_order[$];
+    int cycles[$];
+    int run_groups[$];
+    int run_counts[$];
+    int first_acts[4];
+    int base;
+    int serial;
+    int start;
+    int member;
+    int run;
+    string weight_text;
+    string act_text;
+    string rounds_seen;
+    string seen[ROUNDS_JUDGED];
+    string expected[ROUNDS_JUDGED];
+    restart_core();
+    for (int k = 0; k < count; k++) begin
+      if (commit[k]) begin
+        configure_group(groups[k], own_row(k + 1), weights[k], 1'b1);
+      end else begin
+        set_group(groups[k], 1'b1, weights[k]);
+      end
+    end
+    set_engine(1'b1);
+
+    use_held(4, 1'b1, 1'b0, 0);
+    priority_interfaces.delete();
+    for (int k = 0; k < count; k++) begin
+      priority_interfaces.push_back(k + 1);
+    end
+    priority_threshold = 0;
+    release_mode = RELEASE_READY;
+    visit_record_start();
+    serial = next_serial;
+    for (int k = 0; k < count; k++) begin
+      spaced_groups.push_back(groups[k]);
+      spaced_every.push_back(ROUND_SPACING);
+      spaced_next.push_back(cycle + 1 + k * ROUND_SPACING / count);
+    end
+
+    // visits in the order of the eg_act on the groups' own interfaces, until the
+    // judged rounds and the first run after them are complete
+    start = cycle;
+    while (run_groups.size() < ROUNDS_JUDGED * count + 1) begin
+      @(posedge clk);
+      if (cycle - start > 8000) begin
+        fail_now("weight rounds: the visits stopped");
+      end
+      run_groups.delete();
+      run_counts.delete();
+      visit_order.delete();
+      cycles.delete();
+      for (int k = 0; k < visit_act_cycles.size(); k++) begin
+        if (visit_act_interfaces[k] >= 1 && visit_act_interfaces[k] <= count) begin
+          member = visit_act_interfaces[k] - 1;
+          visit_order.push_back(member);
+          cycles.push_back(visit_act_cycles[k]);
+          if (run_groups.size() == 0 || run_groups[run_groups.size() - 1] != member) begin
+            run_groups.push_back(member);
+            run_counts.push_back(0);
+          end
+          run_counts[run_counts.size() - 1]++;
+        end
+      end
+    end
+    spaced_stop();
+    visit_recording = 1'b0;
+
+    base = packet_accept_cycle[serial];
+    weight_text = "";
+    act_text = "";
+    for (int k = 0; k < count; k++) begin
+      weight_text = {weight_text, k == 0 ? "" : ", ", $sformatf("%0d", weights[k])};
+      first_acts[k] = -1;
+      for (int n = 0; n < visit_order.size() && first_acts[k] < 0; n++) begin
+        if (visit_order[n] == k) begin
+          first_acts[k] = cycles[n] - base;
+        end
+      end
+      act_text = {act_text, k == 0 ? "" : ", ", $sformatf("%0d at %s", groups[k], offset_text(first_acts[k]))};
+    end
+    // each round as its runs of visits, group by group
+    rounds_seen = "";
+    for (int round = 0; round < ROUNDS_JUDGED; round++) begin
+      seen[round] = "";
+      expected[round] = "";
+      for (int k = 0; k < count; k++) begin
+        run = round * count + k;
+        seen[round] = {seen[round], k == 0 ? "" : ", ", $sformatf("%0d x %0d", groups[run_groups[run]], run_counts[run])};
+        expected[round] = {expected[round], k == 0 ? "" : ", ", $sformatf("%0d x %0d", groups[k], weights[k])};
+      end
+      rounds_seen = {rounds_seen, round == 0 ? "" : " | ", seen[round]};
+    end
+    $display("INFO visits: weights %s after a core reset, each group notified every %0d cycles: rounds of %s (group x visits in a row); first eg_act of groups %s",
+             weight_text, ROUND_SPACING, rounds_seen, act_text);
+    for (int round = 0; round < ROUNDS_JUDGED; round++) begin
+      if (seen[round] != expected[round]) begin
+        report_error($sformatf("weights %s: round %0d made the visits %s (group x visits in a row); expected %s",
+                               weight_text, round + 1, seen[round], expected[round]));
+      end
+    end
+    priority_interfaces.delete();
+    drain(40000);
+  endtask
+
+  task automatic weight_round_cases();
+    int groups[4];
+    int order[4];
+    for (int k = 0; k < 4; k++) begin
+      order[k] = pick_unused_group();
+    end
+    order.sort();
+    groups = order;
+    weight_round_case(groups, 3, '{3, 1, 2, 1}, 4'b0111);
+    weight_round_case(groups, 4, '{4, 3, 1, 1}, 4'b1000);
+    weight_round_case(groups, 4, '{2, 1, 2, 4}, 4'b0000);
+  endtask
+
   // Visits against the batch scheme of "On Large Fan-Out Multicasting", section
   // III: a visit takes its group when its copies are about to start, so a group
   // has at most one visit waiting and every pick sees the groups active then.
@@ -5396,6 +5766,8 @@ module hessle_mre_tb;
     waiting_group_case(busy_group, waiting_group, 1);
     weight_write_case();
     pointer_order_case();
+    reset_and_growth_cases();
+    weight_round_cases();
     finish_run(-1);
   endtask
 
@@ -5625,6 +5997,8 @@ module hessle_mre_tb;
     spaced_groups.delete();
     spaced_every.delete();
     spaced_next.delete();
+    timed_groups.delete();
+    timed_cycles.delete();
     schedule_mode = SCHEDULE_OFF;
     schedule_pointer = 0;
     schedule_random_start = 1'b0;
