@@ -85,3 +85,7 @@ fails = "bench:run/test=visits,seed=13"
 [[fault]]
 patch = "tests/faults/late_ready.patch"
 fails = "bench:run/test=reset_edge,seed=14"
+
+[[fault]]
+patch = "tests/faults/short_after_reset.patch"
+fails = "bench:run/test=visits,seed=13"
