@@ -899,13 +899,19 @@ without access (``flow/eco_b.tcl``). In both revisions a group of more than
 four loads over the slew limit gets a buffer of its own halfway from its
 driver, however near, because a stronger driver alone left one such net in
 revision B at 327 ps (``flow/eco.tcl``). A route-fix stage then reroutes the nets
-of any marker left (``flow/route_fix.tcl``). Because the ECO repairs hold on
-parasitics extracted before its clock split, a last pass extracts the routed
-database again, repairs hold up to the flow's margin of 12 ps, moving only
-the new buffers, and reroutes their nets, followed by its own route fix
-(``flow/hold_b.tcl``, ``HOLD_PASS``). That pass first swaps the data cells
-of every path under 15 ps of setup margin to their SLVT twins, which have the
-same footprint and pins and leave the routing as it is.
+of any marker left (``flow/route_fix.tcl``).
+
+Both revisions end with a last pass that extracts the routed database again
+(``flow/hold_b.tcl``, ``HOLD_PASS``). It swaps the data cells of every path
+under 15 ps of setup margin to their SLVT twins, which have the same
+footprint and pins and leave the routing as it is, then repairs hold up to
+the flow's margin of 12 ps, moving only the new buffers, and reroutes their
+nets, followed by its own route fix. Revision B needs it because its ECO
+repairs hold on parasitics extracted before its clock split. Revision A needs
+it because the ECO's setup repair cannot see the wires of the nets that its
+slew buffers split. In revision A's layout of 69c25ee such a buffer on the
+pick's clear net took 102 ps and left -15.9 ps of setup
+(``runs/pick_count.rst``).
 
 Macros
 ~~~~~~

@@ -1,6 +1,7 @@
-# Revision B's last pass on parasitics extracted after the ECO and its route fix: setup margin by
+# Last pass on parasitics extracted after the ECO (and revision B's route fix): setup margin by
 # threshold swap, then hold repair
-# B's ECO splits clock leaves and repairs hold in one session, on parasitics extracted before the
+# The ECO's setup repair cannot see the wires of the nets that its slew buffers split, and B's ECO
+# also splits clock leaves and repairs hold in one session, on parasitics extracted before the
 # split, so the paths from the split leaves are repaired on old clock wires. This pass reads the
 # finished routing again and repairs hold up to the flow's margin.
 

@@ -53,6 +53,12 @@ export TIE_HIGH TIE_LOW MIN_BUFFER CORE_WIDTH CORE_HEIGHT CORE_MARGIN SIDE_PIN_B
 export EDGE_CLEARANCE TAPCELL TAP_DISTANCE M7_RESERVED_EVERY PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export MIN_CLOCK_LAYER SUPPLY_LAYERS CHANNEL_DENSITY UTILISATION_TARGET UTILISATION_TOLERANCE
 
+# Both revisions end with a pass on parasitics extracted after the ECO: data cells of paths under
+# the setup margin go to SLVT, then hold is repaired again (flow/hold_b.tcl).
+HOLD_PASS      = 1
+FINAL_SETUP_MARGIN_PS = 15
+export FINAL_SETUP_MARGIN_PS
+
 ifeq ($(REVISION),b)
 include flow/revision_b.mk
 endif
