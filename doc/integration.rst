@@ -156,8 +156,8 @@ the chip's bus trunk.
 Scan
 ----
 
-The block has full scan in eight chains, three of 1,374 flip-flops (chains 0
-to 2) and five of 1,375 (chains 3 to 7), 10,997 in all. The
+The block has full scan in eight chains, six of 1,376 flip-flops (chains 0
+to 5) and two of 1,377 (chains 6 and 7), 11,010 in all. The
 flip-flops are cut into eight strips of equal count from west to east, and
 chain k takes strip k, with the flip-flops of one clock branch (the clock root
 or one clock gate) following each other. ``scan_in[k]`` and ``scan_out[k]``
@@ -168,7 +168,7 @@ have the same chains, flip-flop for flip-flop.
 The scan flip-flops (``SDFH``) have only an inverted output, and each one
 drives the next scan input from it, so a bit is inverted at every flip-flop.
 A bit shifted in at ``scan_in[k]`` therefore arrives at ``scan_out[k]`` as it
-went in on chains 0 to 2 (even length) and inverted on chains 3 to 7 (odd
+went in on chains 0 to 5 (even length) and inverted on chains 6 and 7 (odd
 length).
 
 To shift, hold ``scan_en`` high and clock ``clk`` at up to 100 MHz.

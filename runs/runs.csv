@@ -49,7 +49,7 @@ eco1_a_guides,8407757 (base of release12_base),5_3_eco (unfinished),0.0151,,0.01
 eco1_b_guides,8407757 (base of release12_base),7_3_eco_route (unfinished),,,,,,,route stage: 564 cells added; 184 base cells resized (58 wider); 17 moved; 1155 nets rerouted; run not finished; see eco1.rst
 eco1_a,961884a (build of release12_base; make REVISION=a ECO=eco1 gds views eco-report eco-picture),6_final,0.020,0.000,0.012,0,0,22055,route stage kept from eco1_a_guides; repair: 117 SLVT swaps; 56 slew violations mended; 30 cells added (27 hold buffers); 365 nets rerouted; detailed route 1174 to 0; report: 591 added; 154 removed; 43 resized; 232 threshold swaps; 17 moved; 1781 nets rerouted; views/a_eco1 committed (1a05443); see eco1.rst
 eco1_a_signoff,6d63623 (build of eco1_a; signoff run -j 7 --record),signoff,0.0198,0.000,0.0120,0,0,,whole signoff OPEN 27 passed; open bench coverage mutants gatesim on +test=old_heads +seed=4 (1011.0) and +test=bank +seed=6 (1670.0) only; fanout256 passes; frozen passes with 171 listed cells; goals 591 added 154 removed 17 moved 1895 nets rerouted; own checks all pass; see eco1.rst
-eco1_b_route,961884a (base of release12_base; make REVISION=b ECO=eco1 gds),7_3_eco_route (stopped),,,,,394,,route stage: the detailed route stopped on a base flip-flop D pin without an access point (DRT-1231); after that net lost its wires the detailed route kept 394 violations over 64 iterations (189 end-of-line keep-out and 107 shorts; 329 on M2; 316 in the 20 um square at x 210 to 230 um and y 140 to 160 um, where 372 new cells stand before legalization); 41 new nets then routed on their own guides until the run was killed for memory; see eco1.rst
+eco1_b_route,961884a (base of release12_base; make REVISION=b ECO=eco1 gds),7_3_eco_route (stopped),,,,,394,,"route stage: the detailed route stopped on a base flip-flop D pin without an access point (DRT-1231); after that net lost its wires the detailed route kept 394 violations over 64 iterations (189 end-of-line keep-out and 107 shorts; 329 on M2; 316 in the 20 um square at x 210 to 230 um and y 140 to 160 um, where 372 new cells stand before legalization); 41 new nets then routed on their own guides until the run was killed for memory; see eco1.rst"
 eco1_b_padding,7a134f4 (base of release12_base; worktree moved to 16d68b3 during the run; two free sites beside each new cell),6_final,0.021,0.000,0.012,0,0,22063,route stage: DRT-1231 on the same base flip-flop pin again (its neighbours are base cells); 310 violations kept from iteration 5 to 64 (246 on M2); 36 new nets routed on their own guides; repair: setup +8.0 and hold -18.9 ps before; 30 SLVT swaps; 36 cells added; 155 nets rerouted; its detailed route went 530 28 12 0; route fix found no marker; this is revision B's ECO level (eco1_b); see eco1.rst
 eco1_b_channel,5c08e8e (copy of the build of eco1_b_padding; new cells moved out of macros and of gaps under 20 um),7_3_eco_route (stopped),,,,,428,,448 of 564 new cells moved out of channels; detailed route 3936 then 428 violations (346 with the padding alone) and DRT-1231 on the same pin; stopped once eco1_b_padding routed clean; the rule was taken out (9c8f231); see eco1.rst
 eco1_b,7a134f4 (the build of eco1_b_padding; views and report after it),6_final,0.021,0.000,0.012,0,0,22063,revision B's ECO level: report 600 added; 129 removed; 58 resized; 153 threshold swaps; 17 moved; 1704 nets rerouted; views/b_eco1 and its frozen table committed (0955cd3); own checks all pass including fixed-edge-check and the lane trial; see eco1.rst
@@ -69,3 +69,11 @@ relayout_b_signoff,9761956 (build of relayout_b; signoff run -j 7 --record),sign
 final_9761956,9761956 (make signoff SIGNOFF_FLAGS=--record from an empty build folder),signoff,0.0027 (A) / 0.0169 (B),0.000,0.0027 (A) / 0.0120 (B),0,0,,both layouts rebuilt byte for byte (6_final.v and 6_final.def equal to relayout_a and relayout_b); SIGNOFF OPEN A 26 passed and B 27 passed with the same figures; every own check passed incl. fixed edges and lane trials; runs/signoff.csv unchanged; exit 0; about 2 h
 release_a,9761956 (build of final_9761956; signoff run --release -j 4),signoff,0.0027,0.000,0.0027,0,0,,SIGNOFF FAIL 27 passed; failed bench coverage mutants gatesim only (old_heads 1011.0 and arrival_tails 1873.0)
 release_b,9761956 (build of final_9761956; signoff run --release -j 4),signoff,0.0169,0.000,0.0120,0,0,,SIGNOFF FAIL 28 passed; failed bench coverage mutants gatesim only (old_heads 1011.0 and arrival_tails 1873.0)
+pick_count_rtl,cb357a0 and 69c25ee (make -f mk/sim.mk regress and the twelve runs),bench,,,,,,,"cb357a0: +test=visits +seed=13 cases 5 to 7 fail (14 errors); 69c25ee: pass, also at GROUPS = 1024 on a scratch copy; 32 workload seeds worst arrival 1005.0; old_heads 1011.0 and arrival_tails 1873.0 unchanged; see pick_count.rst"
+pick_count_probes,cb357a0 and 140e57f (probe build of the twelve runs),bench,,,,,,,"copies between a pick and its first copy beyond the count: cb357a0 up to 510, 586 picks over the limit of 4 in 10 of 12 runs; 140e57f up to 4, none over"
+pick_count_a_first,69c25ee (revision A from synthesis to GDS; flow without the last pass),6_final,-0.016,-0.156,0.011,0,0,,"GRT -20 ps (no overflow); route -28.1 ps extracted; ECO slew buffer on the pick's clear net 102 ps; final -15.9 ps; see pick_count.rst"
+pick_count_a,5ffce11 (revision A's last pass on pick_count_a_first's ECO database),6_final,0.017,0.000,0.012,0,0,,"last pass: -15.9 to +17.5 ps with 104 cells to SLVT, 6 hold buffers, 12 nets rerouted; utilization 49.33%; SLVT 0.74%; chains 6 x 1376 and 2 x 1377"
+pick_count_b,69c25ee (revision B from revision A's netlist; last pass rerun at 5ffce11),6_final,0.018,0.000,0.012,0,0,,"ECO -15.4 to -1.4 ps; last pass +18.5 ps with 32 cells to SLVT, 3 hold buffers; first run of the pass stopped (script edited while it ran) and was rerun; utilization 54.75%; SLVT 0.97%"
+pick_count_a_signoff,7fb9cee (build of pick_count_a; signoff run -j 7 --record),signoff,0.0175,0.000,0.0120,0,0,,"SIGNOFF OPEN 26 passed; open bench coverage mutants gatesim on the listed old_heads and bank runs only; faults 4 of 4; slew 0.276 ns; IR VDD 1.444%; port skew 32 ps; power 128.0 mW"
+pick_count_b_signoff,7fb9cee (build of pick_count_b; signoff run -j 7 --record),signoff,0.0185,0.000,0.0117,0,0,,"SIGNOFF OPEN 27 passed; open bench coverage mutants gatesim on the listed old_heads and bank runs only; slew 0.307 ns; IR VDD 1.434%; port skew 35 ps; power 128.2 mW"
+coverage_scratch_5ffce11,scratch copy of 5ffce11 (old_heads window out of the copy figure; arrival_tails out of the arrival figure),signoff --only design bench coverage mutants,,,,,,,"runs, coverage and mutants items pass (the four pending rows fail as nothing fails under them): lines 99.58% (1416 of 1422) branches 99.19% (611 of 616); mutants 30 of 30 and control 20 of 20"

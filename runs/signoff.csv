@@ -1,40 +1,40 @@
 name,figure,value
-hessle_mre,bench_arrival_cycles_per_k,1000.4
+hessle_mre,bench_arrival_cycles_per_k,1003.8
 hessle_mre,bench_arrival_latency_cycles,11
 hessle_mre,bench_copy_cycles_per_k,1000
 hessle_mre,bench_transmit_cycles_per_k,1000
 hessle_mre,bench_transmit_latency_cycles,5
-hessle_mre,cell_area_um2,10273.3
+hessle_mre,cell_area_um2,10375.3
 hessle_mre,core_area_um2,45939.4
 hessle_mre,die_area_um2,47817.7
 hessle_mre,excepted_endpoints,8
 hessle_mre,exceptions,6
-hessle_mre,hold_slack_ns,0.002736
+hessle_mre,hold_slack_ns,0.012013
 hessle_mre,max_delays_ns,1.111
 hessle_mre,period_ns,1.111
-hessle_mre,power_mw,128.049
-hessle_mre,setup_slack_ns,0.002709
-hessle_mre,synth_cells,69714
-hessle_mre,timed_endpoints,48268
-hessle_mre,wire_length_um,531188
-hessle_mre_b,bench_arrival_cycles_per_k,1000.4
+hessle_mre,power_mw,128.035
+hessle_mre,setup_slack_ns,0.017492
+hessle_mre,synth_cells,70112
+hessle_mre,timed_endpoints,48320
+hessle_mre,wire_length_um,527404
+hessle_mre_b,bench_arrival_cycles_per_k,1003.8
 hessle_mre_b,bench_arrival_latency_cycles,11
 hessle_mre_b,bench_copy_cycles_per_k,1000
 hessle_mre_b,bench_transmit_cycles_per_k,1000
 hessle_mre_b,bench_transmit_latency_cycles,5
-hessle_mre_b,cell_area_um2,10376.4
+hessle_mre_b,cell_area_um2,10377
 hessle_mre_b,core_area_um2,41370.8
 hessle_mre_b,die_area_um2,43165.2
 hessle_mre_b,excepted_endpoints,8
 hessle_mre_b,exceptions,6
-hessle_mre_b,hold_slack_ns,0.012004
+hessle_mre_b,hold_slack_ns,0.011725
 hessle_mre_b,max_delays_ns,1.111
 hessle_mre_b,period_ns,1.111
-hessle_mre_b,power_mw,128.22
-hessle_mre_b,setup_slack_ns,0.016861
-hessle_mre_b,synth_cells,69714
-hessle_mre_b,timed_endpoints,48268
-hessle_mre_b,wire_length_um,588751
+hessle_mre_b,power_mw,128.238
+hessle_mre_b,setup_slack_ns,0.018487
+hessle_mre_b,synth_cells,70112
+hessle_mre_b,timed_endpoints,48320
+hessle_mre_b,wire_length_um,593650
 hessle_mre_b_eco1,bench_arrival_cycles_per_k,1002.5
 hessle_mre_b_eco1,bench_arrival_latency_cycles,11
 hessle_mre_b_eco1,bench_copy_cycles_per_k,1000

@@ -27,54 +27,55 @@ their new cells in red.
 
 Two outlines are built from one netlist. Revision A is the base outline;
 revision B lowers the north edge for a larger north neighbour and keeps the
-west, east and south edges. Both are laid out from the RTL of c08eb05, which
+west, east and south edges. Both are laid out from the RTL of 69c25ee, which
 contains functional ECO 1 (review R8-10), the visit that picks its group when
-its copies are about to start, and the readies that fall with the
-synchronized core reset (`runs/visits.rst`). Setup checks are derated by 5%
+its copies are about to start, counting every visit ahead of it
+(`runs/visits.rst`, `runs/pick_count.rst`), and the readies that fall with the
+synchronized core reset. Setup checks are derated by 5%
 on cells and 10% on the SRAM macros, as the timing budget plans
 (`doc/plan.rst`, One-cycle loops).
 
-The figures come from `make signoff SIGNOFF_FLAGS=--record` from an empty
-build folder at 9761956 (run `final_9761956`), which rebuilt the layouts of
-runs `relayout_a` and `relayout_b` byte for byte and gave the same sign-off
-figures. `runs/relayout.rst`
-gives the stages, `runs/signoff.csv` the sign-off figures and `runs/runs.csv`
+The figures come from `signoff run --record` (`make signoff-a` and `make
+signoff-b`) at 7fb9cee on the layouts of runs `pick_count_a` and
+`pick_count_b`, and the project's own checks on the same builds.
+`runs/pick_count.rst` gives the stages, `runs/signoff.csv` the sign-off figures and `runs/runs.csv`
 every run. No setup or hold figure in the table has a worst path that starts
 or ends on a macro pin; the power figure rests on the macros' typical-only
 timing and power views and is an estimate (`doc/plan.rst`, Estimates).
 
 | target | specification | revision A | revision B | checked by |
 |---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV (10% on the macros, checks included), 33 ps uncertainty, every mode | 1.111 ns (900 MHz), no negative slack | +0.0027 ns, flip-flop to flip-flop in the group picker | +0.0169 ns, flip-flop to a clock gate's enable | sign-off `slack` |
-| hold at FF, TT and SS, 8 ps uncertainty, every mode | no negative slack | +0.0027 ns at FF, `scan_in[1]` to a scan input | +0.0120 ns at FF, flip-flop to a scan input | sign-off `slack` |
-| slew and capacitance | Liberty's and the SDC's limits | worst slew 0.276 ns (0.32), load 17.7 fF (23.0) | worst slew 0.307 ns, load 18.3 fF | sign-off `electrical` |
-| clock skew at port registers, clock slew | 56 ps, 60 ps | 20 ps at SS, 36 ps at TT | 35 ps at SS, 35 ps at TT | sign-off `clocks` |
-| IR drop, static, typical corner | 2.5% per rail | VDD 1.447%, VSS 1.194% | VDD 1.433%, VSS 1.305% | sign-off `ir` |
+| setup at SS, 0.63 V, 100 C, 5% OCV (10% on the macros, checks included), 33 ps uncertainty, every mode | 1.111 ns (900 MHz), no negative slack | +0.0175 ns, flip-flop to flip-flop in the interface picker | +0.0185 ns, flip-flop to flip-flop from the arrival to a record buffer | sign-off `slack` |
+| hold at FF, TT and SS, 8 ps uncertainty, every mode | no negative slack | +0.0120 ns at FF, flip-flop to a scan input | +0.0117 ns at FF, flip-flop to flip-flop into the `eg_rsp` register | sign-off `slack` |
+| slew and capacitance | Liberty's and the SDC's limits | worst slew 0.276 ns (0.32), load 14.4 fF (23.0) | worst slew 0.307 ns, load 16.2 fF | sign-off `electrical` |
+| clock skew at port registers, clock slew | 56 ps, 60 ps | 32 ps at SS, 28 ps at TT | 35 ps at SS, 41 ps at TT | sign-off `clocks` |
+| IR drop, static, typical corner | 2.5% per rail | VDD 1.444%, VSS 1.194% | VDD 1.434%, VSS 1.305% | sign-off `ir` |
 | routing, DRC, LVS | no violation | none; DRC beyond the stock classes none; LVS clean | the same | sign-off |
 | equivalence with synthesis, with the RTL | proved | pass, pass | pass against revision A's synthesis, pass | sign-off `equiv`, `rtl` |
 | frozen logic, ports and pin order against revision A | unchanged | (base) | no change in logic, ports or pin order | sign-off `frozen` |
 | copy rate | at most 1,000 cycles per 1,000 copies | 1000.0, but 1011.0 in the old_heads window (review R8-9, open) | same netlist | bench |
 | transmit rate | at most 1,000 cycles per 1,000 packets | 1000.0 in its windows | same netlist | bench |
-| arrival rate | at most 1,500 cycles per 1,000 notifications | 1873.0 in the arrival_tails window, where 221 arrivals link into the loaded record bank (review R8-8, open); 1180.5 in the bank_hog window; 1000.0 to 1004.6 elsewhere | same netlist | bench |
+| arrival rate | at most 1,500 cycles per 1,000 notifications | 1873.0 in the arrival_tails window, where 221 arrivals link into the loaded record bank (review R8-8, open); 1180.5 in the bank_hog window; 1000.0 to 1005.0 elsewhere | same netlist | bench |
 | arrival and transmit latency, idle engine | at most 13 and 9 cycles | 11 and 5 | same netlist | bench `+test=latency` |
-| visits and readies at a core reset | a visit takes its group when its copies are about to start; no transfer taken on the edge at which the reset acts | `+test=visits` and `+test=reset_edge` pass on the RTL and both netlists | same netlist | bench, `gatesim` |
-| size | about 48,000 cells at the chosen GROUPS | 48,064 logic cells at GROUPS = 512 at the first synthesis; 69,714 cells now, 10,997 registers | same netlist | `groups_sizing`, sign-off `size` |
-| utilization | 48% (A), 53% (B) | 49.11% | 54.74% | `make target-check` |
+| visits and readies at a core reset | a visit takes its group when its copies are about to start, at most eight cycles before its first copy while no copy waits; no transfer taken on the edge at which the reset acts | `+test=visits` (cases 1 to 7) and `+test=reset_edge` pass on the RTL and both netlists; in the probe build no pick comes more than four copies early (at most 7 copies between a pick and its first copy) | same netlist | bench, `gatesim`, `make -f mk/sim.mk probes` |
+| size | about 48,000 cells at the chosen GROUPS | 48,064 logic cells at GROUPS = 512 at the first synthesis; 70,112 cells now, 11,010 registers | same netlist | `groups_sizing`, sign-off `size` |
+| utilization | 48% (A), 53% (B) | 49.33% | 54.75% | `make target-check` |
 | outline | A 1.2:1; B the same width, south edge and origin | core 235.01 x 195.48 um, die 239.33 x 199.80 um (47,818 um2) | core 235.01 x 176.04 um, die 239.33 x 180.36 um (43,165 um2) | sign-off `goals`, `make target-check` |
 | fixed edges of B | west, east and south pins, north pin order and M7 tracks as A's | | 166 pins equal, 114 north pins in order, 1,247 reserved tracks equal; a copy with one pin moved one track is rejected | `make fixed-edge-check` |
-| SLVT share | at most 32% of cells | 0.96% | 1.34% | `make target-check` |
-| scan | eight chains by strip, equal within one flip-flop | 3 chains of 1,374 and 5 of 1,375; every chain shifts | revision A's chains; every chain shifts | `make scan-check` |
+| SLVT share | at most 32% of cells | 0.74% | 0.97% | `make target-check` |
+| scan | eight chains by strip, equal within one flip-flop | 6 chains of 1,376 and 2 of 1,377; every chain shifts | revision A's chains; every chain shifts | `make scan-check` |
 | no unknown control output after reset | four-state simulation | 21 outputs known | 21 outputs known | `make four-state` |
 | hand-off views | abstract with the M7 lanes and antenna areas, models per corner with early and late arcs and design rules, pin file | built, checked and committed (`views/a/`) | built, checked and committed (`views/b/`) | `make views-check`, sign-off `rebuilt` |
 | M7 lanes usable by a chip router | 64 buses over the block on reserved tracks, no violation | OpenROAD's global router gives the lanes no capacity; with guides along the tracks, 0 violations and 64 of 64 on reserved tracks | 0 violations, 64 of 64 | `make lane-trial` |
-| testbench coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | stopped by the two failing runs (open); 99.58% and 99.19%, 30 of 30 and 20 of 20 on a scratch copy of 66a8b5c whose bench leaves the old_heads and arrival_tails windows out of the figures (run `coverage_scratch`) | same netlist | sign-off `coverage`, `mutants` |
-| planted faults | each caught by the bench | the bank read for every exhausted head, picks ahead of their copies and readies that follow `eg_reset` alone, 3 of 3 | 3 of 3 | sign-off `faults` |
+| testbench coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | stopped by the two failing runs (open); 99.58% and 99.19%, 30 of 30 and 20 of 20 on a scratch copy of 5ffce11 whose bench leaves the old_heads and arrival_tails windows out of the figures (run `coverage_scratch_5ffce11`) | same netlist | sign-off `coverage`, `mutants` |
+| planted faults | each caught by the bench | the bank read for every exhausted head, picks ahead of their copies, long-row bits cleared by a core reset and readies that follow `eg_reset` alone, 4 of 4 | 4 of 4 | sign-off `faults` |
 | power (estimate, typical-only SRAM views) | none | 128.0 mW at TT on the workload run | 128.2 mW | sign-off `power` |
 
 ## Status
 
 The block is **not signed off**. `signoff run` ends `SIGNOFF OPEN` on
-revision A (26 checks pass, run `relayout_a`) and on revision B (27 pass, run `relayout_b`). Every layout,
+revision A (26 checks pass, run `pick_count_a_signoff`) and on revision B
+(27 pass, run `pick_count_b_signoff`). Every layout,
 timing, clock and power check passes. The four open checks, bench, coverage,
 mutants and gatesim, are held by two throughput misses of the RTL, each with
 its rows in `signoff/pending`:
@@ -98,16 +99,13 @@ Both fail on the synthesized and the final netlists from every start as on
 the RTL (`gatesim`), and coverage and mutants cannot run while they fail.
 Every own check passes on both revisions: flow, scan, targets, clock,
 four-state, views, the lane trial and, for revision B, the fixed edges, each
-also seen to fail on its damaged case. Revision B's utilization, 54.74%, is
+also seen to fail on its damaged case. Revision B's utilization, 54.75%, is
 close to the top of its band (55%).
 
-`make signoff SIGNOFF_FLAGS=--record` from an empty build folder at 9761956
-(run `final_9761956`) rebuilt both layouts byte for byte (`6_final.v` and
-`6_final.def` of each equal to those of `relayout_a` and `relayout_b`), ended
-`SIGNOFF OPEN` on both with the same figures, and every own check passed.
-`signoff run --release` at 9761956 on the same builds, which allows nothing
-open, ends `SIGNOFF FAIL` on both (A 27 passed, B 28 passed, the `record`
-check among them), failed only on bench, coverage, mutants and gatesim, the
+The layouts were built stage by stage, and revision A's stages from the last
+pass on were run again after that pass was added to its flow
+(`runs/pick_count.rst`). `signoff run --release` was not run at this commit.
+At 9761956 it ended `SIGNOFF FAIL` on both revisions, failed only on the
 checks that the two listed runs hold (runs `release_a`, `release_b`).
 
 Release 1.1 (`doc/release-1.1.rst`) ended `SIGNOFF OPEN` on the old_heads
@@ -120,6 +118,10 @@ of the layouts above.
 
 Closed:
 
+* Visits picked a row or two ahead of their copies after a core reset, after
+  a commit that grew a row, or while a queued row was landing, which left
+  later arrivals to the next visit and cut the first round of weights
+  (`runs/pick_count.rst`).
 * Visits picked up to six visits ahead of their copies, which split a burst to
   one group into small batches, delayed other groups and read weights long
   before the visits they governed (`runs/visits.rst`).
@@ -145,8 +147,11 @@ Open without a pending row, since no check of the project fails on them:
 * The early clock-to-output arcs reuse the late arcs' transition tables,
   setup and hold at the inputs are single figures, and the antenna areas rest
   on the cell layouts alone, since the kit has no antenna rules.
-* The runs at GROUPS = 1,024 were not simulated; the bench takes GROUPS from
-  the design.
+* Of the runs, only `+test=visits +seed=13` was simulated at GROUPS = 1,024,
+  on a scratch copy of the RTL; the bench takes GROUPS from the design.
+* A visit in flight whose row has two or three interfaces counts as one
+  copy, so a take can lead its first copy by up to eight cycles rather than
+  four (`doc/interface.rst`, Replication).
 
 ## Building and testing
 
@@ -176,7 +181,7 @@ with the damaged case that it must reject. Other targets:
 | `make b-placement-report` | revision B's cells against their scaled places in revision A's placement, and the scan hop wire of both revisions (`B_REPORT_DB` picks B's database, the final one by default) |
 | `make lane-trial`, `make lane-trial-bad` | 64 M7 nets routed across the committed abstract (`REVISION=b` for revision B) in a chip database as wide as the block, with guides along the reserved tracks, since OpenROAD's global router gives the lanes no capacity (`runs/lane_trial.rst`); the 1.0 abstract, which it must reject |
 | `make -f mk/sim.mk regress` | the twelve testbench runs under Verilator, outside sign-off, then `+test=workload` for seeds 1 to 32 with the worst copy, transmit and arrival figures held to the goals (about 20 s) |
-| `make -f mk/sim.mk probes` | eight of the runs with `tb/hessle_mre_probes.sv` bound in, which checks the bank queues against a shadow of every handle and descriptor and confirms that the directed phases reach their cases |
+| `make -f mk/sim.mk probes` | eight of the runs with `tb/hessle_mre_probes.sv` bound in, which checks the bank queues against a shadow of every handle and descriptor, confirms that the directed phases reach their cases, and fails a run in which a pick comes more than four copies ahead of its count |
 | `make -f mk/model.mk model` | the Murphi models (needs Debian's `rumur`; about six minutes, outside CI) |
 
 ## Tools
