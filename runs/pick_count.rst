@@ -21,10 +21,12 @@ two before their copies. Their later arrivals waited for the next visit, and
 being inactive at the next pick, each made one visit in the first round
 whatever its weight.
 
-The probe found a second hole of the same kind. A batch whose row was read
-from the queue, or late from the head stage, spent one cycle in the landing
-register, where nothing counted it. A pick in that cycle saw the row of up to
-256 copies as absent:
+A second hole of the same kind showed once the bit was mended, in an
+uncommitted step that still gave takes 259 cycles ahead of their first copy
+in ``+test=fanout256 +seed=4``. A batch whose row was read from the queue, or
+late from the head stage, spent one cycle in the landing register, where
+nothing counted it. A pick in that cycle saw the row of up to 256 copies as
+absent. The probe on cb357a0, which has both holes:
 
 .. code-block:: text
 

@@ -77,3 +77,5 @@ pick_count_b,69c25ee (revision B from revision A's netlist; last pass rerun at 5
 pick_count_a_signoff,7fb9cee (build of pick_count_a; signoff run -j 7 --record),signoff,0.0175,0.000,0.0120,0,0,,"SIGNOFF OPEN 26 passed; open bench coverage mutants gatesim on the listed old_heads and bank runs only; faults 4 of 4; slew 0.276 ns; IR VDD 1.444%; port skew 32 ps; power 128.0 mW"
 pick_count_b_signoff,7fb9cee (build of pick_count_b; signoff run -j 7 --record),signoff,0.0185,0.000,0.0117,0,0,,"SIGNOFF OPEN 27 passed; open bench coverage mutants gatesim on the listed old_heads and bank runs only; slew 0.307 ns; IR VDD 1.434%; port skew 35 ps; power 128.2 mW"
 coverage_scratch_5ffce11,scratch copy of 5ffce11 (old_heads window out of the copy figure; arrival_tails out of the arrival figure),signoff --only design bench coverage mutants,,,,,,,"runs, coverage and mutants items pass (the four pending rows fail as nothing fails under them): lines 99.58% (1416 of 1422) branches 99.19% (611 of 616); mutants 30 of 30 and control 20 of 20"
+ci_08dc3ac,08dc3ac (fresh clone; .ci/run with an empty HOME and CI_THREADS=6),3_place,,,,,,,"6 passed, 0 failed, 15 minutes while other runs shared the machine"
+pick_count_own_checks,7fb9cee (builds of pick_count_a and pick_count_b),own checks,,,,,,,"every own check and its damaged case passed on both revisions: flow, scan (6 x 1376 and 2 x 1377), targets, clock, four-state, views, lane trial 64 of 64, and B's fixed edges (166 pins equal, north order, reserved tracks)"
