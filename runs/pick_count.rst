@@ -168,6 +168,11 @@ Sign-off (``make signoff-a`` and ``make signoff-b`` with ``--record``):
    hold/func/FF pass 0.012013 ns, _126990_/QN to _126988_/SI
    SIGNOFF OPEN hessle_mre (not signed off): 26 passed; open: bench, coverage, mutants, gatesim
 
-Not run: ``make signoff`` from an empty build folder at the landed commit.
-The stages are redone from the content of their inputs, so the builds above
-are those that it would make, but that was not checked byte for byte here.
+A clean clone of 7fb9cee built both layouts from an empty build folder
+(``make REVISION=a build/hessle_mre/3_5_scan_stitch.odb``, then ``make -j2
+revision-a revision-b``, run ``rebuild_7fb9cee``). Its ``6_final.v`` and
+``6_final.def`` are equal byte for byte to those of ``pick_count_a`` and
+``pick_count_b``, and so are its text views to ``views/a`` and ``views/b``.
+The stage-by-stage builds above are therefore what the committed files
+make. Sign-off was not run again on the clone, and ``signoff run
+--release`` was not run at this commit.

@@ -79,3 +79,4 @@ pick_count_b_signoff,7fb9cee (build of pick_count_b; signoff run -j 7 --record),
 coverage_scratch_5ffce11,scratch copy of 5ffce11 (old_heads window out of the copy figure; arrival_tails out of the arrival figure),signoff --only design bench coverage mutants,,,,,,,"runs, coverage and mutants items pass (the four pending rows fail as nothing fails under them): lines 99.58% (1416 of 1422) branches 99.19% (611 of 616); mutants 30 of 30 and control 20 of 20"
 ci_08dc3ac,08dc3ac (fresh clone; .ci/run with an empty HOME and CI_THREADS=6),3_place,,,,,,,"6 passed, 0 failed, 15 minutes while other runs shared the machine"
 pick_count_own_checks,7fb9cee (builds of pick_count_a and pick_count_b),own checks,,,,,,,"every own check and its damaged case passed on both revisions: flow, scan (6 x 1376 and 2 x 1377), targets, clock, four-state, views, lane trial 64 of 64, and B's fixed edges (166 pins equal, north order, reserved tracks)"
+rebuild_7fb9cee,7fb9cee (clean clone; make REVISION=a build/hessle_mre/3_5_scan_stitch.odb and make -j2 revision-a revision-b from an empty build folder),6_final,0.017 (A) / 0.018 (B),0.000,0.012 (A) / 0.012 (B),0,0,,"6_final.v and 6_final.def of both revisions equal byte for byte to pick_count_a and pick_count_b, and the 20 text views equal to views/a and views/b; sign-off not run on the clone"

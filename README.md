@@ -104,7 +104,10 @@ close to the top of its band (55%).
 
 The layouts were built stage by stage, and revision A's stages from the last
 pass on were run again after that pass was added to its flow
-(`runs/pick_count.rst`). `signoff run --release` was not run at this commit.
+(`runs/pick_count.rst`). A clean clone of 7fb9cee then built both layouts
+from an empty build folder, equal byte for byte (`6_final.v` and
+`6_final.def`, run `rebuild_7fb9cee`). `signoff run --release` was not run
+at this commit.
 At 9761956 it ended `SIGNOFF FAIL` on both revisions, failed only on the
 checks that the two listed runs hold (runs `release_a`, `release_b`).
 
